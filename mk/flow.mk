@@ -1,0 +1,80 @@
+# ------------------------------------------------------------------------------
+# flow.mk
+# Synthesis and physical stages through placement
+# ------------------------------------------------------------------------------
+
+FLOW_BUILD   := $(BUILD)/flow
+FLOW_STAMPS  := $(FLOW_BUILD)/stamps
+FLOW_LOGS    := $(FLOW_BUILD)/logs
+ORFS_RESULTS := $(FLOW_BUILD)/orfs/results/asap7/aob/base
+
+# The platform list again, with DFFHQx4 added because it has no scan twin.
+# It must be given on make's command line, since the platform overwrites it.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+           DESIGN_CONFIG=flow/config.mk \
+           WORK_HOME=$(abspath $(FLOW_BUILD))/orfs \
+           NUM_CORES=$(THREADS) \
+           DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+OPENROAD = SIGNOFF_MODE=flow FLOW_BUILD=$(FLOW_BUILD) THREADS=$(THREADS) \
+           FLOW_DONT_USE="$(FLOW_DONT_USE)" \
+           openroad -no_init -no_splash -exit -threads $(THREADS)
+
+# ---------------------------------------------------------------- stage stamps
+
+# A stamp is named by a hash of everything that the stage reads, and each hash
+# folds in the one before, so a stage reruns when the content of an input
+# changes and never because of a file date.
+stage_hash = $(firstword $(shell (echo '$(1)'; cat $(2)) | sha1sum))
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+SYNTH_HASH     := $(call stage_hash,$(FLOW_DONT_USE),$(RTL_FILES) flow/config.mk constraints/aob.sdc)
+FLOORPLAN_HASH := $(call stage_hash,$(SYNTH_HASH),flow/floorplan.tcl flow/common.tcl)
+PDN_HASH       := $(call stage_hash,$(FLOORPLAN_HASH),flow/pdn.tcl flow/common.tcl)
+SCAN_HASH      := $(call stage_hash,$(PDN_HASH),flow/scan.tcl flow/common.tcl)
+PLACE_HASH     := $(call stage_hash,$(SCAN_HASH),flow/place.tcl flow/common.tcl constraints/aob.sdc)
+
+# ---------------------------------------------------------------- targets
+
+.PHONY: synth floorplan pdn scan place ci-place clean-flow
+
+synth:     $(FLOW_STAMPS)/synth-$(SYNTH_HASH)
+floorplan: $(FLOW_STAMPS)/floorplan-$(FLOORPLAN_HASH)
+pdn:       $(FLOW_STAMPS)/pdn-$(PDN_HASH)
+scan:      $(FLOW_STAMPS)/scan-$(SCAN_HASH)
+place:     $(FLOW_STAMPS)/place-$(PLACE_HASH)
+
+# Every stage fails on its own checks, so CI runs the stages as they are
+ci-place: place
+
+clean-flow:
+	rm -rf $(FLOW_BUILD)
+
+# ---------------------------------------------------------------- synthesis
+
+$(FLOW_STAMPS)/synth-%:
+	rm -rf $(FLOW_BUILD)/orfs
+	mkdir -p $(FLOW_STAMPS) $(FLOW_LOGS) $(FLOW_BUILD)/reports
+	set -o pipefail; $(ORFS) synth 2>&1 | tee $(FLOW_LOGS)/synth.log
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_BUILD)/synth.v
+	cp $(ORFS_RESULTS)/1_synth.odb $(FLOW_BUILD)/synth.odb
+	python3 flow/cell_report.py $(FLOW_BUILD)/synth.v | tee $(FLOW_BUILD)/reports/synth_cells.txt
+	rm -f $(FLOW_STAMPS)/synth-*
+	touch $@
+
+# ---------------------------------------------------------------- own stages
+
+define openroad_stage
+$(FLOW_STAMPS)/$(1)-%: | $(FLOW_STAMPS)/$(2)-$$($(3)_HASH)
+	set -o pipefail; $$(OPENROAD) flow/$(1).tcl 2>&1 | tee $(FLOW_LOGS)/$(1).log
+	rm -f $(FLOW_STAMPS)/$(1)-*
+	touch $$@
+endef
+
+$(eval $(call openroad_stage,floorplan,synth,SYNTH))
+$(eval $(call openroad_stage,pdn,floorplan,FLOORPLAN))
+$(eval $(call openroad_stage,scan,pdn,PDN))
+$(eval $(call openroad_stage,place,scan,SCAN))
