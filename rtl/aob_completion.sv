@@ -157,6 +157,8 @@ module aob_completion
   localparam logic ABORT_REPLAYS = 1'b1;
 `endif
 
+  // A Completer Abort stays held for a replay in A0 and reports an error status. In B1 it is
+  // answered as a remote access error and reported on its own bit.
   logic remote_error;
   logic respond;
 
@@ -175,7 +177,7 @@ module aob_completion
   assign ev_unexpected      = class_unexpected;
   assign ev_error_response  = remote_error || class_exhausted;
   assign ev_retry_exhausted = class_exhausted;
-  assign ev_error_status    = class_error;
+  assign ev_error_status    = class_error || (class_abort && ABORT_REPLAYS);
   assign ev_completer_abort = class_abort && !ABORT_REPLAYS;
   assign ev_poisoned        = class_poisoned;
 
@@ -183,7 +185,10 @@ module aob_completion
   // Checks
   // ---------------------------------------------------------------------------
 
-  lookup_on_odd_cycle : assert property (@(posedge clk) disable iff (reset)
-    !beat_valid || phase);
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      lookup_on_odd_cycle : assert (!beat_valid || phase);
+    end
+  end
 
 endmodule

@@ -70,8 +70,8 @@ module aob_ingress
   assign tp_req1_ready   = ready[1];
   assign staying         = held & ~picked;
 
-  // Ready is raised only into an empty hold register, so a hold register is never
-  // loaded and picked in one cycle and its clock gate can follow ready alone.
+  // Ready is high only while the hold register is empty. A hold register is
+  // therefore never loaded and picked in one cycle, and its clock gate follows ready.
   always_ff @(posedge clk) begin
     if (reset) begin
       held                <= 2'b00;
@@ -115,15 +115,15 @@ module aob_ingress
     assign held_opcode[pipe]   = opcode;
     assign held_stream[pipe]   = stream;
     assign held_sequence[pipe] = sequence_number;
-    assign held_hash[pipe] = aob_hash({held_address[pipe], 3'b000});
-    assign room[pipe]      = stream_room[{1'(pipe), held_stream[pipe]}];
+    assign held_hash[pipe]     = aob_hash({held_address[pipe], 3'b000});
+    assign room[pipe]          = stream_room[{1'(pipe), held_stream[pipe]}];
   end
 
   // ---------------------------------------------------------------------------
   // Arrival order
   // ---------------------------------------------------------------------------
 
-  // older is 1 when the request held on pipe 1 was accepted first
+  // set while pipe 1 holds the older request
   logic older;
 
   always_ff @(posedge clk) begin

@@ -134,13 +134,17 @@ module aob_issue
   logic                  first_push;
   logic                  second_push;
   logic                  pop;
+  logic [QUEUE_ROWS-1:0] tail_select;
+  logic [QUEUE_ROWS-1:0] head_select;
   request_t              new_row;
   request_t              promote_row;
   request_t              first_row;
+  request_t              bank_row [2];
   request_t              queue_row [QUEUE_ROWS];
 
-  assign new_row     = '{entry: new_entry, slot: new_slot, opcode: new_opcode};
-  assign promote_row = '{entry: promote_entry, slot: promote_slot, opcode: promote_opcode};
+  // pushes
+  assign new_row     = {new_entry, new_slot, new_opcode};
+  assign promote_row = {promote_entry, promote_slot, promote_opcode};
 
   assign new_push    = new_valid && !fast_go;
   assign first_push  = new_push || promote_valid;
@@ -148,6 +152,12 @@ module aob_issue
   assign first_row   = new_push ? new_row : promote_row;
   assign queue_empty = (queue_count == '0);
 
+  // A double push fills two neighbouring rows, one in each bank, so the data is steered once
+  // per bank rather than once per row.
+  assign bank_row[0] = queue_tail[0] ? promote_row : first_row;
+  assign bank_row[1] = queue_tail[0] ? first_row : promote_row;
+
+  // pointers
   always_ff @(posedge clk) begin
     if (reset) begin
       queue_head  <= '0;
@@ -161,29 +171,38 @@ module aob_issue
     end
   end
 
+  // rows
+  always_comb begin
+    for (int index = 0; index < QUEUE_ROWS; index++) begin
+      tail_select[index] = (queue_tail == QUEUE_BITS'(index));
+      head_select[index] = (queue_head == QUEUE_BITS'(index));
+    end
+  end
+
   for (genvar index = 0; index < QUEUE_ROWS; index++) begin : g_queue
-    logic     at_tail;
-    logic     after_tail;
     logic     row_clock;
     request_t row;
 
-    assign at_tail    = (queue_tail == QUEUE_BITS'(index));
-    assign after_tail = (queue_tail + QUEUE_BITS'(1) == QUEUE_BITS'(index));
-
     aob_clock_gate u_row_gate (
       .clk         (clk),
-      .enable      ((first_push && at_tail) || (second_push && after_tail)),
+      .enable      ((first_push && tail_select[index])
+                    || (second_push && tail_select[(index + QUEUE_ROWS - 1) % QUEUE_ROWS])),
       .test_enable (scan_enable || reset),
       .gated_clk   (row_clock)
     );
 
     always_ff @(posedge row_clock)
-      row <= at_tail ? first_row : promote_row;
+      row <= bank_row[index % 2];
 
     assign queue_row[index] = row;
   end
 
-  assign queue_head_row = queue_row[queue_head];
+  // The head row is read as an AND-OR of the decoded pointer, which maps onto AO cells.
+  always_comb begin
+    queue_head_row = '0;
+    for (int index = 0; index < QUEUE_ROWS; index++)
+      queue_head_row = queue_head_row | (queue_row[index] & {$bits(request_t){head_select[index]}});
+  end
 
   // ---------------------------------------------------------------------------
   // Request store read
@@ -223,6 +242,7 @@ module aob_issue
   assign fast_go = decide && new_valid && queue_empty && !replay_valid;
   assign go      = read_go || fast_go;
 
+  // source of the TLP
   assign pop         = read_go && !read_replay;
   assign replay_take = read_go && read_replay;
 
@@ -233,7 +253,7 @@ module aob_issue
       chosen_address  = new_address;
       chosen_operands = new_operands;
     end else begin
-      chosen          = read_replay ? '{entry: replay_entry, slot: replay_slot, opcode: replay_opcode}
+      chosen          = read_replay ? {replay_entry, replay_slot, replay_opcode}
                                     : queue_head_row;
       chosen_retry    = read_replay ? replay_retry : 4'd0;
       chosen_address  = issue_read_address;
@@ -267,6 +287,7 @@ module aob_issue
   logic [SLOT_BITS-1:0]  tx_slot;
   logic [3:0]            tx_retry;
 
+  // valid until accepted
   always_ff @(posedge clk) begin
     if (reset)
       tx_valid <= 1'b0;
@@ -294,13 +315,14 @@ module aob_issue
     tx_retry    <= chosen_retry;
   end
 
+  // TLP fields
   always_comb begin
-    pcie_tx_data                                  = '0;
-    pcie_tx_data[TLP_ADDRESS_LSB + 3 +: 61]       = tx_address;
-    pcie_tx_data[TLP_OPERAND0_LSB +: 64]          = tx_operand0;
-    pcie_tx_data[TLP_OPERAND1_LSB +: 64]          = tx_operand1;
-    pcie_tx_data[TLP_TAG_LSB +: TAG_BITS]         = tx_tag;
-    pcie_tx_data[TLP_OPCODE_LSB +: 2]             = tx_opcode;
+    pcie_tx_data                              = '0;
+    pcie_tx_data[TLP_ADDRESS_LSB + 3 +: 61]   = tx_address;
+    pcie_tx_data[TLP_OPERAND0_LSB +: 64]      = tx_operand0;
+    pcie_tx_data[TLP_OPERAND1_LSB +: 64]      = tx_operand1;
+    pcie_tx_data[TLP_TAG_LSB +: TAG_BITS]     = tx_tag;
+    pcie_tx_data[TLP_OPCODE_LSB +: 2]         = tx_opcode;
   end
 
   assign pcie_tx_valid = tx_valid;
@@ -316,10 +338,11 @@ module aob_issue
   // Checks
   // ---------------------------------------------------------------------------
 
-  queue_not_full : assert property (@(posedge clk) disable iff (reset)
-    32'(queue_count) + 32'(first_push) + 32'(second_push) <= QUEUE_ROWS);
-
-  decision_on_even_cycle : assert property (@(posedge clk) disable iff (reset)
-    !go || !phase);
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      queue_not_full         : assert (32'(queue_count) + 32'(first_push) + 32'(second_push) <= QUEUE_ROWS);
+      decision_on_even_cycle : assert (!go || !phase);
+    end
+  end
 
 endmodule

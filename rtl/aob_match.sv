@@ -303,10 +303,17 @@ module aob_match
   end
 
   always_ff @(posedge clk) begin
-    promote_candidate <= entry_successor[release_entry];
-    promote_entry     <= promote_candidate;
-    promote_slot      <= entry_slot[promote_candidate];
-    promote_opcode    <= entry_opcode[promote_candidate];
+    if (release_valid) begin
+      promote_candidate <= entry_successor[release_entry];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (promote_pending) begin
+      promote_entry  <= promote_candidate;
+      promote_slot   <= entry_slot[promote_candidate];
+      promote_opcode <= entry_opcode[promote_candidate];
+    end
   end
 
   // ---------------------------------------------------------------------------

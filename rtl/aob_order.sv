@@ -59,10 +59,10 @@ module aob_order
   endfunction
 
   // ---------------------------------------------------------------- declarations
-  logic [4:0]  reserved_count [STREAMS];
-  logic [4:0]  write_pointer  [STREAMS];
-  logic [4:0]  read_pointer   [STREAMS];
-  logic [7:0]  head_slot      [STREAMS];
+  logic [4:0]         reserved_count [STREAMS];
+  logic [4:0]         write_pointer  [STREAMS];
+  logic [4:0]         read_pointer   [STREAMS];
+  logic [7:0]         head_slot      [STREAMS];
   logic [STREAMS-1:0] head_valid;
   logic [STREAMS-1:0] head_done;
 
@@ -75,57 +75,60 @@ module aob_order
   logic [STREAMS-1:0] head_take;
   logic [STREAMS-1:0] response_pop;
 
-  logic [1:0]  slot_state [SLOTS];
+  logic [1:0]       slot_state [SLOTS];
   logic [SLOTS-1:0] slot_done;
 
-  logic        push_refill_hit;
-  logic        push_direct;
-  logic        push_queue;
+  logic       push_direct;
+  logic       push_queue;
+  logic [7:0] push_row;
 
-  logic        refill_pick_valid;
-  logic [5:0]  refill_pick;
-  logic [5:0]  refill_last;
-  logic        refill_valid;
-  logic [5:0]  refill_stream;
-  logic [7:0]  refill_slot;
-  logic        refill_done;
+  logic       refill_pick_valid;
+  logic [5:0] refill_pick;
+  logic [5:0] refill_last;
+  logic       refill_valid;
+  logic [5:0] refill_stream;
+  logic [7:0] refill_slot;
+  logic       refill_done;
+  logic [7:0] refill_row;
+  logic [7:0] head_write_slot;
 
   logic        bank_enable     [BANKS];
   logic        bank_write      [BANKS];
   logic [7:0]  bank_address    [BANKS];
   logic [31:0] bank_read_data  [BANKS];
+  logic [31:0] bank_write_data;
 
   logic [PIPES-1:0] choice_free;
   logic [PIPES-1:0] choice_valid;
-  logic [4:0]  choice_index [PIPES];
-  logic [4:0]  choice_last  [PIPES];
+  logic [4:0]       choice_index [PIPES];
+  logic [4:0]       choice_last  [PIPES];
   logic [PIPES-1:0] pending_valid;
-  logic [7:0]  pending_slot [PIPES];
+  logic [7:0]       pending_slot [PIPES];
   logic [PIPES-1:0] pending_loading;
 
   logic [PIPES-1:0] read_preferred;
   logic [PIPES-1:0] read_pool;
-  logic        read_issue;
-  logic        read_select;
-  logic        read_turn;
-  logic        read_valid;
-  logic        read_pipe;
-  logic [7:0]  read_slot;
+  logic             read_issue;
+  logic             read_select;
+  logic             read_turn;
+  logic             read_valid;
+  logic             read_pipe;
+  logic [7:0]       read_slot;
 
   logic        result_enable;
   logic [7:0]  result_address;
   logic [63:0] result_read_data;
 
-  logic [1:0]  beat_state;
-  logic [88:0] beat;
+  logic [1:0]       beat_state;
+  logic [88:0]      beat;
   logic [PIPES-1:0] out_valid;
-  logic [88:0] out_beat [PIPES];
-  logic [7:0]  out_slot [PIPES];
+  logic [88:0]      out_beat [PIPES];
+  logic [7:0]       out_slot [PIPES];
   logic [PIPES-1:0] out_ready;
   logic [PIPES-1:0] accept;
 
-  logic        held_valid;
-  logic [7:0]  held_slot;
+  logic       held_valid;
+  logic [7:0] held_slot;
 
   // ---------------------------------------------------------------- stream room
   for (genvar stream = 0; stream < STREAMS; stream++) begin : g_room
@@ -141,15 +144,17 @@ module aob_order
   end
 
   // ---------------------------------------------------------------- push
-  // A push into an empty stream goes straight to the head register, unless a
-  // refill for that stream lands in the same cycle.
-  assign push_refill_hit = refill_valid && refill_stream == push_stream;
-  assign push_direct     = push_valid && !head_valid[push_stream] && queue_empty[push_stream] && !push_refill_hit;
-  assign push_queue      = push_valid && !push_direct;
+  // A push into an empty stream goes straight to the head register. It goes
+  // to the bank instead when any refill lands in the same cycle, so the head
+  // registers share one write bus.
+  assign push_direct = push_valid && !head_valid[push_stream] && queue_empty[push_stream] && !refill_valid;
+  assign push_queue  = push_valid && !push_direct;
+  assign push_row    = {push_stream[3:0], write_pointer[push_stream][3:0]};
 
   // ---------------------------------------------------------------- refill pick
   assign refill_pick_valid = phase && refill_need != '0;
   assign refill_pick       = round_robin(refill_need, refill_last);
+  assign refill_row        = {refill_pick[3:0], read_pointer[refill_pick][3:0]};
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -171,6 +176,8 @@ module aob_order
 
   // ---------------------------------------------------------------- queue banks
   // Bank k holds the streams whose {pipe, stream[4]} equals k, 16 rows each.
+  assign bank_write_data = {24'd0, push_slot};
+
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     logic push_here;
     logic refill_here;
@@ -179,26 +186,53 @@ module aob_order
     assign refill_here        = refill_pick_valid && refill_pick[5:4] == 2'(bank);
     assign bank_enable[bank]  = push_here || refill_here;
     assign bank_write[bank]   = push_here;
-    assign bank_address[bank] = push_here ? {push_stream[3:0], write_pointer[push_stream][3:0]}
-                                          : {refill_pick[3:0], read_pointer[refill_pick][3:0]};
-
-    aob_sram_256x32 u_queue_bank (
-      .clk        (clk),
-      .enable     (bank_enable[bank]),
-      .write      (bank_write[bank]),
-      .address    (bank_address[bank]),
-      .write_data ({24'd0, push_slot}),
-      .read_data  (bank_read_data[bank])
-    );
+    assign bank_address[bank] = push_here ? push_row : refill_row;
   end
+
+  aob_sram_256x32 u_queue_bank0 (
+    .clk        (clk),
+    .enable     (bank_enable[0]),
+    .write      (bank_write[0]),
+    .address    (bank_address[0]),
+    .write_data (bank_write_data),
+    .read_data  (bank_read_data[0])
+  );
+
+  aob_sram_256x32 u_queue_bank1 (
+    .clk        (clk),
+    .enable     (bank_enable[1]),
+    .write      (bank_write[1]),
+    .address    (bank_address[1]),
+    .write_data (bank_write_data),
+    .read_data  (bank_read_data[1])
+  );
+
+  aob_sram_256x32 u_queue_bank2 (
+    .clk        (clk),
+    .enable     (bank_enable[2]),
+    .write      (bank_write[2]),
+    .address    (bank_address[2]),
+    .write_data (bank_write_data),
+    .read_data  (bank_read_data[2])
+  );
+
+  aob_sram_256x32 u_queue_bank3 (
+    .clk        (clk),
+    .enable     (bank_enable[3]),
+    .write      (bank_write[3]),
+    .address    (bank_address[3]),
+    .write_data (bank_write_data),
+    .read_data  (bank_read_data[3])
+  );
 
   // ---------------------------------------------------------------- refill landing
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot_done
     assign slot_done[slot] = slot_state[slot] != 2'd0;
   end
 
-  assign refill_slot = bank_read_data[refill_stream[5:4]][7:0];
-  assign refill_done = slot_done[refill_slot] || (done_valid && done_slot == refill_slot);
+  assign refill_slot     = bank_read_data[refill_stream[5:4]][7:0];
+  assign refill_done     = slot_done[refill_slot] || (done_valid && done_slot == refill_slot);
+  assign head_write_slot = refill_valid ? refill_slot : push_slot;
 
   // ---------------------------------------------------------------- response choice
   for (genvar pipe = 0; pipe < PIPES; pipe++) begin : g_choice
@@ -266,7 +300,7 @@ module aob_order
     );
 
     always_ff @(posedge gated_clk) begin
-      slot_register <= head_from_refill[stream] ? refill_slot : push_slot;
+      slot_register <= head_write_slot;
     end
 
     assign head_slot[stream] = slot_register;
@@ -459,11 +493,14 @@ module aob_order
   end
 
   // ---------------------------------------------------------------- schedule checks
-  push_on_even:   assert property (@(posedge clk) disable iff (reset) push_valid |-> !phase);
-  done_on_even:   assert property (@(posedge clk) disable iff (reset) done_valid |-> !phase);
-  done_status_ok: assert property (@(posedge clk) disable iff (reset) done_valid |-> done_status != 2'd3);
-  held_drains:    assert property (@(posedge clk) disable iff (reset) !(held_valid && accept == 2'b11));
-  push_has_room:  assert property (@(posedge clk) disable iff (reset)
-                                   push_queue |-> write_pointer[push_stream] - read_pointer[push_stream] != 5'd16);
+  always @(posedge clk) begin
+    if (!reset) begin
+      push_on_even:   assert (!push_valid || !phase);
+      done_on_even:   assert (!done_valid || !phase);
+      done_status_ok: assert (!done_valid || done_status != 2'd3);
+      held_drains:    assert (!(held_valid && accept == 2'b11));
+      push_has_room:  assert (!push_queue || write_pointer[push_stream] - read_pointer[push_stream] != 5'd16);
+    end
+  end
 
 endmodule

@@ -44,17 +44,17 @@ module aob_regs_ahb
 
   localparam logic [9:0] LAST_WORD = REG_ERRORS[11:2];
 
-  state_t      state;
-  logic        core_reset;
-  logic        acknowledge_sync;
-  logic [1:0]  idle_count;
-  logic        link_idle;
-  logic        address_phase;
-  logic        transfer;
-  logic        transfer_bad;
-  logic        launch;
-  logic        complete;
-  logic        read_data_clk;
+  state_t     state;
+  logic       core_reset;
+  logic       acknowledge_sync;
+  logic [1:0] idle_count;
+  logic       link_idle;
+  logic       address_phase;
+  logic       transfer;
+  logic       transfer_bad;
+  logic       launch;
+  logic       complete;
+  logic       read_data_clk;
 
   // ---------------------------------------------------------------- synchronizers
   // The raw core reset sets this chain at once and releases it on clk_fabric,

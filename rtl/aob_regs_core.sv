@@ -52,15 +52,15 @@ module aob_regs_core
   logic        write_retry;
   logic        write_error;
 
-  logic [1:0]  requests_event;
-  logic [1:0]  responses_event;
-  logic        tlps_event;
-  logic        completions_event;
-  logic        replays_event;
-  logic        timeouts_event;
-  logic        unexpected_event;
-  logic        errors_event;
-  logic [5:0]  error_event;
+  logic [1:0] requests_event;
+  logic [1:0] responses_event;
+  logic       tlps_event;
+  logic       completions_event;
+  logic       replays_event;
+  logic       timeouts_event;
+  logic       unexpected_event;
+  logic       errors_event;
+  logic [5:0] error_event;
 
   logic [5:0]  error_status;
   logic [31:0] error_read;

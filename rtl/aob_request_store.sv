@@ -62,7 +62,9 @@ module aob_request_store (
   // ---------------------------------------------------------------- port schedule
   // Writes come on even cycles and reads on odd ones, so a collision means a
   // unit has lost its phase.
-  write_issue_apart: assert property (@(posedge clk) !(store_write && issue_read));
-  write_meta_apart:  assert property (@(posedge clk) !(store_write && meta_read));
+  always @(posedge clk) begin
+    write_issue_apart: assert (!(store_write && issue_read));
+    write_meta_apart:  assert (!(store_write && meta_read));
+  end
 
 endmodule

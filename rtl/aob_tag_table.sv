@@ -60,15 +60,6 @@ module aob_tag_table
   output logic                  reset_quarantine
 );
 
-  // ---------------------------------------------------------------------------
-  // Encodings
-  // ---------------------------------------------------------------------------
-
-  localparam logic [1:0] TAG_FREE        = 2'd0;
-  localparam logic [1:0] TAG_LIVE        = 2'd1;
-  localparam logic [1:0] TAG_QUARANTINED = 2'd2;
-  localparam logic [1:0] TAG_HELD        = 2'd3;
-
   localparam int ROW_SLOT_LSB   = 0;
   localparam int ROW_ENTRY_LSB  = 8;
   localparam int ROW_RETRY_LSB  = 15;
@@ -109,45 +100,63 @@ module aob_tag_table
   // Tag states
   // ---------------------------------------------------------------------------
 
-  logic [1:0] state [TAGS];
-  logic       sent  [TAGS];
+  // Each tag is free, live, quarantined or held (completed, waiting for its replay decision).
+  // The states are kept as one-hot flags, and free is the absence of all three.
+  logic [TAGS-1:0] live;
+  logic [TAGS-1:0] quarantined;
+  logic [TAGS-1:0] held;
+  logic [TAGS-1:0] sent;
 
+  logic [TAGS-1:0]     alloc_select;
+  logic [TAGS-1:0]     lookup_select;
+  logic [TAGS-1:0]     finish_select;
+  logic [TAGS-1:0]     action_select;
+  logic [TAGS-1:0]     read_select;
+  logic [TAGS-1:0]     write_select;
   logic                row_write;
   logic [TAG_BITS-1:0] row_write_tag;
-  logic                lookup_hit_action;
-  logic [1:0]          action_state;
+  logic [TAG_BITS-1:0] read_tag;
 
-  assign action_state      = state[action_tag];
-  assign lookup_hit_action = lookup_valid && (lookup_tag == action_tag);
-
-  // A completion in the same cycle wins over the scanner.
   always_comb begin
-    if (action_expire)
-      action_taken = action_valid && (action_state == TAG_LIVE) && !lookup_hit_action;
-    else
-      action_taken = action_valid && (action_state == TAG_QUARANTINED || action_state == TAG_HELD);
+    for (int index = 0; index < TAGS; index++) begin
+      alloc_select[index]  = alloc_valid && alloc_tag == TAG_BITS'(index);
+      lookup_select[index] = lookup_valid && lookup_tag == TAG_BITS'(index);
+      finish_select[index] = finish_valid && finish_tag == TAG_BITS'(index);
+      action_select[index] = action_tag == TAG_BITS'(index);
+      read_select[index]   = read_tag == TAG_BITS'(index);
+      write_select[index]  = row_write && row_write_tag == TAG_BITS'(index);
+    end
   end
 
-  for (genvar index = 0; index < TAGS; index++) begin : g_state
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        state[index] <= TAG_FREE;
-        sent[index]  <= 1'b0;
-      end else begin
-        if (alloc_valid && alloc_tag == TAG_BITS'(index))
-          state[index] <= TAG_LIVE;
-        else if (lookup_valid && lookup_tag == TAG_BITS'(index) && state[index] == TAG_LIVE)
-          state[index] <= TAG_HELD;
-        else if (finish_valid && finish_tag == TAG_BITS'(index))
-          state[index] <= TAG_FREE;
-        else if (action_taken && action_tag == TAG_BITS'(index))
-          state[index] <= action_expire ? TAG_QUARANTINED : TAG_FREE;
+  // Scanner decisions come on even cycles and completion lookups on odd ones, so a completion
+  // that beat the decision has already moved its tag out of live. A tag seen held by the scanner
+  // finished earlier or stays held for its replay.
+  logic action_live;
+  logic action_waiting;
 
-        if (alloc_valid && alloc_tag == TAG_BITS'(index))
-          sent[index] <= 1'b0;
-        else if (row_write && row_write_tag == TAG_BITS'(index))
-          sent[index] <= 1'b1;
-      end
+  assign action_live    = |(live & action_select);
+  assign action_waiting = |((quarantined | held) & action_select);
+  assign action_taken   = action_valid && (action_expire ? action_live : action_waiting);
+
+  logic [TAGS-1:0] expire_select;
+  logic [TAGS-1:0] release_select;
+  logic [TAGS-1:0] complete_select;
+
+  assign expire_select   = action_select & {TAGS{action_taken && action_expire}};
+  assign release_select  = action_select & {TAGS{action_taken && !action_expire}};
+  assign complete_select = lookup_select & live;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      live        <= '0;
+      quarantined <= '0;
+      held        <= '0;
+      sent        <= '0;
+    end else begin
+      live        <= (live & ~complete_select & ~expire_select) | alloc_select;
+      quarantined <= (quarantined & ~release_select) | expire_select;
+      held        <= (held & ~finish_select & ~release_select) | complete_select;
+      sent        <= (sent & ~alloc_select) | write_select;
     end
   end
 
@@ -164,7 +173,7 @@ module aob_tag_table
 
   always_comb begin
     for (int index = 0; index < TAGS; index++) begin
-      free_tags[index]      = (state[index] == TAG_FREE);
+      free_tags[index]      = !(live[index] || quarantined[index] || held[index]);
       level_valid[0][index] = free_tags[index];
       level_index[0][index] = TAG_BITS'(index);
     end
@@ -173,10 +182,12 @@ module aob_tag_table
         level_valid[level][index] = 1'b0;
         level_index[level][index] = '0;
       end
-      for (int index = 0; index < (TAGS >> level); index++) begin
-        level_valid[level][index] = level_valid[level-1][2*index] || level_valid[level-1][2*index+1];
-        level_index[level][index] = level_valid[level-1][2*index] ? level_index[level-1][2*index]
-                                                                 : level_index[level-1][2*index+1];
+      for (int index = 0; index < TAGS / 2; index++) begin
+        if (index < (TAGS >> level)) begin
+          level_valid[level][index] = level_valid[level-1][2*index] || level_valid[level-1][2*index+1];
+          level_index[level][index] = level_valid[level-1][2*index] ? level_index[level-1][2*index]
+                                                                   : level_index[level-1][2*index+1];
+        end
       end
     end
   end
@@ -228,7 +239,7 @@ module aob_tag_table
 
     aob_clock_gate u_row_gate (
       .clk         (clk),
-      .enable      (alloc_valid && alloc_tag == TAG_BITS'(index)),
+      .enable      (alloc_select[index]),
       .test_enable (scan_enable || reset),
       .gated_clk   (row_clock)
     );
@@ -242,9 +253,17 @@ module aob_tag_table
     assign tag_slot[index]  = row_slot;
   end
 
-  assign lookup_live  = (state[lookup_tag] == TAG_LIVE);
-  assign lookup_entry = tag_entry[lookup_tag];
-  assign lookup_slot  = tag_slot[lookup_tag];
+  // Rows are read as an AND-OR of the decoded tag, which maps onto AO cells.
+  always_comb begin
+    lookup_entry = '0;
+    lookup_slot  = '0;
+    for (int index = 0; index < TAGS; index++) begin
+      lookup_entry = lookup_entry | (tag_entry[index] & {ENTRY_BITS{lookup_select[index]}});
+      lookup_slot  = lookup_slot | (tag_slot[index] & {SLOT_BITS{lookup_select[index]}});
+    end
+  end
+
+  assign lookup_live = |(live & lookup_select);
 
   // ---------------------------------------------------------------------------
   // Tag row memory
@@ -282,22 +301,19 @@ module aob_tag_table
 
   logic [63:0] write_row;
   logic [63:0] read_row;
-  logic        memory_read;
-
-  assign memory_read = scan_read;
 
   always_comb begin
-    write_row                                  = '0;
-    write_row[ROW_SLOT_LSB   +: SLOT_BITS]     = pending_slot;
-    write_row[ROW_ENTRY_LSB  +: ENTRY_BITS]    = pending_entry;
-    write_row[ROW_RETRY_LSB  +: 4]             = pending_retry;
-    write_row[ROW_OPCODE_LSB +: 2]             = pending_opcode;
-    write_row[ROW_STAMP_LSB  +: 16]            = tick_count;
+    write_row                               = '0;
+    write_row[ROW_SLOT_LSB   +: SLOT_BITS]  = pending_slot;
+    write_row[ROW_ENTRY_LSB  +: ENTRY_BITS] = pending_entry;
+    write_row[ROW_RETRY_LSB  +: 4]          = pending_retry;
+    write_row[ROW_OPCODE_LSB +: 2]          = pending_opcode;
+    write_row[ROW_STAMP_LSB  +: 16]         = tick_count;
   end
 
   aob_sram_128x64 u_tag_store (
     .clk        (clk),
-    .enable     (row_write || memory_read),
+    .enable     (row_write || scan_read),
     .write      (row_write),
     .address    (row_write ? pending_tag : scan_tag),
     .write_data (write_row),
@@ -310,18 +326,17 @@ module aob_tag_table
 
   // State and sent flag are sampled in the cycle the row arrives, so they describe the same
   // allocation as the row.
-  logic                read_pending;
-  logic [TAG_BITS-1:0] read_tag;
+  logic read_pending;
 
   always_ff @(posedge clk) begin
     if (reset)
       read_pending <= 1'b0;
     else
-      read_pending <= memory_read;
+      read_pending <= scan_read;
   end
 
   always_ff @(posedge clk) begin
-    if (memory_read)
+    if (scan_read)
       read_tag <= scan_tag;
   end
 
@@ -332,10 +347,10 @@ module aob_tag_table
       scan_held        <= 1'b0;
       scan_sent        <= 1'b0;
     end else if (read_pending) begin
-      scan_live        <= (state[read_tag] == TAG_LIVE);
-      scan_quarantined <= (state[read_tag] == TAG_QUARANTINED);
-      scan_held        <= (state[read_tag] == TAG_HELD);
-      scan_sent        <= sent[read_tag];
+      scan_live        <= |(live & read_select);
+      scan_quarantined <= |(quarantined & read_select);
+      scan_held        <= |(held & read_select);
+      scan_sent        <= |(sent & read_select);
     end
   end
 
@@ -353,22 +368,16 @@ module aob_tag_table
   // Checks
   // ---------------------------------------------------------------------------
 
-  alloc_of_free_tag : assert property (@(posedge clk) disable iff (reset)
-    !alloc_valid || state[alloc_tag] == TAG_FREE);
-
-  alloc_on_even_cycle : assert property (@(posedge clk) disable iff (reset)
-    !alloc_valid || !phase);
-
-  finish_of_held_tag : assert property (@(posedge clk) disable iff (reset)
-    !finish_valid || state[finish_tag] == TAG_HELD);
-
-  finish_and_scanner_apart : assert property (@(posedge clk) disable iff (reset)
-    !(finish_valid && action_valid));
-
-  read_on_odd_cycle : assert property (@(posedge clk) disable iff (reset)
-    !scan_read || phase);
-
-  write_port_free : assert property (@(posedge clk) disable iff (reset)
-    !(sent_valid && pending_valid && !row_write));
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      alloc_of_free_tag        : assert (!(|(alloc_select & ~free_tags)));
+      alloc_on_even_cycle      : assert (!alloc_valid || !phase);
+      finish_of_held_tag       : assert (!(|(finish_select & ~held)));
+      lookup_and_scanner_apart : assert (!(lookup_valid && action_valid));
+      finish_and_release_apart : assert (!(|(finish_select & release_select)));
+      read_on_odd_cycle        : assert (!scan_read || phase);
+      write_port_free          : assert (!(sent_valid && pending_valid && !row_write));
+    end
+  end
 
 endmodule

@@ -106,7 +106,7 @@ module aob_timeout
   assign elapsed = tick - scan_stamp;
 
   // ---------------------------------------------------------------------------
-  // Decision
+  // Candidate
   // ---------------------------------------------------------------------------
 
   // A quarantine ends two ticks past twice the timeout, which covers the tick of lateness that
@@ -114,30 +114,67 @@ module aob_timeout
   logic expired;
   logic quarantine_over;
   logic retry_left;
-  logic replay_room;
-  logic needs_room;
-  logic room;
-  logic push_replay;
-  logic push_exhaust;
+  logic needs_result;
 
   assign expired         = (elapsed > 16'(timeout_ticks));
   assign quarantine_over = (elapsed > 16'(quarantine_ticks));
   assign retry_left      = (scan_retry < cfg_retry_limit);
-  assign room            = retry_left ? replay_room : !exhaust_valid;
-  assign needs_room      = scan_sent && ((scan_live && expired) || scan_held);
+  assign needs_result    = scan_sent && ((scan_live && expired) || scan_held);
 
-  assign action_valid  = row_ready && ((needs_room && room) || (scan_quarantined && quarantine_over));
-  assign action_tag    = row_tag;
-  assign action_expire = scan_live;
+  logic                  candidate_valid;
+  logic                  candidate_expire;
+  logic                  candidate_result;
+  logic                  candidate_retry_left;
+  logic [TAG_BITS-1:0]   candidate_tag;
+  logic [ENTRY_BITS-1:0] candidate_entry;
+  logic [SLOT_BITS-1:0]  candidate_slot;
+  logic [1:0]            candidate_opcode;
+  logic [3:0]            candidate_retry;
 
-  assign push_replay  = action_taken && needs_room && retry_left;
-  assign push_exhaust = action_taken && needs_room && !retry_left;
+  always_ff @(posedge clk) begin
+    if (reset)
+      candidate_valid <= 1'b0;
+    else
+      candidate_valid <= row_ready && (needs_result || (scan_quarantined && quarantine_over));
+  end
+
+  always_ff @(posedge clk) begin
+    if (row_ready) begin
+      candidate_expire     <= scan_live;
+      candidate_result     <= needs_result;
+      candidate_retry_left <= retry_left;
+      candidate_tag        <= row_tag;
+      candidate_entry      <= scan_entry;
+      candidate_slot       <= scan_slot;
+      candidate_opcode     <= scan_opcode;
+      candidate_retry      <= scan_retry + 4'd1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Decision
+  // ---------------------------------------------------------------------------
+
+  // The decision is applied on the even cycle after the row is judged. A result that finds its
+  // queue full is skipped, and the tag is judged again on the next scan.
+  logic replay_room;
+  logic room;
+  logic push_replay;
+  logic push_exhaust;
+
+  assign room          = candidate_retry_left ? replay_room : !exhaust_valid;
+  assign action_valid  = candidate_valid && (!candidate_result || room);
+  assign action_tag    = candidate_tag;
+  assign action_expire = candidate_expire;
+
+  assign push_replay  = action_taken && candidate_result && candidate_retry_left;
+  assign push_exhaust = action_taken && candidate_result && !candidate_retry_left;
 
   always_ff @(posedge clk) begin
     if (reset)
       ev_timeout <= 1'b0;
     else
-      ev_timeout <= action_taken && scan_live;
+      ev_timeout <= action_taken && candidate_expire;
   end
 
   // ---------------------------------------------------------------------------
@@ -151,10 +188,10 @@ module aob_timeout
     logic [3:0]            retry;
   } replay_t;
 
-  replay_t                    queue [QUEUE_DEPTH];
-  logic [1:0]                 queue_head;
-  logic [1:0]                 queue_tail;
-  logic [2:0]                 queue_count;
+  replay_t    queue [QUEUE_DEPTH];
+  logic [1:0] queue_head;
+  logic [1:0] queue_tail;
+  logic [2:0] queue_count;
 
   assign replay_room  = (queue_count != 3'(QUEUE_DEPTH));
   assign replay_valid = (queue_count != 3'd0);
@@ -175,13 +212,16 @@ module aob_timeout
 
   always_ff @(posedge clk) begin
     if (push_replay)
-      queue[queue_tail] <= '{entry: scan_entry, slot: scan_slot, opcode: scan_opcode, retry: scan_retry + 4'd1};
+      queue[queue_tail] <= {candidate_entry, candidate_slot, candidate_opcode, candidate_retry};
   end
 
-  assign replay_entry  = queue[queue_head].entry;
-  assign replay_slot   = queue[queue_head].slot;
-  assign replay_opcode = queue[queue_head].opcode;
-  assign replay_retry  = queue[queue_head].retry;
+  replay_t queue_head_row;
+
+  assign queue_head_row = queue[queue_head];
+  assign replay_entry   = queue_head_row.entry;
+  assign replay_slot    = queue_head_row.slot;
+  assign replay_opcode  = queue_head_row.opcode;
+  assign replay_retry   = queue_head_row.retry;
 
   // ---------------------------------------------------------------------------
   // Retry-exhausted result
@@ -198,8 +238,8 @@ module aob_timeout
 
   always_ff @(posedge clk) begin
     if (push_exhaust) begin
-      exhaust_entry <= scan_entry;
-      exhaust_slot  <= scan_slot;
+      exhaust_entry <= candidate_entry;
+      exhaust_slot  <= candidate_slot;
     end
   end
 
@@ -207,10 +247,11 @@ module aob_timeout
   // Checks
   // ---------------------------------------------------------------------------
 
-  take_of_valid_replay : assert property (@(posedge clk) disable iff (reset)
-    !replay_take || replay_valid);
-
-  take_of_valid_result : assert property (@(posedge clk) disable iff (reset)
-    !exhaust_take || exhaust_valid);
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      take_of_valid_replay : assert (!replay_take || replay_valid);
+      take_of_valid_result : assert (!exhaust_take || exhaust_valid);
+    end
+  end
 
 endmodule
