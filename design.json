@@ -57,7 +57,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=peak",
+      "+test=latency",
+      "+test=chains",
+      "+test=status",
+      "+test=timeout",
+      "+test=credits",
+      "+test=full",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=registers",
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/plan.rst",

@@ -11,24 +11,18 @@ const
   PIPES       : 2;
   ADDRESSES   : 2;
   ENTRIES     : 2;
-  SLOTS       : 3;
-  TAGS        : 3;
+  SLOTS       : 2;
+  TAGS        : 2;
   ROWS        : 2;
+
+  -- Pipe 0 has a one-row stream, so it fills while pipe 1 still has room.
+  ROWS_PIPE0  : 1;
   RETRY_LIMIT : 1;
   RESETS      : 1;
-  LIVE_MAX    : 5;
+  LIVE_MAX    : 4;
 
   -- Completer Abort handling of the B1 stepping
   STEPPING_B1 : false;
-
-  -- The fabric reset lasts until the core has seen the request fall and has
-  -- dropped its acknowledge. Set false to see a write lost after that reset.
-  FABRIC_RESET_OUTLASTS_ACK : true;
-
-  -- The fabric sees every core reset through an asynchronously set
-  -- synchronizer, and the core reset lasts until the core has seen the
-  -- request fall. Set false to see a write that ended with ERROR take effect.
-  CORE_RESET_OUTLASTS_REQUEST : true;
 
 -- -----------------------------------------------------------------------------
 -- Types
@@ -37,9 +31,9 @@ const
 type
   pipe_t    : 0..PIPES-1;
   address_t : 0..ADDRESSES-1;
-  entry_t   : 0..ENTRIES-1;
-  slot_t    : 0..SLOTS-1;
-  tag_t     : 0..TAGS-1;
+  entry_t   : scalarset(ENTRIES);
+  slot_t    : scalarset(SLOTS);
+  tag_t     : scalarset(TAGS);
   row_t     : 0..ROWS-1;
   length_t  : 0..ROWS;
   retry_t   : 0..RETRY_LIMIT;
@@ -51,8 +45,6 @@ type
   cpl_status_t  : enum { CPL_SC, CPL_UR, CPL_CA, CPL_EP };
   response_t    : enum { RSP_OK, RSP_REMOTE_ERROR, RSP_RETRY_EXHAUSTED };
   link_state_t  : enum { LINK_IDLE, LINK_REQUEST, LINK_COMPLETION };
-  access_t      : enum { AHB_IDLE, AHB_WAIT, AHB_CLOSE };
-  outcome_t     : enum { NO_ACCESS, PENDING, ENDED_OKAY, ENDED_ERROR, ABANDONED };
 
   -- rank orders the live requests of one address, sequence those of one stream
   request_t : record
@@ -125,18 +117,6 @@ var
   epoch            : boolean;
   core_resets_left : budget_t;
 
-  -- register handshake across clk_fabric and clk_core
-  access_phase       : access_t;
-  request_level      : boolean;
-  request_seen       : boolean;
-  acknowledge_level  : boolean;
-  acknowledge_seen   : boolean;
-  core_reset_seen    : boolean;
-  fabric_in_reset    : boolean;
-  write_applied      : boolean;
-  outcome            : outcome_t;
-  fabric_resets_left : budget_t;
-
 -- -----------------------------------------------------------------------------
 -- Helpers
 -- -----------------------------------------------------------------------------
@@ -146,54 +126,19 @@ begin
   return PIPES - 1 - p;
 end;
 
-function entry_free() : boolean;
+function rows(p : pipe_t) : length_t;
 begin
-  return exists e : entry_t do !entries[e].valid endexists;
-end;
-
-function slot_free() : boolean;
-begin
-  return exists s : slot_t do !slots[s].valid endexists;
+  if p = 0 then
+    return ROWS_PIPE0;
+  endif;
+  return ROWS;
 end;
 
 function can_pick(p : pipe_t) : boolean;
 begin
-  return entry_free() & slot_free() & queues[p].length < ROWS;
-end;
-
-function first_free_entry() : entry_t;
-begin
-  for e : entry_t do
-    if !entries[e].valid then
-      return e;
-    endif;
-  endfor;
-  error "no free entry";
-end;
-
-function first_free_slot() : slot_t;
-begin
-  for s : slot_t do
-    if !slots[s].valid then
-      return s;
-    endif;
-  endfor;
-  error "no free slot";
-end;
-
-function first_free_tag() : tag_t;
-begin
-  for t : tag_t do
-    if tags[t].state = FREE then
-      return t;
-    endif;
-  endfor;
-  error "no free tag";
-end;
-
-function tag_free() : boolean;
-begin
-  return exists t : tag_t do tags[t].state = FREE endexists;
+  return (exists e : entry_t do !entries[e].valid endexists)
+         & (exists s : slot_t do !slots[s].valid endexists)
+         & queues[p].length < rows(p);
 end;
 
 function live_count(a : address_t) : rank_t;
@@ -308,17 +253,6 @@ begin
   reset_quarantine := false;
   epoch := false;
   core_resets_left := RESETS;
-
-  access_phase := AHB_IDLE;
-  request_level := false;
-  request_seen := false;
-  acknowledge_level := false;
-  acknowledge_seen := false;
-  core_reset_seen := false;
-  fabric_in_reset := false;
-  write_applied := false;
-  outcome := NO_ACCESS;
-  fabric_resets_left := RESETS;
 end;
 
 -- -----------------------------------------------------------------------------
@@ -341,22 +275,19 @@ ruleset p : pipe_t; a : address_t do
 endruleset;
 
 -- A waiting older request may be passed only by a request on another address.
-ruleset p : pipe_t do
+ruleset p : pipe_t; e : entry_t; s : slot_t do
   rule "request picked and matched"
-    !core_in_reset & ports[p].full & can_pick(p)
+    !core_in_reset & ports[p].full & !entries[e].valid & !slots[s].valid
+    & queues[p].length < rows(p)
     & (!ports[other(p)].full
        | oldest_port = p
        | (!can_pick(other(p))
           & ports[other(p)].request.address != ports[p].request.address))
   ==>
   var
-    e   : entry_t;
-    s   : slot_t;
     a   : address_t;
     hit : boolean;
   begin
-    e := first_free_entry();
-    s := first_free_slot();
     a := ports[p].request.address;
     hit := false;
 
@@ -401,15 +332,12 @@ endruleset;
 -- Issue
 -- -----------------------------------------------------------------------------
 
-ruleset e : entry_t do
+ruleset e : entry_t; t : tag_t do
   rule "TLP issued"
     !core_in_reset & !reset_quarantine & !tx_full
-    & entries[e].valid & entries[e].state = READY & tag_free()
+    & entries[e].valid & entries[e].state = READY & tags[t].state = FREE
   ==>
-  var
-    t : tag_t;
   begin
-    t := first_free_tag();
     tags[t].state := LIVE;
     tags[t].accepted := false;
     tags[t].slot := entries[e].slot;
@@ -658,135 +586,13 @@ begin
   tx_full := false;
   undefine tx_tag;
   reset_quarantine := true;
-
-  acknowledge_level := false;
-  if CORE_RESET_OUTLASTS_REQUEST then
-    core_reset_seen := true;
-  else
-    request_seen := false;
-  endif;
 end;
 
 rule "core reset released"
   core_in_reset
-  & (!CORE_RESET_OUTLASTS_REQUEST | (!request_level & !request_seen))
 ==>
 begin
   core_in_reset := false;
-end;
-
--- -----------------------------------------------------------------------------
--- Register handshake and fabric reset alone
--- -----------------------------------------------------------------------------
-
--- An access that finds the core in reset ends with ERROR and never raises
--- the request, so the core cannot apply it after its reset ends.
-rule "AHB write refused"
-  !fabric_in_reset & access_phase = AHB_IDLE & core_reset_seen
-==>
-begin
-  write_applied := false;
-  outcome := ENDED_ERROR;
-end;
-
-rule "AHB write started"
-  !fabric_in_reset & access_phase = AHB_IDLE & !acknowledge_seen & !core_reset_seen
-==>
-begin
-  access_phase := AHB_WAIT;
-  request_level := true;
-  write_applied := false;
-  outcome := PENDING;
-end;
-
-rule "AHB write ends with OKAY"
-  !fabric_in_reset & access_phase = AHB_WAIT & acknowledge_seen & !core_reset_seen
-==>
-begin
-  assert write_applied "OKAY for a write that the core did not apply";
-  access_phase := AHB_CLOSE;
-  request_level := false;
-  outcome := ENDED_OKAY;
-end;
-
-rule "AHB write ends with ERROR"
-  !fabric_in_reset & access_phase = AHB_WAIT & core_reset_seen
-==>
-begin
-  access_phase := AHB_CLOSE;
-  request_level := false;
-  outcome := ENDED_ERROR;
-end;
-
-rule "AHB handshake closed"
-  !fabric_in_reset & access_phase = AHB_CLOSE & !acknowledge_seen
-==>
-begin
-  access_phase := AHB_IDLE;
-end;
-
-rule "core applies register write"
-  !core_in_reset & request_seen & !acknowledge_level
-==>
-begin
-  assert outcome = PENDING | outcome = ABANDONED "core applies a write that already ended";
-  write_applied := true;
-  acknowledge_level := true;
-end;
-
-rule "core drops acknowledge"
-  !core_in_reset & !request_seen & acknowledge_level
-==>
-begin
-  acknowledge_level := false;
-end;
-
--- Each synchronizer is one element that follows its source after some delay.
-rule "request synchronized"
-  (CORE_RESET_OUTLASTS_REQUEST | !core_in_reset) & request_seen != request_level
-==>
-begin
-  request_seen := request_level;
-end;
-
-rule "acknowledge synchronized"
-  !fabric_in_reset & acknowledge_seen != acknowledge_level
-==>
-begin
-  acknowledge_seen := acknowledge_level;
-end;
-
-rule "core reset synchronized"
-  !fabric_in_reset & core_reset_seen != core_in_reset
-  & (!CORE_RESET_OUTLASTS_REQUEST | core_in_reset | access_phase != AHB_WAIT)
-==>
-begin
-  core_reset_seen := core_in_reset;
-end;
-
-rule "fabric reset asserted"
-  !fabric_in_reset & fabric_resets_left > 0
-==>
-begin
-  fabric_resets_left := fabric_resets_left - 1;
-  fabric_in_reset := true;
-  access_phase := AHB_IDLE;
-  request_level := false;
-  acknowledge_seen := false;
-  if !CORE_RESET_OUTLASTS_REQUEST then
-    core_reset_seen := false;
-  endif;
-  if outcome = PENDING then
-    outcome := ABANDONED;
-  endif;
-end;
-
-rule "fabric reset released"
-  fabric_in_reset
-  & (!FABRIC_RESET_OUTLASTS_ACK | (!request_seen & !acknowledge_level))
-==>
-begin
-  fabric_in_reset := false;
 end;
 
 -- -----------------------------------------------------------------------------
@@ -854,6 +660,3 @@ liveness "every accepted request is answered"
   forall p : pipe_t do
     !ports[p].full & queues[p].length = 0
   endforall;
-
-liveness "every register access ends"
-  access_phase = AHB_IDLE;

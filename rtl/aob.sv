@@ -199,6 +199,7 @@ module aob
 
   logic [7:0]             cfg_timeout;
   logic [3:0]             cfg_retry_limit;
+  logic                   cfg_end_quarantine;
 
   logic [1:0]             ev_request_accepted;
   logic                   ev_tlp_accepted;
@@ -392,7 +393,8 @@ module aob
     .action_taken     (action_taken),
     .tick             (tick),
     .tags_busy        (tags_busy),
-    .reset_quarantine (reset_quarantine)
+    .reset_quarantine (reset_quarantine),
+    .end_quarantine   (cfg_end_quarantine)
   );
 
   aob_timeout u_timeout (
@@ -531,6 +533,7 @@ module aob
     .access_read_data       (access_read_data),
     .cfg_timeout            (cfg_timeout),
     .cfg_retry_limit        (cfg_retry_limit),
+    .cfg_end_quarantine     (cfg_end_quarantine),
     .ev_request_accepted    (ev_request_accepted),
     .ev_tlp_accepted        (ev_tlp_accepted),
     .ev_completion_accepted (ev_completion_accepted),

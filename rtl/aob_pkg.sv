@@ -86,6 +86,7 @@ package aob_pkg;
   localparam logic [11:0] REG_TIMEOUTS    = 12'h028;
   localparam logic [11:0] REG_UNEXPECTED  = 12'h02C;
   localparam logic [11:0] REG_ERRORS      = 12'h030;
+  localparam logic [11:0] REG_CONTROL     = 12'h034;
 
   localparam logic [31:0] ID_VALUE = 32'h414F_4201;
 
@@ -95,6 +96,8 @@ package aob_pkg;
   localparam int ERR_COMPLETER_ABORT = 3;
   localparam int ERR_POISONED        = 4;
   localparam int ERR_TIMEOUT         = 5;
+
+  localparam int CONTROL_END_QUARANTINE = 0;
 
   // ---------------------------------------------------------------- address hash
   function automatic logic [HASH_BITS-1:0] aob_hash(input logic [63:0] address);

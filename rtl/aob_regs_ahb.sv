@@ -42,7 +42,7 @@ module aob_regs_ahb
     ERROR_SECOND
   } state_t;
 
-  localparam logic [9:0] LAST_WORD = REG_ERRORS[11:2];
+  localparam logic [9:0] LAST_WORD = REG_CONTROL[11:2];
 
   state_t     state;
   logic       core_reset;

@@ -22,6 +22,7 @@ module aob_regs_core
   // configuration
   output logic [7:0]  cfg_timeout,
   output logic [3:0]  cfg_retry_limit,
+  output logic        cfg_end_quarantine,
 
   // events and levels
   input  logic [1:0]  ev_request_accepted,
@@ -129,6 +130,15 @@ module aob_regs_core
   assign write_timeout = access && access_write && offset == REG_TIMEOUT;
   assign write_retry   = access && access_write && offset == REG_RETRY;
   assign write_error   = access && access_write && offset == REG_ERROR;
+
+  // CONTROL reads as zero. Writing bit 0 ends the reset quarantine, which software
+  // may do when it knows the controller owes no completion (after power-up).
+  always_ff @(posedge clk) begin
+    if (reset)
+      cfg_end_quarantine <= 1'b0;
+    else
+      cfg_end_quarantine <= access && access_write && offset == REG_CONTROL && access_write_data[CONTROL_END_QUARANTINE];
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -57,7 +57,8 @@ module aob_tag_table
   // timer and status
   output logic [15:0]           tick,
   output logic [7:0]            tags_busy,
-  output logic                  reset_quarantine
+  output logic                  reset_quarantine,
+  input  logic                  end_quarantine
 );
 
   localparam int ROW_SLOT_LSB   = 0;
@@ -89,7 +90,7 @@ module aob_tag_table
   always_ff @(posedge clk) begin
     if (reset)
       quarantine_active <= 1'b1;
-    else if (tick_count == 16'(RESET_QUARANTINE_TICKS))
+    else if (tick_count == 16'(RESET_QUARANTINE_TICKS) || end_quarantine)
       quarantine_active <= 1'b0;
   end
 
