@@ -55,7 +55,8 @@ The sizes that verification needs are listed in the following table.
      - Unit of ``TIMEOUT``, counted on ``clk_core``
    * - Reset quarantine
      - 65,536 cycles
-     - Time after a core reset in which no TLP is issued
+     - Time after a core reset in which no TLP is issued, unless ``CONTROL``
+       ends it
 
 Ports
 =====
@@ -350,8 +351,9 @@ those of the PCI Express Base Specification, Completion Status field.
      - Reserved
 
 Each completion on a live tag is put in one of the classes of the following
-table. The first row that matches decides. A completion on a tag that is free
-or quarantined is in the Unexpected class, whatever its status.
+table. The first row that matches decides. A completion on a tag that is
+free, quarantined, or already completed is in the Unexpected class, whatever
+its status.
 
 .. list-table::
    :header-rows: 1
@@ -368,7 +370,7 @@ or quarantined is in the Unexpected class, whatever its status.
      - Value returned with status OK
    * - CA, stepping A0
      - Replay
-     - Replayed with a new tag while retries remain
+     - Replayed with a new tag while retries remain, ERROR bit 2 set
    * - CA, stepping B1
      - Error
      - Remote access error without replay, ERROR bit 3 set
@@ -427,16 +429,23 @@ Each pipe holds at most one accepted request that has not yet been picked, so
 ``tp_reqN_ready`` is low in at least the cycle after each acceptance on pipe
 N. Both pipes may accept a request at the same edge.
 
+The bridge takes at most one completion every two cycles, so
+``pcie_cpl_ready`` is high in every other cycle at most. It also stays low
+while a retry-exhausted result from the timeout scanner waits for the
+completion path. Which cycles carry ready is fixed by the core reset
+(section 8.1).
+
 Rates and Latency
 -----------------
 
 The rates and latencies that the bridge must reach are given in the following
-table, with the limit for each. A latency counts clock edges from the edge at
-which the first beat is transferred to the first edge at which the second
-port's valid is high with the resulting beat. "Without contention" means that
-the other ports are idle, ``pcie_tx_ready`` and ``tp_rspN_ready`` are high,
-credits are available, the request has no same-address predecessor, and its
-response is the oldest of its stream.
+table, with the limit for each. A latency is the number of cycles from the
+cycle in which the first port has both valid and ready high for the beat to
+the first cycle in which the second port's valid is high with the resulting
+beat. "Without contention" means that the other ports are idle,
+``pcie_tx_ready`` and ``tp_rspN_ready`` are high, credits are available, the
+request has no same-address predecessor, and its response is the oldest of
+its stream.
 
 .. list-table::
    :header-rows: 1
@@ -600,13 +609,15 @@ Replay, Timeout and Errors
 
 Let T be the completion timeout in cycles, 256 times ``TIMEOUT`` (a
 ``TIMEOUT`` of 0 counts as 1). The timeout of a TLP starts when ``pcie_tx``
-accepts it, at edge a. A TLP that ``pcie_tx_ready`` holds back does not time
-out. If no completion has been taken for the TLP, it is declared timed out at
-a cycle d with a + T - 255 <= d <= a + T + 512. Its tag is then quarantined
-for one more timeout interval, and it is not given out again before
-d + T - 255. A new ``TIMEOUT`` applies to all live TLPs from the cycle in
-which the write takes effect, and a new ``RETRY`` to the retry decisions made
-after it.
+accepts it, in cycle a. A TLP that ``pcie_tx_ready`` holds back does not
+time out. If no completion has been taken for the TLP, it is declared timed
+out in a cycle d with a + T - 255 <= d <= a + T + 515. The upper bound grows
+by 256 cycles for each pass of the timeout scanner that finds four replays
+already waiting to be sent, or a final timeout result still waiting for the
+completion path. The tag is then quarantined for one more timeout interval,
+and it is not given out again before d + T - 255. A new ``TIMEOUT`` applies to
+all live TLPs from the cycle in which the write takes effect, and a new
+``RETRY`` to the retry decisions made after it.
 
 A request that gets a Replay completion or a timeout is sent again with a new
 tag while its retry count is below ``RETRY``. The first TLP has a retry count
@@ -614,6 +625,12 @@ of 0, so a request is sent at most 1 + ``RETRY`` times. When the count has
 reached ``RETRY``, the request ends with status 2 (retry exhausted). Note that
 a replayed FetchAdd or CAS is applied twice at the host if the first attempt
 reached memory, and this is the defined behaviour of replay.
+
+A Replay completion does not start the replay at once. Its tag is held until
+the timeout scanner next reads it, which takes up to 256 cycles, so the replay
+TLP becomes valid on ``pcie_tx`` up to about 260 cycles after the completion,
+later when other replays are waiting. A retry-exhausted response after a
+Replay completion takes the same path.
 
 The outcome of each completion and timeout is given in the following table,
 with the registers that change (section 7).
@@ -633,13 +650,14 @@ with the registers that change (section 7).
      - COMPLETIONS, REPLAYS, ERROR[4]
    * - Replay completion (CA, A0), retries left
      - Replay TLP with a new tag
-     - COMPLETIONS, REPLAYS
+     - COMPLETIONS, REPLAYS, ERROR[2]
    * - Timeout, retries left
      - Tag quarantined, replay TLP with a new tag
      - TIMEOUTS, REPLAYS, ERROR[5]
    * - Replay completion, no retries left
      - Response with status 2 and value 0, request ends
-     - COMPLETIONS, ERRORS, ERROR[1], and ERROR[4] for EP
+     - COMPLETIONS, ERRORS, ERROR[1], with ERROR[4] for EP or ERROR[2] for
+       CA in A0
    * - Timeout, no retries left
      - Tag quarantined, response with status 2 and value 0, request ends
      - TIMEOUTS, ERRORS, ERROR[1], ERROR[5]
@@ -649,7 +667,7 @@ with the registers that change (section 7).
    * - Error completion (CA, B1)
      - Response with status 1 and value 0, request ends
      - COMPLETIONS, ERRORS, ERROR[3]
-   * - Completion on a free or quarantined tag
+   * - Completion on a free, quarantined or already completed tag
      - Dropped, no request is affected
      - COMPLETIONS, UNEXPECTED, ERROR[0]
 
@@ -716,11 +734,13 @@ The registers are reached through the AHB-Lite slave, which follows the AMBA
 * Registers are 32 bits wide, and only word accesses (``ahb_hsize`` 010)
   are served. NONSEQ and SEQ transfers are both served as single transfers.
 * IDLE and BUSY transfers get a zero-wait OKAY response.
-* A non-word access, or an access to an unmapped offset (0x034 and above),
-  gets a two-cycle ERROR response and has no effect.
+* A non-word access, an address with ``ahb_haddr[1:0]`` not zero, or an
+  access to an unmapped offset (0x038 and above) gets a two-cycle ERROR
+  response and has no effect.
 * A write to a RO register is ignored with an OKAY response.
 * A mapped access crosses to ``clk_core``, so ``ahb_hreadyout`` is low for up
-  to 16 ``clk_fabric`` cycles while it does. A write takes effect in
+  to 16 ``clk_fabric`` cycles while it does, and up to 32 for the first
+  access after a fabric reset (section 8.2). A write takes effect in
   ``clk_core`` before the response, and a read returns the ``clk_core`` value
   as of one cycle within the access.
 * An access made while the core logic is in reset ends with an ERROR response
@@ -806,10 +826,22 @@ are ignored on write.
      - RO
      - 0x00000000
      - Error responses (status 1 and 2)
+   * - 0x034
+     - CONTROL
+     - WO
+     - 0x00000000
+     - [0] write 1 to end the reset quarantine. Reads 0.
 
 The counters are 32 bits wide and wrap. Because a read samples a moving
 counter at one cycle of the access, tests compare counters while the ports
 are idle.
+
+A write of 1 to ``CONTROL`` bit 0 ends a running reset quarantine at once, and
+``STATUS[25]`` reads 0 after it. Software may do this only when it knows that
+the controller owes no completion, as after power-up when the controller was
+reset too. The write has no effect when no quarantine is running, and it does
+not shorten the quarantine of a later core reset. The other bits of
+``CONTROL`` are ignored.
 
 The fields of STATUS are listed in the following table. When all responses
 have been accepted, no quarantine is running and the ports have been idle for
@@ -826,7 +858,8 @@ have been accepted, no quarantine is running and the ports have been idle for
    * - 16:8
      - Slots in use
    * - 24:17
-     - Tags not free (live or quarantined after a timeout)
+     - Tags not free (live, completed and waiting for the replay decision, or
+       quarantined after a timeout)
    * - 25
      - Reset quarantine running
 
@@ -841,11 +874,12 @@ leaves the bit set.
    * - Bit
      - Set by
    * - 0
-     - A completion on a free or quarantined tag
+     - A completion on a free, quarantined or already completed tag
    * - 1
      - A request ending with retry exhausted
    * - 2
-     - A completion with status UR, CRS or a reserved code (and not EP)
+     - A completion with status UR, CRS or a reserved code, and in A0 also
+       CA (in each case not EP)
    * - 3
      - A completion with status CA (and not EP), in B1 only. Reads 0 in A0.
    * - 4
@@ -857,13 +891,18 @@ Resets
 ======
 
 Each reset input is asserted asynchronously and released through a reset
-synchronizer of its clock, so the clock must run while the reset is
-asserted. Both resets are asserted at power-up and must be held low for at
-least 4 cycles of their clock. Edges are counted as the rising edges of the
+synchronizer of its own clock. Edges are counted as the rising edges of the
 domain's clock after the reset input changes, the first one being edge 1. The
-domain's registers take their reset values at edge 3 after the input falls and
-hold them through edge 4 after it rises, and the domain works normally from
-edge 5.
+domain's registers take their reset values at edge 3 after the input falls
+and hold them through edge 4 after it rises, and the domain works normally
+from edge 5. A pulse shorter than three edges still reaches the registers at
+edge 3, because the first two flops of the synchronizer are set
+asynchronously.
+
+Both resets are asserted at power-up. ``rst_core_n`` must be held low for at
+least 4 ``clk_core`` cycles and ``rst_fabric_n`` for at least 1
+``clk_fabric`` cycle. The longer core pulse is needed by the register
+handshake (section 8.1).
 
 Core Reset Alone
 ----------------
@@ -871,7 +910,7 @@ Core Reset Alone
 A core reset alone drops all outstanding requests and returns the
 ``clk_core`` domain to its reset state, while the AHB-Lite slave and the
 pass-through keep running. Port behaviour during and after it is given in the
-following table.
+following table, with edges counted on ``clk_core``.
 
 .. list-table::
    :header-rows: 1
@@ -881,27 +920,31 @@ following table.
      - During the reset
      - After the reset
    * - ``tp_reqN``
-     - Ready low from edge 3. A request accepted at or before edge 3 is
-       dropped without a response.
-     - Ready can be high from edge 5, so the first request can be
+     - Ready low after edge 3. A request transferred at edge 3 or earlier
+       that has not been answered is dropped without a response.
+     - Ready can be high after edge 5, so the first request can be
        transferred at edge 6. Requests are accepted and held while the
        reset quarantine runs.
    * - ``tp_rspN``
-     - Valid low. A response not yet accepted is withdrawn and not given later.
+     - Valid low after edge 3. A response not yet transferred is withdrawn
+       and not given later.
      - Responses only to requests accepted after the reset
    * - ``pcie_tx``
-     - Valid low. A TLP not yet accepted is withdrawn.
-     - No TLP is valid for 65,536 cycles after edge 4 (the reset quarantine,
-       shown in STATUS[25]).
+     - Valid low after edge 3. A TLP not yet transferred is withdrawn.
+     - No TLP is valid until 65,536 cycles after edge 4 (the reset
+       quarantine, shown in STATUS[25]), unless ``CONTROL`` ends the
+       quarantine earlier.
    * - ``pcie_cpl``
-     - Ready low
-     - Completions are accepted. A completion for a TLP sent before the reset
-       is dropped as unexpected and changes no response.
+     - Ready low after edge 3
+     - Ready can be high only in the cycles after edges 6, 8, 10 and so on,
+       so the first completion can be transferred at edge 7. A completion for
+       a TLP sent before the reset is dropped as unexpected and changes no
+       response.
    * - ``pcie_np_hdr_credit``
      - Ignored
      - Read again, with the in-flight count at 0
    * - ``ahb_*``
-     - Each access ends with an ERROR response, as below
+     - Accesses end with an ERROR response, as below
      - Registers hold their reset values, and counters and ERROR count from
        0.
    * - ``dmaw_*``
@@ -913,19 +956,39 @@ before the reset within the reset quarantine. The reset quarantine equals the
 longest programmable timeout (255 ticks) rounded up to 256 ticks, whatever
 ``TIMEOUT`` held.
 
-The AHB-Lite slave learns of the core reset through a synchronizer, so an
-access near either edge of the reset may end with OKAY or with ERROR, and
-which one is free. An access that starts at least 8 ``clk_fabric`` cycles
-after ``rst_core_n`` falls and before it rises ends with ERROR. An access that
-starts 16 ``clk_fabric`` cycles or more after ``rst_core_n`` rises is served
-normally. A write that ends with ERROR may have taken effect, but the core
-reset returns the register to its reset value in either case.
+The AHB-Lite slave has its own synchronizer of ``rst_core_n`` on
+``clk_fabric``, also set asynchronously, so it sees every core reset. Counted
+on ``clk_fabric``, its view of the core reset is asserted from edge 3 after
+``rst_core_n`` falls through edge 4 after it rises. The outcome of an access
+depends on where its address phase falls, as the following table shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Address phase taken at
+     - Outcome
+   * - Before ``clk_fabric`` edge 2 after ``rst_core_n`` falls, for an
+       access still in progress
+     - OKAY when the core answers before the slave's view of the reset is
+       asserted, else ERROR. Which one happens is free.
+   * - ``clk_fabric`` edge 2 after the fall through edge 4 after the rise
+     - ERROR
+   * - ``clk_fabric`` edge 5 after the rise, or later
+     - Served normally
+
+A write that ends with OKAY has taken effect, and the core reset may then
+return the register to its reset value. A write that ends with ERROR never
+takes effect. The core side ignores a request that it finds already raised
+when its reset ends, until it has seen the request fall, so a write refused
+with ERROR cannot be applied late.
 
 Fabric Reset Alone
 ------------------
 
 A fabric reset alone resets the control state of the AHB-Lite slave and
-nothing else. Port behaviour is given in the following table.
+nothing else. Port behaviour is given in the following table, with edges
+counted on ``clk_fabric``.
 
 .. list-table::
    :header-rows: 1
@@ -938,11 +1001,10 @@ nothing else. Port behaviour is given in the following table.
      - Not affected, and traffic keeps running
      - Not affected
    * - ``ahb_hreadyout``, ``ahb_hresp``
-     - High and OKAY. The slave takes no address phase while
+     - High and OKAY after edge 3. The slave takes no address phase while
        ``rst_fabric_n`` is low or before edge 5 after it rises, so the
        master must keep it deselected then.
-     - An address phase can be taken from edge 5 on. It may get wait states
-       while a core write from before the reset finishes.
+     - An address phase can be taken from edge 5 on.
    * - Registers
      - Configuration and ERROR keep their values, and counters keep
        counting.
@@ -953,3 +1015,10 @@ is a write, the register either takes the whole written value or keeps its
 old one. The write is not applied in part, because the address, write flag
 and write data that cross to ``clk_core`` are held in registers without
 reset.
+
+The core side can still acknowledge an abandoned access after the fabric
+reset ends. To keep that acknowledge from ending the next access, the slave
+passes a new access to ``clk_core`` only after three ``clk_fabric`` cycles in
+which it has seen no acknowledge. The first access after a fabric reset
+therefore can take up to 32 wait states, and it is applied before it ends
+with OKAY.

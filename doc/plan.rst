@@ -43,7 +43,7 @@ file. All units run on ``clk_core`` except ``aob_regs_ahb``.
      - Function
    * - Ingress
      - ``aob_ingress``
-     - Port registers of both pipes, pick of the oldest request every two
+     - Port registers of both pipes, pick of the oldest request on even
        cycles, address hash, check for a free entry, slot and order-queue
        row, reservation of the row
    * - Address match
@@ -55,18 +55,21 @@ file. All units run on ``clk_core`` except ``aob_regs_ahb``.
      - Address, operand and meta macros with their port schedule
    * - Issue
      - ``aob_issue``
-     - Choice among new, promoted and replayed requests, tag allocation,
-       credit check, TLP build, ``pcie_tx`` registers
+     - Queue of promoted and waiting requests, choice among new, queued and
+       replayed requests on even cycles, credit check, TLP build, ``pcie_tx``
+       registers
    * - Tag table
      - ``aob_tag_table``
-     - Tag macro, tag-state array, free list, quarantine, tag-to-entry
-       register array
+     - Tag macro, tag-state array, free list, tick counter, reset
+       quarantine, tag-to-entry register array
    * - Completion
      - ``aob_completion``
-     - ``pcie_cpl`` registers, tag lookup, status class, result and release
+     - ``pcie_cpl`` registers, tag lookup, status class, result and release,
+       merge of final timeout results
    * - Timeout scanner
      - ``aob_timeout``
-     - Scan of the tag table, retry decision, replay queue
+     - Scan of the tag table, timeout and retry decision, replay queue of
+       four, final timeout result register
    * - Order queues
      - ``aob_order``
      - Four queue banks, per-stream pointers and head registers, result
@@ -87,18 +90,21 @@ The request side (ingress and match) and the host side (issue, tag table,
 completion and timeout) meet at three interfaces. A new request with no
 predecessor passes from match to issue in I3 with its address and operands,
 so that it can be issued without a store read. A promotion passes the entry,
-slot and opcode, and issue reads the address and operands from the request
-store on an odd cycle. A release passes from the host side to match in C2, or
-when a request ends by timeout, in the same cycle as the slot's result goes to
-the order unit. The host side always accepts a new request or a
-promotion, and queues it when it is busy.
+slot and opcode two cycles after the release that causes it, and issue reads
+the address and operands from the request store on an odd cycle. A release
+passes from the host side to match in C2, in the same cycle as the slot's
+result goes to the order unit, and a final timeout result uses the same C2
+slot. The host side always accepts a new request or a promotion, and queues
+it when it is busy.
 
 Request Pipeline
 ----------------
 
-A request accepted in I0 is on ``pcie_tx`` in I5 when nothing contends, as
-shown in the following table. The two cycles left of the seven-cycle limit
-absorb the alignment to the even-cycle store write.
+A request transferred in I0 is on ``pcie_tx`` in I4 when nothing contends, as
+shown in the following table. The pick is made on even cycles only, so a
+request whose I1 would fall on an odd cycle waits one cycle, and the latency
+by the definition of the AOB Interface Specification, section 4.2, is 4 or 5
+cycles. The latency run measures the longest as 5 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -107,27 +113,34 @@ absorb the alignment to the even-cycle store write.
    * - Cycle
      - Work
    * - I0
-     - Request beat captured in the port register of its pipe
+     - Request beat transferred and captured in the port register of its pipe
    * - I1
-     - Oldest accepted request picked (even cycles), hash formed, free entry,
-       slot and stream row checked, order-queue row reserved
+     - Oldest held request picked (even cycles), hash formed, free entry and
+       slot flags and the stream's room checked
    * - I2
-     - Match against every valid entry, entry and slot allocated, the old
-       tail's successor link written at the end of the cycle
+     - Match against every valid tail entry, entry and slot allocated, the
+       new entry and the old tail's successor link written at the end of the
+       cycle, hit registered, order-queue row reserved from the pick
+       registers
    * - I3
-     - Hit registered, new entry written (a promotion in the same cycle takes
-       the write first), request store and order queue written, a request
-       with no predecessor passed to issue from the pipeline registers
+     - Request store write and order-queue push (even cycles). A request with
+       no predecessor is passed to issue, which decides in the same cycle,
+       allocates its tag and loads the TLP register.
    * - I4
-     - Issue choice, tag allocation, credit check, TLP build
-   * - I5
      - ``pcie_tx_valid`` from its register
+
+The new entry does not depend on the hit, because an entry holds no issue
+state. A chained entry is simply never passed to issue until its predecessor
+promotes it, so only the successor link and the new-or-chained flag wait for
+the match result.
 
 Completion Pipeline
 -------------------
 
-A completion captured in C0 gives a response in C4 when its slot is the head
-of its stream, as shown in the following table.
+A completion transferred in C0 gives a response valid in C5 when its slot is
+the head of its stream, as shown in the following table. ``pcie_cpl_ready`` is
+high on even cycles only, so C0 and C2 are even. The latency run measures the
+longest response latency as 5 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -136,18 +149,19 @@ of its stream, as shown in the following table.
    * - Cycle
      - Work
    * - C0
-     - Completion beat captured in the port register
+     - Completion beat transferred and captured in the port register
    * - C1
      - Tag to entry and slot from the register array, live check and tag
-       freed, status class registered as one-hot bits, a copy of the entry
-       index registered beside the entry array
+       state change, status class registered as one-hot bits
    * - C2
-     - Result store write (even cycles), slot marked done, entry released or
-       its successor promoted
+     - Result store write and slot marked done, entry released or its
+       successor marked for promotion, tag freed for a Success or Error
+       completion, response choice per pipe
    * - C3
-     - Response choice per pipe, with the result taken from the C2 register
-       when the slot is the head of its stream
+     - Meta store and result store read for the chosen slot (odd cycles)
    * - C4
+     - Response beat built and loaded into the output register of its pipe
+   * - C5
      - ``tp_rspN_valid`` from its register
 
 Entries, Slots and Tags
@@ -177,32 +191,44 @@ table shows.
      - Request store, result store
    * - Tag
      - 128
-     - Each issue attempt
-     - Completion, or end of quarantine
+     - Each issue decision
+     - Completion, replay decision, or end of quarantine
      - Tag macro
 
-An entry holds a valid bit, the 15-bit hash, a tail flag, a successor flag and
-index, its state (waiting, ready or issued), its slot and its opcode. A hit is
-a valid tail entry with an equal hash, so at most one entry hits and a new
-request is chained behind the newest request to its hash. A hash collision
-between two addresses only serializes them.
+An entry holds a valid bit, the 15-bit hash, its slot, its opcode (3 mapped
+to CAS), a successor flag and the successor's entry index. An entry without a
+successor is the tail of its chain. A hit is a valid tail entry with an equal
+hash, so at most one entry hits and a new request is chained behind the
+newest request to its hash. A hash collision between two addresses only
+serializes them.
 
-All changes of a tag's state (free, live, quarantined, and a sent flag that
-is set when ``pcie_tx`` accepts the TLP) go through one register array in
-the tag table. A completion frees its tag in C1, in the same cycle as its
-live check. The scanner reads a row on an odd cycle and decides one cycle
-later. It drops its decision when the tag has completed or been issued again
-since the read, and a completion wins a tie in the same cycle. The timestamp
-of a row is written when ``pcie_tx`` accepts its TLP, so a TLP held back by
+Every tag is free, live, held or quarantined, and a separate sent flag is set
+when the TLP's row is written after ``pcie_tx`` accepts it. All changes go
+through one register array in the tag table. A completion moves its live tag
+to held in C1, in the same cycle as its live check. A Success or Error
+completion frees the tag in C2. A Replay completion leaves it held, so the
+retry count in its row stays valid, until the scanner reads the row and
+queues the replay or the final result. The free tag is chosen one cycle
+ahead, so a tag freed in C1 or C2 is never given out in the same cycle.
+
+The scanner reads one row on every odd cycle, so it visits each tag once per
+tick of 256 cycles. The state flags are sampled when the row arrives, the row
+is judged in the next cycle, and the decision is applied on the following even
+cycle. A decision is dropped when the tag has left the state in which it was
+read, so a completion wins over a timeout of the same tag. The timestamp of a
+row is written just after ``pcie_tx`` accepts its TLP, so a TLP held back by
 the controller does not time out, and the scanner skips live tags that are not
-yet sent.
+yet sent. A TLP times out when more than ``TIMEOUT`` ticks have passed since
+its timestamp.
 
-A timed-out tag is quarantined for one more timeout interval and then freed,
-and a completion on a free or quarantined tag is dropped. When a core reset
+A timed-out tag is quarantined and then freed when more than
+2 x ``TIMEOUT`` + 2 ticks have passed since its timestamp. The two extra ticks
+cover the scan's own lateness in the timeout decision. A completion on a tag
+that is free, held or quarantined is dropped as unexpected. When a core reset
 ends, every tag is quarantined for 256 ticks (65,536 cycles) by one counter.
 The length is the longest programmable timeout rounded up, because the
 controller may still owe completions for TLPs sent before the reset under any
-setting of ``TIMEOUT``.
+setting of ``TIMEOUT``. A write to ``CONTROL`` ends this quarantine at once.
 
 Memories
 ========
@@ -247,8 +273,8 @@ macros are listed in the following table.
    * - Tag table
      - ``u_tag_table.u_tag_store.u_ram``
      - fakeram7_128x64
-     - Issue and accept write
-     - Scanner or replay read
+     - Row write after acceptance
+     - Scanner read
    * - Order queue 0 to 3
      - ``u_order.u_queue_bankK.u_ram``
      - fakeram7_256x32
@@ -257,14 +283,19 @@ macros are listed in the following table.
 
 The address, operand, meta and result stores are indexed by slot, and the tag
 table by tag. Bank K of the order queue holds the 16 streams whose
-{pipe, stream[4]} equals K, with 16 rows for each. A row is reserved at the
-pick in I1 by a per-stream count, raised there and lowered when the response
-is accepted, so two picks of one stream two cycles apart both see the count.
-When a stream's queue is empty, a push goes straight to its head register.
-The successor link lives in the entry array and not in a macro, because a
-promotion must not wait for a read.
+{pipe, stream[4]} equals K, with 16 rows for each. A row is reserved by a
+per-stream count, raised from the pick registers in I2 and lowered when the
+response is accepted. The next pick comes two cycles after the last one, so it
+already sees the raised count, and reserving from registers keeps the room
+multiplexer off the count update path. When a stream's queue is empty, a push
+goes straight to its head register. The successor link lives in the entry
+array and not in a macro, because a promotion must not wait for a read. The
+result of a response is read from the result store in C3, after its C2 write,
+so the result store has no bypass.
 
-The meta row holds the fields in the following table.
+The meta row holds the fields in the following table. The predecessor field
+holds the request's own slot when it has no predecessor, and the opcode is
+kept as requested, so a reserved opcode 3 is sent as CAS but returned as 3.
 
 .. list-table::
    :header-rows: 1
@@ -280,6 +311,10 @@ The meta row holds the fields in the following table.
      - Opcode
    * - 31:24
      - Predecessor slot
+
+The tag row holds the slot [7:0], entry [14:8], retry count [18:15], opcode
+[20:19] and the 16-bit tick of acceptance [36:21]. Bits 63:37 are written as
+zero.
 
 Macro Timing
 ------------
@@ -299,31 +334,40 @@ Ordering, Replay and Errors
 Same-address order holds because a chained request issues only after its
 predecessor has ended. Arrival order is the order of acceptance at the two
 ports, with pipe 0 first when both accept in one cycle, and the pick in I1
-takes the oldest accepted request. When that request waits for an entry, a
-slot or an order-queue row, a later request of the other pipe may pass it only
-if its hash differs.
+takes the oldest held request. When that request waits for an order-queue
+row, a later request of the other pipe may pass it only if its hash differs.
+When it waits for an entry or a slot, nothing passes it.
 
 The match of a request sees every entry allocated before it, including the
-one allocated by the request picked two cycles earlier. An entry that is
-released in the cycle in which a later request matches it is treated as
-already released by that match, so no request is chained behind an entry that
-cannot promote it.
+one allocated by the request picked two cycles earlier. Releases come only on
+even cycles and matches only on odd ones, so a release never meets a match in
+one cycle. The case that does occur is a release in the I3 cycle of its
+successor. The successor link was written at the end of I2, so the release
+reads it and promotes the successor. The match still ignores an entry that is
+being released, so no request can be chained behind an entry that will not
+promote it.
 
-Completion status is classified in C1 into one-hot class bits (Success,
-Replay, Error, Unexpected) with Completer Abort on a separate bit. A Replay
-completion or a timeout sends the request again with a new tag while its
-retry count is below the programmed limit, and otherwise ends it as retry
-exhausted. The host side merges the results of completions and of final
-timeouts onto one result interface to the order unit and one release
-interface to match, at most one of each per cycle. The classes and their
-outcomes at the ports are specified in the AOB Interface Specification,
-section 6.2.
+Completion status is classified in C1 into one-hot bits (Success, Poisoned,
+Abort, Error, Unexpected, and Exhausted for a final timeout result). In A0 an
+Abort is replayed and raises ``ERROR`` bit 2. In B1 it is answered as a
+remote access error and raises bit 3. A Replay completion does not go to the
+replay queue directly. Its tag stays held until the scanner reads its row,
+which takes up to 256 cycles, and the scanner then queues the replay or the
+final result. A replay that waits behind this scan is up to about 260 cycles
+later than it would be from C2, and this costs only error handling. A
+timeout or Replay completion with no retry left gives a final result that
+waits in one register until an odd cycle without a C1 lookup, and ``pcie_cpl_ready`` is held low while it
+waits, so it reaches C2 without a second result port. The scanner passes over
+a tag whose result finds the replay queue (four requests) or that register
+full, and judges it again on its next visit. The classes and their outcomes at
+the ports are specified in the AOB Interface Specification, section 6.2.
 
 The credit check is one registered compare whose input cone holds only the
-credit count and the in-flight correction. The in-flight count covers each of
-the bridge's TLPs from the cycle in which it passes the check until two
-cycles after ``pcie_tx`` accepts it, and it includes the decision of the
-current cycle, so two TLPs cannot pass on the same credit.
+registered credit count and the in-flight correction. The in-flight count
+covers each of the bridge's TLPs from the cycle in which it passes the check
+until two cycles after ``pcie_tx`` accepts it. A decision in the cycle of the
+compare is counted by raising the threshold by one, so two TLPs cannot pass on
+the same credit. Issue decisions are made on even cycles only.
 
 Clocks, Resets and Modes
 ========================
@@ -358,15 +402,18 @@ use these names. They are listed in the following table.
 The core clock of 1.0 GHz is the Gen5 x16 raw rate over the controller's
 512-bit interface. The fabric clock carries only register accesses.
 
-Each reset synchronizer has two flops that the raw reset clears
+Each reset synchronizer has two flops that the raw reset sets
 asynchronously and the clock releases, followed by two plain flops. Only the
 last output is used, as the synchronous reset of the functional registers and
-as the force-open of the clock gates. The two plain flops keep the
-asynchronous assertion from reaching the synchronous reset inputs at
-different times, which could otherwise put a partly reset TLP on ``pcie_tx``.
-ASAP7 scan flops have no asynchronous reset, so this is the only place with
-one (DFFASRHQNx1), and those flops stay off the scan chains. In ``test_mode``
-the raw reset pin drives the plain flops directly.
+as the force-open of the clock gates. The synchronized reset is asserted after
+edge 2 following the fall of the raw reset and released after edge 4
+following its rise, so the registers take their reset values from edge 3 and
+hold them through edge 4. The two plain flops keep the asynchronous assertion
+from reaching the synchronous reset inputs at different times, which could
+otherwise put a partly reset TLP on ``pcie_tx``. ASAP7 scan flops have no
+asynchronous reset, so this is the only place with one (DFFASRHQNx1), and
+those flops stay off the scan chains. In ``test_mode`` the raw reset pin
+drives the plain flops directly.
 
 Each clock gate is forced open while its domain's synchronized reset is
 asserted, and the reset lasts at least two clock edges after that, so
@@ -374,13 +421,31 @@ registers behind a closed gate are reset too. The test enable of each gate is
 ``scan_en`` ORed with that reset.
 
 Configuration, counters and error status are held in the ``clk_core`` domain.
-The AHB-Lite slave reaches them through one request and acknowledge
-handshake, synchronized by two-flop synchronizers in each direction. The
-address, write flag and write data are held in registers without reset, so a
-fabric reset cannot corrupt a write that is crossing, and after either reset
-the slave starts a new request only when the synchronized acknowledge is idle.
-The core reset is synchronized into ``clk_fabric`` so that the slave can end
-accesses with ERROR while the core is in reset.
+The AHB-Lite slave reaches them through one four-phase request and acknowledge
+handshake, with a two-flop synchronizer in each direction. The address, write
+flag and write data are held in registers without reset and change only while
+the request is low, so a fabric reset cannot corrupt a write that is
+crossing. Three further rules close the cases that the register model found
+(section 12.5):
+
+* The slave has its own reset synchronizer of ``rst_core_n`` on
+  ``clk_fabric``, set asynchronously, so it sees every core reset. An access
+  that finds the core in reset ends with ERROR without raising the request,
+  and an access waiting for its acknowledge drops the request and ends with
+  ERROR.
+* The core-side request synchronizer has no reset, and the register file
+  answers a request only after it has seen the request low once since its own
+  reset (the armed flag). A request left over from before a core reset is
+  therefore never applied after it.
+* The acknowledge synchronizer is reset with the slave, so after a fabric
+  reset the slave waits for three ``clk_fabric`` cycles with no acknowledge
+  before it raises a new request. A late acknowledge of an abandoned access
+  cannot end the next one.
+
+These rules hold only when the core reset lasts long enough for a request
+raised just before the slave saw the reset to reach the core while it is
+still in reset. The AOB Interface Specification therefore asks for a core
+reset of at least 4 ``clk_core`` cycles (sections 11.3 and 12.5).
 
 Sizes and Margins
 =================
@@ -388,12 +453,13 @@ Sizes and Margins
 Entry Count
 -----------
 
-The entry count is the sizing parameter. An entry is held for its three
-cycles from I2 to I5, for the host round trip, for three cycles from C0 to the
-end of C2, and for one cycle before the allocator can reuse it. At a
-1,000-cycle round trip that is 1,007 cycles, and the even-cycle store write
-rounds it up to 1,008. The TLP interval is the entry life divided by the
-entry count, as the following table shows against the 9.0-cycle limit.
+The entry count is the sizing parameter. An entry is allocated at the end of
+I2 and is held for I3 and I4 before its TLP can be accepted, for the host
+round trip, for three cycles from C0 to the end of C2, and for one cycle while
+the free-entry encoder catches up. At a 1,000-cycle round trip that is 1,006
+cycles, and the odd-cycle allocation keeps it there. The TLP interval is the
+entry life divided by the entry count, as the following table shows against
+the 9.0-cycle limit.
 
 .. list-table::
    :header-rows: 1
@@ -403,19 +469,25 @@ entry count, as the following table shows against the 9.0-cycle limit.
      - Interval (cycles)
      - Note
    * - 112
-     - 9.00
-     - No margin, and one cycle of ``pcie_tx_ready`` low gives 9.02
+     - 8.98
+     - A margin of 0.02 cycles, which three cycles of ``pcie_tx_ready`` low
+       per entry life use up
    * - 116
-     - 8.69
-     - Starting value
+     - 8.67
+     - Value in the RTL
    * - 128
-     - 7.88
+     - 7.86
      - Upper end of the range, equal to the tag count
+
+The workload run measures 8.62 cycles. Its 4,000-cycle window holds four
+whole rounds of 116 TLPs, because the entries refill in bursts, so it reads
+slightly below the steady-state 8.67.
 
 A stream holds at most 16 requests, so one stream alone gives at most 16 TLPs
 per round trip. The workload therefore spreads its requests over at least 8
 streams of each pipe. Peak throughput is one request picked and one TLP
-issued every two cycles, both pipes together.
+issued every two cycles, both pipes together, and the peak run measures 2.00
+cycles per TLP.
 
 Cell Count
 ----------
@@ -476,13 +548,21 @@ run.
      - 116
      - about 50,000
      - about 7,300
+   * - First synthesis (``make synth``)
+     - 116
+     - 52,966
+     - 8,078
+
+The first synthesis already exceeds 50,000 cells at 116 entries, so
+``ENTRIES`` stays at 116 and the planned size is corrected to about 53,000
+cells.
 
 Match Timing
 ------------
 
 The same-address match must see every entry in one cycle, and its fan-in
 spans the whole entry array. The estimates at SS (0.63 V, 100 C) in the
-following table show why the match is split over I2 and I3.
+following table show why the match result is registered between I2 and I3.
 
 .. list-table::
    :header-rows: 1
@@ -491,24 +571,27 @@ following table show why the match is split over I2 and I3.
    * - Path
      - LVT
      - RVT
-   * - Whole match in one cycle: clock to output, hash fan-out to every
-       comparator, XNOR, 17-input AND, any-hit over the array, fan-out back
-       to every entry's state
+   * - Whole match in one cycle, from clock to output through the hash
+       fan-out to every comparator, XNOR, 17-input AND, any-hit over the
+       array and fan-out back to every entry's state
      - 884 ps
      - about 1,140 ps
    * - The same with 5% OCV and 30 ps uncertainty, before wires
      - 958 ps
      -
-   * - I2 part: match and the old tail's successor write
+   * - I2 part, the match and the old tail's successor write
      - about 620 ps
      -
 
-With the hit registered and the new entry written in I3, the I2 path keeps
-about 320 ps of the 1,000 ps period for wires across the entry array, after
-5% OCV and the 30 ps uncertainty. For the same reason a copy of the C1 entry index is registered
-beside the entry array, so release and promotion do not cross the block in
-C2. Measured slack comes from the placed-timing run, whose worst match and
-release paths are shown in its run record.
+With the hit registered for I3 and the new entry written at the end of I2
+without depending on it, the I2 path keeps about 320 ps of the 1,000 ps period
+for wires across the entry array, after 5% OCV and the 30 ps uncertainty. For
+the same reason the C1 entry index is registered before it reaches the array,
+and the successor's slot and opcode are read one cycle after the successor
+index, so release and promotion each read the array once in a cycle. This is
+why a promotion follows its release by two cycles. The slack is measured by
+the placement run (``make place``), whose report lists the worst paths into
+and out of the match unit.
 
 Port Budgets
 ------------
@@ -612,12 +695,12 @@ edge on M4, and is mirrored where its pins must face east.
      - Toward the order logic
 
 The operand store and the stack stand side by side, about 38 um wide with
-their channels and halos (section 8.5). The pins of the inner macro face the back of the outer one
-across a channel, and its wires leave over the outer macro on M5 to M7,
-because the macros block M1 to M4. Ingress and match sit east of center with
-the entry array next to the band, and issue is in the north-west. The
-completion unit is in the south-west, and the order logic lies between the
-bank pairs under the ``tp_rsp`` pins. The register block sits at the north
+their channels and halos (section 8.5). The pins of the inner macro face the
+back of the outer one across a channel, and its wires leave over the outer
+macro on M5 to M7, because the macros block M1 to M4. Ingress and match sit
+east of center with the entry array next to the band, and issue is in the
+north-west. The completion unit is in the south-west, and the order logic
+lies between the bank pairs under the ``tp_rsp`` pins. The register block sits at the north
 edge under the ``ahb_`` pins. Spare-cell clusters are placed next to the three
 points that B1 changes (section 10).
 
@@ -761,9 +844,9 @@ Clock Gates
 -----------
 
 Wide registers that load only on an enable, such as the port registers, are
-gated through ``aob_clock_gate``, which instantiates ICGx1_ASAP7_75t_R. Each gate's test
-enable is ``scan_en`` ORed with its domain's synchronized reset, so that scan
-shift and reset reach the registers behind it.
+gated through ``aob_clock_gate``, which instantiates ICGx1_ASAP7_75t_R. Each
+gate's test enable is ``scan_en`` ORed with its domain's synchronized reset,
+so that scan shift and reset reach the registers behind it.
 
 Clock Crossing
 --------------
@@ -811,8 +894,9 @@ this small, as the following table shows.
        and sets a sticky status bit
      - The completion class is registered as one-hot bits in C1 with CA on
        a separate bit. ERROR has a reserved bit 3 whose read path reads 0.
-     - CA is moved from the replay term to the error term, and a spare flop
-       holds ERROR bit 3 with its set and clear gates and its read path.
+     - CA is moved from the replay term to the error term and from the set
+       term of ERROR bit 2 to that of bit 3, and a spare flop holds bit 3
+       with its set and clear gates and its read path.
 
 A spare cluster is placed beside each of the three points that B1 changes
 (the credit compare, the C1 class bits and the ERROR register). The B1 RTL is
@@ -828,13 +912,30 @@ Verification
 Testbench Runs
 --------------
 
-The self-checking testbench drives the ports of ``aob`` only, and checks
-every response against a reference model of the host memory, the ordering
-rules and the registers. Each run checks same-address order at the host,
-per-stream response order, the credit rule, that no port accepts a transfer
-while the logic behind it is in reset, and the pass-through latency. The last
-line of a passing run is ``BENCH PASS``. The bench is built once for A0 and
-once with ``AOB_B1``, and its runs are listed in the following table.
+The self-checking testbench drives the ports of ``aob`` only and checks them
+against a reference model of the host memory, the ordering rules and the
+registers. Every run checks the following at every cycle:
+
+* same-address order at the host and the content of every TLP
+* per-stream response order, values and status
+* the credit floor (0 in A0, 2 in B1) and that no TLP is valid during the
+  reset quarantine
+* that ``tp_rspN`` and ``pcie_tx`` never withdraw or change a beat except in
+  a core reset
+* that no port transfers a beat while the logic behind it is in reset, and
+  that the core-side readies and valids are low then
+* that ``ahb_hreadyout`` is high with OKAY during a fabric reset, and that no
+  access takes more than 16 wait states (32 for the first after a fabric
+  reset)
+* that no response carries a value the host returned before a core reset
+* the two-cycle latency of the pass-through
+
+Every run except the register run first writes ``CONTROL`` to end the
+power-up quarantine. At its end every run except the register run drains the
+traffic, compares every counter and ``ERROR`` with the model, and waits for
+``STATUS`` to read 0. The last line of a passing run is ``BENCH PASS``. The
+bench is built once for A0 (``make bench``) and once with ``AOB_B1``
+(``make bench-b1``), and its runs are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -843,53 +944,92 @@ once with ``AOB_B1``, and its runs are listed in the following table.
    * - Run
      - Coverage
    * - ``+test=workload``
-     - Sustained traffic on both pipes over at least 8 streams each, with a
+     - Sustained traffic on both pipes over 16 streams each, with a
        1,000-cycle host round trip. Prints ``host_interval_cycles`` and gives
        the activity for the power and drop checks.
    * - ``+test=peak``
      - The same with a 20-cycle round trip. Prints ``peak_interval_cycles``.
    * - ``+test=latency``
-     - Requests and completions without contention. Prints
+     - 24 requests without contention at changing cycle parity. Prints
        ``ingress_latency_cycles`` and ``response_latency_cycles``.
    * - ``+test=chains``
-     - Same-address chains across both pipes with completions out of order,
-       a request waiting for stream room with a same-address request on the
-       other pipe one cycle later, and requests on both pipes at one edge
+     - Same-address chains across both pipes with completions out of order
+       and random readies, a hash collision, same-address requests placed
+       from ten cycles before to ten cycles after their predecessor's
+       completion, a request waiting for stream room with a same-address
+       request on the other pipe one cycle later, and the same pair accepted
+       at one edge
    * - ``+test=status``
-     - Every completion status with and without EP, replay to retry
-       exhaustion in the middle of a chain, and Completer Abort in each
-       stepping
+     - Every completion status with and without EP in one chain, reserved
+       status codes, retry limits 0 and 15, random statuses, completions on
+       free tags and the clearing of ``ERROR``
    * - ``+test=timeout``
-     - Timeouts and late completions on quarantined and free tags,
-       completions from two cycles before to two cycles after a timeout, and
-       a TLP held on ``pcie_tx`` past its timeout
+     - Timeouts to retry exhaustion in a chain, a late completion inside the
+       quarantine, ``TIMEOUT`` 0, a lowered ``TIMEOUT`` reaching live TLPs,
+       completions swept over 525 delays with ``TIMEOUT`` 1 and over the whole
+       timeout window with ``TIMEOUT`` 4, and a late completion after its
+       replay
    * - ``+test=credits``
-     - Credits at the stall threshold (1 in A0, 3 in B1) with
-       ``pcie_tx_ready`` held low for several cycles
+     - Credits one above the floor with ``pcie_tx_ready`` low for 40 cycles,
+       credits at the floor for 300 cycles, and fast returns with a random
+       ready
    * - ``+test=full``
-     - One stream from 14 outstanding to full with responses held, then all
-       entries, all slots and all tags in use
+     - One stream from 14 outstanding to full with responses held, then every
+       entry, every slot and every tag in use, with ``STATUS`` checked at each
    * - ``+test=core_reset``
-     - Core reset alone in mid-traffic with completions still owed and
-       ``TIMEOUT`` at 255, a request in the first cycle after the reset, a
-       refill of all entries, and an AHB access during the reset
+     - A four-cycle core reset in mid-traffic with ``TIMEOUT`` at 40 and
+       completions still owed, requests offered from the first cycle after
+       it that fill every entry, reset values, ``STATUS`` during the
+       quarantine, and owed completions arriving from 6 cycles before to 6
+       cycles after the quarantine ends
    * - ``+test=fabric_reset``
-     - Fabric reset alone in mid-traffic with an AHB write in flight, and an
-       AHB access in the first cycle after the reset
+     - A fabric reset in mid-traffic with a write in flight, a read cut off,
+       and one-cycle fabric resets at nine offsets in a write, each followed
+       by a write in the first access after the reset
    * - ``+test=registers``
-     - Register map, reset values, writes to RO registers, RW1C, ERROR
-       responses, counters
-   * - ``+test=random``
-     - Random mix of the above on a seed (``+seed=N``)
+     - Register map, reset values, ``CONTROL``, writes to RO registers,
+       unused bits, ERROR responses, IDLE, BUSY and SEQ transfers, counters,
+       accesses during an 80-cycle core reset, and four-cycle core resets at
+       nine offsets in a write
+   * - ``+test=random +seed=1``
+     - Random mix of addresses, statuses, readies and retry limits
 
-The figures are held by the sign-off goals, with the limits of the AOB
-Interface Specification, section 4.2. The core-reset run must cover the
-65,536-cycle quarantine within the bench's time budget.
+All 12 runs pass on the RTL in both steppings. The figures in the following
+table were printed by those runs, and the sign-off goals hold them against the
+limits of the AOB Interface Specification, section 4.2. They are the same in
+A0 and B1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Run
+     - Measured
+     - Limit
+   * - ``host_interval_cycles``
+     - workload
+     - 8.62
+     - at most 9.0
+   * - ``peak_interval_cycles``
+     - peak
+     - 2.00
+     - at most 2.0
+   * - ``ingress_latency_cycles``
+     - latency
+     - 5
+     - at most 7
+   * - ``response_latency_cycles``
+     - latency
+     - 5
+     - at most 7
 
 Other Checks
 ------------
 
 The checks beyond the testbench runs are listed in the following table.
+Placed timing, static drop and spare-cell distance have no figures yet, and
+each is measured by the run named here.
 
 .. list-table::
    :header-rows: 1
@@ -901,6 +1041,8 @@ The checks beyond the testbench runs are listed in the following table.
        crossings, timing in both modes at SS, TT and FF, layout, drop, DRC
        and LVS
      - The ``signoff`` command
+   * - Match and release timing on the placed design
+     - ``make place``
    * - Scan shift through every chain
      - The project's scan simulation
    * - No control output unknown after reset, in a four-state simulation
@@ -912,30 +1054,111 @@ The checks beyond the testbench runs are listed in the following table.
        insertion delay
      - The project's scripts on the placed and routed databases
    * - Protocol ordering, ownership and deadlock
-     - The protocol models (section 12)
+     - ``make model`` (section 12)
 
-Continuous integration runs the design and bench checks with mutants, the
-flow through global placement, and the early sign-off check on each landing.
-A full build from a clean checkout to GDS, B1 included, runs outside it.
+Continuous integration runs the design and bench checks with coverage and
+mutants, the flow through global placement, and the early sign-off check on
+each landing. A full build from a clean checkout to GDS, B1 included, runs
+outside it.
+
+Open Items
+----------
+
+The following items are known gaps between the design, its checks and this
+plan:
+
+* A core reset shorter than about 3 ``clk_core`` cycles can let a register
+  write that ended with ERROR take effect. The slave can still raise its
+  request at ``clk_fabric`` edge 2 after the fall, before its own view of the
+  reset is asserted. A short reset has already ended at the core when that
+  request arrives, so the armed flag is set and the write is applied. A
+  directed simulation of ``tests/cases/model_register_core_reset_short.txt`` at 0.2 ns
+  steps gave such writes for pulses of 1 to 2.5 ns and none for 3 ns and
+  longer. The AOB Interface Specification asks for at least 4 cycles. The
+  testbench applies only core resets of 4 cycles or longer, so this case is
+  not in a bench run. Holding the core reset at the register file until the
+  request synchronizer reads low would remove the rule.
+* No bench run holds a TLP on ``pcie_tx`` past its timeout (finding S2). The
+  credit run holds ``pcie_tx_ready`` low for 40 cycles, less than one tick.
+  The pipeline model covers the case.
+* The pipeline model follows the plan as it stood before the RTL. The RTL
+  decides issue in I3 on even cycles where the model issues in I4 on odd
+  cycles, chooses responses in C2 rather than C3, and keeps the tag of a
+  Replay completion held until the scanner reads it where the model frees it
+  in C1. These timings are checked by the testbench only.
+* The testbench has no reader for ``tests/cases``. Each case is covered by a
+  directed part of a run, as listed in section 12.5.
+* The scan shift simulation, the four-state simulation, the spare-cell
+  distance script, the SLVT and clock scripts, and the drop estimate on the
+  floorplan are not written yet.
 
 Protocol Models
 ===============
 
-The ordering and replay rules are the main function of the block, so they are
-model-checked in Murphi at the smallest size at which requests collide: two
-pipes, two addresses, three entries, three tags, two streams of two rows,
-a retry limit of 1 and a timeout of a few steps. The message model covers
-the messages (requests from each pipe, TLPs, completions of each status,
-timeouts, late completions on quarantined or free tags, and a reset of each
-domain alone), and a message that a state does not expect is an error. The
-pipeline model steps the pipelines cycle by cycle with the entry array, the
-tag-state array and the order queues, and with only the stalls and bypasses
-of sections 2 to 5.
+Models
+------
 
-Both models check the properties in the following table. They are run by
-``make model``, outside continuous integration, which prints their state
-counts. A counterexample becomes a directed test case that the testbench
-replays.
+The ordering and replay rules are the main function of the block, so they are
+model-checked in Murphi at the smallest size at which requests collide. The
+three models are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Model
+     - Contents
+   * - ``aob_messages``
+     - Message level, with requests on both pipes, match and chaining, tags,
+       completions of every status, timeouts and quarantine, late
+       completions on quarantined or free tags, and a core reset. A message
+       that a state does not expect is an error.
+   * - ``aob_pipeline``
+     - The pipelines cycle by cycle from I1 to I4 and C0 to C3, the scanner's
+       read and decision, the entry array, the tag-state array, the order
+       queues with row reservation, a core reset and the reset quarantine,
+       with only the stalls and bypasses of sections 2 to 5
+   * - ``aob_registers``
+     - The AHB-Lite slave and the register file handshake under a core reset
+       alone and a fabric reset alone
+
+Both traffic models use 2 pipes, 2 addresses (the hash equals the address),
+2 entries, 2 slots, 2 tags and one stream per pipe. The stream of pipe 0 has 1
+row and that of pipe 1 has 2, so one stream is full while the other pipe
+still has room. The retry limit is 1 and each trace has one core reset. The
+register model allows one reset of each domain per trace.
+
+The sizes were cut to keep each run under five minutes. With 3 tags the
+message model passed 2.2 million states in 130 s without finishing. With 3
+slots it reached 9.27 million states and finished safety in 234 s but not
+liveness in 300 s. The register handshake inside the message model passed 33
+million states in 10 minutes, and it depends on traffic only through the core
+reset, so it is a model of its own. With response backpressure the pipeline
+model reached 852,732 states without finishing liveness in 300 s, so its
+transport is always ready for responses and backpressure is checked in the
+message model only.
+
+The models leave out the following:
+
+* non-posted credits (finding R2), which the credit run covers
+* real timer values, because expiry and the end of a quarantine are free
+  events
+* data values and opcodes. The value of a response is the identity of the
+  request whose TLP the host executed.
+* CRS, which is in the same class as UR
+* hash collisions of different addresses, which only serialize them
+* more than one stream per pipe, and the one slot return per cycle of the
+  order unit
+* the odd-cycle store reads of queued issues
+* the register handshake in the traffic models, and traffic in the register
+  model
+
+Properties
+----------
+
+The models check the properties in the following table. Each property was
+shown to fail on a seeded fault, and each of nine seeded faults was caught in
+under 3 s.
 
 .. list-table::
    :header-rows: 1
@@ -944,20 +1167,152 @@ replays.
    * - Property
      - Check
    * - Ownership
-     - A tag or entry has one owner, and a completion is applied to the
-       request that owns its tag.
+     - A live tag belongs to one issued request and every issued request owns
+       a live tag or a result in flight. At most one tail exists per address,
+       and a waiting entry has a predecessor. No TLP is accepted on a tag for
+       which the host still owes a completion, and a completion on a live tag
+       carries the slot and reset epoch of its owner.
    * - Data
-     - Each response carries the value that the host returned for that
-       request's accepted TLP, or its error class.
+     - A response with status OK carries the value the host returned for its
+       own request, and a slot is done once.
    * - Order
-     - Same-address requests reach the host in arrival order, and each stream
-       gets its responses in request order.
-   * - Deadlock
-     - Every accepted request is answered, given a host that completes its
-       TLPs.
+     - A same-address request is executed by the host (messages) or accepted
+       on ``pcie_tx`` (pipeline) only when every older same-address request
+       is done and none is still waiting at a port or in I1. Each stream gets
+       its responses in request order on its own pipe.
+   * - Quarantine and rows
+     - No TLP is issued during the reset quarantine. Reserved rows cover the
+       pushed rows and never exceed the stream depth.
+   * - Progress
+     - From every reachable state all accepted requests can be answered. A
+       state before the core reset has a twin after the quarantine with no
+       reset left, so the reset does not hide a deadlock.
+   * - Registers
+     - An access that ends with OKAY was applied by the core during the
+       access, an access that ends with ERROR is never applied later, and
+       every access ends.
 
-The models leave out the data widths and full sizes, the credit check, the
-AHB-Lite slave, the pass-through, scan and clock gating.
+Results
+-------
+
+``make model`` compiles each model with ``-O2 -mcx16``, runs it on 2 threads
+with a limit of 300 s, and fails on an error, a time-out or a missing
+verdict. It runs outside continuous integration. The results are listed in
+the following table, and the whole run took 1 min 59 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Model
+     - States
+     - Time
+     - Result
+   * - ``aob_messages``
+     - 505,628
+     - 18 s
+     - No error found
+   * - ``aob_pipeline``
+     - 447,938
+     - 88 s
+     - No error found
+   * - ``aob_registers``
+     - 155
+     - under 1 s
+     - No error found
+
+Both traffic models were also run with the B1 handling of Completer Abort
+(``STEPPING_B1``), with the same state counts and no error.
+
+Decisions
+---------
+
+Where the plan left a choice open, the models forced the decisions below. Each
+item says how the RTL answers it.
+
+* Phases. I1, I3, C0, C2, the scanner's decision and the tag row write are on
+  even cycles. I2, C1, the scanner's read, the issue store read and the
+  response read are on odd cycles. ``pcie_cpl_ready`` is high on even cycles
+  only, so every release is on an even cycle.
+* Promotion wins at I3. A release in the I3 cycle of its successor must
+  promote it, or the successor waits forever. The RTL writes the new entry
+  and the old tail's link at the end of I2, so the release reads the link.
+* No bypasses. I1 checks entries, slots and rows as they were at the start of
+  the cycle, C1 judges the tag state as it was at the start of the cycle, and
+  issue never gives out a tag freed in the same cycle.
+* The retry count stays valid while the tag is held. The model kept it with
+  the entry. The RTL keeps it in the tag row and keeps the tag out of the free
+  pool until the scanner has read the row.
+* A final timeout result waits behind C2 in one register, and C2 has
+  priority. The RTL holds ``pcie_cpl_ready`` low while it waits.
+* The scanner reads only live tags whose TLP was accepted, held tags and
+  quarantined tags, and drops a decision on a tag whose state changed after
+  the read.
+* Which ready request issues first is free. The RTL sends replays first, then
+  its queue in order, and a new request takes the direct path only when
+  nothing waits.
+* A core reset drops the TLP waiting on ``pcie_tx``, so its valid falls
+  without a transfer.
+* The host must execute or drop a TLP before it times out, return a
+  completion for a timed-out tag before its quarantine ends, and owe nothing
+  when the reset quarantine ends. These are integration rules in the AOB
+  Interface Specification.
+
+Counterexamples
+---------------
+
+The models found the counterexamples in the following table. Each one is kept
+as a case file in ``tests/cases``, and each case is covered by the bench run
+named in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 34 20
+
+   * - ID
+     - Trace
+     - RTL answer
+     - Case and run
+   * - F1
+     - Registers. A write raises its request, a short core reset comes and
+       goes, the slave sees it and ends the write with ERROR, and the core
+       then applies the write.
+     - The slave's own asynchronously set view of the core reset, refusal
+       without raising the request, and the unreset request synchronizer
+       with the armed flag. A core reset of at least 4 cycles is required
+       (section 11.3).
+     - ``model_register_core_reset_short``, ``+test=registers`` with
+       four-cycle resets only
+   * - F2
+     - Registers. A fabric reset clears the acknowledge synchronizer while
+       the core still holds the acknowledge of the cut-off write. The next
+       write starts at once, sees the old acknowledge, and ends with OKAY
+       without being applied.
+     - The slave raises a new request only after three ``clk_fabric`` cycles
+       without an acknowledge.
+     - ``model_register_fabric_reset_short``, ``+test=fabric_reset``
+   * - F3
+     - Messages, with the quarantine ending while the host still owes a
+       completion. A replay on the same tag is accepted and the old
+       completion is applied to it.
+     - An integration rule. The controller's completion timeout must be
+       below the ``TIMEOUT`` interval, and it must owe nothing 65,536 cycles
+       after a core reset.
+     - ``model_late_completion_quarantine``, ``+test=timeout``, and
+       ``model_core_reset_owed_completions``, ``+test=core_reset``
+   * - F4
+     - Pipeline. A late completion captured as the reset quarantine ends is
+       looked up after an issue in the same cycle made its tag live again.
+       The fault was in the model's order of evaluation.
+     - C1 judges the registered tag state. A guard against completions for a
+       TLP not yet accepted was not added.
+     - ``model_reset_quarantine_end``, ``+test=core_reset``
+
+Three more cases pin timings that the seeded faults showed the plan depends
+on. ``model_same_address_pass`` (finding R4) is covered by
+``+test=chains``, ``model_promotion_at_i3`` by the release sweep of
+``+test=chains``, and ``model_completion_beats_timeout`` (finding R5) by the
+``TIMEOUT`` 1 sweep of ``+test=timeout``.
 
 Sign-Off
 ========
@@ -966,6 +1321,7 @@ The sign-off configuration ``signoff/aob.toml`` includes the locked limits
 ``signoff/aob.limits.toml`` and has a variable ``rev`` set to ``a0`` or
 ``b1``. The modes are ``func`` and ``shift``, and the corners are the kit's
 SS, TT and FF. B1 is judged with ``rev`` set to ``b1`` under the same limits,
-and its configuration adds a table of what must stay frozen from A0. The figures that the limits leave out
-(utilization, SLVT share, spare-cell distance, clock skew and insertion delay)
-are measured by the project's scripts.
+and its configuration adds a table of what must stay frozen from A0. The
+figures that the limits leave out (utilization, SLVT share, spare-cell
+distance, clock skew and insertion delay) are measured by the project's
+scripts.
