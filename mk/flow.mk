@@ -3,7 +3,7 @@
 # Synthesis and physical stages through placement
 # ------------------------------------------------------------------------------
 
-FLOW_BUILD   := $(BUILD)/flow
+FLOW_BUILD   := $(BUILD)/flow/$(REV)
 FLOW_STAMPS  := $(FLOW_BUILD)/stamps
 FLOW_LOGS    := $(FLOW_BUILD)/logs
 ORFS_RESULTS := $(FLOW_BUILD)/orfs/results/asap7/aob/base
@@ -14,11 +14,12 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=flow/config.mk \
+           REV=$(REV) \
            WORK_HOME=$(abspath $(FLOW_BUILD))/orfs \
            NUM_CORES=$(THREADS) \
            DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-OPENROAD = SIGNOFF_MODE=flow FLOW_BUILD=$(FLOW_BUILD) THREADS=$(THREADS) \
+OPENROAD = SIGNOFF_MODE=flow FLOW_BUILD=$(FLOW_BUILD) \
            FLOW_DONT_USE="$(FLOW_DONT_USE)" \
            openroad -no_init -no_splash -exit -threads $(THREADS)
 
@@ -31,24 +32,33 @@ stage_hash = $(firstword $(shell (echo '$(1)'; cat $(2)) | sha1sum))
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-SYNTH_HASH     := $(call stage_hash,$(FLOW_DONT_USE),$(RTL_FILES) flow/config.mk constraints/aob.sdc)
+SYNTH_HASH     := $(call stage_hash,$(REV) $(FLOW_DONT_USE),$(RTL_FILES) flow/config.mk constraints/aob.sdc)
 FLOORPLAN_HASH := $(call stage_hash,$(SYNTH_HASH),flow/floorplan.tcl flow/common.tcl)
 PDN_HASH       := $(call stage_hash,$(FLOORPLAN_HASH),flow/pdn.tcl flow/common.tcl)
 SCAN_HASH      := $(call stage_hash,$(PDN_HASH),flow/scan.tcl flow/common.tcl)
-PLACE_HASH     := $(call stage_hash,$(SCAN_HASH),flow/place.tcl flow/common.tcl constraints/aob.sdc)
+GLOBAL_HASH    := $(call stage_hash,$(SCAN_HASH),flow/global_place.tcl flow/common.tcl constraints/aob.sdc)
+PLACE_HASH     := $(call stage_hash,$(GLOBAL_HASH),flow/place.tcl flow/common.tcl constraints/aob.sdc)
 
 # ---------------------------------------------------------------- targets
 
-.PHONY: synth floorplan pdn scan place ci-place clean-flow
+.PHONY: synth floorplan pdn scan global_place place ci-place check-floorplan clean-flow
 
-synth:     $(FLOW_STAMPS)/synth-$(SYNTH_HASH)
-floorplan: $(FLOW_STAMPS)/floorplan-$(FLOORPLAN_HASH)
-pdn:       $(FLOW_STAMPS)/pdn-$(PDN_HASH)
-scan:      $(FLOW_STAMPS)/scan-$(SCAN_HASH)
-place:     $(FLOW_STAMPS)/place-$(PLACE_HASH)
+synth:        $(FLOW_STAMPS)/synth-$(SYNTH_HASH)
+floorplan:    $(FLOW_STAMPS)/floorplan-$(FLOORPLAN_HASH)
+pdn:          $(FLOW_STAMPS)/pdn-$(PDN_HASH)
+scan:         $(FLOW_STAMPS)/scan-$(SCAN_HASH)
+global_place: $(FLOW_STAMPS)/global_place-$(GLOBAL_HASH)
+place:        $(FLOW_STAMPS)/place-$(PLACE_HASH) $(FLOW_BUILD)/reports/place_summary.txt
 
-# Every stage fails on its own checks, so CI runs the stages as they are
-ci-place: place
+# The stages stop on their own checks: the floorplan on an illegal macro, the
+# grid on an unconnected supply pin, and global placement on a constraint that
+# matches nothing or an endpoint that check_setup finds untimed.
+ci-place: global_place
+
+# Floorplan, pin, macro and scan chain targets, on any database from the floorplan on
+ODB ?= $(FLOW_BUILD)/place.odb
+check-floorplan:
+	ODB=$(ODB) $(OPENROAD) flow/check_floorplan.tcl
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)
@@ -77,4 +87,9 @@ endef
 $(eval $(call openroad_stage,floorplan,synth,SYNTH))
 $(eval $(call openroad_stage,pdn,floorplan,FLOORPLAN))
 $(eval $(call openroad_stage,scan,pdn,PDN))
-$(eval $(call openroad_stage,place,scan,SCAN))
+$(eval $(call openroad_stage,global_place,scan,SCAN))
+$(eval $(call openroad_stage,place,global_place,GLOBAL))
+
+# The failing endpoints of placement, grouped for the RTL owners
+$(FLOW_BUILD)/reports/place_summary.txt: $(FLOW_STAMPS)/place-$(PLACE_HASH)
+	python3 flow/path_summary.py $(FLOW_BUILD)/reports/place_endpoints.txt > $@

@@ -1,0 +1,37 @@
+# ------------------------------------------------------------------------------
+# ci.mk
+# What continuous integration runs on every landing
+# ------------------------------------------------------------------------------
+
+CI_DIR := $(BUILD)/ci
+
+# Each step is one test: it passes when its command exits 0. The function
+# checks run beside the flow, on four cores of their own.
+CI_STEPS := function place early floorplan
+
+.PHONY: ci
+
+ci:
+	@rm -rf $(CI_DIR); mkdir -p $(CI_DIR)
+	@( signoff run signoff/aob.toml -j 4 --only lock,design,bench,coverage,mutants \
+	     --out $(BUILD)/signoff/ci-function > $(CI_DIR)/function.log 2>&1; \
+	   echo $$? > $(CI_DIR)/function.rc ) & \
+	( $(MAKE) --no-print-directory ci-place THREADS=8 > $(CI_DIR)/place.log 2>&1; echo $$? > $(CI_DIR)/place.rc; \
+	  if [ "$$(cat $(CI_DIR)/place.rc)" = 0 ]; then \
+	    signoff run signoff/aob.toml -j 8 --early $(FLOW_BUILD)/global_place.odb \
+	      > $(CI_DIR)/early.log 2>&1; echo $$? > $(CI_DIR)/early.rc; \
+	    $(MAKE) --no-print-directory check-floorplan ODB=$(FLOW_BUILD)/global_place.odb \
+	      > $(CI_DIR)/floorplan.log 2>&1; echo $$? > $(CI_DIR)/floorplan.rc; \
+	  else \
+	    echo 1 > $(CI_DIR)/early.rc; echo 1 > $(CI_DIR)/floorplan.rc; \
+	  fi ) & \
+	wait
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  rc=$$(cat $(CI_DIR)/$$step.rc 2>/dev/null || echo 1); \
+	  tail -n 3 $(CI_DIR)/$$step.log 2>/dev/null | sed "s/^/$$step: /"; \
+	  if [ "$$rc" = 0 ]; then passed=$$((passed + 1)); echo "$$step: pass"; \
+	  else failed=$$((failed + 1)); echo "$$step: FAIL (exit $$rc, log $(CI_DIR)/$$step.log)"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
