@@ -20,7 +20,7 @@ ci:
 	  if [ "$$(cat $(CI_DIR)/place.rc)" = 0 ]; then \
 	    signoff run signoff/aob.toml -j 8 --early $(FLOW_BUILD)/global_place.odb \
 	      > $(CI_DIR)/early.log 2>&1; echo $$? > $(CI_DIR)/early.rc; \
-	    $(MAKE) --no-print-directory check-floorplan ODB=$(FLOW_BUILD)/global_place.odb \
+	    $(MAKE) --no-print-directory check-floorplan-targets ODB=$(FLOW_BUILD)/global_place.odb \
 	      > $(CI_DIR)/floorplan.log 2>&1; echo $$? > $(CI_DIR)/floorplan.rc; \
 	  else \
 	    echo 1 > $(CI_DIR)/early.rc; echo 1 > $(CI_DIR)/floorplan.rc; \

@@ -26,3 +26,16 @@ model = ["sim/fakeram7_256x32.v"]
 [[macro]]
 name  = "fakeram7_128x64"
 model = ["sim/fakeram7_128x64.v"]
+
+# ---------------------------------------------------------------- test insertion
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and chained after placement, and both test inputs are low in functional mode"
+
+# ---------------------------------------------------------------- power
+[power]
+workload = "test=workload"
+from_ns  = "steady_start_ns"
+to_ns    = "steady_end_ns"
