@@ -101,7 +101,14 @@ module aob_completion
   // C1 tag lookup and class
   // ---------------------------------------------------------------------------
 
+`ifdef AOB_B1
+  localparam logic ABORT_REPLAYS = 1'b0;
+`else
+  localparam logic ABORT_REPLAYS = 1'b1;
+`endif
+
   logic                  inject;
+  logic                  class_respond;
   logic                  class_success;
   logic                  class_poisoned;
   logic                  class_abort;
@@ -118,9 +125,12 @@ module aob_completion
   assign inject       = exhaust_valid && !beat_valid && phase;
   assign exhaust_take = inject;
 
-  // Poisoned wins over every status code, and Completer Abort keeps its own bit.
+  // Poisoned wins over every status code, and Completer Abort keeps its own bit. The response
+  // decision is registered on its own, so release and done, which fan out across the entry array
+  // and the order heads, start at a flop.
   always_ff @(posedge clk) begin
     if (reset) begin
+      class_respond    <= 1'b0;
       class_success    <= 1'b0;
       class_poisoned   <= 1'b0;
       class_abort      <= 1'b0;
@@ -128,6 +138,8 @@ module aob_completion
       class_exhausted  <= 1'b0;
       class_unexpected <= 1'b0;
     end else begin
+      class_respond    <= (beat_valid && lookup_live && !beat_poisoned && (beat_status != CPL_CA || !ABORT_REPLAYS))
+                          || inject;
       class_success    <= beat_valid && lookup_live && !beat_poisoned && beat_status == CPL_SC;
       class_poisoned   <= beat_valid && lookup_live && beat_poisoned;
       class_abort      <= beat_valid && lookup_live && !beat_poisoned && beat_status == CPL_CA;
@@ -151,21 +163,13 @@ module aob_completion
   // C2 result and release
   // ---------------------------------------------------------------------------
 
-`ifdef AOB_B1
-  localparam logic ABORT_REPLAYS = 1'b0;
-`else
-  localparam logic ABORT_REPLAYS = 1'b1;
-`endif
-
   // A Completer Abort stays held for a replay in A0 and reports an error status. In B1 it is
   // answered as a remote access error and reported on its own bit.
   logic remote_error;
-  logic respond;
 
   assign remote_error = class_error || (class_abort && !ABORT_REPLAYS);
-  assign respond      = class_success || remote_error || class_exhausted;
 
-  assign done_valid    = respond;
+  assign done_valid    = class_respond;
   assign done_slot     = class_slot;
   assign done_status   = class_exhausted ? RSP_RETRY_EXHAUSTED : remote_error ? RSP_REMOTE_ERROR : RSP_OK;
   assign done_value    = class_success ? class_value : 64'd0;
@@ -188,6 +192,7 @@ module aob_completion
   always_ff @(posedge clk) begin
     if (!reset) begin
       lookup_on_odd_cycle : assert (!beat_valid || phase);
+      respond_matches     : assert (class_respond == (class_success || remote_error || class_exhausted));
     end
   end
 

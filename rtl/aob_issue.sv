@@ -127,7 +127,6 @@ module aob_issue
   // Waiting queue
   // ---------------------------------------------------------------------------
 
-  logic [QUEUE_BITS-1:0] queue_head;
   logic [QUEUE_BITS-1:0] queue_tail;
   logic [QUEUE_BITS:0]   queue_count;
   logic                  new_push;
@@ -158,13 +157,16 @@ module aob_issue
   assign bank_row[1] = queue_tail[0] ? first_row : promote_row;
 
   // pointers
+  // The head pointer is kept one-hot, because its select drives every row of the head read and
+  // a decoder there would sit in front of the request store address.
   always_ff @(posedge clk) begin
     if (reset) begin
-      queue_head  <= '0;
+      head_select <= QUEUE_ROWS'(1);
       queue_tail  <= '0;
       queue_count <= '0;
     end else begin
-      queue_head  <= queue_head + QUEUE_BITS'(pop);
+      if (pop)
+        head_select <= {head_select[QUEUE_ROWS-2:0], head_select[QUEUE_ROWS-1]};
       queue_tail  <= queue_tail + QUEUE_BITS'(first_push) + QUEUE_BITS'(second_push);
       queue_count <= queue_count + (QUEUE_BITS+1)'(first_push) + (QUEUE_BITS+1)'(second_push)
                      - (QUEUE_BITS+1)'(pop);
@@ -173,10 +175,8 @@ module aob_issue
 
   // rows
   always_comb begin
-    for (int index = 0; index < QUEUE_ROWS; index++) begin
+    for (int index = 0; index < QUEUE_ROWS; index++)
       tail_select[index] = (queue_tail == QUEUE_BITS'(index));
-      head_select[index] = (queue_head == QUEUE_BITS'(index));
-    end
   end
 
   for (genvar index = 0; index < QUEUE_ROWS; index++) begin : g_queue
@@ -197,7 +197,7 @@ module aob_issue
     assign queue_row[index] = row;
   end
 
-  // The head row is read as an AND-OR of the decoded pointer, which maps onto AO cells.
+  // The head row is read as an AND-OR of the head select, which maps onto AO cells.
   always_comb begin
     queue_head_row = '0;
     for (int index = 0; index < QUEUE_ROWS; index++)
@@ -341,6 +341,7 @@ module aob_issue
   always_ff @(posedge clk) begin
     if (!reset) begin
       queue_not_full         : assert (32'(queue_count) + 32'(first_push) + 32'(second_push) <= QUEUE_ROWS);
+      head_select_one_hot    : assert ((head_select & (head_select - 1'b1)) == '0);
       decision_on_even_cycle : assert (!go || !phase);
     end
   end

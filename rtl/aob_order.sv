@@ -69,6 +69,7 @@ module aob_order
   logic [STREAMS-1:0] queue_empty;
   logic [STREAMS-1:0] done_match;
   logic [STREAMS-1:0] head_ready;
+  logic [STREAMS-1:0] refill_in_flight;
   logic [STREAMS-1:0] refill_need;
   logic [STREAMS-1:0] head_load;
   logic [STREAMS-1:0] head_from_refill;
@@ -85,11 +86,15 @@ module aob_order
   logic       refill_pick_valid;
   logic [5:0] refill_pick;
   logic [5:0] refill_last;
+  logic       refill_read;
+  logic [5:0] refill_read_stream;
+  logic [7:0] refill_read_row;
+  logic       refill_data_valid;
+  logic [5:0] refill_data_stream;
   logic       refill_valid;
   logic [5:0] refill_stream;
   logic [7:0] refill_slot;
   logic       refill_done;
-  logic [7:0] refill_row;
   logic [7:0] head_write_slot;
 
   logic        bank_enable     [BANKS];
@@ -139,29 +144,55 @@ module aob_order
   for (genvar stream = 0; stream < STREAMS; stream++) begin : g_head_status
     assign queue_empty[stream] = write_pointer[stream] == read_pointer[stream];
     assign done_match[stream]  = done_valid && head_valid[stream] && head_slot[stream] == done_slot;
-    assign head_ready[stream]  = head_valid[stream] && (head_done[stream] || done_match[stream]);
-    assign refill_need[stream] = !head_valid[stream] && !queue_empty[stream];
+    assign head_ready[stream]  = head_valid[stream] && head_done[stream];
+
+    // A stream whose row is on its way from the bank still shows an empty head.
+    assign refill_in_flight[stream] = refill_data_valid && refill_data_stream == 6'(stream);
+  end
+
+  // The need for a refill is registered on the odd cycle before the pick, so
+  // the pointer compare stays off the pick path. The streams read and landing
+  // in that cycle still show an empty head and are left out. A head taken in
+  // the odd cycle is refilled one pick later.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      refill_need <= '0;
+    end else begin
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        refill_need[stream] <= !head_valid[stream] && !queue_empty[stream]
+                            && !(refill_read && refill_read_stream == 6'(stream))
+                            && !(refill_valid && refill_stream == 6'(stream));
+      end
+    end
   end
 
   // ---------------------------------------------------------------- push
-  // A push into an empty stream goes straight to the head register. It goes
-  // to the bank instead when any refill lands in the same cycle, so the head
-  // registers share one write bus.
-  assign push_direct = push_valid && !head_valid[push_stream] && queue_empty[push_stream] && !refill_valid;
+  // A push into an empty stream goes straight to the head register, unless
+  // the stream still waits for a row read from its bank. It is queued behind
+  // that row then, to keep the stream in order.
+  assign push_direct = push_valid && !head_valid[push_stream] && queue_empty[push_stream]
+                    && !refill_in_flight[push_stream];
   assign push_queue  = push_valid && !push_direct;
   assign push_row    = {push_stream[3:0], write_pointer[push_stream][3:0]};
 
-  // ---------------------------------------------------------------- refill pick
-  assign refill_pick_valid = phase && refill_need != '0;
+  // ---------------------------------------------------------------- refill pipeline
+  // The stream is picked on an even cycle and its row registered, the bank is
+  // read on the odd cycle, and the read data is registered before it lands in
+  // the head register on the next odd cycle. The macro address and the head
+  // registers therefore see no pick or lookup logic.
+  assign refill_pick_valid = !phase && refill_need != '0;
   assign refill_pick       = round_robin(refill_need, refill_last);
-  assign refill_row        = {refill_pick[3:0], read_pointer[refill_pick][3:0]};
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      refill_valid <= 1'b0;
-      refill_last  <= '0;
+      refill_read       <= 1'b0;
+      refill_data_valid <= 1'b0;
+      refill_valid      <= 1'b0;
+      refill_last       <= '0;
     end else begin
-      refill_valid <= refill_pick_valid;
+      refill_read       <= refill_pick_valid;
+      refill_data_valid <= refill_read;
+      refill_valid      <= refill_data_valid;
       if (refill_pick_valid) begin
         refill_last <= refill_pick;
       end
@@ -170,7 +201,21 @@ module aob_order
 
   always_ff @(posedge clk) begin
     if (refill_pick_valid) begin
-      refill_stream <= refill_pick;
+      refill_read_stream <= refill_pick;
+      refill_read_row    <= {refill_pick[3:0], read_pointer[refill_pick][3:0]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (refill_read) begin
+      refill_data_stream <= refill_read_stream;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (refill_data_valid) begin
+      refill_stream <= refill_data_stream;
+      refill_slot   <= bank_read_data[refill_data_stream[5:4]][7:0];
     end
   end
 
@@ -183,10 +228,10 @@ module aob_order
     logic refill_here;
 
     assign push_here          = push_queue && push_stream[5:4] == 2'(bank);
-    assign refill_here        = refill_pick_valid && refill_pick[5:4] == 2'(bank);
+    assign refill_here        = refill_read && refill_read_stream[5:4] == 2'(bank);
     assign bank_enable[bank]  = push_here || refill_here;
     assign bank_write[bank]   = push_here;
-    assign bank_address[bank] = push_here ? push_row : refill_row;
+    assign bank_address[bank] = phase ? refill_read_row : push_row;
   end
 
   aob_sram_256x32 u_queue_bank0 (
@@ -230,18 +275,46 @@ module aob_order
     assign slot_done[slot] = slot_state[slot] != 2'd0;
   end
 
-  assign refill_slot     = bank_read_data[refill_stream[5:4]][7:0];
-  assign refill_done     = slot_done[refill_slot] || (done_valid && done_slot == refill_slot);
+  // Refills land on odd cycles and completions arrive on even ones, so the
+  // state array already holds any completion of the landing slot.
+  assign refill_done     = slot_done[refill_slot];
   assign head_write_slot = refill_valid ? refill_slot : push_slot;
 
   // ---------------------------------------------------------------- response choice
+  // Heads already marked done go first, in round-robin order. Otherwise the
+  // head completed in this cycle is taken, and its slot is the done slot
+  // itself, so the completion reaches the pending register without the
+  // head-slot multiplexer.
   for (genvar pipe = 0; pipe < PIPES; pipe++) begin : g_choice
     logic [PIPE_STREAMS-1:0] ready;
+    logic [PIPE_STREAMS-1:0] matched;
+    logic                    ready_any;
+    logic [4:0]              ready_index;
+    logic [4:0]              matched_index;
+    logic [PIPE_STREAMS-1:0] take;
 
-    assign ready              = head_ready[pipe*PIPE_STREAMS +: PIPE_STREAMS];
+    assign ready         = head_ready[pipe*PIPE_STREAMS +: PIPE_STREAMS];
+    assign matched       = done_match[pipe*PIPE_STREAMS +: PIPE_STREAMS];
+    assign ready_any     = ready != '0;
+    assign ready_index   = 5'(round_robin({32'd0, ready}, {1'b0, choice_last[pipe]}));
+
+    // At most one head holds the done slot.
+    always_comb begin
+      matched_index = '0;
+      for (int member = 0; member < PIPE_STREAMS; member++) begin
+        matched_index = matched_index | (5'(member) & {5{matched[member]}});
+      end
+    end
+
     assign choice_free[pipe]  = !pending_valid[pipe] || pending_loading[pipe];
-    assign choice_valid[pipe] = choice_free[pipe] && ready != '0;
-    assign choice_index[pipe] = 5'(round_robin({32'd0, ready}, {1'b0, choice_last[pipe]}));
+    assign choice_valid[pipe] = choice_free[pipe] && (ready_any || matched != '0);
+    assign choice_index[pipe] = ready_any ? ready_index : matched_index;
+
+    for (genvar member = 0; member < PIPE_STREAMS; member++) begin : g_take
+      assign take[member] = ready_any ? ready_index == 5'(member) : matched[member];
+    end
+
+    assign head_take[pipe*PIPE_STREAMS +: PIPE_STREAMS] = take & {PIPE_STREAMS{choice_valid[pipe]}};
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -257,7 +330,7 @@ module aob_order
 
     always_ff @(posedge clk) begin
       if (choice_valid[pipe]) begin
-        pending_slot[pipe] <= head_slot[pipe * PIPE_STREAMS + int'(choice_index[pipe])];
+        pending_slot[pipe] <= ready_any ? head_slot[pipe * PIPE_STREAMS + int'(ready_index)] : done_slot;
       end
     end
   end
@@ -269,8 +342,6 @@ module aob_order
 
     assign head_from_refill[stream] = refill_valid && refill_stream == 6'(stream);
     assign head_load[stream]        = head_from_refill[stream] || (push_direct && push_stream == 6'(stream));
-    assign head_take[stream]        = choice_valid[stream / PIPE_STREAMS]
-                                   && choice_index[stream / PIPE_STREAMS] == 5'(stream % PIPE_STREAMS);
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -307,6 +378,9 @@ module aob_order
   end
 
   // ---------------------------------------------------------------- counts and pointers
+  // A count is lowered in the cycle after the response is accepted, from the
+  // registered acceptance, because tp_rsp ready arrives late in the cycle. The
+  // output register still holds the accepted beat in that cycle.
   for (genvar stream = 0; stream < STREAMS; stream++) begin : g_count
     logic reserve_hit;
     logic push_hit;
@@ -314,8 +388,8 @@ module aob_order
 
     assign reserve_hit          = reserve_valid && reserve_stream == 6'(stream);
     assign push_hit             = push_queue && push_stream == 6'(stream);
-    assign refill_hit           = refill_pick_valid && refill_pick == 6'(stream);
-    assign response_pop[stream] = accept[stream / PIPE_STREAMS]
+    assign refill_hit           = refill_read && refill_read_stream == 6'(stream);
+    assign response_pop[stream] = ev_response_accepted[stream / PIPE_STREAMS]
                                && out_beat[stream / PIPE_STREAMS][84:80] == 5'(stream % PIPE_STREAMS);
 
     always_ff @(posedge clk) begin
@@ -499,6 +573,7 @@ module aob_order
       done_on_even:   assert (!done_valid || !phase);
       done_status_ok: assert (!done_valid || done_status != 2'd3);
       held_drains:    assert (!(held_valid && accept == 2'b11));
+      refill_on_odd:  assert (!refill_valid || phase);
       push_has_room:  assert (!push_queue || write_pointer[push_stream] - read_pointer[push_stream] != 5'd16);
     end
   end

@@ -212,16 +212,24 @@ module aob_tag_table
   // Busy count
   // ---------------------------------------------------------------------------
 
+  // The count follows its events by one cycle, which only the STATUS register sees.
   logic [7:0] busy_count;
-  logic       scanner_frees;
-
-  assign scanner_frees = action_taken && !action_expire;
+  logic       busy_alloc;
+  logic       busy_finish;
+  logic       busy_free;
 
   always_ff @(posedge clk) begin
-    if (reset)
-      busy_count <= '0;
-    else
-      busy_count <= busy_count + 8'(alloc_valid) - 8'(finish_valid) - 8'(scanner_frees);
+    if (reset) begin
+      busy_alloc  <= 1'b0;
+      busy_finish <= 1'b0;
+      busy_free   <= 1'b0;
+      busy_count  <= '0;
+    end else begin
+      busy_alloc  <= alloc_valid;
+      busy_finish <= finish_valid;
+      busy_free   <= action_taken && !action_expire;
+      busy_count  <= busy_count + 8'(busy_alloc) - 8'(busy_finish) - 8'(busy_free);
+    end
   end
 
   assign tags_busy = busy_count;
@@ -229,6 +237,29 @@ module aob_tag_table
   // ---------------------------------------------------------------------------
   // Entry and slot of every tag
   // ---------------------------------------------------------------------------
+
+  // The row is written in the cycle after the allocation, from registers, because the entry and
+  // slot arrive late from the issue choice and fan out to every row. The first lookup of the tag
+  // comes after its TLP has left pcie_tx, so it never sees the old row.
+  logic                  new_row_valid;
+  logic [TAG_BITS-1:0]   new_row_tag;
+  logic [ENTRY_BITS-1:0] new_row_entry;
+  logic [SLOT_BITS-1:0]  new_row_slot;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      new_row_valid <= 1'b0;
+    else
+      new_row_valid <= alloc_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (alloc_valid) begin
+      new_row_tag   <= alloc_tag;
+      new_row_entry <= alloc_entry;
+      new_row_slot  <= alloc_slot;
+    end
+  end
 
   logic [ENTRY_BITS-1:0] tag_entry [TAGS];
   logic [SLOT_BITS-1:0]  tag_slot  [TAGS];
@@ -240,14 +271,14 @@ module aob_tag_table
 
     aob_clock_gate u_row_gate (
       .clk         (clk),
-      .enable      (alloc_select[index]),
+      .enable      (new_row_valid && new_row_tag == TAG_BITS'(index)),
       .test_enable (scan_enable || reset),
       .gated_clk   (row_clock)
     );
 
     always_ff @(posedge row_clock) begin
-      row_entry <= alloc_entry;
-      row_slot  <= alloc_slot;
+      row_entry <= new_row_entry;
+      row_slot  <= new_row_slot;
     end
 
     assign tag_entry[index] = row_entry;
@@ -373,6 +404,7 @@ module aob_tag_table
     if (!reset) begin
       alloc_of_free_tag        : assert (!(|(alloc_select & ~free_tags)));
       alloc_on_even_cycle      : assert (!alloc_valid || !phase);
+      lookup_after_row_write   : assert (!(lookup_valid && new_row_valid && lookup_tag == new_row_tag));
       finish_of_held_tag       : assert (!(|(finish_select & ~held)));
       lookup_and_scanner_apart : assert (!(lookup_valid && action_valid));
       finish_and_release_apart : assert (!(|(finish_select & release_select)));
