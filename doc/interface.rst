@@ -701,7 +701,7 @@ table.
      - Held by a request
      - Outcome when used up
    * - Stream room, 16 per stream
-     - From its pick until its response is accepted
+     - From its pick until the cycle after its response is accepted
      - At most 16 requests of one stream have been sent. A further request of
        that stream is accepted and held at its pipe's port, that pipe accepts
        nothing more, and the request is sent only after a response of the

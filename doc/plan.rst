@@ -284,11 +284,15 @@ macros are listed in the following table.
 The address, operand, meta and result stores are indexed by slot, and the tag
 table by tag. Bank K of the order queue holds the 16 streams whose
 {pipe, stream[4]} equals K, with 16 rows for each. A row is reserved by a
-per-stream count, raised from the pick registers in I2 and lowered when the
-response is accepted. The next pick comes two cycles after the last one, so it
+per-stream count, raised from the pick registers in I2 and lowered in the
+cycle after the response is accepted. The next pick comes two cycles after the last one, so it
 already sees the raised count, and reserving from registers keeps the room
 multiplexer off the count update path. When a stream's queue is empty, a push
-goes straight to its head register. The successor link lives in the entry
+goes straight to its head register, unless a refill of that stream is still
+in flight, when it goes to the bank to keep the stream in order. A refill is
+picked on an even cycle, reads its bank on the odd cycle, and lands in the
+head register on the following odd cycle. Tag rows are written one cycle
+after the tag is allocated. The successor link lives in the entry
 array and not in a macro, because a promotion must not wait for a read. The
 result of a response is read from the result store in C3, after its C2 write,
 so the result store has no bypass.
