@@ -117,8 +117,11 @@ if {$mode eq "flow"} {
 
 # ---------------------------------------------------------------- resets and clock crossings
 
-# Raw resets are asynchronous. The bound holds each within one core period of the
-# synchronizers and, through the test bypass, of every register it resets.
+# Raw resets are asynchronous. Each is launched by its own clock only so that
+# every input has a delay, and the bound holds it within one core period of
+# the synchronizers and, through the test bypass, of every register it resets.
+set_input_delay 0 {*}$core   [get_ports rst_core_n]
+set_input_delay 0 {*}$fabric [get_ports rst_fabric_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_fabric_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n}]
 

@@ -19,6 +19,7 @@ file mkdir $reports
 # Flavours whose LEF the database lacks are marked dont_use by the reader.
 proc read_libraries {corner} {
     global kit macros
+    source $kit/liberty_suppressions.tcl
     foreach vt {LVT RVT SLVT} {
         foreach family {AO INVBUF OA SIMPLE} {
             read_liberty [glob $kit/lib/NLDM/asap7sc7p5t_${family}_${vt}_${corner}_nldm_*.lib.gz]
@@ -49,6 +50,11 @@ proc read_constraints {} {
         error "constraints/aob.sdc names $missing objects that are not in the design"
     }
 }
+
+# ---------------------------------------------------------------- units
+
+proc um {dbu} { ord::dbu_to_microns $dbu }
+proc dbu {um} { ord::microns_to_dbu $um }
 
 # ---------------------------------------------------------------- databases
 
@@ -90,4 +96,36 @@ proc scan_twin {master} {
 
 proc is_scan_flop {inst} {
     string match SDFH* [[$inst getMaster] getName]
+}
+
+# First stages of the two-flop synchronizers are named stage1
+proc is_first_stage {flop} {
+    regexp {\.stage1(\\\[|\$|$)} [$flop getName]
+}
+
+proc single_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+# The clock port behind a register, through clock gates and buffers
+proc clock_source {flop} {
+    set net [[$flop findITerm CLK] getNet]
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set ports [$net getBTerms]
+        if {[llength $ports] > 0} {
+            return [[lindex $ports 0] getName]
+        }
+        set driver [single_driver $net]
+        if {$driver eq "NULL"} { return "" }
+        set input [$driver findITerm CLK]
+        if {$input eq "NULL"} { set input [$driver findITerm A] }
+        if {$input eq "NULL"} { return "" }
+        set net [$input getNet]
+    }
+    return ""
 }

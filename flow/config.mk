@@ -11,7 +11,7 @@ REV         ?= a0
 export PLATFORM        = asap7
 export DESIGN_NAME     = aob
 export DESIGN_NICKNAME = aob
-export WORK_HOME       = $(PROJECT_DIR)/build/flow/orfs
+export WORK_HOME       = $(PROJECT_DIR)/build/flow/$(REV)/orfs
 
 # Source list in the order that design.json gives, package first
 export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(shell python3 -c \

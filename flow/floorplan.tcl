@@ -7,14 +7,14 @@ source flow/common.tcl
 
 load_stage synth
 set block [ord::get_db_block]
-set db    [ord::get_db]
 
-proc um {dbu} { ord::dbu_to_microns $dbu }
-proc dbu {um} { ord::microns_to_dbu $um }
-
-# Round up to a multiple of the grid, in microns
+# Round to a multiple of the grid, in microns
 proc snap {value grid} {
     expr {ceil($value / $grid - 1e-9) * $grid}
+}
+
+proc snap_down {value grid} {
+    expr {floor($value / $grid + 1e-9) * $grid}
 }
 
 set site_width 0.054
@@ -23,9 +23,10 @@ set row_height 0.270
 # ---------------------------------------------------------------- core size
 
 # Flops count at the area of their scan twins, because the scan stage swaps
-# them after the floorplan.
+# them after the floorplan. The issue unit's share sizes its region.
 set cell_area  0.0
 set macro_area 0.0
+set issue_area 0.0
 foreach inst [$block getInsts] {
     set master [scan_twin [$inst getMaster]]
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
@@ -33,6 +34,9 @@ foreach inst [$block getInsts] {
         set macro_area [expr {$macro_area + $area}]
     } else {
         set cell_area [expr {$cell_area + $area}]
+    }
+    if {[string match u_issue.* [$inst getName]]} {
+        set issue_area [expr {$issue_area + $area}]
     }
 }
 
@@ -56,13 +60,15 @@ source $kit/openRoad/make_tracks.tcl
 
 # ---------------------------------------------------------------- DMA band
 
-# The band takes 0.30 to 0.50 of the height. Above it the north half must
-# hold the 84 um operand store with room for its halo and a row of logic.
-set band_y0 [snap [expr {$core_y0 + 0.30 * $core_height}] $row_height]
-set band_y1 [snap [expr {$core_y0 + 0.50 * $core_height}] $row_height]
+# The band is a fifth of the height and lies at 0.30 to 0.50 of it, lower
+# where the north half needs 90 um for the 84 um operand store, its halo and
+# a row of logic. The south half must still hold the 42 um macros.
+set north_height [expr {max(0.50 * $core_height, 90.0)}]
+set band_y1 [snap_down [expr {$core_y1 - $north_height}] $row_height]
+set band_y0 [snap_down [expr {$band_y1 - 0.20 * $core_height}] $row_height]
 set north_height [expr {$core_y1 - $band_y1}]
-if {$north_height < 90.0} {
-    error "north half is [format %.1f $north_height] um, below the 90 um that the operand store needs"
+if {$band_y0 - $core_y0 < 42.0 + 2 * $macro_halo} {
+    error "south half is [format %.1f [expr {$band_y0 - $core_y0}]] um, too low for the 42 um macros"
 }
 
 # ---------------------------------------------------------------- macro channels
@@ -76,7 +82,7 @@ set channel_density    0.5
 set tracks_per_um      [expr {(1 / 0.036 + 1 / 0.048 + 1 / 0.064) * 0.4}]
 
 proc pin_channel {insts height enclosed} {
-    global hold_buffer_area hold_buffers channel_density tracks_per_um
+    global hold_buffer_area hold_buffers channel_density tracks_per_um site_width
     set inputs  0
     set signals 0
     foreach inst $insts {
@@ -129,21 +135,23 @@ set pair_channel    [pin_channel [lrange $queue_banks 0 1] [height_of [lindex $q
 # The issue unit keeps the north-west corner, as wide as its cells need at
 # the starting utilization, and the request stores stand east of it with
 # their pins facing west. The address store stacks over the meta store.
-set issue_area 0.0
-foreach inst [$block findInsts u_issue.*] {
-    set master [scan_twin [$inst getMaster]]
-    set issue_area [expr {$issue_area + [um [$master getWidth]] * [um [$master getHeight]]}]
-}
 set issue_width [snap [expr {max($issue_area / ($north_height * $utilization), 10.0)}] $site_width]
 
 set operand_x [expr {$core_x0 + $issue_width + $operand_channel}]
 set stack_x   [expr {$operand_x + [width_of $operand_store] + $stack_channel}]
 set stack_x1  [expr {$stack_x + [width_of $address_store]}]
 
+# place_macro puts the pins on M4 tracks, every 48 nm from the die origin,
+# which can lift a macro by up to one track. The north macros are lowered to
+# a track first, so they stay inside the core.
+set operand_y [snap_down [expr {$core_y1 - [height_of $operand_store]}] 0.048]
+set address_y [snap_down [expr {$core_y1 - [height_of $address_store]}] 0.048]
+set meta_y    [snap_down [expr {$address_y - [height_of $meta_store]}] 0.048]
+
 set placements [list \
-    $operand_store $operand_x [expr {$core_y1 - [height_of $operand_store]}] R0 \
-    $address_store $stack_x   [expr {$core_y1 - [height_of $address_store]}] R0 \
-    $meta_store    $stack_x   [expr {$core_y1 - [height_of $address_store] - [height_of $meta_store]}] R0]
+    $operand_store $operand_x $operand_y R0 \
+    $address_store $stack_x   $address_y R0 \
+    $meta_store    $stack_x   $meta_y    R0]
 
 # ---------------------------------------------------------------- south macros
 
@@ -208,14 +216,15 @@ tapcell -distance 25 \
     -halo_width_x $macro_halo \
     -halo_width_y $macro_halo
 
+# The channel blockages are soft, so they hold back only global placement and
+# leave the rows open for the hold buffers that come later.
 proc channel_blockage {x0 y0 x1 y1} {
     global channel_density
-    create_blockage -region [list $x0 $y0 $x1 $y1] -max_density [expr {int($channel_density * 100)}]
+    create_blockage -region [list $x0 $y0 $x1 $y1] -max_density [expr {int($channel_density * 100)}] -soft
 }
 
-set operand_y0 [expr {$core_y1 - [height_of $operand_store]}]
-channel_blockage [expr {$operand_x - $operand_channel}] $operand_y0 $operand_x $core_y1
-channel_blockage [expr {$stack_x - $stack_channel}] $operand_y0 $stack_x $core_y1
+channel_blockage [expr {$operand_x - $operand_channel}] $operand_y $operand_x $core_y1
+channel_blockage [expr {$stack_x - $stack_channel}] $operand_y $stack_x $core_y1
 channel_blockage [expr {$result_x - $result_channel}] $core_y0 $result_x [expr {$core_y0 + [height_of $result_store]}]
 set tag_x1 [expr {$core_x0 + [width_of $tag_store]}]
 channel_blockage $tag_x1 $core_y0 [expr {$tag_x1 + $tag_channel}] [expr {$core_y0 + [height_of $tag_store]}]
@@ -224,28 +233,42 @@ foreach pair_x [list $pair0_x $pair1_x] {
     channel_blockage $channel_x0 $core_y0 [expr {$channel_x0 + $pair_channel}] [expr {$core_y0 + [height_of [lindex $queue_banks 0]]}]
 }
 
-# ---------------------------------------------------------------- DMA band pins
+# ---------------------------------------------------------------- pins
 
-# dmaw_in enters on the east edge and dmaw_out leaves on the west edge at the
-# same height, bit by bit in order, alternating M4 and M6 so each layer keeps
-# two or more tracks between pins.
-set die_x1    [expr {$core_x1 + $margin}]
-set dma_bits  608
-set dma_pitch [expr {($band_y1 - $band_y0) / $dma_bits}]
-for {set bit 0} {$bit < $dma_bits} {incr bit} {
-    set y [expr {$band_y0 + ($bit + 0.5) * $dma_pitch}]
-    if {$bit % 2 == 0} {
-        set layer M4
-        set size {0.240 0.024}
+# Pins of one group are spread evenly over a stretch of an edge in the order
+# given, alternating two layers. Each layer then keeps at least two tracks
+# between neighbours, which the stretch must allow.
+set die_x1 [expr {$core_x1 + $margin}]
+set die_y1 [expr {$core_y1 + $margin}]
+
+proc spread_pins {edge from to pins} {
+    global die_x1 die_y1
+    if {$edge in {left right}} {
+        set layers {M4 M6}
+        set sizes  {{0.240 0.024} {0.240 0.032}}
+        set pitch  0.064
     } else {
-        set layer M6
-        set size {0.240 0.032}
+        set layers {M5 M7}
+        set sizes  {{0.024 0.240} {0.032 0.240}}
+        set pitch  0.064
     }
-    place_pin -pin_name "dmaw_in\[$bit\]"  -layer $layer -location [list $die_x1 $y] -pin_size $size
-    place_pin -pin_name "dmaw_out\[$bit\]" -layer $layer -location [list 0 $y]       -pin_size $size
+    set step [expr {double($to - $from) / [llength $pins]}]
+    if {2 * $step < 2 * $pitch} {
+        error "[llength $pins] pins do not fit between $from and $to on the $edge edge"
+    }
+    set index 0
+    foreach pin $pins {
+        set along [expr {$from + ($index + 0.5) * $step}]
+        switch $edge {
+            left   { set location [list 0 $along] }
+            right  { set location [list $die_x1 $along] }
+            top    { set location [list $along $die_y1] }
+        }
+        place_pin -pin_name $pin -layer [lindex $layers [expr {$index % 2}]] \
+            -location $location -pin_size [lindex $sizes [expr {$index % 2}]]
+        incr index
+    }
 }
-
-# ---------------------------------------------------------------- other pins
 
 proc bus {name width} {
     set bits {}
@@ -255,34 +278,44 @@ proc bus {name width} {
     return $bits
 }
 
-proc pin_group {region pins} {
-    set_io_pin_constraint -region $region -pin_names $pins
-    set_io_pin_constraint -group -order -pin_names $pins
-}
+# dmaw_in enters on the east edge and dmaw_out leaves on the west edge at the
+# same heights, bit by bit in order.
+spread_pins right $band_y0 $band_y1 [bus dmaw_in 608]
+spread_pins left  $band_y0 $band_y1 [bus dmaw_out 608]
 
+# Request pipes above the band on the east, responses below it over the
+# queue banks. The PCIe transmit port is in the north-west and the
+# completion port in the south-west.
 set north_mid [expr {($band_y1 + $core_y1) / 2}]
 set south_mid [expr {($core_y0 + $band_y0) / 2}]
-set tag_top   [expr {$core_y0 + [height_of $tag_store]}]
 
-pin_group right:$north_mid-$core_y1 [list tp_req0_valid tp_req0_ready {*}[bus tp_req0_data 256]]
-pin_group right:$band_y1-$north_mid [list tp_req1_valid tp_req1_ready {*}[bus tp_req1_data 256]]
-pin_group right:$south_mid-$band_y0 [list tp_rsp0_valid tp_rsp0_ready {*}[bus tp_rsp0_data 128]]
-pin_group right:$core_y0-$south_mid [list tp_rsp1_valid tp_rsp1_ready {*}[bus tp_rsp1_data 128]]
+spread_pins right $north_mid $core_y1   [list tp_req0_valid tp_req0_ready {*}[bus tp_req0_data 256]]
+spread_pins right $band_y1   $north_mid [list tp_req1_valid tp_req1_ready {*}[bus tp_req1_data 256]]
+spread_pins right $south_mid $band_y0   [list tp_rsp0_valid tp_rsp0_ready {*}[bus tp_rsp0_data 128]]
+spread_pins right $core_y0   $south_mid [list tp_rsp1_valid tp_rsp1_ready {*}[bus tp_rsp1_data 128]]
 
-pin_group left:$band_y1-$core_y1 [list pcie_tx_valid pcie_tx_ready {*}[bus pcie_tx_data 256]]
-pin_group left:$core_y0-$band_y0 [list pcie_cpl_valid pcie_cpl_ready {*}[bus pcie_cpl_data 256] {*}[bus pcie_np_hdr_credit 8]]
+spread_pins left $band_y1 $core_y1 [list pcie_tx_valid pcie_tx_ready {*}[bus pcie_tx_data 256]]
+spread_pins left $core_y0 $band_y0 [list pcie_cpl_valid pcie_cpl_ready {*}[bus pcie_cpl_data 256] {*}[bus pcie_np_hdr_credit 8]]
 
 # Test pins sit over the issue unit, clocks and resets just east of the
 # request stores, and the AHB-Lite pins over the register block.
 set clock_x1 [expr {$stack_x1 + 10.0}]
-pin_group top:$core_x0-[expr {$operand_x - $operand_channel}] \
+spread_pins top $core_x0 [expr {$operand_x - $operand_channel}] \
     [list scan_en test_mode {*}[bus scan_in 16] {*}[bus scan_out 16]]
-pin_group top:$stack_x1-$clock_x1 {clk_core clk_fabric rst_core_n rst_fabric_n}
-pin_group top:$clock_x1-$core_x1 \
+spread_pins top $stack_x1 $clock_x1 {clk_core clk_fabric rst_core_n rst_fabric_n}
+spread_pins top $clock_x1 $core_x1 \
     [list ahb_hsel ahb_hwrite ahb_hready ahb_hreadyout ahb_hresp {*}[bus ahb_htrans 2] {*}[bus ahb_hsize 3] \
          {*}[bus ahb_haddr 12] {*}[bus ahb_hwdata 32] {*}[bus ahb_hrdata 32]]
 
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
+set unplaced {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+        lappend unplaced [$bterm getName]
+    }
+}
+if {[llength $unplaced] > 0} {
+    error "pins without a place: $unplaced"
+}
 
 # ---------------------------------------------------------------- report
 

@@ -39,3 +39,18 @@ reason = "scan flops are swapped in and chained after placement, and both test i
 workload = "test=workload"
 from_ns  = "steady_start_ns"
 to_ns    = "steady_end_ns"
+
+# ---------------------------------------------------------------- modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/aob.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/aob.sdc"]
+
+# ---------------------------------------------------------------- layout
+[files]
+synth = "build/flow/$rev/synth.v"
+odb   = "build/flow/$rev/final.odb"
+gds   = "build/flow/$rev/final.gds"
