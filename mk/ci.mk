@@ -3,7 +3,9 @@
 # What continuous integration runs on every landing
 # ------------------------------------------------------------------------------
 
-CI_DIR := $(BUILD)/ci
+CI_DIR     := $(BUILD)/ci
+CI_THREADS ?= 8
+CI_JOBS    ?= 4
 
 # Each step is one test: it passes when its command exits 0. The function
 # checks run beside the flow, on four cores of their own.
@@ -13,12 +15,12 @@ CI_STEPS := function place early floorplan
 
 ci:
 	@rm -rf $(CI_DIR); mkdir -p $(CI_DIR)
-	@( signoff run signoff/aob.toml -j 4 --only lock,design,bench,coverage,mutants \
+	@( signoff run signoff/aob.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants \
 	     --out $(BUILD)/signoff/ci-function > $(CI_DIR)/function.log 2>&1; \
 	   echo $$? > $(CI_DIR)/function.rc ) & \
-	( $(MAKE) --no-print-directory ci-place THREADS=8 > $(CI_DIR)/place.log 2>&1; echo $$? > $(CI_DIR)/place.rc; \
+	( $(MAKE) --no-print-directory ci-place THREADS=$(CI_THREADS) > $(CI_DIR)/place.log 2>&1; echo $$? > $(CI_DIR)/place.rc; \
 	  if [ "$$(cat $(CI_DIR)/place.rc)" = 0 ]; then \
-	    signoff run signoff/aob.toml -j 8 --early $(FLOW_BUILD)/global_place.odb \
+	    signoff run signoff/aob.toml -j $(CI_THREADS) --early $(FLOW_BUILD)/global_place.odb \
 	      > $(CI_DIR)/early.log 2>&1; echo $$? > $(CI_DIR)/early.rc; \
 	    $(MAKE) --no-print-directory check-floorplan-targets ODB=$(FLOW_BUILD)/global_place.odb \
 	      > $(CI_DIR)/floorplan.log 2>&1; echo $$? > $(CI_DIR)/floorplan.rc; \
