@@ -246,19 +246,19 @@ def main():
         macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
         if not macros:
             raise common.CheckError("the database holds no macro")
+        # Only rows are held to the keep-out. Global placement does not legalize, so
+        # its cells may float into a halo, and detailed placement puts cells in rows only.
         rows = [box_um(block, row.getBBox()) for row in block.getRows()]
-        cells = [box_um(block, inst.getBBox()) for inst in block.getInsts()
-                 if not inst.getMaster().isBlock() and inst.isPlaced()]
         intruded = []
         epsilon = 0.0005
         for inst in macros:
             keep_out = bloat(bloat(box_um(block, inst.getBBox()), halo), -epsilon)
-            if any(overlaps(keep_out, row) for row in rows) or any(overlaps(keep_out, cell) for cell in cells):
+            if any(overlaps(keep_out, row) for row in rows):
                 intruded.append(inst.getName())
         results.line(f"keep-outs of {halo} um around macros", f"{len(macros) - len(intruded)} of {len(macros)} clear",
                      "every macro", not intruded)
         for name in intruded:
-            results.note(f"rows or cells reach into the keep-out of {name}")
+            results.note(f"rows reach into the keep-out of {name}")
 
         # Pin sides
         misplaced = []
