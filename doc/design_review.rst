@@ -156,9 +156,9 @@ Design Plan, section 11.3.
      - High
      - The timeout starts when ``pcie_tx`` accepts the TLP, and the scanner
        skips live tags that have not been sent.
-     - ``make model`` (pipeline). No bench run yet holds a TLP on
-       ``pcie_tx`` past its timeout, because ``+test=credits`` holds ready
-       low for 40 cycles only.
+     - ``+test=timeout``, which holds one TLP on ``pcie_tx`` for three
+       timeout intervals and checks that it is sent once with its tag and
+       answered, and ``make model`` (pipeline).
    * - S3
      - A timeout decided while the completion for the same tag is between C1
        and C2 replays a request whose entry the completion is releasing.

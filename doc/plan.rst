@@ -1082,9 +1082,6 @@ plan:
   testbench applies only core resets of 4 cycles or longer, so this case is
   not in a bench run. Holding the core reset at the register file until the
   request synchronizer reads low would remove the rule.
-* No bench run holds a TLP on ``pcie_tx`` past its timeout (finding S2). The
-  credit run holds ``pcie_tx_ready`` low for 40 cycles, less than one tick.
-  The pipeline model covers the case.
 * The pipeline model follows the plan as it stood before the RTL. The RTL
   decides issue in I3 on even cycles where the model issues in I4 on odd
   cycles, chooses responses in C2 rather than C3, and keeps the tag of a
@@ -1092,9 +1089,9 @@ plan:
   in C1. These timings are checked by the testbench only.
 * The testbench has no reader for ``tests/cases``. Each case is covered by a
   directed part of a run, as listed in section 12.5.
-* The scan shift simulation, the four-state simulation, the spare-cell
-  distance script, the SLVT and clock scripts, and the drop estimate on the
-  floorplan are not written yet.
+* The project's own checks (``make checks``) exist, but the spare-cell
+  distance and the scan flush have run only on scratch databases, because the
+  main flow has no spare cells or final netlist yet.
 
 Protocol Models
 ===============
