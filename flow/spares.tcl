@@ -12,15 +12,16 @@ set db    [ord::get_db]
 # ---------------------------------------------------------------- cluster contents
 
 # The kit has no two-input mux, so AO22 is the mux kind. LVT matches the
-# flops and keeps the respin's gates fast.
+# flops and keeps the respin's gates fast. The flop, the widest kind, stands
+# in the middle of its row, so every kind stays near the cluster centre.
 set kinds {
     nand NAND2x1_ASAP7_75t_L
     nor  NOR2x1_ASAP7_75t_L
-    inv  INVx1_ASAP7_75t_L
     aoi  AOI22x1_ASAP7_75t_L
+    flop SDFHx1_ASAP7_75t_L
     mux  AO22x1_ASAP7_75t_L
     xor  XOR2x1_ASAP7_75t_L
-    flop SDFHx1_ASAP7_75t_L
+    inv  INVx1_ASAP7_75t_L
 }
 set per_kind 4
 set tie_master [$db findMaster TIELOx1_ASAP7_75t_L]
@@ -72,25 +73,60 @@ foreach {name pattern} {
 
 # A cluster that falls on a macro or its halo moves out across the nearest
 # edge, far enough that the whole cluster stays clear.
-set clearance [expr {$macro_halo + 2.5}]
+set row_height 0.270
+set site_width 0.054
+set cluster_width 0.0
+foreach {kind master_name} $kinds {
+    set cluster_width [expr {$cluster_width + [um [[$db findMaster $master_name] getWidth]]}]
+}
+set clear_x [expr {$macro_halo + $cluster_width / 2 + 0.3}]
+set clear_y [expr {$macro_halo + ($per_kind + 1) * $row_height / 2 + 0.3}]
 
-proc clear_of_macros {x y} {
-    global clearance core_x0 core_y0 core_x1 core_y1
+proc move_off_macros {x y} {
+    global clear_x clear_y core_x0 core_y0 core_x1 core_y1
+    set x [expr {min(max($x, $core_x0 + $clear_x), $core_x1 - $clear_x)}]
+    set y [expr {min(max($y, $core_y0 + $clear_y), $core_y1 - $clear_y)}]
     foreach inst [macro_instances] {
         set box [$inst getBBox]
-        set x0 [expr {[um [$box xMin]] - $clearance}]
-        set y0 [expr {[um [$box yMin]] - $clearance}]
-        set x1 [expr {[um [$box xMax]] + $clearance}]
-        set y1 [expr {[um [$box yMax]] + $clearance}]
+        set x0 [expr {[um [$box xMin]] - $clear_x}]
+        set y0 [expr {[um [$box yMin]] - $clear_y}]
+        set x1 [expr {[um [$box xMax]] + $clear_x}]
+        set y1 [expr {[um [$box yMax]] + $clear_y}]
         if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
         set moves {}
-        if {$x0 > $core_x0} { lappend moves [list [expr {$x - $x0}] $x0 $y] }
-        if {$x1 < $core_x1} { lappend moves [list [expr {$x1 - $x}] $x1 $y] }
-        if {$y0 > $core_y0} { lappend moves [list [expr {$y - $y0}] $x $y0] }
-        if {$y1 < $core_y1} { lappend moves [list [expr {$y1 - $y}] $x $y1] }
+        if {$x0 > $core_x0 + $clear_x} { lappend moves [list [expr {$x - $x0}] $x0 $y] }
+        if {$x1 < $core_x1 - $clear_x} { lappend moves [list [expr {$x1 - $x}] $x1 $y] }
+        if {$y0 > $core_y0 + $clear_y} { lappend moves [list [expr {$y - $y0}] $x $y0] }
+        if {$y1 < $core_y1 - $clear_y} { lappend moves [list [expr {$y1 - $y}] $x $y1] }
         lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
     }
     list $x $y
+}
+
+set moved {}
+foreach {name x y} $sites {
+    lappend moved $name {*}[move_off_macros $x $y]
+}
+set sites $moved
+
+# A move can leave a core corner under a macro beyond reach. Such a point
+# gets a cluster of its own at the nearest free place, which leaves 3 um of
+# the 25 um for the spread of the cells.
+set reach 22.0
+set core_points {}
+for {set x $core_x0} {$x <= $core_x1} {set x [expr {$x + 2.0}]} {
+    for {set y $core_y0} {$y <= $core_y1} {set y [expr {$y + 2.0}]} {
+        lappend core_points $x $y
+    }
+}
+foreach {x y} $core_points {
+    set nearest 1e9
+    foreach {name cx cy} $sites {
+        set nearest [expr {min($nearest, hypot($x - $cx, $y - $cy))}]
+    }
+    if {$nearest > $reach} {
+        lappend sites extra[expr {[llength $sites] / 3}] {*}[move_off_macros $x $y]
+    }
 }
 
 # ---------------------------------------------------------------- scan and clock hookup
@@ -173,9 +209,6 @@ foreach {name x y} $sites {
 
 # Each cluster is laid out as one row per copy, kinds side by side, and the
 # legalizer then slides it into the free sites around that spot.
-set row_height 0.270
-set site_width 0.054
-
 proc row_orient {y} {
     global block
     foreach row [$block getRows] {
@@ -185,16 +218,10 @@ proc row_orient {y} {
     return R0
 }
 
-set cluster_width 0.0
-foreach {kind master_name} $kinds {
-    set cluster_width [expr {$cluster_width + [um [[$db findMaster $master_name] getWidth]]}]
-}
-
 set report [open $reports/spares.txt w]
 set spare_count 0
 set untouchable {}
 foreach {name x y} $sites {
-    lassign [clear_of_macros $x $y] x y
     set x0 [expr {round(($x - $cluster_width / 2) / $site_width) * $site_width}]
     set y0 [expr {$core_y0 + round(($y - $per_kind * $row_height / 2 - $core_y0) / $row_height) * $row_height}]
     set x0 [expr {min(max($x0, $core_x0), $core_x1 - $cluster_width)}]

@@ -45,9 +45,29 @@ standard-cell area without macros, in um2.
      - not routed
      - 8,191 (56,909 cells)
 
+   * - cts-1
+     - f596531
+     - Clock trees
+     - +5.2
+     - 0
+     - +13.4 SS, +1.8 FF
+     - not routed
+     - not routed
+     - 1,120 spare cells added
+   * - groute-1
+     - f596531
+     - Global route
+     - +4.8
+     - 0
+     - +10.9 SS, +4.1 FF
+     - 433
+     - not routed
+     - 902,140 um of wire
+
 Records
 =======
 
 Each run that changed the design has a short record.
 
 - Placed timing and the RTL fixes that followed: place_timing.rst
+- Spare cells, clock trees and global routing: clock_and_route.rst

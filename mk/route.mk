@@ -1,0 +1,56 @@
+# ------------------------------------------------------------------------------
+# route.mk
+# Spares, clock trees, routing and the final layout
+# ------------------------------------------------------------------------------
+
+# Stamps follow the scheme of the stages through placement, each hash folding
+# in the one before.
+SPARES_HASH       := $(call stage_hash,$(PLACE_HASH),flow/spares.tcl flow/common.tcl)
+CTS_HASH          := $(call stage_hash,$(SPARES_HASH),flow/cts.tcl flow/corners.tcl flow/common.tcl constraints/aob.sdc)
+GLOBAL_ROUTE_HASH := $(call stage_hash,$(CTS_HASH),flow/global_route.tcl flow/corners.tcl flow/common.tcl constraints/aob.sdc)
+DETAIL_ROUTE_HASH := $(call stage_hash,$(GLOBAL_ROUTE_HASH),flow/detail_route.tcl flow/common.tcl)
+FINISH_HASH       := $(call stage_hash,$(DETAIL_ROUTE_HASH),flow/finish.tcl flow/pictures.tcl flow/common.tcl)
+
+KLAYOUT_TECH := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+KIT_LEFS     := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+                $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(foreach macro,fakeram_256x64 fakeram_256x128 fakeram7_256x32 fakeram7_128x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+KIT_GDS      := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# ---------------------------------------------------------------- targets
+
+.PHONY: spares cts global_route detail_route finish layout
+
+spares:       $(FLOW_STAMPS)/spares-$(SPARES_HASH)
+cts:          $(FLOW_STAMPS)/cts-$(CTS_HASH)
+global_route: $(FLOW_STAMPS)/global_route-$(GLOBAL_ROUTE_HASH)
+detail_route: $(FLOW_STAMPS)/detail_route-$(DETAIL_ROUTE_HASH)
+finish:       $(FLOW_STAMPS)/finish-$(FINISH_HASH)
+layout:       finish
+
+$(eval $(call openroad_stage,spares,place,PLACE))
+$(eval $(call openroad_stage,cts,spares,SPARES))
+$(eval $(call openroad_stage,global_route,cts,CTS))
+$(eval $(call openroad_stage,detail_route,global_route,GLOBAL_ROUTE))
+
+# ---------------------------------------------------------------- final views
+
+# The GDS is streamed from the final DEF with the kit's cell layouts merged in,
+# through the layer map inside the kit's technology file. The fakeram cells
+# stay empty because the kit has no layout for them.
+# The technology file is written beside the DEF, since KLayout resolves its
+# LEF paths from the DEF's folder and drops the vias without them.
+$(FLOW_STAMPS)/finish-%: | $(FLOW_STAMPS)/detail_route-$(DETAIL_ROUTE_HASH)
+	set -o pipefail; $(OPENROAD) flow/finish.tcl 2>&1 | tee $(FLOW_LOGS)/finish.log
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
+	    --output $(FLOW_BUILD)/klayout.lyt --lef-files $(KIT_LEFS) --reference-dir $(FLOW_BUILD)
+	set -o pipefail; GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=aob \
+	    -rd in_def=$(FLOW_BUILD)/final.def -rd in_files="$(KIT_GDS)" -rd seal_file= \
+	    -rd out_file=$(FLOW_BUILD)/final.gds -rd tech_file=$(FLOW_BUILD)/klayout.lyt \
+	    -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_LOGS)/gds.log
+	set -o pipefail; for picture in placement layout congestion; do \
+	    FLOW_BUILD=$(FLOW_BUILD) PICTURE=$$picture xvfb-run -a openroad -no_init -no_splash -exit \
+	        -threads $(THREADS) flow/pictures.tcl 2>&1 | tee $(FLOW_LOGS)/picture_$$picture.log || exit 1; \
+	done
+	rm -f $(FLOW_STAMPS)/finish-*
+	touch $@
