@@ -71,3 +71,9 @@ Each run that changed the design has a short record.
 
 - Placed timing and the RTL fixes that followed: place_timing.rst
 - Spare cells, clock trees and global routing: clock_and_route.rst
+
+The sign-off command's size, structure, crossings, equiv and gatesim checks
+were also run with ``--only`` on the database of place-2 standing in for the
+final one. All five passed: 49,837 logic cells of 100,000 planned, the listed
+constant outputs and unread inputs, seven crossing items, six equivalence
+items and 24 gate-level runs.
