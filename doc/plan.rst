@@ -643,8 +643,8 @@ cell area and the nine macros.
 The first synthesis replaces the cell estimate, and the floorplan derives the
 core from the netlist's area. Utilization is measured as cells, taps and
 macros over the core area, on the floorplan database after the scan flops are
-in. With the synthesized netlist of RTL f596531 (9,118 um2 of cells with scan
-flops, 153 um2 of taps and 4,926 um2 of macros) the floorplan run gives a
+in. With the synthesized netlist of RTL f596531 (9,248 um2 of cells with scan
+flops, 154 um2 of taps and 4,926 um2 of macros) the floorplan run gives a
 core of 130.57 by 208.98 um at 52.5%, which moves the DMA band to 63.7 to
 105.6 um.
 
