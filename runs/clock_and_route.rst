@@ -107,13 +107,28 @@ layer. The router's report names the DMA band's wires
 (``u_passthrough.east_stage`` and ``dmaw_in``) and the tag table's row clocks
 in nearly every overflowed edge, at both ends of the band (x near 10 um and
 near 126 um, y from 64 to 83 um). The plan puts the band's wires on M4 and M6,
-but the flow does not steer them there yet, so they compete with the logic
-for M2 and M3 where the band meets the pins. Steering the band to M4 and M6
-is the fix for the next run.
+but the flow does not steer them there yet, and the floorplan packs all 608
+registers of each stage into rows hard against the core edge, so the band's
+wires and the registers' own pins crowd the same few gcells where the band
+meets the pins. Spreading each stage's registers over a wider strip and
+steering the band to M4 and M6 are the fixes for the next run. Padding the
+registers in the global-route stage alone cost 9% more wire and was not kept.
+
+The clock stage also restitches each scan chain so that flops on one clock
+leaf stay together, keeping every chain's flops and clock. That cut the hold
+violations at the clock stage from 8,579 to 3,746 endpoints, where repair had
+stopped at its buffer cap (RSZ-0060) after 13,155 buffers. Repair then used
+7,816 hold buffers, and utilization rose to 59%. The tree builder treats the
+584 clock gates as a tree of their own and balances it with about 100 delay
+buffers, which is where most of the 90 ps of skew comes from.
 
 Not Checked
 ===========
 
 These figures rest on estimated wires and the typical-only SRAM views, so
-they are estimates. Detailed routing, extraction and the sign-off timing at
+they are estimates. The floorplan leaves every signal pin straddling the die
+edge by 0.12 um, which stopped the first detailed route (DRT-0255) and would
+fail the routing check's inside rule, so the detailed-route stage moves the
+pins inside and onto tracks until the floorplan places them so. The clock
+slew limit of 60 ps at TT was not measured. Detailed routing, extraction and the sign-off timing at
 each corner have not run on this database.
