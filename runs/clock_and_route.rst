@@ -132,3 +132,7 @@ fail the routing check's inside rule, so the detailed-route stage moves the
 pins inside and onto tracks until the floorplan places them so. The clock
 slew limit of 60 ps at TT was not measured. Detailed routing, extraction and the sign-off timing at
 each corner have not run on this database.
+
+A second detailed route, with the pins moved, was still in its first pass
+when this record was written: 12,674 violations at 50% of the first
+iteration, after 8 minutes on 8 threads and 21 GB. It has no result here.

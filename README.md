@@ -50,7 +50,7 @@ coverage and mutants, the constraints of both modes with the early sign-off
 checks passing on the placed database, and placed timing at SS.
 
 Open: detailed routing (the first attempt stopped on a pin access at the north
-edge), fill and GDS, the DMA band's wires on M4 and M6 (global routing
+edge, and the second had not finished its first pass), fill and GDS, the DMA band's wires on M4 and M6 (global routing
 overflows at both ends of the band), extracted timing, gate-level simulation
 and equivalence on the final netlist, power and static IR drop from the
 sign-off command, DRC and LVS, the hand-off views (`make handoff`, scripted
