@@ -50,15 +50,16 @@ coverage and mutants, the constraints of both modes with the early sign-off
 checks passing on the placed database, and placed timing at SS.
 
 Open: detailed routing (the first attempt stopped on a pin access at the north
-edge, and the second had not finished its first pass), fill and GDS, the DMA band's wires on M4 and M6 (global routing
-overflows at both ends of the band), extracted timing, gate-level simulation
-and equivalence on the final netlist, power and static IR drop from the
-sign-off command, DRC and LVS, the hand-off views (`make handoff`, scripted
-but not yet run on a final database), and the B1 respin. Each item that the
-sign-off command checks stays open until a whole run of `signoff run
-signoff/aob.toml` gives SIGNOFF PASS. On the placed database, the command's
-size, structure, crossings, equivalence and gate-level simulation checks pass
-(run with the placed database standing in for the final one).
+edge, and the second had not finished its first pass), fill and GDS, the DMA
+band's wires on M4 and M6 (global routing overflows at both ends of the band),
+extracted timing, gate-level simulation and equivalence on the final netlist,
+power and static IR drop from the sign-off command, DRC and LVS, the hand-off
+views (`make handoff`, scripted but not yet run on a final database), and the
+B1 respin. Each item that the sign-off command checks stays open until a whole
+run of `signoff run signoff/aob.toml` gives SIGNOFF PASS. On the placed
+database, the command's size, structure, crossings, equivalence and gate-level
+simulation checks pass (run with the placed database standing in for the final
+one).
 
 ## Use
 
