@@ -129,3 +129,42 @@ proc clock_source {flop} {
     }
     return ""
 }
+
+# ---------------------------------------------------------------- pins
+
+# The track in a sorted list nearest a value, both in database units
+proc nearest_track {tracks value} {
+    set index [lsearch -sorted -integer -bisect $tracks $value]
+    set best [lindex $tracks [expr {max($index, 0)}]]
+    set next [lindex $tracks [expr {min($index + 1, [llength $tracks] - 1)}]]
+    expr {abs($next - $value) < abs($best - $value) ? $next : $best}
+}
+
+# Signal pins that reach outside the die or whose centre line misses a track
+# of their layer, by name
+proc pins_off_track {} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set misplaced {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        foreach bpin [$bterm getBPins] {
+            set box   [lindex [$bpin getBoxes] 0]
+            set layer [$box getTechLayer]
+            set grid  [$block findTrackGrid $layer]
+            if {[$layer getDirection] eq "HORIZONTAL"} {
+                set tracks [$grid getGridY]
+                set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+            } else {
+                set tracks [$grid getGridX]
+                set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+            }
+            if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] ||
+                [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax] ||
+                [nearest_track $tracks $centre] != $centre} {
+                lappend misplaced [$bterm getName]
+            }
+        }
+    }
+    return $misplaced
+}

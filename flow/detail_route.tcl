@@ -14,53 +14,13 @@ if {![grt::have_routes]} {
 
 # ---------------------------------------------------------------- pins
 
-# The floorplan centres each pin on the die edge, so half of it lies outside
-# the die, and many miss the track centres. The router then finds no access
-# to some of them (DRT-0255). Each pin is slid inward to lie just inside the
-# edge and its centre is moved to the nearest track of its layer.
-proc nearest_track {tracks value} {
-    set index [lsearch -sorted -real -bisect $tracks $value]
-    set best [lindex $tracks [expr {max($index, 0)}]]
-    set next [lindex $tracks [expr {min($index + 1, [llength $tracks] - 1)}]]
-    expr {abs($next - $value) < abs($best - $value) ? $next : $best}
+# The router finds no access to a pin that straddles the die edge or misses
+# its track (DRT-0255). The floorplan places them so; this stops the stage if
+# any has moved since.
+set misplaced [pins_off_track]
+if {[llength $misplaced] > 0} {
+    error "[llength $misplaced] pins lie outside the die or off their tracks: [lrange $misplaced 0 9]"
 }
-
-set die [$block getDieArea]
-set pins_moved 0
-foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] in {POWER GROUND}} continue
-    foreach bpin [$bterm getBPins] {
-        set box   [lindex [$bpin getBoxes] 0]
-        set layer [$box getTechLayer]
-        set x0 [$box xMin]
-        set y0 [$box yMin]
-        set x1 [$box xMax]
-        set y1 [$box yMax]
-        set grid [$block findTrackGrid $layer]
-        if {$x0 < [$die xMin]} { set x1 [expr {$x1 + [$die xMin] - $x0}]; set x0 [$die xMin] }
-        if {$x1 > [$die xMax]} { set x0 [expr {$x0 - ($x1 - [$die xMax])}]; set x1 [$die xMax] }
-        if {$y0 < [$die yMin]} { set y1 [expr {$y1 + [$die yMin] - $y0}]; set y0 [$die yMin] }
-        if {$y1 > [$die yMax]} { set y0 [expr {$y0 - ($y1 - [$die yMax])}]; set y1 [$die yMax] }
-        if {[$layer getDirection] eq "HORIZONTAL"} {
-            set centre [expr {($y0 + $y1) / 2}]
-            set shift [expr {[nearest_track [$grid getGridY] $centre] - $centre}]
-            set y0 [expr {$y0 + $shift}]
-            set y1 [expr {$y1 + $shift}]
-        } else {
-            set centre [expr {($x0 + $x1) / 2}]
-            set shift [expr {[nearest_track [$grid getGridX] $centre] - $centre}]
-            set x0 [expr {$x0 + $shift}]
-            set x1 [expr {$x1 + $shift}]
-        }
-        if {$x0 == [$box xMin] && $y0 == [$box yMin] && $x1 == [$box xMax] && $y1 == [$box yMax]} continue
-        odb::dbBPin_destroy $bpin
-        set moved [odb::dbBPin_create $bterm]
-        odb::dbBox_create $moved $layer $x0 $y0 $x1 $y1
-        $moved setPlacementStatus PLACED
-        incr pins_moved
-    }
-}
-puts "$pins_moved pins moved inside the die and onto tracks"
 
 # ---------------------------------------------------------------- fill
 

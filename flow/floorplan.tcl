@@ -233,6 +233,17 @@ foreach pair_x [list $pair0_x $pair1_x] {
     channel_blockage $channel_x0 $core_y0 [expr {$channel_x0 + $pair_channel}] [expr {$core_y0 + [height_of [lindex $queue_banks 0]]}]
 }
 
+# Both ends of the DMA band hold the band's own registers, inverters and port
+# buffers, and every band wire and pin net meets them there. Global route of
+# the first run overflowed only there (runs groute-1), where the tag table's
+# row logic had been placed among them. Other logic is kept to a low density
+# in those ends, so that their horizontal tracks stay with the band.
+set band_end 16.0
+set band_end_density 40
+foreach {x0 x1} [list $core_x0 [expr {$core_x0 + $band_end}] [expr {$core_x1 - $band_end}] $core_x1] {
+    create_blockage -region [list $x0 $band_y0 $x1 $band_y1] -max_density $band_end_density -soft
+}
+
 # ---------------------------------------------------------------- pins
 
 # Pins of one group are spread evenly over a stretch of an edge in the order
@@ -241,8 +252,18 @@ foreach pair_x [list $pair0_x $pair1_x] {
 set die_x1 [expr {$core_x1 + $margin}]
 set die_y1 [expr {$core_y1 + $margin}]
 
+# The track of a layer nearest a coordinate, in microns. M4 and M6 run
+# east to west, so their tracks are heights; M5 and M7 are the other way.
+proc on_track {layer_name value} {
+    global block
+    set layer  [[ord::get_db_tech] findLayer $layer_name]
+    set grid   [$block findTrackGrid $layer]
+    set tracks [expr {[$layer getDirection] eq "HORIZONTAL" ? [$grid getGridY] : [$grid getGridX]}]
+    um [nearest_track $tracks [dbu $value]]
+}
+
 proc spread_pins {edge from to pins} {
-    global die_x1 die_y1
+    global die_x1 die_y1 block
     if {$edge in {left right}} {
         set layers {M4 M6}
         set sizes  {{0.240 0.024} {0.240 0.032}}
@@ -256,15 +277,19 @@ proc spread_pins {edge from to pins} {
     if {2 * $step < 2 * $pitch} {
         error "[llength $pins] pins do not fit between $from and $to on the $edge edge"
     }
+    # Each pin lies wholly inside the die, its outer end on the edge, and its
+    # centre line on a track of its layer, where the router can reach it.
+    set depth 0.120
     set index 0
     foreach pin $pins {
-        set along [expr {$from + ($index + 0.5) * $step}]
+        set layer [lindex $layers [expr {$index % 2}]]
+        set along [on_track $layer [expr {$from + ($index + 0.5) * $step}]]
         switch $edge {
-            left   { set location [list 0 $along] }
-            right  { set location [list $die_x1 $along] }
-            top    { set location [list $along $die_y1] }
+            left   { set location [list $depth $along] }
+            right  { set location [list [expr {$die_x1 - $depth}] $along] }
+            top    { set location [list $along [expr {$die_y1 - $depth}]] }
         }
-        place_pin -pin_name $pin -layer [lindex $layers [expr {$index % 2}]] \
+        place_pin -pin_name $pin -layer $layer \
             -location $location -pin_size [lindex $sizes [expr {$index % 2}]]
         incr index
     }
@@ -306,6 +331,11 @@ spread_pins top $stack_x1 $clock_x1 {clk_core clk_fabric rst_core_n rst_fabric_n
 spread_pins top $clock_x1 $core_x1 \
     [list ahb_hsel ahb_hwrite ahb_hready ahb_hreadyout ahb_hresp {*}[bus ahb_htrans 2] {*}[bus ahb_hsize 3] \
          {*}[bus ahb_haddr 12] {*}[bus ahb_hwdata 32] {*}[bus ahb_hrdata 32]]
+
+set misplaced [pins_off_track]
+if {[llength $misplaced] > 0} {
+    error "[llength $misplaced] pins lie outside the die or off their tracks: [lrange $misplaced 0 9]"
+}
 
 set unplaced {}
 foreach bterm [$block getBTerms] {
