@@ -37,3 +37,21 @@ proc report_corners {file} {
     }
     close $report
 }
+
+# ---------------------------------------------------------------- hold repair
+
+# Hold repair may use the kit's delay cells, which the platform's *xp*
+# pattern bars. Run cts-2 put about 2,400 BUFx2 hold and port buffers into the 8 um at
+# the east end of the DMA band, four or five for each dmaw_in bit, and that
+# column overflowed in global routing. A delay cell gives the same delay in
+# one cell. They are freed for hold repair alone, so that no other repair
+# uses them as buffers.
+proc repair_hold {} {
+    set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
+    if {[llength $delay_cells] == 0} {
+        error "the kit's delay cells HB*xp67_ASAP7_75t_R are not in the libraries"
+    }
+    unset_dont_use $delay_cells
+    repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+    set_dont_use $delay_cells
+}

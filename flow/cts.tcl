@@ -210,7 +210,7 @@ report_corners $reports/cts_before_repair.txt
 # branches of the tree take most of the hold buffers, about a fifth of the
 # cells, which is above the default ceiling of the repair.
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+repair_hold
 detailed_placement
 check_placement -verbose
 
