@@ -41,16 +41,19 @@ dict for {macro net} $macro_clock_nets {
 # ---------------------------------------------------------------- tree
 
 # LVT buffers, because the first Vt that synthesis names gives the clock
-# buffers. Leaf clusters of at most 20 sinks within 40 um and a BUFx16f root
-# hold the clock slew under the 60 ps limit. Dummy loads are left out, since
-# the builder looks for them among the RVT cells and stops (CTS-0118).
+# buffers. Leaf clusters of at most 16 sinks within 20 um keep the leaf wires
+# short enough for the 60 ps clock-slew limit at TT: with 20 sinks within
+# 40 um (run cts-3), 15 leaves reached 66 to 87 ps with global-route wires,
+# the gated leaves behind the issue queue's row gates among them. Dummy loads
+# are left out, since the builder looks for them among the RVT cells and
+# stops (CTS-0118).
 repair_clock_inverters
 clock_tree_synthesis \
     -root_buf BUFx16f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -sink_clustering_enable \
-    -sink_clustering_size 20 \
-    -sink_clustering_max_diameter 40 \
+    -sink_clustering_size 16 \
+    -sink_clustering_max_diameter 20 \
     -dont_use_dummy_load \
     -repair_clock_nets
 
@@ -76,9 +79,28 @@ dict for {macro neighbours} $macro_neighbours {
             set best $distance
         }
     }
+    # Each macro gets a leaf buffer of its own beside its clock pin, a sibling
+    # of the neighbour's leaf buffer, so that it arrives with the registers
+    # and its pin sees a short wire. Joined to the neighbour's leaf directly
+    # (run cts-3), three macros read 70 to 82 ps of slew at TT.
     set leaf [[$nearest findITerm CLK] getNet]
-    [$macro findITerm clk] connect $leaf
-    puts $macro_report [format "%-40s %-32s %6.1f um" [$macro getName] [$leaf getName] [um $best]]
+    set leaf_driver [single_driver $leaf]
+    if {$leaf_driver ne "NULL" && [string match BUF* [[$leaf_driver getMaster] getName]]} {
+        set feed [[$leaf_driver findITerm A] getNet]
+    } else {
+        set feed $leaf
+    }
+    set name [string map {. _} [$macro getName]]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] clkbuf_macro_$name]
+    set side [expr {[$macro getOrient] eq "MY" ? 1.5 : -2.5}]
+    $buffer setLocation [expr {$pin_x + [dbu $side]}] $pin_y
+    $buffer setPlacementStatus PLACED
+    set macro_net [odb::dbNet_create $block clknet_macro_$name]
+    $macro_net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $macro_net
+    [$macro findITerm clk] connect $macro_net
+    puts $macro_report [format "%-40s %-32s %6.1f um" [$macro getName] [$feed getName] [um $best]]
 }
 close $macro_report
 

@@ -46,6 +46,9 @@ set view_sdc $out/aob_view_$corner.sdc
 set view_file [open $view_sdc w]
 puts $view_file $sdc_text
 close $view_file
+# The view is of functional mode, with the tree built, so that the port
+# budgets count from the tree's mean arrival as they do at sign-off.
+set ::env(SIGNOFF_MODE) func
+set ::clock_tree_built 1
 read_sdc $view_sdc
-set_propagated_clock [all_clocks]
 write_timing_model -library_name aob_$corner $out/aob_$corner.lib
