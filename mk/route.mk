@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------------------
 # route.mk
-# Spares, clock trees, routing and the final layout
+# Spares, clock trees, routing, the timing ECO and the final layout
 # ------------------------------------------------------------------------------
 
 # Stamps follow the scheme of the stages through placement, each hash folding
@@ -9,7 +9,8 @@ SPARES_HASH       := $(call stage_hash,$(PLACE_HASH),flow/spares.tcl flow/common
 CTS_HASH          := $(call stage_hash,$(SPARES_HASH),flow/cts.tcl flow/corners.tcl flow/common.tcl constraints/aob.sdc)
 GLOBAL_ROUTE_HASH := $(call stage_hash,$(CTS_HASH),flow/global_route.tcl flow/corners.tcl flow/common.tcl constraints/aob.sdc)
 DETAIL_ROUTE_HASH := $(call stage_hash,$(GLOBAL_ROUTE_HASH),flow/detail_route.tcl flow/common.tcl)
-FINISH_HASH       := $(call stage_hash,$(DETAIL_ROUTE_HASH),flow/finish.tcl flow/pictures.tcl flow/common.tcl)
+ECO_HASH          := $(call stage_hash,$(DETAIL_ROUTE_HASH),flow/eco.tcl flow/corners.tcl flow/common.tcl constraints/aob.sdc)
+FINISH_HASH       := $(call stage_hash,$(ECO_HASH),flow/finish.tcl flow/pictures.tcl flow/common.tcl)
 
 KLAYOUT_TECH := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 KIT_LEFS     := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
@@ -19,12 +20,13 @@ KIT_GDS      := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t
 
 # ---------------------------------------------------------------- targets
 
-.PHONY: spares cts global_route detail_route finish layout
+.PHONY: spares cts global_route detail_route eco finish layout
 
 spares:       $(FLOW_STAMPS)/spares-$(SPARES_HASH)
 cts:          $(FLOW_STAMPS)/cts-$(CTS_HASH)
 global_route: $(FLOW_STAMPS)/global_route-$(GLOBAL_ROUTE_HASH)
 detail_route: $(FLOW_STAMPS)/detail_route-$(DETAIL_ROUTE_HASH)
+eco:          $(FLOW_STAMPS)/eco-$(ECO_HASH)
 finish:       $(FLOW_STAMPS)/finish-$(FINISH_HASH)
 layout:       finish
 
@@ -32,6 +34,7 @@ $(eval $(call openroad_stage,spares,place,PLACE))
 $(eval $(call openroad_stage,cts,spares,SPARES))
 $(eval $(call openroad_stage,global_route,cts,CTS))
 $(eval $(call openroad_stage,detail_route,global_route,GLOBAL_ROUTE))
+$(eval $(call openroad_stage,eco,detail_route,DETAIL_ROUTE))
 
 # ---------------------------------------------------------------- final views
 
@@ -40,7 +43,7 @@ $(eval $(call openroad_stage,detail_route,global_route,GLOBAL_ROUTE))
 # stay empty because the kit has no layout for them.
 # The technology file is written beside the DEF, since KLayout resolves its
 # LEF paths from the DEF's folder and drops the vias without them.
-$(FLOW_STAMPS)/finish-%: | $(FLOW_STAMPS)/detail_route-$(DETAIL_ROUTE_HASH)
+$(FLOW_STAMPS)/finish-%: | $(FLOW_STAMPS)/eco-$(ECO_HASH)
 	set -o pipefail; $(OPENROAD) flow/finish.tcl 2>&1 | tee $(FLOW_LOGS)/finish.log
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
 	    --output $(FLOW_BUILD)/klayout.lyt --lef-files $(KIT_LEFS) --reference-dir $(FLOW_BUILD)

@@ -8,8 +8,9 @@ Run Table
 =========
 
 Every flow run that decided something is listed in the following table, with
-the commit of the RTL it was built from. The flow scripts of both placement runs were
-working copies that were committed later. Timing is setup at the SS corner with 5% OCV
+the commit of the RTL it was built from. The flow scripts of place-1 and place-2 were
+working copies that were committed later; from place-3 on, each run is built
+from committed scripts, named in its record. Timing is setup at the SS corner with 5% OCV
 and the clock uncertainties, in ps. Placement runs use ideal clocks. Area is
 standard-cell area without macros, in um2.
 
@@ -63,6 +64,69 @@ standard-cell area without macros, in um2.
      - 433
      - not routed
      - 902,140 um of wire
+   * - place-3
+     - f596531
+     - Placement
+     - +16.2
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 14,739 with macros (56,956 cells)
+   * - cts-2
+     - f596531
+     - Clock trees
+     - +5.8
+     - 0
+     - +17.4 SS, +3.2 FF
+     - not routed
+     - not routed
+     - 7,001 hold buffers
+   * - groute-2
+     - f596531
+     - Global route
+     - +5.3
+     - 0
+     - +9.4 SS, +3.7 FF
+     - 401
+     - not routed
+     - 866,809 um of wire
+   * - cts-3
+     - f596531
+     - Clock trees
+     - +5.8
+     - 0
+     - +17.4 SS, +5.0 FF
+     - not routed
+     - not routed
+     - 3,557 hold buffers
+   * - groute-3
+     - f596531
+     - Global route
+     - +5.3
+     - 0
+     - +9.5 SS, +3.1 FF
+     - 58
+     - not routed
+     - 867,826 um of wire
+   * - cts-4
+     - f596531
+     - Clock trees
+     - +5.1
+     - 0
+     - +18.7 SS, +5.0 FF
+     - not routed
+     - not routed
+     - 3,518 hold buffers
+   * - groute-4
+     - f596531
+     - Global route
+     - +4.1
+     - 0
+     - +10.9 SS, +2.5 FF
+     - 85
+     - not routed
+     - 867,665 um of wire
 
 Records
 =======
@@ -71,6 +135,7 @@ Each run that changed the design has a short record.
 
 - Placed timing and the RTL fixes that followed: place_timing.rst
 - Spare cells, clock trees and global routing: clock_and_route.rst
+- The DMA band ends, hold delay cells and clock slew, to the routed A0: route_a0.rst
 
 The sign-off command's size, structure, crossings, equiv and gatesim checks
 were also run with ``--only`` on the database of place-2 standing in for the

@@ -1,0 +1,109 @@
+# -----------------------------------------------------------------------------
+# eco.tcl
+# Timing repair on the routed database with extracted wires
+# -----------------------------------------------------------------------------
+
+source flow/common.tcl
+source flow/corners.tcl
+
+load_stage detail_route
+set block [ord::get_db_block]
+
+read_corner_libraries
+set ::clock_tree_built 1
+read_constraints
+source $kit/setRC.tcl
+set_flow_dont_use
+
+# ---------------------------------------------------------------- parasitics
+
+# The kit has one set of extraction rules. Each corner reads the SPEF on its
+# own, since a single read leaves the fast corner's hold a few ps off.
+proc extract_corners {name} {
+    global build kit
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+    write_spef $build/$name.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $build/$name.spef
+    }
+}
+
+extract_corners eco_before
+report_corners $reports/eco_before.txt
+
+set setup_slack [sta::worst_slack_scene slow max]
+set hold_slack  [expr {min([sta::worst_slack_scene slow min], [sta::worst_slack_scene fast min])}]
+
+# ---------------------------------------------------------------- repair
+
+# Only a miss is repaired, and with the same margins as the stages before, so
+# a database that meets timing passes through unchanged.
+set margin 5e-12
+if {$setup_slack >= $margin && $hold_slack >= $margin} {
+    puts "timing met on extracted wires; the database passes unchanged"
+    save_stage eco
+    return
+}
+
+# Each instance's master and place before repair, so that the nets of new,
+# resized and moved cells can be found afterwards
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# The fill and decap cells come out and go back in the same masters, largest first
+set fill_masters {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+        dict set fill_masters [$master getName] [$master getWidth]
+    }
+}
+set fill_masters [dict keys [lsort -stride 2 -index 1 -integer -decreasing $fill_masters]]
+remove_fillers
+
+global_route -start_incremental
+if {$setup_slack < $margin} {
+    repair_timing -setup -setup_margin 5 -repair_tns 100
+}
+repair_hold
+detailed_placement
+
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "[dict size $touched] nets rerouted after repair"
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
+
+filler_placement $fill_masters
+global_connect
+check_placement -verbose
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route \
+    -output_drc $reports/eco_route_drc.rpt \
+    -drc_report_iter_step 5 \
+    -verbose 1
+check_antennas -report_file $reports/eco_antennas.txt
+if {![design_is_routed]} {
+    error "some nets are not routed after the ECO"
+}
+save_stage eco
+
+# ---------------------------------------------------------------- after
+
+extract_corners eco_after
+report_corners $reports/eco_after.txt

@@ -1,0 +1,92 @@
+==========================
+Routing the Full-Size A0
+==========================
+
+.. sectnum::
+
+Runs
+====
+
+All runs in this record start from the synthesized netlist of RTL f596531 in
+one build, and each was stopped after the stage named in the run table. The
+flow scripts are those of the commit named for each run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Runs
+     - Flow commit
+     - Threads
+     - Change
+   * - place-3, cts-2, groute-2
+     - 24d9df2
+     - 7
+     - Pins inside the die on tracks; soft blockages at the band ends
+   * - cts-3, groute-3
+     - 7fc520d
+     - 7
+     - Hold repair may use the kit's delay cells
+   * - cts-4, groute-4
+     - c3d8ebf
+     - 3
+     - Leaf clusters of 16 sinks within 20 um; a leaf buffer for each macro
+   * - droute-1
+     - c3d8ebf
+     - 12
+     - Detailed routing of groute-4
+
+Runs repeat exactly only at the thread count they ran at. Which stages
+depend on the count was not measured, so a rebuild by ``make layout`` at the
+default of 8 threads may differ from these runs in detail.
+
+Port Pins
+=========
+
+The floorplan had centred each signal pin on the die edge, so half of it lay
+outside the die and many missed their track; the first detailed route stopped
+on one of them (DRT-0255). The floorplan now puts each pin wholly inside the
+die with its centre line on a track of its layer and stops if any pin is not,
+and the detailed-route stage checks the same before it routes.
+
+The Ends of the DMA Band
+========================
+
+Run groute-1 overflowed 433 edges, nearly all at the two ends of the band.
+Soft blockages at 40% over the 16 um ends kept the tag table's row logic out
+of them (place-3), but global route still overflowed 401 edges there
+(groute-2), the east end worst. A count of the buffers in the band by 8 um
+column found about 2,450 in the column from 120 to 128 um, against 100 to
+250 in the columns of the middle.
+
+The hold path of ``dmaw_in[0]`` at FF shows why. The input budget counts from
+the mean clock arrival (248.2 ps at FF), and the first band register is
+clocked at 278.7 ps, 30 ps later, so with the 10 ps hold uncertainty and the
+register's 6.3 ps hold time each bit needed about 45 ps of delay. Hold repair
+gave it four BUFx2 cells in series next to the pin, and with the input buffer
+that is five cells for each of 608 bits in a strip about 8 um wide.
+
+The platform bars the kit's delay cells (HB1xp67 to HB4xp67) through its
+``*xp*`` pattern. Freed for hold repair alone, they cut the clock stage's hold
+buffers from 7,001 to 3,557 (cts-3), and global route overflowed 58 edges,
+none more than one deep (groute-3). Timing after repair was +5.3 ps setup and
++3.1 ps hold at FF with global-route wires.
+
+Clock Slew
+==========
+
+The clock-slew limit is 60 ps at TT, and the flow times only SS and FF. The
+clock-pin slews of groute-3 were read at TT with global-route wires in a
+session of their own: 51 register clock pins and three macro clock pins were
+above 60 ps, at most 87 ps. They lay on 15 leaves. Most were BUFx8 leaves of 20
+to 22 sinks spread over up to 40 um, and gated leaves behind issue-queue row
+gates whose BUFx16f drove 8 to 11 sinks over long wires. The macros (two
+queue banks and the address store, 70 to 82 ps) had been joined to a
+neighbouring register's leaf by a wire of up to 21 um.
+
+The clock stage now builds leaves of at most 16 sinks within 20 um, and puts
+a BUFx8 beside each macro's clock pin, fed from the input of the neighbour's
+leaf buffer so that the macro is clocked with its registers (cts-4). The same
+reading of groute-4 found the macros at 25 to 28 ps and seven register pins
+between 60 and 65 ps, on two issue-queue row gates and one ``tx_clock`` leaf.
+These are estimates; the sign-off reading on extracted wires decides.
