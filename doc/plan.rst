@@ -659,6 +659,19 @@ about every third M4 track (0.048 um pitch) and every second M6 track
 (0.064 um pitch). The first stage sits beside the east pins and the second
 beside the west pins.
 
+Each ``dmaw_in`` bit needs about 45 ps of hold delay at FF, because its
+register is clocked about 30 ps after the mean arrival that the input budget
+counts from. Hold repair therefore uses the kit's delay cells (HB1xp67 to
+HB4xp67), one cell where four BUFx2 were needed, and the 16 um at each end of
+the band is kept at 40% density for other logic, so that the band's
+registers, their port and hold cells and its wires have the room there
+(AOB Runs, Routing the Full-Size A0, section The Ends of the DMA Band). The
+band's wires are not yet steered to M4 and M6: the router has no per-net
+layer range, and they take whichever free horizontal layer it finds.
+
+All signal pins lie wholly inside the die, with their outer end on the die
+edge and their centre line on a track of their layer.
+
 The north half must hold the 84 um operand store with its halos, so it is at
 least 90 um tall. The band therefore lies at about 0.30 to 0.50 of the height
 (58 to 97 um), and the south half of about 58 um holds the 42 um macros.
@@ -839,10 +852,14 @@ Clock Trees
 Both clocks enter on the north edge. The ``clk_core`` tree drives about
 13,000 flops, the clock gates and the nine macros. The macros' clock pins are
 taken off the net before clock tree synthesis and joined to the register tree
-afterwards, so each macro is clocked like the registers around it. A separate
+afterwards, each through a BUFx8 of its own beside its clock pin that is fed
+from the input of a neighbouring register's leaf buffer, so each macro is
+clocked like the registers around it and its pin sees a short wire. A separate
 macro tree, as the tree builder would make it, clocks the macros early against
 their registers and multiplies the hold buffers at their pins. Clock wires are
-estimated with M5 resistance during tree synthesis. The ``clk_fabric`` tree is
+estimated with M5 resistance during tree synthesis, and each leaf drives at
+most 16 sinks within 20 um, which is chosen for the clock-slew limit of 60 ps
+at TT (AOB Runs, Routing the Full-Size A0, section Clock Slew). The ``clk_fabric`` tree is
 small and serves the AHB-Lite slave, its synchronizers and scan chain 15.
 Insertion delay and skew are measured by the project's script on the routed
 database, and the skew at port registers is judged by sign-off.

@@ -10,4 +10,4 @@
 signoff: layout handoff
 	signoff run signoff/aob.toml -j $(THREADS) -D rev=$(REV)
 	$(MAKE) --no-print-directory checks SPARES_ODB=$(FLOW_BUILD)/final.odb CLOCK_ODB=$(FLOW_BUILD)/final.odb \
-	    FLOORPLAN_ODB=$(FLOW_BUILD)/final.odb SCAN_NETLIST=$(FLOW_BUILD)/final.v
+	    CLOCK_SPEF=$(FLOW_BUILD)/final.spef FLOORPLAN_ODB=$(FLOW_BUILD)/final.odb SCAN_NETLIST=$(FLOW_BUILD)/final.v
