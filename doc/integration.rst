@@ -31,14 +31,17 @@ because each is rebuilt from the committed sources.
    * - ``aob.gds``
      - Layout with the kit's cells and the nine fakeram macros as references
    * - ``aob.lef``
-     - Abstract with pins on M4 and M6 at the edges, obstructions on M1 to M7,
-       and the supply straps on M8 and M9
+     - Abstract with pins on M4 and M6 at the east and west edges and on M5
+       and M7 at the north edge, each wholly inside the die with its outer end
+       on the edge, obstructions on M1 to M7, and the supply straps on M8 and M9
    * - ``aob_SS.lib``, ``aob_TT.lib``, ``aob_FF.lib``
-     - Timing views, each written in a session with only that corner loaded
+     - Timing views of functional mode, each written in a session with only
+       that corner loaded, from the constraints without the ports' driving
+       cell
    * - ``aob.v``
      - Final netlist with scan chains and spare cells
-   * - ``aob_SS.spef``, ``aob_FF.spef``
-     - Extracted parasitics
+   * - ``aob_SS.spef``, ``aob_TT.spef``, ``aob_FF.spef``
+     - Extracted parasitics, from the kit's one set of extraction rules
    * - ``aob_func.sdc``, ``aob_shift.sdc``
      - Constraints of each mode, as signed off
 

@@ -17,19 +17,14 @@ set_flow_dont_use
 
 # ---------------------------------------------------------------- parasitics
 
-# The kit has one set of extraction rules. Each corner reads the SPEF on its
-# own, since a single read leaves the fast corner's hold a few ps off.
-proc extract_corners {name} {
-    global build kit
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-    write_spef $build/$name.spef
-    foreach corner {slow fast} {
-        read_spef -corner $corner $build/$name.spef
-    }
+# The kit has one set of extraction rules. The SPEF comes from a session of
+# its own (flow/extract.tcl), because extraction drops the router's patches
+# from the database in memory, and the ECO of droute-1 that extracted here
+# left 3.8 million violations for the router. Each corner reads the SPEF on
+# its own, since a single read leaves the fast corner's hold a few ps off.
+foreach corner {slow fast} {
+    read_spef -corner $corner $build/detail_route.spef
 }
-
-extract_corners eco_before
 report_corners $reports/eco_before.txt
 
 set setup_slack [sta::worst_slack_scene slow max]
@@ -64,9 +59,15 @@ foreach inst [$block getInsts] {
 set fill_masters [dict keys [lsort -stride 2 -index 1 -integer -decreasing $fill_masters]]
 remove_fillers
 
+# Setup is repaired by sizing, Vt and pin swaps only, which keep every net and
+# so its extracted wires. Buffering rebuilds a net from its global route, and
+# on the routed database that stopped on a net whose route the detailed
+# router had changed (RSZ-0074, first ECO of droute-1); a placement estimate
+# beside the extracted wires is refused (EST-0104).
 global_route -start_incremental
 if {$setup_slack < $margin} {
-    repair_timing -setup -setup_margin 5 -repair_tns 100
+    repair_timing -setup -setup_margin 5 -repair_tns 100 \
+        -skip_buffering -skip_gate_cloning -skip_buffer_removal
 }
 repair_hold
 detailed_placement
@@ -102,8 +103,3 @@ if {![design_is_routed]} {
     error "some nets are not routed after the ECO"
 }
 save_stage eco
-
-# ---------------------------------------------------------------- after
-
-extract_corners eco_after
-report_corners $reports/eco_after.txt

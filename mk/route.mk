@@ -9,7 +9,7 @@ SPARES_HASH       := $(call stage_hash,$(PLACE_HASH),flow/spares.tcl flow/common
 CTS_HASH          := $(call stage_hash,$(SPARES_HASH),flow/cts.tcl flow/corners.tcl flow/common.tcl constraints/aob.sdc)
 GLOBAL_ROUTE_HASH := $(call stage_hash,$(CTS_HASH),flow/global_route.tcl flow/corners.tcl flow/common.tcl constraints/aob.sdc)
 DETAIL_ROUTE_HASH := $(call stage_hash,$(GLOBAL_ROUTE_HASH),flow/detail_route.tcl flow/common.tcl)
-ECO_HASH          := $(call stage_hash,$(DETAIL_ROUTE_HASH),flow/eco.tcl flow/corners.tcl flow/common.tcl constraints/aob.sdc)
+ECO_HASH          := $(call stage_hash,$(DETAIL_ROUTE_HASH),flow/extract.tcl flow/eco.tcl flow/corners.tcl flow/common.tcl constraints/aob.sdc)
 FINISH_HASH       := $(call stage_hash,$(ECO_HASH),flow/finish.tcl flow/pictures.tcl flow/common.tcl)
 
 KLAYOUT_TECH := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
@@ -34,7 +34,12 @@ $(eval $(call openroad_stage,spares,place,PLACE))
 $(eval $(call openroad_stage,cts,spares,SPARES))
 $(eval $(call openroad_stage,global_route,cts,CTS))
 $(eval $(call openroad_stage,detail_route,global_route,GLOBAL_ROUTE))
-$(eval $(call openroad_stage,eco,detail_route,DETAIL_ROUTE))
+# The ECO reads the routed database's parasitics from a session of their own
+$(FLOW_STAMPS)/eco-%: | $(FLOW_STAMPS)/detail_route-$(DETAIL_ROUTE_HASH)
+	set -o pipefail; EXTRACT_STAGE=detail_route $(OPENROAD) flow/extract.tcl 2>&1 | tee $(FLOW_LOGS)/extract.log
+	set -o pipefail; $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_LOGS)/eco.log
+	rm -f $(FLOW_STAMPS)/eco-*
+	touch $@
 
 # ---------------------------------------------------------------- final views
 

@@ -90,3 +90,25 @@ leaf buffer so that the macro is clocked with its registers (cts-4). The same
 reading of groute-4 found the macros at 25 to 28 ps and seven register pins
 between 60 and 65 ps, on two issue-queue row gates and one ``tx_clock`` leaf.
 These are estimates; the sign-off reading on extracted wires decides.
+
+Detailed Routing
+================
+
+Run droute-1 routed groute-4 on M2 to M7 (clocks on M4 to M7), with decap
+and filler cells placed first, in 57.5 minutes on 12 threads with a peak of
+30.6 GB. The router's violation count after each iteration was 25,561,
+8,689, 7,628, 668, 147 and 67, then 3, 3 and 0 in its last passes, so the
+routed database has no router violation and every net is routed.
+
+Timing on Extracted Wires
+=========================
+
+The flow's own extraction of droute-1 (the kit's rules, each corner reading
+the SPEF on its own) read -64.1 ps of setup at SS over 126 endpoints, where
+global route had estimated +4.1 ps, and hold of -8.2 ps at SS and -4.5 ps at
+FF. The worst path runs from ``u_completion.lookup_tag[4]`` through the tag
+table's lookup to ``u_completion.release_entry[6]``. Its cells see slews of
+85 to 168 ps at SS: the lookup register (SDFHx1, fanout 9) takes 112.6 ps and
+a NAND2x1 with a fanout of 4 takes 146.4 ps. The other failing endpoints are
+the tag table's ``held``, ``quarantined`` and ``live`` flags, the issue
+unit's ``tx_operand1`` and a few match and completion registers.
