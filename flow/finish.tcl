@@ -6,7 +6,7 @@
 source flow/common.tcl
 source flow/corners.tcl
 
-load_stage eco
+load_stage eco_electrical
 set block [ord::get_db_block]
 
 # ---------------------------------------------------------------- final database
@@ -16,6 +16,18 @@ set block [ord::get_db_block]
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
+
+# A net with the name of an instance, as each spare cluster's tie net has,
+# makes the netlist unreadable to Yosys and the SPEF's node names ambiguous.
+# Such nets take a suffix.
+set renamed 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename "[$net getName]_net"
+        incr renamed
+    }
+}
+puts "$renamed nets renamed apart from instances"
 
 save_stage final
 write_def $build/final.def

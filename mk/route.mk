@@ -10,7 +10,8 @@ CTS_HASH          := $(call stage_hash,$(SPARES_HASH),flow/cts.tcl flow/corners.
 GLOBAL_ROUTE_HASH := $(call stage_hash,$(CTS_HASH),flow/global_route.tcl flow/corners.tcl flow/common.tcl constraints/aob.sdc)
 DETAIL_ROUTE_HASH := $(call stage_hash,$(GLOBAL_ROUTE_HASH),flow/detail_route.tcl flow/common.tcl)
 ECO_HASH          := $(call stage_hash,$(DETAIL_ROUTE_HASH),flow/extract.tcl flow/eco.tcl flow/corners.tcl flow/common.tcl constraints/aob.sdc)
-FINISH_HASH       := $(call stage_hash,$(ECO_HASH),flow/finish.tcl flow/pictures.tcl flow/common.tcl)
+ECO_ELECTRICAL_HASH := $(call stage_hash,$(ECO_HASH),flow/extract.tcl flow/clock_slew.tcl flow/eco_electrical.tcl flow/corners.tcl flow/common.tcl constraints/aob.sdc)
+FINISH_HASH       := $(call stage_hash,$(ECO_ELECTRICAL_HASH),flow/finish.tcl flow/pictures.tcl flow/common.tcl)
 
 KLAYOUT_TECH := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 KIT_LEFS     := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
@@ -20,13 +21,14 @@ KIT_GDS      := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t
 
 # ---------------------------------------------------------------- targets
 
-.PHONY: spares cts global_route detail_route eco finish layout
+.PHONY: spares cts global_route detail_route eco eco_electrical finish layout
 
 spares:       $(FLOW_STAMPS)/spares-$(SPARES_HASH)
 cts:          $(FLOW_STAMPS)/cts-$(CTS_HASH)
 global_route: $(FLOW_STAMPS)/global_route-$(GLOBAL_ROUTE_HASH)
 detail_route: $(FLOW_STAMPS)/detail_route-$(DETAIL_ROUTE_HASH)
 eco:          $(FLOW_STAMPS)/eco-$(ECO_HASH)
+eco_electrical: $(FLOW_STAMPS)/eco_electrical-$(ECO_ELECTRICAL_HASH)
 finish:       $(FLOW_STAMPS)/finish-$(FINISH_HASH)
 layout:       finish
 
@@ -41,6 +43,14 @@ $(FLOW_STAMPS)/eco-%: | $(FLOW_STAMPS)/detail_route-$(DETAIL_ROUTE_HASH)
 	rm -f $(FLOW_STAMPS)/eco-*
 	touch $@
 
+# The electrical ECO reads the timing ECO's parasitics the same way
+$(FLOW_STAMPS)/eco_electrical-%: | $(FLOW_STAMPS)/eco-$(ECO_HASH)
+	set -o pipefail; EXTRACT_STAGE=eco $(OPENROAD) flow/extract.tcl 2>&1 | tee $(FLOW_LOGS)/extract_eco.log
+	set -o pipefail; EXTRACT_STAGE=eco $(OPENROAD) flow/clock_slew.tcl 2>&1 | tee $(FLOW_LOGS)/clock_slew.log
+	set -o pipefail; $(OPENROAD) flow/eco_electrical.tcl 2>&1 | tee $(FLOW_LOGS)/eco_electrical.log
+	rm -f $(FLOW_STAMPS)/eco_electrical-*
+	touch $@
+
 # ---------------------------------------------------------------- final views
 
 # The GDS is streamed from the final DEF with the kit's cell layouts merged in,
@@ -48,7 +58,7 @@ $(FLOW_STAMPS)/eco-%: | $(FLOW_STAMPS)/detail_route-$(DETAIL_ROUTE_HASH)
 # stay empty because the kit has no layout for them.
 # The technology file is written beside the DEF, since KLayout resolves its
 # LEF paths from the DEF's folder and drops the vias without them.
-$(FLOW_STAMPS)/finish-%: | $(FLOW_STAMPS)/eco-$(ECO_HASH)
+$(FLOW_STAMPS)/finish-%: | $(FLOW_STAMPS)/eco_electrical-$(ECO_ELECTRICAL_HASH)
 	set -o pipefail; $(OPENROAD) flow/finish.tcl 2>&1 | tee $(FLOW_LOGS)/finish.log
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
 	    --output $(FLOW_BUILD)/klayout.lyt --lef-files $(KIT_LEFS) --reference-dir $(FLOW_BUILD)

@@ -112,3 +112,50 @@ table's lookup to ``u_completion.release_entry[6]``. Its cells see slews of
 a NAND2x1 with a fanout of 4 takes 146.4 ps. The other failing endpoints are
 the tag table's ``held``, ``quarantined`` and ``live`` flags, the issue
 unit's ``tx_operand1`` and a few match and completion registers.
+
+Timing ECO
+==========
+
+The ECO stage repairs the routed database on the SPEF of its own
+extraction. Two of its first attempts failed and are recorded because they
+decided its form. Rebuffering in setup repair rebuilt a net from a global
+route that the detailed router had changed and stopped (RSZ-0074), and a
+placement estimate beside the SPEF was refused (EST-0104), so setup is
+repaired by Vt swaps, sizing and pin swaps, which keep every net. Extraction
+in the same session drops the router's patches from the database in memory,
+which left 3.8 million violations for the router, so the SPEF is written in
+a session of its own. The stage that worked (eco-1) swapped 89 cells (82 of
+them to a faster Vt, 7 to a larger size), inserted 39 hold delay cells,
+rerouted 438 nets and routed to no violation in 31 minutes (3,086, 513,
+402, 105, 24, 13, 13 and 0 violations). Timing on the finish stage's
+extraction was then +6.3 ps setup at SS and -0.8 ps hold at FF on one
+endpoint.
+
+First Whole Sign-Off Run
+========================
+
+``signoff run signoff/aob.toml -D rev=a0`` ran whole on eco-1 (flow commit
+160f503) and took 23 minutes on 11 jobs. It failed; each class of miss is
+given below with its cause.
+
+- The final netlist could not be read by Yosys, because each spare
+  cluster's tie net had the name of its tie cell (``tielo_spare_0_0``). That
+  stopped rtl, structure, crossings, equiv, power, ir and the final-netlist
+  run of gatesim, and the same names made 40 nets' SPEF nodes ambiguous, so
+  parasitics failed at every corner. The finish stage now gives such nets a
+  suffix.
+- electrical: 93 pins over the 320 ps slew limit at SS (42 at TT, 43 at FF)
+  and one over the 23 fF capacitance limit, nearly all on the test-enable
+  net of the match unit's 116 clock gates, whose AOI21x1 driver (already
+  the largest AOI21) fed four buffers over a long wire; the rest on the issue
+  queue's row data and a few scan inputs.
+- slack: setup met in both modes at every corner (+6.3 ps at SS); hold
+  missed by 0.8 ps at FF on one endpoint, ``u_completion.beat_value[12]`` to
+  ``u_completion.class_value[12]``, in both modes.
+- clocks: 31 of 14,669 register clock pins over the 60 ps clock-slew limit
+  at TT, at most 79.4 ps on ``u_issue.g_queue[91].row[15]``. Skew and the
+  port registers' arrivals passed.
+- Passed: lock, design, bench, coverage, mutants, size, placement, macros,
+  grid, routing, antenna, drc, lvs, corners, sdc, constrained, exceptions
+  and goals; their rows in signoff/pending had to go. record failed because
+  runs/signoff.csv had no row yet.
