@@ -1052,8 +1052,9 @@ Other Checks
 ------------
 
 The checks beyond the testbench runs are listed in the following table.
-Placed timing, static drop and spare-cell distance have no figures yet, and
-each is measured by the run named here.
+Their figures for A0 are in the README and in AOB Runs; the static drop from
+the sign-off command has no figure yet, because the first whole run stopped
+before it.
 
 .. list-table::
    :header-rows: 1
@@ -1109,9 +1110,10 @@ plan:
   in C1. These timings are checked by the testbench only.
 * The testbench has no reader for ``tests/cases``. Each case is covered by a
   directed part of a run, as listed in section 12.5.
-* The project's own checks (``make checks``) exist, but the spare-cell
-  distance and the scan flush have run only on scratch databases, because the
-  main flow has no spare cells or final netlist yet.
+* The spare-cell distance has run on the routed database of run eco-1
+  (21.9 um worst, INV). The scan flush and the clock-tree script have not run
+  on the final netlist and extraction; both are part of ``make signoff``.
+* The DMA band's wires are not steered to M4 and M6 (section DMA Band).
 
 Protocol Models
 ===============

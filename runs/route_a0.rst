@@ -35,6 +35,14 @@ flow scripts are those of the commit named for each run.
      - c3d8ebf
      - 12
      - Detailed routing of groute-4
+   * - eco-1, signoff-1
+     - 160f503
+     - 12, 11 jobs
+     - Timing ECO on the routed database, finish, GDS, whole sign-off run
+   * - eco-2
+     - 4b30f86
+     - 12
+     - Electrical ECO on eco-1: clock leaves split, slow drivers sized up
 
 Runs repeat exactly only at the thread count they ran at. Which stages
 depend on the count was not measured, so a rebuild by ``make layout`` at the
@@ -159,3 +167,16 @@ given below with its cause.
   grid, routing, antenna, drc, lvs, corners, sdc, constrained, exceptions
   and goals; their rows in signoff/pending had to go. record failed because
   runs/signoff.csv had no row yet.
+
+The worst setup and hold path of each mode in signoff-1 are in
+signoff_paths_a0.txt, written by ``flow/worst_paths.py``. The layout and the
+wire-density (RUDY) pictures of eco-1 are layout_a0.png and
+congestion_a0.png.
+
+Not Checked
+===========
+
+The hand-off views were not built from eco-1, and the project's scan flush
+and clock-tree script were not run on its final netlist and extraction. The
+electrical ECO (eco-2) was routing when this record was written; its result
+has not been through sign-off.

@@ -127,6 +127,33 @@ standard-cell area without macros, in um2.
      - 85
      - not routed
      - 867,665 um of wire
+   * - droute-1
+     - f596531
+     - Detailed route
+     - -64.1 (extracted)
+     - -977.3
+     - -8.2 SS, -4.5 FF
+     - routed
+     - 0
+     - 64,566 cells
+   * - eco-1
+     - f596531
+     - Timing ECO
+     - +6.3 (extracted)
+     - 0
+     - +20.4 SS, -0.8 FF
+     - routed
+     - 0
+     - 10,965 (64,605 cells)
+   * - signoff-1
+     - f596531
+     - Whole sign-off of eco-1
+     - +6.3
+     - 0
+     - +20.4 SS, -0.8 FF
+     - routed
+     - 0 (drc, routing)
+     - 10,965, 58.8% utilization
 
 Records
 =======
