@@ -6,7 +6,7 @@
 source flow/common.tcl
 source flow/corners.tcl
 
-load_stage eco_electrical
+load_stage eco
 set block [ord::get_db_block]
 
 # ---------------------------------------------------------------- final database

@@ -11,7 +11,7 @@ GLOBAL_ROUTE_HASH := $(call stage_hash,$(CTS_HASH),flow/global_route.tcl flow/co
 DETAIL_ROUTE_HASH := $(call stage_hash,$(GLOBAL_ROUTE_HASH),flow/detail_route.tcl flow/common.tcl)
 ECO_HASH          := $(call stage_hash,$(DETAIL_ROUTE_HASH),flow/extract.tcl flow/eco.tcl flow/corners.tcl flow/common.tcl constraints/aob.sdc)
 ECO_ELECTRICAL_HASH := $(call stage_hash,$(ECO_HASH),flow/extract.tcl flow/clock_slew.tcl flow/eco_electrical.tcl flow/corners.tcl flow/common.tcl constraints/aob.sdc)
-FINISH_HASH       := $(call stage_hash,$(ECO_ELECTRICAL_HASH),flow/finish.tcl flow/pictures.tcl flow/common.tcl)
+FINISH_HASH       := $(call stage_hash,$(ECO_HASH),flow/finish.tcl flow/pictures.tcl flow/common.tcl)
 
 KLAYOUT_TECH := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 KIT_LEFS     := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
@@ -43,7 +43,11 @@ $(FLOW_STAMPS)/eco-%: | $(FLOW_STAMPS)/detail_route-$(DETAIL_ROUTE_HASH)
 	rm -f $(FLOW_STAMPS)/eco-*
 	touch $@
 
-# The electrical ECO reads the timing ECO's parasitics the same way
+# The electrical ECO reads the timing ECO's parasitics the same way. It is
+# not in the chain that make layout builds: its first run (eco-2) routed
+# clean, but the finish stage's timing of its result read -229.8 ps of setup
+# at SS and -170.6 ps of hold at FF with 342 slew misses, for a cause not yet
+# found (runs/route_a0.rst). It runs alone by make eco_electrical.
 $(FLOW_STAMPS)/eco_electrical-%: | $(FLOW_STAMPS)/eco-$(ECO_HASH)
 	set -o pipefail; EXTRACT_STAGE=eco $(OPENROAD) flow/extract.tcl 2>&1 | tee $(FLOW_LOGS)/extract_eco.log
 	set -o pipefail; EXTRACT_STAGE=eco $(OPENROAD) flow/clock_slew.tcl 2>&1 | tee $(FLOW_LOGS)/clock_slew.log
@@ -58,7 +62,7 @@ $(FLOW_STAMPS)/eco_electrical-%: | $(FLOW_STAMPS)/eco-$(ECO_HASH)
 # stay empty because the kit has no layout for them.
 # The technology file is written beside the DEF, since KLayout resolves its
 # LEF paths from the DEF's folder and drops the vias without them.
-$(FLOW_STAMPS)/finish-%: | $(FLOW_STAMPS)/eco_electrical-$(ECO_ELECTRICAL_HASH)
+$(FLOW_STAMPS)/finish-%: | $(FLOW_STAMPS)/eco-$(ECO_HASH)
 	set -o pipefail; $(OPENROAD) flow/finish.tcl 2>&1 | tee $(FLOW_LOGS)/finish.log
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
 	    --output $(FLOW_BUILD)/klayout.lyt --lef-files $(KIT_LEFS) --reference-dir $(FLOW_BUILD)

@@ -173,10 +173,28 @@ signoff_paths_a0.txt, written by ``flow/worst_paths.py``. The layout and the
 wire-density (RUDY) pictures of eco-1 are layout_a0.png and
 congestion_a0.png.
 
+Electrical ECO
+==============
+
+Run eco-2 continued eco-1 with flow/eco_electrical.tcl. Its own session at
+TT (``flow/clock_slew.tcl``) read the same worst clock pin as sign-off,
+79.4 ps, and listed 12 clock nets with a pin over 52 ps. The stage split each
+of them (5 to 8 of 10 to 16 sinks moved to a second buffer), sized up 15
+drivers over three rounds, buffered the AOI21x1 of the match unit's
+clock-gate test enables with a BUFx12f, rerouted 398 nets and routed to no
+violation in about 50 minutes (7,138, 4,314 and 80 violations in its first
+passes, then 6 until the last pass). The finish stage's timing of the
+result, however, read -229.8 ps of setup at SS, -160.9 ps of hold at SS and
+-170.6 ps at FF, with 342 pins over the slew limit. On the worst setup path
+an INVx1 (``_69122_``) took 423.9 ps, though its output net's extracted
+capacitance is 1.04 fF, against 1.01 fF in eco-1, so its load is not the
+cause; the cause was not found before this record was written. The stage was therefore taken out of
+the chain that ``make layout`` builds, and runs alone by
+``make eco_electrical``. Its three items (clock slew, slew and capacitance,
+and the 0.8 ps hold miss) stay open.
+
 Not Checked
 ===========
 
 The hand-off views were not built from eco-1, and the project's scan flush
-and clock-tree script were not run on its final netlist and extraction. The
-electrical ECO (eco-2) was routing when this record was written; its result
-has not been through sign-off.
+and clock-tree script were not run on its final netlist and extraction.
