@@ -1110,9 +1110,13 @@ plan:
   in C1. These timings are checked by the testbench only.
 * The testbench has no reader for ``tests/cases``. Each case is covered by a
   directed part of a run, as listed in section 12.5.
-* The spare-cell distance has run on the routed database of run eco-1
-  (21.9 um worst, INV). The scan flush and the clock-tree script have not run
-  on the final netlist and extraction; both are part of ``make signoff``.
+* Three mutants survive the bench in the sign-off run signoff-2:
+  ``u_request_store.meta_enable`` stuck at 1, ``u_order.g_choice[0].ready_any``
+  stuck at 0, and ``u_completion.scan_enable`` stuck at 0 in the issue row
+  gates' test enable. Each needs a better test.
+* Hold at FF (-0.8 ps on one endpoint), clock-pin slew at TT (31 pins over
+  60 ps) and slew at SS (93 pins) are open on the routed A0 (AOB Runs,
+  Routing the Full-Size A0).
 * The DMA band's wires are not steered to M4 and M6 (section DMA Band).
 
 Protocol Models

@@ -168,7 +168,23 @@ given below with its cause.
   and goals; their rows in signoff/pending had to go. record failed because
   runs/signoff.csv had no row yet.
 
-The worst setup and hold path of each mode in signoff-1 are in
+Second Whole Sign-Off Run
+=========================
+
+The finish stage of commit 02e0ae1 renamed the 40 spare tie nets apart from
+their cells and wrote eco-1's final views again, and
+``signoff run signoff/aob.toml -D rev=a0 --record`` ran whole on them
+(signoff-2, 26 minutes on 12 jobs). Every check passed but three: slack
+(the same 0.8 ps hold miss at FF), clocks (the same 31 pins over 60 ps at TT;
+the port registers were within 43.4 ps of the mean arrival, against 50 ps)
+and electrical (the same 93 slew misses and one capacitance miss). gatesim
+passed 24 runs on both netlists, and equiv, rtl, structure, crossings and
+parasitics passed; power read 58.3 mW at TT on the workload, and the static
+drop 2.31% on VDD and 2.80% on VSS, under the 3% limit. The run printed
+SIGNOFF FAIL, because signoff/pending still held rows for nine checks that
+passed; those rows are removed. runs/signoff.csv holds its 20 main figures.
+
+The worst setup and hold path of each mode in signoff-2 are in
 signoff_paths_a0.txt, written by ``flow/worst_paths.py``. The layout and the
 wire-density (RUDY) pictures of eco-1 are layout_a0.png and
 congestion_a0.png.
@@ -196,5 +212,6 @@ and the 0.8 ps hold miss) stay open.
 Not Checked
 ===========
 
-The hand-off views were not built from eco-1, and the project's scan flush
-and clock-tree script were not run on its final netlist and extraction.
+The hand-off views were not built from eco-1. The project's scan flush
+passed on its final netlist (every bit of all 16 chains), and the
+clock-tree script measured it on the final extraction (README).

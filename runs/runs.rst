@@ -154,6 +154,15 @@ standard-cell area without macros, in um2.
      - routed
      - 0 (drc, routing)
      - 10,965, 58.8% utilization
+   * - signoff-2
+     - f596531
+     - Whole sign-off of eco-1, tie nets renamed
+     - +6.3
+     - 0
+     - +20.4 SS, -0.8 FF
+     - routed
+     - 0 (drc, routing)
+     - 10,965, 58.8% utilization
 
 Records
 =======
