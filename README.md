@@ -18,8 +18,8 @@ corner (run signoff-2, on the timing ECO eco-1). Every check passes except
 three: hold misses by 0.8 ps at FF on one endpoint, 31 clock pins are over
 the 60 ps clock-slew limit at TT, and 93 pins are over the slew limit. Those
 three are open in signoff/pending. That run printed SIGNOFF FAIL, because
-signoff/pending still held rows for checks that passed in it; the rows are
-now removed, so the same layout would give SIGNOFF OPEN. The RTL is frozen at
+signoff/pending still held rows for checks that passed in it; those rows are
+now removed, and a whole run with the new list has not been repeated. The RTL is frozen at
 commit f596531. The figures come from that RTL, the flow scripts of commit
 02e0ae1, and the runs named in each row (runs/runs.rst, runs/route_a0.rst).
 
