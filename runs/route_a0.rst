@@ -212,6 +212,7 @@ and the 0.8 ps hold miss) stay open.
 Not Checked
 ===========
 
-The hand-off views were not built from eco-1. The project's scan flush
+The hand-off views were built from eco-1's final database by
+``make handoff``, and were not read back at a chip level. The project's scan flush
 passed on its final netlist (every bit of all 16 chains), and the
 clock-tree script measured it on the final extraction (README).

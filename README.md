@@ -86,8 +86,9 @@ Open (the first three in signoff/pending):
 - Three mutants survive the bench: `u_request_store.meta_enable` stuck at 1,
   `u_order.g_choice[0].ready_any` stuck at 0, and `u_completion.scan_enable`
   stuck at 0 in the issue row gates' test enable. Each needs a better test.
-- The hand-off views (`make handoff`) are scripted but have not been run on
-  a final database.
+- The hand-off views (`make handoff`) were built from eco-1's final
+  database (GDS, LEF, netlist, Liberty and SPEF at TT, SS and FF, and the
+  constraints of each mode); they have not been read back at a chip level.
 - The B1 respin has not started.
 - The locked limit of 100,000 planned cells misstates the requirements' plan
   of about 50,000 (own pending row `planned_size`).
