@@ -22,10 +22,9 @@ PROJECT = os.path.dirname(HERE)
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("design", nargs="?", default=os.path.join(PROJECT, "design.json"),
-                        help="design.json, whose file paths count from its own folder")
-    parser.add_argument("--models", help="folder of simulation models (default: sim/ beside design.json)")
+                        help="design.json, whose file paths count from the project root")
+    parser.add_argument("--models", help="folder of simulation models (default: sim/ in the project)")
     parser.add_argument("--work", default=os.path.join(PROJECT, "build", "checks", "four_state"))
-    parser.add_argument("--define", action="append", default=[], help="a define, such as AOB_B1")
     parser.add_argument("--timeout", type=int, default=600)
     options = parser.parse_args()
 
@@ -34,23 +33,22 @@ def main():
         iverilog = common.need_tool("iverilog")
         vvp = common.need_tool("vvp")
 
-        root = os.path.dirname(os.path.abspath(options.design))
         with open(options.design) as handle:
             design = json.load(handle)
-        sources = [os.path.join(root, path) for path in design["files"]]
-        models = sorted(glob.glob(os.path.join(options.models or os.path.join(root, "sim"), "*.v")))
+        sources = [os.path.join(PROJECT, path) for path in design["files"]]
+        models = sorted(glob.glob(os.path.join(options.models or os.path.join(PROJECT, "sim"), "*.v")))
         if not models:
             raise common.CheckError("no simulation models found")
         for path in sources:
             common.need_file(path, "source")
         if design.get("top") != "aob":
             raise common.CheckError(f"the top is {design.get('top')}, not aob")
+        results.note(f"{len(sources)} sources from {os.path.relpath(options.design, PROJECT)}, first {os.path.relpath(sources[0], PROJECT)}")
 
         options.work = os.path.abspath(options.work)
         os.makedirs(options.work, exist_ok=True)
         binary = os.path.join(options.work, "four_state.vvp")
         command = [iverilog, "-g2012", "-o", binary, "-s", "four_state_tb"]
-        command += [f"-D{name}" for name in options.define]
         command += models + sources + [os.path.join(HERE, "four_state_tb.sv")]
         build = subprocess.run(command, capture_output=True, text=True, timeout=options.timeout)
         if build.returncode != 0:

@@ -21,8 +21,8 @@ All ports except those of the AHB-Lite slave are synchronous to
 ``clk_core``
 (1.0 GHz). The AHB-Lite slave runs on ``clk_fabric`` (400 MHz), which is
 asynchronous to ``clk_core``. The block is built in two steppings. A0 is the
-first, and B1 differs from it only where this document says so (the RTL
-selects B1 with the define ``AOB_B1``).
+first, and B1 differs from it only where this document says so (the B1
+RTL is the A0 source with the patches of eco/ applied).
 
 The sizes that verification needs are listed in the following table.
 

@@ -22,9 +22,11 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/aob.sdc
 # The constraint file serves every mode, and the flow times func with the test ports free
 export SIGNOFF_MODE = flow
 
-# B1 is the same source with one define
+# B1 is the A0 source with the patches of eco/, copied by make b1-source
 ifeq ($(REV),b1)
-export VERILOG_DEFINES = -D AOB_B1
+B1_DESIGN_JSON = $(PROJECT_DIR)/$(or $(BUILD),build)/b1/design.json
+export VERILOG_FILES = $(if $(wildcard $(B1_DESIGN_JSON)),$(addprefix $(PROJECT_DIR)/,$(shell python3 -c \
+    'import json; print(" ".join(json.load(open("$(B1_DESIGN_JSON)"))["files"]))')),$(error $(B1_DESIGN_JSON) is missing, run make b1-source first))
 endif
 
 # ---------------------------------------------------------------- macros

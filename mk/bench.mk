@@ -16,12 +16,41 @@ BENCH_TOP    = $(call design_field,d["bench"]["top"])
 BENCH_PERIOD = $(call design_field,d["clocks"][0]["period_ns"])
 BENCH_MODELS = $(wildcard sim/*.v)
 
+# ---------------------------------------------------------------- B1 source
+# B1 is the A0 source with the patches of eco/ applied to a copy. Its
+# design.json names the patched files, counted from the project root.
+B1_DIR     = $(BUILD)/b1
+B1_SOURCE  = $(B1_DIR)/src
+B1_DESIGN  = $(B1_DIR)/design.json
+B1_PATCHES = $(sort $(wildcard eco/*.patch))
+
+.PHONY: b1-source
+
+b1-source:
+	@test -n "$(B1_PATCHES)" || { echo "b1-source: no patches in eco/"; exit 1; }
+	@rm -rf $(B1_SOURCE) $(B1_DESIGN)
+	@mkdir -p $(B1_SOURCE)
+	@cp -R rtl tb $(B1_SOURCE)/
+	@for patch in $(B1_PATCHES); do \
+	  patch -p1 -s -N -F0 --no-backup-if-mismatch -d $(B1_SOURCE) < $$patch \
+	    || { echo "b1-source: $$patch does not apply"; exit 1; }; \
+	done
+	@python3 -c 'import json, os; \
+	  design = json.load(open("design.json")); \
+	  copy = os.path.relpath("$(B1_SOURCE)"); \
+	  moved = lambda path: os.path.join(copy, path) if path.split("/")[0] in ("rtl", "tb") else path; \
+	  design["files"] = [moved(path) for path in design["files"]]; \
+	  design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]; \
+	  design["model"] = moved(design["model"]); \
+	  open("$(B1_DESIGN)", "w").write(json.dumps(design, indent=2) + "\n"); \
+	  print("b1-source: %d patches applied in %s" % (len("$(B1_PATCHES)".split()), copy))'
+
 # ---------------------------------------------------------------- build and run
-# $(1) is the stepping, $(2) the extra Verilator options.
+# $(1) is the stepping.
 define bench_run
 	@mkdir -p $(BENCH_DIR)/$(1)
-	@echo "bench $(1): building $(BENCH_TOP)"
-	@verilator --binary --timing -Wno-fatal -j $(BENCH_JOBS) $(2) --top-module $(BENCH_TOP) \
+	@echo "bench $(1): building $(BENCH_TOP) from $(DESIGN_JSON)"
+	@verilator --binary --timing -Wno-fatal -j $(BENCH_JOBS) --top-module $(BENCH_TOP) \
 	    --Mdir $(BENCH_DIR)/$(1)/obj -o $(BENCH_TOP) \
 	    $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_DIR)/$(1)/build.log 2>&1 \
 	  || { grep '%Error' $(BENCH_DIR)/$(1)/build.log | head -20; echo "bench $(1): build failed"; exit 1; }
@@ -49,7 +78,8 @@ endef
 .PHONY: bench bench-b1
 
 bench:
-	$(call bench_run,a0,)
+	$(call bench_run,a0)
 
-bench-b1:
-	$(call bench_run,b1,+define+AOB_B1)
+bench-b1: DESIGN_JSON = $(B1_DESIGN)
+bench-b1: b1-source
+	$(call bench_run,b1)

@@ -70,10 +70,11 @@ check-clock:
 
 # ---------------------------------------------------------------- simulation
 
-check-four-state: input = $(or $(call given,DESIGN),$(FOUR_STATE_JSON))
-check-four-state:
+# B1 reads the patched copy that b1-source writes.
+check-four-state: input = $(or $(call given,DESIGN),$(if $(filter b1,$(REV)),$(B1_DESIGN),$(FOUR_STATE_JSON)))
+check-four-state: $(if $(filter b1,$(REV)),b1-source)
 	$(call need_input,$(input))
-	checks/four_state.py $(input) --work $(CHECKS_WORK)/four_state $(if $(filter b1,$(REV)),--define AOB_B1)
+	checks/four_state.py $(input) --work $(CHECKS_WORK)/four_state
 
 check-scan-flush: input = $(or $(call given,NETLIST),$(SCAN_NETLIST))
 check-scan-flush:

@@ -8,8 +8,9 @@ CI_THREADS ?= 8
 CI_JOBS    ?= 4
 
 # Each step is one test: it passes when its command exits 0. The function
-# checks run beside the flow, on four cores of their own.
-CI_STEPS := function place early floorplan
+# checks run beside the flow, on four cores of their own, and the B1 bench
+# and four-state check on the patched copy run beside both on two more.
+CI_STEPS := function place early floorplan bench-b1 four-state-b1
 
 .PHONY: ci
 
@@ -27,6 +28,9 @@ ci:
 	  else \
 	    echo 1 > $(CI_DIR)/early.rc; echo 1 > $(CI_DIR)/floorplan.rc; \
 	  fi ) & \
+	( $(MAKE) --no-print-directory bench-b1 BENCH_JOBS=2 > $(CI_DIR)/bench-b1.log 2>&1; echo $$? > $(CI_DIR)/bench-b1.rc; \
+	  $(MAKE) --no-print-directory check-four-state REV=b1 > $(CI_DIR)/four-state-b1.log 2>&1; \
+	  echo $$? > $(CI_DIR)/four-state-b1.rc ) & \
 	wait
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

@@ -101,11 +101,7 @@ module aob_completion
   // C1 tag lookup and class
   // ---------------------------------------------------------------------------
 
-`ifdef AOB_B1
-  localparam logic ABORT_REPLAYS = 1'b0;
-`else
   localparam logic ABORT_REPLAYS = 1'b1;
-`endif
 
   logic                  inject;
   logic                  class_respond;

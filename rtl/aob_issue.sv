@@ -69,11 +69,7 @@ module aob_issue
   localparam int QUEUE_ROWS = 128;
   localparam int QUEUE_BITS = 7;
 
-`ifdef AOB_B1
-  localparam logic signed [9:0] CREDIT_RESERVE = 10'sd2;
-`else
   localparam logic signed [9:0] CREDIT_RESERVE = 10'sd0;
-`endif
 
   typedef struct packed {
     logic [ENTRY_BITS-1:0] entry;

@@ -168,11 +168,7 @@ module aob_regs_core
   end
 
   // Bit 3 is reserved in A0 and reads as zero.
-`ifdef AOB_B1
-  assign error_read = {26'd0, error_status};
-`else
   assign error_read = {26'd0, error_status[5:4], 1'b0, error_status[2:0]};
-`endif
 
   // ---------------------------------------------------------------- counters
   assign counter_step[0] = {1'b0, requests_event[0]} + {1'b0, requests_event[1]};
