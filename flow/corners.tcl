@@ -38,6 +38,34 @@ proc report_corners {file} {
     close $report
 }
 
+# ---------------------------------------------------------------- repair margins
+
+# Margins that cover the gap between a stage's estimate and sign-off's
+# extraction, measured on run eco-1 against its global route (groute-4).
+# Setup read +4.1 ps at SS on global-route wires and -64.1 ps extracted, and
+# hold +3.1 ps at FF against -4.5 ps, so the stages before routing repair to
+# 30 ps of setup and 15 ps of hold. The ECO works on extracted wires and
+# keeps 15 ps and 10 ps, so that a rebuild cannot flip a sign. Data slews
+# read 8% more extracted than estimated at the median, 26% at the 90th
+# percentile and up to 2.2 times on the issue queue's row data, and
+# capacitance rose by up to a fifth; the design-rule repair before routing
+# therefore aims 30% under the slew limit and 20% under the capacitance
+# limit. A fanout limit of 32 was tried as well and dropped, because the
+# repair met it with chains of BUFx2 that cost up to 300 ps of setup.
+array set repair_margin {
+    setup_estimated    30
+    hold_estimated     15
+    setup_extracted    15
+    hold_extracted     10
+    slew_percent       30
+    cap_percent        20
+}
+
+proc repair_rules {} {
+    global repair_margin
+    repair_design -slew_margin $repair_margin(slew_percent) -cap_margin $repair_margin(cap_percent)
+}
+
 # ---------------------------------------------------------------- hold repair
 
 # Hold repair may use the kit's delay cells, which the platform's *xp*
@@ -46,12 +74,12 @@ proc report_corners {file} {
 # column overflowed in global routing. A delay cell gives the same delay in
 # one cell. They are freed for hold repair alone, so that no other repair
 # uses them as buffers.
-proc repair_hold {} {
+proc repair_hold {margin} {
     set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
     if {[llength $delay_cells] == 0} {
         error "the kit's delay cells HB*xp67_ASAP7_75t_R are not in the libraries"
     }
     unset_dont_use $delay_cells
-    repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+    repair_timing -hold -hold_margin $margin -max_buffer_percent 40
     set_dont_use $delay_cells
 }

@@ -5,6 +5,7 @@
 
 source flow/common.tcl
 source flow/corners.tcl
+source flow/clock_leaves.tcl
 
 load_stage spares
 set block [ord::get_db_block]
@@ -38,6 +39,23 @@ dict for {macro net} $macro_clock_nets {
     [$macro findITerm clk] disconnect
 }
 
+# ---------------------------------------------------------------- clock gates
+
+# The RTL names the RVT clock gate, whose delay grows 2.5 times from FF to SS
+# where the LVT clock buffers grow 1.4 times. In run groute-5 the mean
+# arrival of clk_core, which the many gated registers set, came 52 ps after
+# a free dmaw_in register at SS but 38 ps before it at FF, so those port
+# registers lost setup at SS and needed hold delay at FF. The gates take the
+# LVT master of the same size, which has the same footprint.
+set gates 0
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![regsub {^(ICGx[0-9]+)_ASAP7_75t_R$} $name {\1_ASAP7_75t_L} lvt_name]} continue
+    $inst swapMaster [[ord::get_db] findMaster $lvt_name]
+    incr gates
+}
+puts "$gates clock gates swapped to LVT"
+
 # ---------------------------------------------------------------- tree
 
 # LVT buffers, because the first Vt that synthesis names gives the clock
@@ -47,6 +65,13 @@ dict for {macro net} $macro_clock_nets {
 # the gated leaves behind the issue queue's row gates among them. Dummy loads
 # are left out, since the builder looks for them among the RVT cells and
 # stops (CTS-0118).
+#
+# The builder takes the 584 clock gates as macro sinks, and by default
+# clustered them in fours over up to 168 um, so that their tree averaged
+# 209 um of wire to each gate (cts-4). Every gated register then arrived
+# late, and latency balancing put 78 delay buffers into the free branches,
+# six BUFx16f in series at the root of the register tree, for an insertion of
+# up to 483 ps at SS. The gates are clustered like registers instead.
 repair_clock_inverters
 clock_tree_synthesis \
     -root_buf BUFx16f_ASAP7_75t_L \
@@ -54,15 +79,12 @@ clock_tree_synthesis \
     -sink_clustering_enable \
     -sink_clustering_size 16 \
     -sink_clustering_max_diameter 20 \
+    -macro_clustering_size 16 \
+    -macro_clustering_max_diameter 20 \
     -dont_use_dummy_load \
     -repair_clock_nets
 
 # ---------------------------------------------------------------- macros onto the tree
-
-proc centre_of {inst} {
-    set box [$inst getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
 
 set macro_report [open $reports/cts_macros.txt w]
 dict for {macro neighbours} $macro_neighbours {
@@ -216,7 +238,7 @@ foreach buffer [lsort -unique $chain_buffers] {
     }
 }
 
-# ---------------------------------------------------------------- legalization and repair
+# ---------------------------------------------------------------- legalization
 
 detailed_placement
 
@@ -225,14 +247,27 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
+# ---------------------------------------------------------------- wide clock leaves
+
+# The builder keeps to the 20 um diameter only on the large trees. Below a
+# clock gate it made two leaves of up to 16 sinks spread over 25 to 55 um,
+# and the tx_clock leaf spans 103 um, so sign-off read up to 79.4 ps of clock
+# slew at TT on them (signoff-2). Such leaves are split here on placement
+# wires, and again after global routing, whose wires read up to five times
+# the placement estimate on some of them. The limit here is 40 ps at SS on
+# placement wires, and the one on global-route wires is in global_route.tcl.
+split_slow_leaves 40.0 {} {detailed_placement; estimate_parasitics -placement}
+
+# ---------------------------------------------------------------- repair
+
 report_corners $reports/cts_before_repair.txt
 
-# The hold margin covers the difference between placement estimates and
-# extracted wires at the fast corner. The scan links between gated and free
-# branches of the tree take most of the hold buffers, about a fifth of the
-# cells, which is above the default ceiling of the repair.
-repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_hold
+# The scan links between gated and free branches of the tree take most of
+# the hold buffers, about a fifth of the cells, which is above the default
+# ceiling of the repair.
+repair_rules
+repair_timing -setup -setup_margin $repair_margin(setup_estimated) -repair_tns 100
+repair_hold $repair_margin(hold_estimated)
 detailed_placement
 check_placement -verbose
 

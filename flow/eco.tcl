@@ -32,11 +32,12 @@ set hold_slack  [expr {min([sta::worst_slack_scene slow min], [sta::worst_slack_
 
 # ---------------------------------------------------------------- repair
 
-# Only a miss is repaired, and with the same margins as the stages before, so
-# a database that meets timing passes through unchanged.
-set margin 5e-12
-if {$setup_slack >= $margin && $hold_slack >= $margin} {
-    puts "timing met on extracted wires; the database passes unchanged"
+# Only a shortfall against the extracted margins is repaired, so a database
+# that meets them passes through unchanged.
+set setup_margin [expr {$repair_margin(setup_extracted) * 1e-12}]
+set hold_margin  [expr {$repair_margin(hold_extracted) * 1e-12}]
+if {$setup_slack >= $setup_margin && $hold_slack >= $hold_margin} {
+    puts "timing met with margin on extracted wires; the database passes unchanged"
     save_stage eco
     return
 }
@@ -64,12 +65,11 @@ remove_fillers
 # on the routed database that stopped on a net whose route the detailed
 # router had changed (RSZ-0074, first ECO of droute-1); a placement estimate
 # beside the extracted wires is refused (EST-0104).
-global_route -start_incremental
-if {$setup_slack < $margin} {
-    repair_timing -setup -setup_margin 5 -repair_tns 100 \
+if {$setup_slack < $setup_margin} {
+    repair_timing -setup -setup_margin $repair_margin(setup_extracted) -repair_tns 100 \
         -skip_buffering -skip_gate_cloning -skip_buffer_removal
 }
-repair_hold
+repair_hold $repair_margin(hold_extracted)
 detailed_placement
 
 set touched {}
@@ -82,18 +82,25 @@ foreach inst [$block getInsts] {
         if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
     }
 }
+# The touched nets lose their wires before the global router reads its
+# capacity, and only they are routed. An incremental route started before
+# the changes counts the old wires as blockages for good, and in eco-1 and
+# eco-2 that sent rerouted nets on detours of up to 420 um through the
+# issue queue (u_issue.bank_row[16] grew by 75 um, with the slew misses of
+# signoff-2 on it). An overflow stops the stage rather than leave a detour.
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    grt::add_net_to_route $net
 }
 puts "[dict size $touched] nets rerouted after repair"
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
+set_routing_layers -signal M2-M7 -clock M4-M7
+global_route -congestion_report_file $reports/eco_congestion.rpt
 
 filler_placement $fill_masters
 global_connect
 check_placement -verbose
 
-set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route \
     -output_drc $reports/eco_route_drc.rpt \
     -drc_report_iter_step 5 \

@@ -5,6 +5,7 @@
 
 source flow/common.tcl
 source flow/corners.tcl
+source flow/clock_leaves.tcl
 
 load_stage cts
 set block [ord::get_db_block]
@@ -62,17 +63,36 @@ report_corners $reports/global_route_before_repair.txt
 # Design rules are repaired outside incremental routing, which would reroute
 # after every buffer and take hours. The moved cells are then legalized and
 # only their nets rerouted.
-repair_design
+repair_rules
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_design_repair.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_hold
+repair_timing -setup -setup_margin $repair_margin(setup_estimated) -repair_tns 100
+repair_hold $repair_margin(hold_estimated)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_timing_repair.rpt
+check_placement -verbose
+
+# ---------------------------------------------------------------- clock leaves
+
+# Global-route wires read up to five times the placement estimate of a
+# leaf's slew, and extracted wires up to 27% more than global-route ones
+# (eco-1, at SS). TT reads about 6% under SS, so a leaf is split here when a
+# sink reads over 44 ps at SS, which leaves 8 ps under the 60 ps limit at TT
+# after routing. The split comes after the last repair, because the resizer
+# stops on the parasitics of an incremental route that was started before
+# the changes (EST-0104), and the router fails on a net created before it was
+# started. The sibling buffer arrives with its driver, so the timing moves
+# little, and the ECO repairs what is left on extracted wires.
+estimate_parasitics -global_routing
+split_slow_leaves 44.0 {global_route -start_incremental} {
+    detailed_placement
+    global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_clock_leaves.rpt
+    estimate_parasitics -global_routing
+}
 check_placement -verbose
 
 # ---------------------------------------------------------------- reports

@@ -4,6 +4,7 @@
 # -----------------------------------------------------------------------------
 
 source flow/common.tcl
+source flow/corners.tcl
 
 load_stage global_place
 set block [ord::get_db_block]
@@ -15,9 +16,11 @@ set_flow_dont_use
 
 # ---------------------------------------------------------------- repair
 
+# Only the slow corner is loaded here. Its slews are the largest and the
+# capacitance limits are the same at every corner.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-repair_design
+repair_rules
 
 # ---------------------------------------------------------------- detailed placement
 

@@ -23,7 +23,11 @@ set kinds {
     xor  XOR2x1_ASAP7_75t_L
     inv  INVx1_ASAP7_75t_L
 }
-set per_kind 4
+# Four of each kind (1,120 cells in 40 clusters) were 1.9% of the 58,116
+# standard cells of this stage, taps aside, but 1.7% of the 64,605 routed
+# instances of eco-1, after the clock trees and hold cells. Five of each make
+# 1,400, about 2.1% of the routed instances.
+set per_kind 5
 set tie_master [$db findMaster TIELOx1_ASAP7_75t_L]
 
 # ---------------------------------------------------------------- cluster sites

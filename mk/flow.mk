@@ -12,16 +12,23 @@ ORFS_RESULTS := $(FLOW_BUILD)/orfs/results/asap7/aob/base
 # It must be given on make's command line, since the platform overwrites it.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
+# Thread counts are fixed for each stage, since the placer, the tree builder
+# and the routers repeat a result exactly only at the same count. The command
+# line's THREADS sets the sign-off run and the checks, never a stage.
+FLOW_THREADS  := 8
+ROUTE_THREADS := 12
+STAGE_THREADS  = $(FLOW_THREADS)
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=flow/config.mk \
            REV=$(REV) \
            WORK_HOME=$(abspath $(FLOW_BUILD))/orfs \
-           NUM_CORES=$(THREADS) \
+           NUM_CORES=$(FLOW_THREADS) \
            DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 OPENROAD = SIGNOFF_MODE=flow FLOW_BUILD=$(FLOW_BUILD) \
            FLOW_DONT_USE="$(FLOW_DONT_USE)" \
-           openroad -no_init -no_splash -exit -threads $(THREADS)
+           openroad -no_init -no_splash -exit -threads $(STAGE_THREADS)
 
 # ---------------------------------------------------------------- stage stamps
 
@@ -32,12 +39,14 @@ stage_hash = $(firstword $(shell (echo '$(1)'; cat $(2)) | sha1sum))
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-SYNTH_HASH     := $(call stage_hash,$(REV) $(FLOW_DONT_USE),$(RTL_FILES) flow/config.mk constraints/aob.sdc)
+# B1 is synthesized from the A0 source with the patches of eco/ applied
+B1_SYNTH_FILES := $(if $(filter b1,$(REV)),$(wildcard eco/*.patch))
+SYNTH_HASH     := $(call stage_hash,$(REV) $(FLOW_DONT_USE),$(RTL_FILES) $(B1_SYNTH_FILES) flow/config.mk constraints/aob.sdc)
 FLOORPLAN_HASH := $(call stage_hash,$(SYNTH_HASH),flow/floorplan.tcl flow/common.tcl)
 PDN_HASH       := $(call stage_hash,$(FLOORPLAN_HASH),flow/pdn.tcl flow/common.tcl)
 SCAN_HASH      := $(call stage_hash,$(PDN_HASH),flow/scan.tcl flow/common.tcl)
 GLOBAL_HASH    := $(call stage_hash,$(SCAN_HASH),flow/global_place.tcl flow/common.tcl constraints/aob.sdc)
-PLACE_HASH     := $(call stage_hash,$(GLOBAL_HASH),flow/place.tcl flow/common.tcl constraints/aob.sdc)
+PLACE_HASH     := $(call stage_hash,$(GLOBAL_HASH),flow/place.tcl flow/corners.tcl flow/common.tcl constraints/aob.sdc)
 
 # ---------------------------------------------------------------- targets
 
@@ -65,7 +74,7 @@ clean-flow:
 
 # ---------------------------------------------------------------- synthesis
 
-$(FLOW_STAMPS)/synth-%:
+$(FLOW_STAMPS)/synth-%: | $(if $(filter b1,$(REV)),b1-source)
 	rm -rf $(FLOW_BUILD)/orfs
 	mkdir -p $(FLOW_STAMPS) $(FLOW_LOGS) $(FLOW_BUILD)/reports
 	set -o pipefail; $(ORFS) synth 2>&1 | tee $(FLOW_LOGS)/synth.log

@@ -6,12 +6,12 @@
 # Stamps follow the scheme of the stages through placement, each hash folding
 # in the one before.
 SPARES_HASH       := $(call stage_hash,$(PLACE_HASH),flow/spares.tcl flow/common.tcl)
-CTS_HASH          := $(call stage_hash,$(SPARES_HASH),flow/cts.tcl flow/corners.tcl flow/common.tcl constraints/aob.sdc)
-GLOBAL_ROUTE_HASH := $(call stage_hash,$(CTS_HASH),flow/global_route.tcl flow/corners.tcl flow/common.tcl constraints/aob.sdc)
+CTS_HASH          := $(call stage_hash,$(SPARES_HASH),flow/cts.tcl flow/clock_leaves.tcl flow/clock_slew.tcl flow/corners.tcl flow/common.tcl constraints/aob.sdc)
+GLOBAL_ROUTE_HASH := $(call stage_hash,$(CTS_HASH),flow/global_route.tcl flow/clock_leaves.tcl flow/clock_slew.tcl flow/corners.tcl flow/common.tcl constraints/aob.sdc)
 DETAIL_ROUTE_HASH := $(call stage_hash,$(GLOBAL_ROUTE_HASH),flow/detail_route.tcl flow/common.tcl)
 ECO_HASH          := $(call stage_hash,$(DETAIL_ROUTE_HASH),flow/extract.tcl flow/eco.tcl flow/corners.tcl flow/common.tcl constraints/aob.sdc)
 ECO_ELECTRICAL_HASH := $(call stage_hash,$(ECO_HASH),flow/extract.tcl flow/clock_slew.tcl flow/eco_electrical.tcl flow/corners.tcl flow/common.tcl constraints/aob.sdc)
-FINISH_HASH       := $(call stage_hash,$(ECO_HASH),flow/finish.tcl flow/pictures.tcl flow/common.tcl)
+FINISH_HASH       := $(call stage_hash,$(ECO_HASH),flow/finish.tcl flow/clock_slew.tcl flow/pictures.tcl flow/common.tcl)
 
 KLAYOUT_TECH := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 KIT_LEFS     := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
@@ -33,9 +33,27 @@ finish:       $(FLOW_STAMPS)/finish-$(FINISH_HASH)
 layout:       finish
 
 $(eval $(call openroad_stage,spares,place,PLACE))
-$(eval $(call openroad_stage,cts,spares,SPARES))
-$(eval $(call openroad_stage,global_route,cts,CTS))
 $(eval $(call openroad_stage,detail_route,global_route,GLOBAL_ROUTE))
+
+# private keeps the count from passing to the stages that these wait for
+$(FLOW_STAMPS)/detail_route-% $(FLOW_STAMPS)/eco-% $(FLOW_STAMPS)/eco_electrical-%: private STAGE_THREADS = $(ROUTE_THREADS)
+
+# The clock stage and global route are each followed by a reading of the
+# clock and data slews at TT on their estimated wires.
+$(FLOW_STAMPS)/cts-%: | $(FLOW_STAMPS)/spares-$(SPARES_HASH)
+	set -o pipefail; $(OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_LOGS)/cts.log
+	set -o pipefail; EXTRACT_STAGE=cts PARASITICS=placement $(OPENROAD) flow/clock_slew.tcl 2>&1 \
+	    | tee $(FLOW_LOGS)/clock_slew_cts.log
+	rm -f $(FLOW_STAMPS)/cts-*
+	touch $@
+
+$(FLOW_STAMPS)/global_route-%: | $(FLOW_STAMPS)/cts-$(CTS_HASH)
+	set -o pipefail; $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(FLOW_LOGS)/global_route.log
+	set -o pipefail; EXTRACT_STAGE=global_route PARASITICS=global_routing $(OPENROAD) flow/clock_slew.tcl 2>&1 \
+	    | tee $(FLOW_LOGS)/clock_slew_global_route.log
+	rm -f $(FLOW_STAMPS)/global_route-*
+	touch $@
+
 # The ECO reads the routed database's parasitics from a session of their own
 $(FLOW_STAMPS)/eco-%: | $(FLOW_STAMPS)/detail_route-$(DETAIL_ROUTE_HASH)
 	set -o pipefail; EXTRACT_STAGE=detail_route $(OPENROAD) flow/extract.tcl 2>&1 | tee $(FLOW_LOGS)/extract.log
@@ -64,6 +82,7 @@ $(FLOW_STAMPS)/eco_electrical-%: | $(FLOW_STAMPS)/eco-$(ECO_HASH)
 # LEF paths from the DEF's folder and drops the vias without them.
 $(FLOW_STAMPS)/finish-%: | $(FLOW_STAMPS)/eco-$(ECO_HASH)
 	set -o pipefail; $(OPENROAD) flow/finish.tcl 2>&1 | tee $(FLOW_LOGS)/finish.log
+	set -o pipefail; EXTRACT_STAGE=final $(OPENROAD) flow/clock_slew.tcl 2>&1 | tee $(FLOW_LOGS)/clock_slew_final.log
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
 	    --output $(FLOW_BUILD)/klayout.lyt --lef-files $(KIT_LEFS) --reference-dir $(FLOW_BUILD)
 	set -o pipefail; GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=aob \
@@ -72,7 +91,7 @@ $(FLOW_STAMPS)/finish-%: | $(FLOW_STAMPS)/eco-$(ECO_HASH)
 	    -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_LOGS)/gds.log
 	set -o pipefail; for picture in placement layout congestion; do \
 	    FLOW_BUILD=$(FLOW_BUILD) PICTURE=$$picture xvfb-run -a openroad -no_init -no_splash -exit \
-	        -threads $(THREADS) flow/pictures.tcl 2>&1 | tee $(FLOW_LOGS)/picture_$$picture.log || exit 1; \
+	        -threads $(FLOW_THREADS) flow/pictures.tcl 2>&1 | tee $(FLOW_LOGS)/picture_$$picture.log || exit 1; \
 	done
 	rm -f $(FLOW_STAMPS)/finish-*
 	touch $@
