@@ -1,125 +1,650 @@
-=========================
+=====================
 AOB Integration Notes
-=========================
+=====================
 
 .. sectnum::
 
 Block
 =====
 
-AOB is delivered as one hard block, placed between the transport engines on
-its east side and the PCIe controller on its west side, with the fabric
-interconnect to its north. The 608-bit DMA write bus of the packet engine
-crosses it from east to west through two register stages. Two steppings are
-delivered from one database: A0, and B1, which differs from A0 in metal only.
-The behaviour at the ports and registers is given in the AOB Interface
-Specification, and the design and its margins in the AOB Design Plan.
+AOB is the PCIe AtomicOp bridge of a dual-port 400GbE RDMA NIC, delivered as
+one flat hard block in ASAP7 at 1.0 GHz. It is placed between the transport
+engines on its east side and the PCIe controller on its west side, with the
+fabric interconnect to its north. The 608-bit DMA write bus of the packet
+engine crosses it from east to west through two register stages. The die is
+132.732 um wide and 211.140 um tall, signals use M1 to M7, and the supply
+straps are on M8 and M9.
+
+Two steppings are delivered, A0 and B1, which differs from A0 in metal only.
+Each has its own views. The behaviour at the ports and registers is given in
+the AOB Interface Specification, and the floorplan, clocking and margins in
+the AOB Design Plan.
+
+Every figure below is of A0 and names the run that made it. Run signoff-2 is
+the whole sign-off run on the timing ECO eco-1, and the hand-off figures come
+from the views that ``make handoff`` wrote from eco-1's final database. A0 is
+not signed off yet, because hold at FF, clock-pin slew at TT and pin slew at
+SS are open (AOB Design Plan, section 11.3). B1 has no database yet.
 
 Views
 =====
 
-The views in the following table are built by ``make handoff`` for each
-stepping into ``build/handoff/REV/``. None of them is kept in the repository,
-because each is rebuilt from the committed sources.
+``make handoff`` writes the views of one stepping into
+``build/handoff/REV/`` from that stepping's final database in
+``build/flow/REV/``, after emptying the folder. The views are listed in the
+following table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 28 72
 
    * - View
      - Contents
    * - ``aob.gds``
-     - Layout with the kit's cells and the nine fakeram macros as references
+     - The final GDS, with the kit's cells merged in and the nine fakeram
+       macros as empty references
    * - ``aob.lef``
-     - Abstract with pins on M4 and M6 at the east and west edges and on M5
-       and M7 at the north edge, each wholly inside the die with its outer end
-       on the edge, obstructions on M1 to M7, and the supply straps on M8 and M9
+     - Abstract with the pins of section 3, ``VDD`` and ``VSS`` as pins on
+       their M9 straps, and M1 to M9 each obstructed over the whole die, so
+       that nothing of the chip is routed over the block
    * - ``aob_SS.lib``, ``aob_TT.lib``, ``aob_FF.lib``
-     - Timing views of functional mode, each written in a session with only
-       that corner loaded, from the constraints without the ports' driving
-       cell
+     - Timing views of mode ``func`` (section 5)
    * - ``aob.v``
-     - Final netlist with scan chains and spare cells
+     - Final netlist with the scan chains and spare cells, without taps,
+       fill and decap
    * - ``aob_SS.spef``, ``aob_TT.spef``, ``aob_FF.spef``
-     - Extracted parasitics, from the kit's one set of extraction rules
+     - Parasitics extracted in each corner's session with the kit's rules
    * - ``aob_func.sdc``, ``aob_shift.sdc``
-     - Constraints of each mode, as signed off
+     - The block's constraints with the mode and the built clock tree set
+       in their first two lines
+   * - ``eco/``
+     - The B1 respin scripts and RTL patches, copied for every stepping
+   * - ``logs/``
+     - The log of each session, the constraints that each timing view was
+       written from, and the nominal port figures for the read-back
 
-Placement at the Chip Level
-===========================
+Each timing view is written in an OpenROAD session that loads only its own
+corner, from the constraints without ``set_driving_cell``, because
+``write_timing_model`` would count the clock port's driver into every arc.
+The kit has one set of extraction rules, so the three SPEF files hold the same
+values, and they equal the sign-off's own extraction in every line but the
+date. The mode constraints source the sign-off helper that places each port
+budget at the mean clock arrival, so a flat timing run of the block needs
+that helper too.
 
-Pins sit on the edge that faces their neighbour, as listed in the following
-table, so that no port wire crosses the block.
+Pins
+====
+
+Signal pins lie on the edge that faces their neighbour, each wholly inside
+the die with its outer end on the edge and 0.24 um deep. East and west pins
+alternate between M4 and M6, and north pins between M5 and M7. The south
+edge has no pin. The groups are listed in the following table, from the
+south-west corner along each edge, as read back from the abstract
+(section 11).
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 10 26 16 16 12
 
    * - Edge
      - Ports
+     - From (um)
+     - To (um)
+     - Pins
    * - West
-     - ``pcie_tx_*`` above the DMA band, ``pcie_cpl_*`` and
-       ``pcie_np_hdr_credit`` below it, ``dmaw_out`` in the band
+     - ``pcie_cpl_valid``, ``pcie_cpl_ready``
+     - 1.200
+     - 1.440
+     - 2
+   * - West
+     - ``pcie_cpl_data``
+     - 1.680
+     - 61.728
+     - 256
+   * - West
+     - ``pcie_np_hdr_credit``
+     - 61.920
+     - 63.648
+     - 8
+   * - West
+     - ``dmaw_out``
+     - 63.744
+     - 105.568
+     - 608
+   * - West
+     - ``pcie_tx_valid``, ``pcie_tx_ready``
+     - 105.744
+     - 106.208
+     - 2
+   * - West
+     - ``pcie_tx_data``
+     - 106.560
+     - 209.888
+     - 256
    * - East
-     - ``tp_req0_*`` and ``tp_req1_*`` above the band, ``tp_rsp0_*`` and
-       ``tp_rsp1_*`` below it, ``dmaw_in`` in the band
+     - ``tp_rsp1_valid``, ``tp_rsp1_ready``
+     - 1.200
+     - 1.440
+     - 2
+   * - East
+     - ``tp_rsp1_data``
+     - 1.680
+     - 32.288
+     - 128
+   * - East
+     - ``tp_rsp0_valid``, ``tp_rsp0_ready``
+     - 32.496
+     - 32.800
+     - 2
+   * - East
+     - ``tp_rsp0_data``
+     - 32.976
+     - 63.584
+     - 128
+   * - East
+     - ``dmaw_in``
+     - 63.744
+     - 105.568
+     - 608
+   * - East
+     - ``tp_req1_valid``, ``tp_req1_ready``
+     - 105.648
+     - 105.888
+     - 2
+   * - East
+     - ``tp_req1_data``
+     - 106.080
+     - 157.728
+     - 256
+   * - East
+     - ``tp_req0_valid``, ``tp_req0_ready``
+     - 157.920
+     - 158.112
+     - 2
+   * - East
+     - ``tp_req0_data``
+     - 158.304
+     - 209.952
+     - 256
    * - North
-     - ``ahb_*``, ``clk_core``, ``clk_fabric``, ``rst_core_n``,
-       ``rst_fabric_n``, ``scan_*`` and ``test_mode``
+     - ``scan_en``, ``test_mode``
+     - 1.344
+     - 1.888
+     - 2
+   * - North
+     - ``scan_in``, ``scan_out``
+     - 2.400
+     - 18.656
+     - 32
+   * - North
+     - ``clk_core``, ``clk_fabric``, ``rst_core_n``, ``rst_fabric_n``
+     - 64.896
+     - 72.416
+     - 4
+   * - North
+     - ``ahb_hsel``, ``ahb_hwrite``, ``ahb_hready``, ``ahb_hreadyout``,
+       ``ahb_hresp``, ``ahb_htrans``, ``ahb_hsize``, ``ahb_haddr``
+     - 74.016
+     - 88.160
+     - 22
+   * - North
+     - ``ahb_hwdata``, ``ahb_hrdata``
+     - 88.848
+     - 131.360
+     - 64
 
-Each ``dmaw_out`` bit leaves at the height at which its ``dmaw_in`` bit
-enters, so the packet engine and the PCIe controller can route the bus
-straight across. Port budgets count from the mean clock arrival at the
-block's registers, so the chip's clock tree must deliver ``clk_core`` to the
-block pin at the same insertion as to the neighbours' registers, less the
-block's own insertion delay given in the timing views.
+Bit k of ``dmaw_out`` leaves at the height and on the layer at which bit k
+of ``dmaw_in`` enters, from bit 0 at the bottom, so the packet engine and the
+PCIe controller can route the bus straight across. ``VDD`` and ``VSS`` have
+12 M9 straps each over the full height of the core.
 
-Clocks and Resets
+Clocks
+======
+
+Both clocks enter on the north edge and are asynchronous to each other. The
+mean arrival at each clock's registers, from which every port budget counts,
+is given in the following table from run signoff-2. It is measured from the
+pin driven by a BUFx4_ASAP7_75t_R, midway between the early and late arrival
+with the 5% derates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 18 16 16 16
+
+   * - Clock
+     - ``func`` period
+     - ``shift`` period
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``clk_core``
+     - 1.0 ns
+     - 10 ns
+     - 394.5
+     - 292.2
+     - 236.2
+   * - ``clk_fabric``
+     - 2.5 ns
+     - 10 ns
+     - 149.8
+     - 108.5
+     - 86.2
+
+Because the budgets count from this mean, the chip must deliver ``clk_core``
+to the block's pin earlier than to the neighbours' port registers by the
+block's insertion delay. The timing views hold that insertion inside their
+check arcs, counted from the pin, and also carry its range as clock tree
+arcs. The range and the mean, from the pin without a driver or derates, are
+given in the following table from the hand-off of eco-1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Insertion delay
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``clk_core``, earliest to latest register
+     - 293.4 to 422.9
+     - 223.6 to 319.3
+     - 184.5 to 266.7
+   * - ``clk_core``, mean
+     - 356.2
+     - 270.9
+     - 222.8
+   * - ``clk_fabric``, earliest to latest register
+     - 115.7 to 128.6
+     - 87.5 to 95.4
+     - 71.3 to 78.8
+
+The block must be timed with propagated clocks. With an ideal clock, OpenSTA
+takes the view's clock tree arc off each check, about 300 ps at SS. The
+project's clock-tree script measured the ``clk_core`` flops on the final
+extraction of eco-1 at 361.6 to 483.3 ps at SS, 266.1 to 357.1 ps at TT and
+214.4 to 291.6 ps at FF, and signoff-2 found every port register within
+43.4 ps of the mean at SS.
+
+Port Timing
+===========
+
+Every port is driven by BUFx4_ASAP7_75t_R and loaded with 5 fF. The minimum
+input and output delay is 0, and in ``shift`` every budget is 2.0 ns. The
+``func`` budgets and the least slack that signoff-2 found on each interface,
+setup at SS and hold at FF, are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 10 12 12 12 12
+
+   * - Ports
+     - Edge
+     - Input delay
+     - Output delay
+     - Setup slack in (ps)
+     - Setup slack out (ps)
+     - Hold slack in (ps)
+     - Hold slack out (ps)
+   * - ``tp_req*``
+     - East
+     - 500 ps
+     - 500 ps
+     - 108.1
+     - 318.0
+     - 19.8
+     - 51.0
+   * - ``tp_rsp*``
+     - East
+     - 500 ps
+     - 500 ps
+     - 83.4
+     - 206.9
+     - 16.6
+     - 35.1
+   * - ``dmaw_in``
+     - East
+     - 550 ps
+     -
+     - 129.3
+     -
+     - 19.4
+     -
+   * - ``dmaw_out``
+     - West
+     -
+     - 450 ps
+     -
+     - 282.6
+     -
+     - 45.9
+   * - ``pcie_tx_*``
+     - West
+     - 400 ps
+     - 400 ps
+     - 290.8
+     - 259.1
+     - 20.3
+     - 30.8
+   * - ``pcie_cpl_*``
+     - West
+     - 400 ps
+     - 400 ps
+     - 313.6
+     - 396.8
+     - 15.1
+     - 74.0
+   * - ``pcie_np_hdr_credit``
+     - West
+     - 400 ps
+     -
+     - 257.7
+     -
+     - 38.3
+     -
+   * - ``ahb_*``
+     - North
+     - 1.1 ns
+     - 1.1 ns
+     - 981.5
+     - 1110.3
+     - 5.3
+     - 43.3
+
+The timing views hold nominal delays, because ``write_timing_model`` leaves
+out the 5% derates and the 10% derate on the macros. They reproduce the
+block's flat timing without derates exactly, and so read each port path
+looser than sign-off. The difference on ``pcie_np_hdr_credit[3]``, the PCIe
+input with the least setup slack, is given in the following table from the
+read-back of eco-1's views against signoff-2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Corner
+     - Setup, view
+     - Setup, sign-off
+     - Hold, view
+     - Hold, sign-off
+   * - SS
+     - 314.2 ps
+     - 257.7 ps
+     - 181.3 ps
+     - 133.1 ps
+   * - TT
+     - 399.8 ps
+     - 358.3 ps
+     - 116.5 ps
+     - 82.0 ps
+   * - FF
+     - 446.1 ps
+     - 412.9 ps
+     - 79.4 ps
+     - 51.4 ps
+
+A chip timed with the views must therefore keep about 60 ps of margin at SS
+and 30 ps at FF on the block's port paths, or time the block flat from its
+netlist and SPEF.
+
+Resets
+======
+
+Each reset is asserted asynchronously and released through a synchronizer
+of its own clock, so its clock must run while the reset is low and for five
+edges after it rises. The requirements of each reset are given in the
+following table, with edges counted on the domain's clock after the reset
+input changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 22 22 22
+
+   * - Reset
+     - Clock
+     - Shortest pulse
+     - Registers at reset values
+     - Normal operation
+   * - ``rst_core_n``
+     - ``clk_core``
+     - 4 cycles
+     - Edge 3 after the fall to edge 4 after the rise
+     - From edge 5 after the rise
+   * - ``rst_fabric_n``
+     - ``clk_fabric``
+     - 1 cycle
+     - Edge 3 after the fall to edge 4 after the rise
+     - From edge 5 after the rise
+
+Both resets are asserted at power-up, and they can be released in either
+order. The power-up sequence is as follows:
+
+#. Hold both resets low with both clocks running.
+#. Release both resets.
+#. From edge 5 of each clock, access the registers and offer traffic.
+#. If the PCIe controller was reset as well, write 1 to ``CONTROL`` bit 0 to
+   end the reset quarantine at once. Otherwise no TLP is issued for 65,536
+   ``clk_core`` cycles.
+#. Set ``TIMEOUT`` above the controller's own completion timeout. The default
+   is 16 ticks of 256 cycles, 4,096 cycles in all.
+
+A reset of either domain alone is allowed at any time. A core reset alone
+drops every outstanding request, deasserts ready and valid on the core-side
+ports and ends an AHB access with ERROR. A fabric reset alone resets only the
+AHB-Lite slave and leaves traffic running, and the master must keep the slave
+deselected until edge 5 after ``rst_fabric_n`` rises. The DMA pass-through
+has no reset, and ``dmaw_out`` is undefined for two cycles after power-up.
+The outcomes at each port are given in the AOB Interface Specification,
+section 8.
+
+Scan and Test
+=============
+
+The block has 16 scan chains, from ``scan_in[k]`` to ``scan_out[k]``, and no
+chain mixes clocks. Their lengths, traced on the final netlist of eco-1, are
+given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Chains
+     - Clock
+     - Scan flops per chain
+   * - 0 to 14
+     - ``clk_core``
+     - 962 to 990
+   * - 15
+     - ``clk_fabric``
+     - 65
+
+The test controls are held by mode as shown in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 48
+
+   * - Port
+     - ``func``
+     - ``shift``
+     - Function
+   * - ``scan_en``
+     - 0
+     - 1
+     - Shift enable of every scan flop and test enable of every clock gate
+   * - ``test_mode``
+     - 0
+     - 1
+     - Bypasses the reset synchronizers, so the tester drives each reset
+       directly
+
+Both clocks shift at 100 MHz, so the longest chain takes 9.9 us. The
+asynchronous flops of the reset synchronizers are not on the chains, and the
+spare flops are. ``scan_out`` is undefined in ``func``. Every chain flushed
+end to end in the project's scan simulation of the final netlist of eco-1.
+
+Power and IR Drop
 =================
 
-``clk_core`` runs at 1.0 GHz and ``clk_fabric`` at 400 MHz, with no phase
-relation between them. In scan shift both run at 100 MHz. Each reset is
-asserted asynchronously and released inside the block by a synchronizer of
-its own clock, so the clock must run while the reset is low, for at least 4
-cycles. A reset of either domain alone is allowed at any time. A core reset
-drops every outstanding request, and a fabric reset alone leaves traffic
-running.
+The block has one supply, ``VDD``, and one ground, ``VSS``. The static drop
+inside the block is judged against 3% of 0.70 V at TT with 1.5 mW for each
+macro, and with each rail fed at 20 points on its M9 straps, which model
+bumps 50 um apart under 16 um pads. The drops of the chip and the block add,
+so the block takes the share of the chip's 3% given in the following table
+from run signoff-2.
 
-Power
-=====
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 30 28
 
-The block has one supply, ``VDD``, and one ground, ``VSS``, on M8 and M9
-straps that the chip's bump array feeds directly, with bumps of each rail
-50 um apart. The static drop of 3% per rail is the block's own share of the
-chip's budget. It is measured with each bump modelled as feed points under a
-16 um pad, so drop in the package and bumps comes on top and must be budgeted
-at the chip level. Each macro is taken at 1.5 mW.
+   * - Rail
+     - Drop in the block
+     - Worst point
+     - Left to the chip
+   * - ``VDD``
+     - 2.31%, 16.2 mV
+     - Tag table macro
+     - 0.69%, 4.8 mV
+   * - ``VSS``
+     - 2.80%, 19.6 mV
+     - Order-queue bank 3
+     - 0.20%, 1.4 mV
 
-Software
-========
+The chip must therefore feed the block's straps from bumps at the pitch of
+the analysis, and its package, bumps and any grid between them and the
+straps must stay within the drop left over.
 
-After power-up the bridge holds every tag in the reset quarantine for 65,536
-core cycles, because it cannot know whether the controller still owes
-completions from before a core reset. When the controller was reset too, as
-at power-up, software can end the quarantine at once by writing 1 to bit 0
-of ``CONTROL``. The controller's own completion timeout must be set below the
-bridge's ``TIMEOUT`` interval, because a completion that returns after the
-tag has left quarantine would be taken for the tag's next owner. The defaults
-give 4,096 core cycles.
+Power on the workload run (4,000 ns of steady traffic) at TT is given in the
+following table from run signoff-2. The macros' figure rests on the kit's
+typical-only macro models and is an estimate, and glitch power is left out.
 
-Test
-====
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
 
-The block has 16 scan chains, chains 0 to 14 on ``clk_core`` and chain 15 on
-``clk_fabric``, shifted at 100 MHz with ``scan_en`` and ``test_mode`` high.
-``test_mode`` bypasses the reset synchronizers and holds every clock gate
-open, so the tester controls every reset directly.
+   * - Group
+     - Power
+   * - Macros
+     - 39.0 mW
+   * - Clock network
+     - 6.5 mW
+   * - Registers
+     - 7.5 mW
+   * - Combinational logic
+     - 5.3 mW
+   * - Total, of which leakage 1.3 mW
+     - 58.3 mW
 
 B1 Stepping
 ===========
 
-B1 changes two functions with spare cells and metal only. Issue stalls when
-the controller's non-posted header credits fall to two, leaving two for the
-DMA engine's reads, and a Completer Abort is returned to its stream as a
-remote access error without replay and sets ``ERROR`` bit 3. The base layers
-of A0 and B1 are identical, and the ``ID`` register is the same in both.
+B1 is a metal-only respin of the routed A0 database, and its base layers
+equal those of A0. Its ports, pins, budgets and registers are those of A0
+except for the differences that software sees, which are given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - A0
+     - B1
+   * - Completion with status CA and EP clear
+     - Replayed with a new tag while retries remain, ERROR bit 2 set
+     - Answered as a remote access error without replay, ERROR bit 3 set
+   * - ``ERROR`` bit 3
+     - Reserved, reads 0
+     - Completer abort, sticky until written with 1
+   * - Non-posted issue
+     - While the credits less the TLPs in flight are above 0
+     - While the credits less the TLPs in flight are above 2, which leaves
+       two credits for the DMA engine's reads
+   * - ``ID``
+     - 0x414F4201
+     - 0x414F4201
+
+The ``ID`` register is the same in both steppings, so software must know the
+stepping from elsewhere, or test ``ERROR`` bit 3 after a Completer Abort.
+
+Rebuilding
+==========
+
+Each stepping is rebuilt from the committed sources by the commands in the
+following table. B1 needs the routed A0 database, and its views need the
+respin scripts in ``eco/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Command
+     - Result
+   * - ``make layout``
+     - A0 from synthesis to the final database, DEF, netlist and GDS in
+       ``build/flow/a0/``
+   * - ``make b1``
+     - B1 from the A0 final database in ``build/flow/b1/``
+   * - ``make handoff``, ``make handoff REV=b1``
+     - The views of A0 or B1
+   * - ``make readback``, ``make readback REV=b1``
+     - The read-back of section 11, against the stepping's DEF and its
+       sign-off run in ``build/signoff/aob-REV/``
+   * - ``make readback-test``
+     - The read-back on two faulty abstracts, each of which must fail
+
+Read-Back
+=========
+
+The views of each stepping are read back at a chip level by a one-instance
+top, ``aob_chip``, which loads the abstract and one timing view per corner in
+OpenROAD and links an instance of ``aob`` with every port. The block's DEF is
+the reference for the ports, and the sign-off run of the same GDS gives the
+budget and the sign-off slack. The A0 views of eco-1 were read back against
+signoff-2 with the results in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - View
+     - Compared with the block's DEF or sign-off
+     - Result
+   * - Abstract
+     - Size, names, directions and widths of the 2,640 signal pins, the
+       supply pins, and the edge, layer and shape of every pin
+     - 0 differ
+   * - Timing views, SS, TT and FF
+     - Names, directions and widths of the signal pins
+     - 0 differ
+   * - Netlist
+     - Names, directions and widths of the ports
+     - 0 differ
+   * - SPEF, SS, TT and FF
+     - Port names and directions, and every value against the sign-off's
+       extraction
+     - 0 differ
+   * - GDS
+     - Digest against the GDS that signoff-2 judged
+     - Equal
+   * - Chip top, each corner
+     - Setup and hold of ``pcie_np_hdr_credit[3]`` against the flat block
+       without derates, with the same budget and clock arrivals
+     - Within 0.01 ps
+   * - Chip top, each corner
+     - The same path against signoff-2 (section 5)
+     - 28.0 to 56.5 ps looser
+
+Two abstracts with one pin changed, ``pcie_tx_ready`` renamed and
+``dmaw_in[100]`` moved 0.108 um along its edge, are kept as test cases, and
+the read-back fails on each and names the pin.
+
+The following were not read back:
+
+* the GDS beyond its digest, since no chip-level layout, DRC or LVS was run
+  on it
+* the obstructions of the abstract
+* the output arcs of the timing views, every other port path, and the
+  ``clk_fabric`` paths
+* the SDC files, which no chip-level run has read
+* the SPEF values in any timing at the chip level
+* the B1 views, because B1 has no database yet

@@ -291,7 +291,11 @@ multiplexer off the count update path. When a stream's queue is empty, a push
 goes straight to its head register, unless a refill of that stream is still
 in flight, when it goes to the bank to keep the stream in order. A refill is
 picked on an even cycle, reads its bank on the odd cycle, and lands in the
-head register on the following odd cycle. Tag rows are written one cycle
+head register on the following odd cycle. Each pipe chooses its next
+response among the heads of its 32 streams in round-robin order, heads
+already marked done first, so a stream with a ready head waits for at most
+one response of each other stream of its pipe, besides the two already on
+their way to the port. Tag rows are written one cycle
 after the tag is allocated. The successor link lives in the entry
 array and not in a macro, because a promotion must not wait for a read. The
 result of a response is read from the result store in C3, after its C2 write,
@@ -828,14 +832,20 @@ routed database.
 Spare Cells
 -----------
 
-Spare cells are about 2% of the instances, about 1,000 cells. They stand in
-clusters of NAND2, NOR2, INV, AOI22, MUX2, XOR2 and scan flops, placed on a
-grid whose pitch is at most 30 um in each direction. The farthest point from a
-cluster is then the center of a grid cell, at most 30 um x sqrt(2) / 2 =
-21.2 um away, which leaves 3.8 um of the 25 um limit for the size of a cluster
-and the placement of its cells. On the 121 um by 194 um core the grid is 5 by
-7 clusters (24.2 um by 27.7 um, 18.4 um to the farthest point), so each of the
-35 clusters holds about 28 cells, four of each kind.
+Spare cells are about 2% of the routed instances. They stand in clusters of
+NAND2, NOR2, INV, AOI22, MUX2, XOR2 and scan flops, placed on a grid whose
+pitch is at most 30 um in each direction. The farthest point from a cluster is
+then the center of a grid cell, at most 30 um x sqrt(2) / 2 = 21.2 um away,
+which leaves 3.8 um of the 25 um limit for the size of a cluster and the
+placement of its cells. On the 130.57 um by 208.98 um core the grid holds 35
+clusters, three more stand beside the points that B1 changes, and two more
+cover core corners that a macro left out of reach of the grid.
+
+The share is counted against the routed instances, taps aside, because the
+clock trees and hold cells are added after the spares. Four cells of each
+kind (1,120 cells) were 1.9% of the 58,116 cells at the spare stage but only
+1.7% of the 64,605 routed instances of eco-1, so each cluster holds five of
+each kind, 35 cells, and the 40 clusters hold 1,400.
 
 Clusters may stand in the band. A cluster that falls on a macro moves to the
 macro's edge, which can break the grid bound, so the distance of each kind is
@@ -923,10 +933,11 @@ this small, as the following table shows.
        with its set and clear gates and its read path.
 
 A spare cluster is placed beside each of the three points that B1 changes
-(the credit compare, the C1 class bits and the ERROR register). The B1 RTL is
-the A0 source with the define ``AOB_B1``, which is the only define in the
-RTL. The frozen A0 RTL and scripts stay as they are so that make rebuilds the
-A0 database, and the B1 edit is a script on that database. B1 is proved
+(the credit compare, the C1 class bits and the ERROR register). The RTL
+holds A0 alone. The B1 RTL and testbench are the A0 source with the patches
+of eco/ applied to a copy under build/ (``make b1-source``), so the frozen A0
+source and scripts stay as they are and make rebuilds the A0 database, and
+the B1 edit is a script on that database. B1 is proved
 equivalent to its RTL, meets the targets of A0, and its base layers are
 compared with A0 by an XOR of the two GDS files, which must be empty.
 
@@ -958,8 +969,8 @@ Every run except the register run first writes ``CONTROL`` to end the
 power-up quarantine. At its end every run except the register run drains the
 traffic, compares every counter and ``ERROR`` with the model, and waits for
 ``STATUS`` to read 0. The last line of a passing run is ``BENCH PASS``. The
-bench is built once for A0 (``make bench``) and once with ``AOB_B1``
-(``make bench-b1``), and its runs are listed in the following table.
+bench is built once for A0 (``make bench``) and once from the patched B1
+copy (``make bench-b1``), and its runs are listed in the following table.
 
 .. list-table::
    :header-rows: 1
