@@ -36,17 +36,24 @@ set hold_slack  [expr {min([sta::worst_slack_scene slow min], [sta::worst_slack_
 # that meets them passes through unchanged.
 set setup_margin [expr {$repair_margin(setup_extracted) * 1e-12}]
 set hold_margin  [expr {$repair_margin(hold_extracted) * 1e-12}]
+set reroute [open $build/eco_reroute.txt w]
 if {$setup_slack >= $setup_margin && $hold_slack >= $hold_margin} {
     puts "timing met with margin on extracted wires; the database passes unchanged"
-    save_stage eco
+    close $reroute
+    save_stage eco_repair
     return
 }
 
-# Each instance's master and place before repair, so that the nets of new,
-# resized and moved cells can be found afterwards
+# A Vt swap keeps the cell's footprint and pins, and so its wires
+proc footprint {master_name} {
+    regsub {_ASAP7_75t_(R|L|SL)$} $master_name {}
+}
+
+# Each instance's footprint and place before repair, so that the nets of
+# new, resized and moved cells can be found afterwards
 set before [dict create]
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    dict set before [$inst getName] [list [footprint [[$inst getMaster] getName]] {*}[$inst getLocation]]
 }
 
 # The fill and decap cells come out and go back in the same masters, largest first
@@ -59,6 +66,12 @@ foreach inst [$block getInsts] {
 }
 set fill_masters [dict keys [lsort -stride 2 -index 1 -integer -decreasing $fill_masters]]
 remove_fillers
+
+# The incremental route is started only so that the router follows the
+# resizer's changes, which otherwise crash it (SIGSEGV in addDirtyNet). It is
+# never ended here, and the touched nets are routed in a session of their
+# own (flow/eco_route.tcl).
+global_route -start_incremental
 
 # Setup is repaired by sizing, Vt and pin swaps only, which keep every net and
 # so its extracted wires. Buffering rebuilds a net from its global route, and
@@ -75,38 +88,25 @@ detailed_placement
 set touched {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    set now [list [footprint [[$inst getMaster] getName]] {*}[$inst getLocation]]
     if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
     }
 }
-# The touched nets lose their wires before the global router reads its
-# capacity, and only they are routed. An incremental route started before
-# the changes counts the old wires as blockages for good, and in eco-1 and
-# eco-2 that sent rerouted nets on detours of up to 420 um through the
-# issue queue (u_issue.bank_row[16] grew by 75 um, with the slew misses of
-# signoff-2 on it). An overflow stops the stage rather than leave a detour.
+# The touched nets lose their wires here and are routed in the next session,
+# where the global router reads its capacity with those wires gone. Ended in
+# this session, the incremental route would count the old wires as
+# blockages for good, and in eco-1 and eco-2 that sent rerouted nets on
+# detours of up to 420 um through the issue queue (u_issue.bank_row[16]
+# grew by 75 um, with the slew misses of signoff-2 on it).
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    grt::add_net_to_route $net
+    puts $reroute $name
 }
-puts "[dict size $touched] nets rerouted after repair"
-set_routing_layers -signal M2-M7 -clock M4-M7
-global_route -congestion_report_file $reports/eco_congestion.rpt
-
-filler_placement $fill_masters
-global_connect
-check_placement -verbose
-
-detailed_route \
-    -output_drc $reports/eco_route_drc.rpt \
-    -drc_report_iter_step 5 \
-    -verbose 1
-check_antennas -report_file $reports/eco_antennas.txt
-if {![design_is_routed]} {
-    error "some nets are not routed after the ECO"
-}
-save_stage eco
+puts $reroute "# fill [join $fill_masters]"
+close $reroute
+puts "[dict size $touched] nets to reroute after repair"
+save_stage eco_repair

@@ -9,7 +9,7 @@ SPARES_HASH       := $(call stage_hash,$(PLACE_HASH),flow/spares.tcl flow/common
 CTS_HASH          := $(call stage_hash,$(SPARES_HASH),flow/cts.tcl flow/clock_leaves.tcl flow/clock_slew.tcl flow/corners.tcl flow/common.tcl constraints/aob.sdc)
 GLOBAL_ROUTE_HASH := $(call stage_hash,$(CTS_HASH),flow/global_route.tcl flow/clock_leaves.tcl flow/clock_slew.tcl flow/corners.tcl flow/common.tcl constraints/aob.sdc)
 DETAIL_ROUTE_HASH := $(call stage_hash,$(GLOBAL_ROUTE_HASH),flow/detail_route.tcl flow/common.tcl)
-ECO_HASH          := $(call stage_hash,$(DETAIL_ROUTE_HASH),flow/extract.tcl flow/eco.tcl flow/corners.tcl flow/common.tcl constraints/aob.sdc)
+ECO_HASH          := $(call stage_hash,$(DETAIL_ROUTE_HASH),flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/corners.tcl flow/common.tcl constraints/aob.sdc)
 ECO_ELECTRICAL_HASH := $(call stage_hash,$(ECO_HASH),flow/extract.tcl flow/clock_slew.tcl flow/eco_electrical.tcl flow/corners.tcl flow/common.tcl constraints/aob.sdc)
 FINISH_HASH       := $(call stage_hash,$(ECO_HASH),flow/finish.tcl flow/clock_slew.tcl flow/pictures.tcl flow/common.tcl)
 
@@ -40,24 +40,24 @@ $(FLOW_STAMPS)/detail_route-% $(FLOW_STAMPS)/eco-% $(FLOW_STAMPS)/eco_electrical
 
 # The clock stage and global route are each followed by a reading of the
 # clock and data slews at TT on their estimated wires.
-$(FLOW_STAMPS)/cts-%: | $(FLOW_STAMPS)/spares-$(SPARES_HASH)
-	set -o pipefail; $(OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_LOGS)/cts.log
-	set -o pipefail; EXTRACT_STAGE=cts PARASITICS=placement $(OPENROAD) flow/clock_slew.tcl 2>&1 \
-	    | tee $(FLOW_LOGS)/clock_slew_cts.log
-	rm -f $(FLOW_STAMPS)/cts-*
-	touch $@
+define openroad_stage_tt
+$(FLOW_STAMPS)/$(1)-%: | $(FLOW_STAMPS)/$(2)-$$($(3)_HASH)
+	set -o pipefail; $$(OPENROAD) flow/$(1).tcl 2>&1 | tee $(FLOW_LOGS)/$(1).log
+	set -o pipefail; EXTRACT_STAGE=$(1) PARASITICS=$(4) $$(OPENROAD) flow/clock_slew.tcl 2>&1 \
+	    | tee $(FLOW_LOGS)/clock_slew_$(1).log
+	rm -f $(FLOW_STAMPS)/$(1)-*
+	touch $$@
+endef
 
-$(FLOW_STAMPS)/global_route-%: | $(FLOW_STAMPS)/cts-$(CTS_HASH)
-	set -o pipefail; $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(FLOW_LOGS)/global_route.log
-	set -o pipefail; EXTRACT_STAGE=global_route PARASITICS=global_routing $(OPENROAD) flow/clock_slew.tcl 2>&1 \
-	    | tee $(FLOW_LOGS)/clock_slew_global_route.log
-	rm -f $(FLOW_STAMPS)/global_route-*
-	touch $@
+$(eval $(call openroad_stage_tt,cts,spares,SPARES,placement))
+$(eval $(call openroad_stage_tt,global_route,cts,CTS,global_routing))
 
-# The ECO reads the routed database's parasitics from a session of their own
+# The ECO reads the routed database's parasitics from a session of their own,
+# and routes the nets it touched in another
 $(FLOW_STAMPS)/eco-%: | $(FLOW_STAMPS)/detail_route-$(DETAIL_ROUTE_HASH)
 	set -o pipefail; EXTRACT_STAGE=detail_route $(OPENROAD) flow/extract.tcl 2>&1 | tee $(FLOW_LOGS)/extract.log
 	set -o pipefail; $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_LOGS)/eco.log
+	set -o pipefail; $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(FLOW_LOGS)/eco_route.log
 	rm -f $(FLOW_STAMPS)/eco-*
 	touch $@
 
