@@ -607,8 +607,8 @@ Port Budgets
 Outputs come straight from flops and inputs reach flops through shallow
 logic, because the port budgets leave 0.5 to 0.6 ns of the cycle. The
 pass-through has 450 ps from ``dmaw_in`` to its first stage beside the east
-pins, a full cycle (970 ps after uncertainty) for about 115 um of buffered M4
-and M6 wire to its second stage beside the west pins, and 550 ps from there to
+pins, a full cycle (970 ps after uncertainty) for about 115 um of buffered
+wire to its second stage beside the west pins, and 550 ps from there to
 ``dmaw_out``.
 
 Floorplan
@@ -669,9 +669,13 @@ counts from. Hold repair therefore uses the kit's delay cells (HB1xp67 to
 HB4xp67), one cell where four BUFx2 were needed, and the 16 um at each end of
 the band is kept at 40% density for other logic, so that the band's
 registers, their port and hold cells and its wires have the room there
-(AOB Runs, Routing the Full-Size A0, section The Ends of the DMA Band). The
-band's wires are not yet steered to M4 and M6: the router has no per-net
-layer range, and they take whichever free horizontal layer it finds.
+(AOB Runs, Routing the Full-Size A0, section The Ends of the DMA Band).
+
+The band's wires are not steered to M4 and M6. The router takes one layer
+range for all signals and none for a single net, and the band does not call
+for it: global route of groute-6 left 46 overflowed edges at the west end
+of the band and 8 at the east end, each one track deep, and detailed routing
+clears such edges (droute-1 ended with no violation).
 
 All signal pins lie wholly inside the die, with their outer end on the die
 edge and their centre line on a track of their layer.
@@ -1128,7 +1132,6 @@ plan:
 * Hold at FF (-0.8 ps on one endpoint), clock-pin slew at TT (31 pins over
   60 ps) and slew at SS (93 pins) are open on the routed A0 (AOB Runs,
   Routing the Full-Size A0).
-* The DMA band's wires are not steered to M4 and M6 (section DMA Band).
 
 Protocol Models
 ===============
