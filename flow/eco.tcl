@@ -36,11 +36,9 @@ set hold_slack  [expr {min([sta::worst_slack_scene slow min], [sta::worst_slack_
 # that meets them passes through unchanged.
 set setup_margin [expr {$repair_margin(setup_extracted) * 1e-12}]
 set hold_margin  [expr {$repair_margin(hold_extracted) * 1e-12}]
-set reroute [open $build/eco_reroute.txt w]
 if {$setup_slack >= $setup_margin && $hold_slack >= $hold_margin} {
     puts "timing met with margin on extracted wires; the database passes unchanged"
-    close $reroute
-    save_stage eco_repair
+    save_stage eco
     return
 }
 
@@ -67,10 +65,8 @@ foreach inst [$block getInsts] {
 set fill_masters [dict keys [lsort -stride 2 -index 1 -integer -decreasing $fill_masters]]
 remove_fillers
 
-# The incremental route is started only so that the router follows the
-# resizer's changes, which otherwise crash it (SIGSEGV in addDirtyNet). It is
-# never ended here, and the touched nets are routed in a session of their
-# own (flow/eco_route.tcl).
+# The router must follow the resizer's changes, which otherwise crash it
+# (SIGSEGV in addDirtyNet, test eco-3).
 global_route -start_incremental
 
 # Setup is repaired by sizing, Vt and pin swaps only, which keep every net and
@@ -95,18 +91,31 @@ foreach inst [$block getInsts] {
         if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
     }
 }
-# The touched nets lose their wires here and are routed in the next session,
-# where the global router reads its capacity with those wires gone. Ended in
-# this session, the incremental route would count the old wires as
-# blockages for good, and in eco-1 and eco-2 that sent rerouted nets on
-# detours of up to 420 um through the issue queue (u_issue.bank_row[16]
-# grew by 75 um, with the slew misses of signoff-2 on it).
+# The incremental route took its capacity with the touched nets' wires in
+# place, and it does not get it back when they are removed, so a net can be
+# sent round its own old tracks (eco-1 lengthened u_issue.bank_row[16] by
+# 75 um, eco-2 some nets by up to 420 um). Routing the touched nets in a
+# session of their own avoids that, but its detailed route found no access
+# point on a pin that had not moved (DRT-1231, close-1), so the reroute stays
+# in this session and is kept small: close-1's repair touched 92 nets.
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    puts $reroute $name
 }
-puts $reroute "# fill [join $fill_masters]"
-close $reroute
-puts "[dict size $touched] nets to reroute after repair"
-save_stage eco_repair
+puts "[dict size $touched] nets rerouted after repair"
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
+
+filler_placement $fill_masters
+global_connect
+check_placement -verbose
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route \
+    -output_drc $reports/eco_route_drc.rpt \
+    -drc_report_iter_step 5 \
+    -verbose 1
+check_antennas -report_file $reports/eco_antennas.txt
+if {![design_is_routed]} {
+    error "some nets are not routed after the ECO"
+}
+save_stage eco

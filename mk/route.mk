@@ -9,7 +9,7 @@ SPARES_HASH       := $(call stage_hash,$(PLACE_HASH),flow/spares.tcl flow/common
 CTS_HASH          := $(call stage_hash,$(SPARES_HASH),flow/cts.tcl flow/clock_leaves.tcl flow/clock_slew.tcl flow/corners.tcl flow/common.tcl constraints/aob.sdc)
 GLOBAL_ROUTE_HASH := $(call stage_hash,$(CTS_HASH),flow/global_route.tcl flow/clock_leaves.tcl flow/clock_slew.tcl flow/corners.tcl flow/common.tcl constraints/aob.sdc)
 DETAIL_ROUTE_HASH := $(call stage_hash,$(GLOBAL_ROUTE_HASH),flow/detail_route.tcl flow/common.tcl)
-ECO_HASH          := $(call stage_hash,$(DETAIL_ROUTE_HASH),flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/corners.tcl flow/common.tcl constraints/aob.sdc)
+ECO_HASH          := $(call stage_hash,$(DETAIL_ROUTE_HASH),flow/extract.tcl flow/eco.tcl flow/corners.tcl flow/common.tcl constraints/aob.sdc)
 ECO_ELECTRICAL_HASH := $(call stage_hash,$(ECO_HASH),flow/extract.tcl flow/clock_slew.tcl flow/eco_electrical.tcl flow/corners.tcl flow/common.tcl constraints/aob.sdc)
 FINISH_HASH       := $(call stage_hash,$(ECO_HASH),flow/finish.tcl flow/clock_slew.tcl flow/pictures.tcl flow/common.tcl)
 
@@ -52,12 +52,10 @@ endef
 $(eval $(call openroad_stage_tt,cts,spares,SPARES,placement))
 $(eval $(call openroad_stage_tt,global_route,cts,CTS,global_routing))
 
-# The ECO reads the routed database's parasitics from a session of their own,
-# and routes the nets it touched in another
+# The ECO reads the routed database's parasitics from a session of their own
 $(FLOW_STAMPS)/eco-%: | $(FLOW_STAMPS)/detail_route-$(DETAIL_ROUTE_HASH)
 	set -o pipefail; EXTRACT_STAGE=detail_route $(OPENROAD) flow/extract.tcl 2>&1 | tee $(FLOW_LOGS)/extract.log
 	set -o pipefail; $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_LOGS)/eco.log
-	set -o pipefail; $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(FLOW_LOGS)/eco_route.log
 	rm -f $(FLOW_STAMPS)/eco-*
 	touch $@
 
