@@ -32,51 +32,89 @@ set hold_slack  [expr {min([sta::worst_slack_scene slow min], [sta::worst_slack_
 
 # ---------------------------------------------------------------- repair
 
-# Setup is repaired by Vt swaps alone, which keep every cell's footprint,
-# pins and place, and so every wire: the database needs no reroute. Hold is
-# not repaired here, because a hold cell needs a reroute, and that reroute
-# failed twice on close-1 (section The Closing Run of the closure record).
-# Only a shortfall against the extracted setup margin is repaired, so a
-# database that meets it passes through unchanged.
+# Only a shortfall against the extracted margins is repaired, so a database
+# that meets them passes through unchanged.
 set setup_margin [expr {$repair_margin(setup_extracted) * 1e-12}]
-if {$setup_slack >= $setup_margin} {
-    puts "setup met with margin on extracted wires; the database passes unchanged"
+set hold_margin  [expr {$repair_margin(hold_extracted) * 1e-12}]
+if {$setup_slack >= $setup_margin && $hold_slack >= $hold_margin} {
+    puts "timing met with margin on extracted wires; the database passes unchanged"
     save_stage eco
     return
 }
 
-proc footprint {master_name} {
-    regsub {_ASAP7_75t_(R|L|SL)$} $master_name {}
-}
-
+# Each instance's master and place before repair, so that the nets of new,
+# resized, Vt-swapped and moved cells can be found afterwards. A Vt swap
+# needs its nets rerouted too, because the kit's Vt flavours differ in their
+# pin shapes: close-1 kept the wires of 50 swapped cells and sign-off found
+# 157 nets open at M1.
 set before [dict create]
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# The router must follow the resizer's changes, which otherwise crash it
-# (SIGSEGV in addDirtyNet, test eco-3). Nothing is rerouted, so the
-# incremental route is never ended.
-global_route -start_incremental
-repair_timing -setup -setup_margin $repair_margin(setup_extracted) -repair_tns 100 -match_cell_footprint \
-    -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
-
-# The Liberty footprints group some sizes together (INVx1 with INVx2, and
-# the delay cells with BUFx4), so a swap to another size is taken back.
-set swapped 0
-set restored 0
+# The fill and decap cells come out and go back in the same masters, largest first
+set fill_masters {}
 foreach inst [$block getInsts] {
-    set old [dict get $before [$inst getName]]
-    set new [[$inst getMaster] getName]
-    if {$old eq $new} continue
-    if {[footprint $old] eq [footprint $new]} {
-        incr swapped
-    } else {
-        $inst swapMaster [[ord::get_db] findMaster $old]
-        incr restored
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+        dict set fill_masters [$master getName] [$master getWidth]
     }
 }
-puts "$swapped Vt swaps kept, $restored size changes taken back"
-report_corners $reports/eco_after.txt
+set fill_masters [dict keys [lsort -stride 2 -index 1 -integer -decreasing $fill_masters]]
+remove_fillers
+
+# The router must follow the resizer's changes, which otherwise crash it
+# (SIGSEGV in addDirtyNet, test eco-3).
+global_route -start_incremental
+
+# Setup is repaired by sizing, Vt and pin swaps only, which keep every net and
+# so its extracted wires. Buffering rebuilds a net from its global route, and
+# on the routed database that stopped on a net whose route the detailed
+# router had changed (RSZ-0074, first ECO of droute-1); a placement estimate
+# beside the extracted wires is refused (EST-0104).
+if {$setup_slack < $setup_margin} {
+    repair_timing -setup -setup_margin $repair_margin(setup_extracted) -repair_tns 100 \
+        -skip_buffering -skip_gate_cloning -skip_buffer_removal
+}
+repair_hold $repair_margin(hold_extracted)
+detailed_placement
+
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    }
+}
+# The incremental route took its capacity with the touched nets' wires in
+# place, and it does not get it back when they are removed, so a net can be
+# sent round its own old tracks (eco-1 lengthened u_issue.bank_row[16] by
+# 75 um, eco-2 some nets by up to 420 um). Routing the touched nets in a
+# session of their own avoids that, but its detailed route found no access
+# point on a pin (DRT-1231, close-1), so the reroute stays in this session
+# as in eco-1. This form stops on the same pin on close-1's routed database
+# (test ecofix), for a cause not yet found.
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "[dict size $touched] nets rerouted after repair"
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
+
+filler_placement $fill_masters
+global_connect
 check_placement -verbose
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route \
+    -output_drc $reports/eco_route_drc.rpt \
+    -drc_report_iter_step 5 \
+    -verbose 1
+check_antennas -report_file $reports/eco_antennas.txt
+if {![design_is_routed]} {
+    error "some nets are not routed after the ECO"
+}
 save_stage eco
