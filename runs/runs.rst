@@ -172,6 +172,7 @@ Each run that changed the design has a short record.
 - Placed timing and the RTL fixes that followed: place_timing.rst
 - Spare cells, clock trees and global routing: clock_and_route.rst
 - The DMA band ends, hold delay cells and clock slew, to the routed A0: route_a0.rst
+- Repair margins, clock leaves, the ECO's reroute and the closing run of A0: closure_a0.rst
 
 The sign-off command's size, structure, crossings, equiv and gatesim checks
 were also run with ``--only`` on the database of place-2 standing in for the

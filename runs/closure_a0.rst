@@ -1,0 +1,351 @@
+=====================
+Closing the A0 Layout
+=====================
+
+.. sectnum::
+
+Runs
+====
+
+The runs of this record follow signoff-2 (eco-1, flow 02e0ae1). Each trial
+was built from the flow scripts of the commit named in the table on a copy
+of the stages before it, and stopped at the stage named in the table, where
+it was judged. Stage thread counts are 8, and 12 for detailed routing and
+the ECO, as mk/flow.mk now fixes them. The closing run is built from a fresh
+clone with an empty build folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 64
+
+   * - Runs
+     - Flow
+     - Change
+   * - place-5a
+     - working copy
+     - Repair margins with a fanout limit of 32; stopped in the clock stage
+   * - place-5, cts-5, groute-5
+     - working copy
+     - Repair margins without the fanout limit, five spares of each kind,
+       gates clustered like registers, leaf splits on placement wires
+   * - cts-6, groute-6
+     - a0b8ad3
+     - Clock gates swapped to LVT, leaf splits on global-route wires
+   * - cts-6b
+     - working copy
+     - cts-6 with ``-balance_levels``; stopped after the tree
+   * - eco-3
+     - ae22a54
+     - The new ECO on droute-1, as a test of its reroute
+   * - close-1
+     - ae22a54
+     - ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone
+
+Estimates Against Extraction
+============================
+
+The pin slews of groute-4 on global-route wires were compared with those of
+eco-1 on the finish stage's extraction, pin by pin at SS. Over the 19,505
+pins that read over 150 ps extracted, the extracted slew was 8% higher at the
+median, 26% at the 90th percentile and up to 2.5 times. Clock pins over
+55 ps read 16% higher at the median and 27% at most. Setup read +4.1 ps at SS
+on global-route wires against -64.1 ps extracted, and hold at FF +3.1 ps
+against -4.5 ps. These gaps set the margins of section 5.
+
+Slew and Capacitance
+====================
+
+Of the 93 pins over the 320 ps slew limit at SS in signoff-2, 42 were test
+enables (SE) of the match unit's allocate gates, five were on
+``u_issue.bank_row[16]``, and the rest were data and scan inputs of the
+issue queue, the tag table and a few others. The test-enable net
+``net5852`` is driven by a BUFx5 with 59 gate loads spread over the match
+unit. Global route estimated
+its slew at 269 ps, under the limit, and extraction read 380 ps. The flow's
+design-rule repair had used the Liberty limits with no margin, at SS only,
+and on placement and global-route estimates.
+
+``u_issue.bank_row[16]`` (AOI21x1 ``_83654_`` through four buffers) was
+estimated at 196 ps and extracted at 422 ps with 26.8 fF against 23.0 fF. Its
+wire grew by 75 um in eco-1's reroute (section 6), so the ECO made that miss.
+
+Placement and global route now repair to 30% under the slew limit and 20%
+under the capacitance limit. Only SS is loaded at placement, whose slews are
+the largest, and the capacitance limits are the same at every corner. A
+fanout limit of 32 was tried as well (place-5a). The repair met it with
+chains of BUFx2 and placement setup fell from +16.2 ps to -308.3 ps, so it
+was dropped. In groute-6 no pin was over a slew or capacitance limit at SS,
+FF or TT on global-route wires.
+
+Clock Trees
+===========
+
+Gated Leaves
+------------
+
+The 31 clock pins over 60 ps at TT in signoff-2 were on 12 leaves. Below a
+clock gate the tree builder made two leaves of up to 16 sinks over 25 to
+55 um, because its 20 um diameter holds only on the large trees, and the
+``tx_clock`` leaf of 16 sinks spanned 103 um. The clock stage now splits each
+leaf whose slowest sink reads over 40 ps at SS on placement wires: the far
+half of its sinks gets a buffer of the driver's master, fed from the driver's
+input. In groute-5 that left three issue-queue row leaves at up to 92.1 ps at
+TT on global-route wires, which had read 17.6 ps on placement wires. The same
+leaf had 13.8 fF of wire on placement wires and 21.9 fF on global-route ones,
+so the difference is mostly the resistance of the routed wire.
+
+Global route therefore splits, after its last repair, each leaf whose
+slowest sink reads over 44 ps at SS on its own wires. Extracted clock slews
+were up to 27% above global route's in eco-1, and TT reads about 6% under
+SS, so 44 ps leaves 8 ps under the limit. In groute-6 it split 33 leaves,
+and no clock pin read over 52 ps at TT on global-route wires (worst 41.5 ps
+on ``u_match.g_entry[110].hash[2]``). Two earlier placements of this split
+failed: before the design-rule repair the resizer stopped on the parasitics
+of the incremental route (EST-0104), and with the incremental route started
+after the split the router crashed on the new nets.
+
+Delay Buffers at the Root
+-------------------------
+
+The tree builder takes the 584 clock gates of ``clk_core`` as macro sinks.
+It builds a tree for their clock pins, another for the 4,351 free
+registers, and balances the two by delay buffers at the root of the faster
+one. With its default clustering of four gates over up to 168 um, the gate
+tree averaged 209 um of wire to each gate, and the register tree got 78 delay
+buffers, six BUFx16f in series at its root (``delaybuf_72`` to
+``delaybuf_77``). Insertion at SS reached 483 ps (signoff-2). The balance
+itself is wanted, because the gated and free registers exchange data on
+many paths, and the macros are hung on register leaves after the tree, so
+they play no part in it.
+
+The gates are now clustered like registers (16 within 20 um), which gave 45
+delay buffers and a worst insertion of 417 ps at SS on placement wires in
+cts-6 (was 451 ps in cts-4 on the same estimate). The builder balances the
+gates' clock pins and not the registers behind them, so a gated register
+still arrives about one gate and two buffers after a free one.
+``-balance_levels`` gave exactly the same tree (cts-6b). The RVT gate made
+that offset corner-dependent: in groute-5 a free ``dmaw_in`` register sat
+52 ps before the mean arrival at SS and 38 ps after it at FF, so hold repair
+gave it 314 ps of delay cells and its setup at SS failed by 36.7 ps. The
+clock stage therefore swaps the 585 gates to the LVT cell of the same size
+and footprint, which scales with the LVT tree.
+
+Slack Margins
+=============
+
+The stages before routing repair to 30 ps of setup and 15 ps of hold on
+their estimates, and the ECO repairs setup to 15 ps on extracted wires, so
+that sign-off reads at least +10 ps of setup at SS. The 10 ps hold margin
+of the ECO in flow/corners.tcl is no longer used, since the ECO inserts no
+hold cell (section 8), so the aim of +5 ps of hold at every corner rests on
+the stages before routing alone. In groute-6 setup was +0.2 ps at SS and hold +36.5 ps at SS and
++6.6 ps at FF: the repair left the margins short on a clock-gating check of
+``u_order.g_head[46].u_head_gate``, whose clock pin arrives about 120 ps
+before the registers behind the gate, and on hold paths whose delay would
+break setup. The ECO takes the rest on extracted wires.
+
+The Electrical ECO's Failure
+============================
+
+Run eco-2 timed at -229.8 ps because its reroute sent about 100 of the
+nets it changed on detours through the issue-queue rows. The stage started
+an incremental global route before its changes. The global router then
+takes its capacity with every existing wire counted as a blockage, and the
+wires of the changed nets, removed later, never give it back: capacity was
+2.30 million with all wires in place and 3.69 million with the signal wires
+removed first. The 398 touched nets grew from 13,004 um to 23,017 um, by up
+to 422 um on one net, and 254 edges overflowed (GRT-0115). ``_69122_`` took
+423.9 ps because its input net ``net6205`` grew from 118.8 um to 285.4 um
+(24.0 to 58.1 fF of wire, 893 ps of slew at its input); its output load did
+not change. The worst hold path passed ``clkbuf_eco_split_5``, whose feed
+net grew from 39.8 um to 461.4 um. Connectivity, parasitic annotation,
+placement and the SPEF of each corner were checked and found correct, and a
+session of its own reproduced the corner figures of both runs exactly.
+
+A trial that removed the wires first and routed only the touched nets
+(``grt::add_net_to_route``) routed all 398 with no overflow, and their
+global length fell from 15,892 um to 9,701 um on the 201 nets routed in
+both trials. The timing ECO (flow/eco.tcl) had the same order, and its
+reroute in eco-1 lengthened ``u_issue.bank_row[16]`` by 75 um. It was
+changed to route its touched nets in a session of their own, but on close-1
+that route stopped in detailed routing (section 8), and so did the former
+one-session route. The timing ECO now changes no footprint and reroutes
+nothing: setup is repaired by Vt swaps alone, and hold is left as global
+route and detailed routing made it.
+
+The electrical ECO stage stays out of the layout chain. Its leaf splits
+after routing put buffers where no track is free, its hold repair ran on
+clock nets without parasitics and inserted 24 cells on arrivals that the
+routed result did not have, and its sizing did not respect the flow's
+dont-use list (two scan flops became SDFHx2). The clock stage and global
+route now do its work before routing.
+
+Tests
+=====
+
+A bench case holds five streams of pipe 0 with ended requests behind a
+stalled ``tp_rsp0`` and checks that the streams take turns. It catches
+``u_order.g_choice[0].ready_any`` stuck at 0 (stream 31 waited for 27
+responses instead of 5) and ``refill_valid`` stuck, which had also survived.
+Two survivors remain, each kept because no port shows it:
+
+* ``u_request_store.meta_enable`` stuck at 1 reads the meta store in cycles
+  whose data nothing loads: the read data register takes it only in the
+  cycle after ``meta_read``, when the design reads the same row.
+* The issue row gates' ``scan_enable`` stuck at 0 changes ``scan_enable ||
+  reset`` only while ``scan_en`` is high. That is shift mode, in which the
+  RTL has no scan path. The fault it stands for, a gate shut during shift,
+  is what the scan flush of the final netlist tests.
+
+The mutants check read 29 of 30 and 19 of 20 on the bench of ed19ec7.
+
+The Closing Run
+===============
+
+Run close-1 is ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone with
+an empty build folder. It took four invocations of make in the same clone,
+because three stops had to be mended on the way. Each later invocation
+pulled the new commit and went on from the last stamped stage, since the
+commits between them changed only the ECO and the make rules, which no
+earlier stage hashes.
+
+#. ae22a54: synthesis to global route in 33.5 minutes, then the kernel's
+   out-of-memory killer stopped detailed routing after 12.6 minutes
+   (27.4 GB), while a B1 trial route and the ECO test eco-3 ran beside it.
+#. ed5980f: detailed routing in 64.9 minutes with no violation, then the
+   ECO's route of its 92 touched nets, in a session of its own, stopped in
+   detailed routing: ``u_match.g_entry[48].successor[1]/SE`` had no access
+   point (DRT-1231).
+#. c42fa05: the same ECO in one session, as in eco-1, stopped on the same
+   pin. That flop had not moved, no new cell stood beside it, and its net
+   was routed and untouched. Running ``pin_access`` before the detailed
+   route did not help.
+#. e74bbd7: the ECO repairs setup by Vt swaps alone, keeps their wires
+   and reroutes nothing, and make went on to the end (ECO 3.6 minutes, the
+   finish stage 5 minutes, the views 12 minutes, sign-off 36 minutes on 8 jobs).
+
+The clock stage and global route gave the same figures as cts-6 and
+groute-6 to the tenth of a ps. The following table gives the stages of
+close-1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 56
+
+   * - Stage
+     - Wall time
+     - Result
+   * - Synthesis to placement
+     - 14.8 min
+     - 53,932 cells synthesized
+   * - Spares
+     - 1.1 min
+     - 1,400 spare cells in 40 clusters
+   * - Clock trees
+     - 7.7 min
+     - 47 delay buffers, 50 leaves split; +27.0 ps setup at SS, hold
+       +16.9 ps at SS and +13.9 ps at FF on placement wires
+   * - Global route
+     - 10.0 min
+     - 94 overflowed edges before repair, 33 leaves split; +0.2 ps setup
+       at SS, hold +36.5 ps at SS and +6.6 ps at FF; no clock pin over
+       52 ps at TT (worst 41.5 ps) and no slew or capacitance miss
+   * - Detailed route
+     - 64.9 min
+     - no violation (33,925, 9,319 and 1,101 violations in the first
+       passes), peak 30.6 GB
+   * - ECO
+     - 3.6 min
+     - extracted -23.1 ps setup and +22.9 ps hold at SS, +1.9 ps hold at
+       FF before; 50 Vt swaps kept and 5 size changes taken back, +1.7 ps
+       setup at SS on the detailed route's extraction
+   * - Finish
+     - 5.0 min
+     - on its own extraction +19.5 ps setup and +22.9 ps hold at SS,
+       +1.9 ps hold at FF; no slew or capacitance miss at SS, FF or TT, no
+       clock pin over 52 ps at TT (worst 46.5 ps)
+
+Sign-off
+--------
+
+The sign-off command printed SIGNOFF FAIL. The following table gives its
+verdict by class against signoff-2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - Class
+     - signoff-2 (eco-1)
+     - close-1
+   * - slack
+     - hold -0.8 ps at FF
+     - pass: setup +19.5 ps at SS, hold +1.9 ps at FF; failed only on its
+       stale pending row
+   * - clocks
+     - 31 pins over 60 ps at TT (79.4 ps)
+     - pass: 46.5 ps worst, port registers within 40.6 ps of the mean;
+       failed only on its stale pending row
+   * - electrical
+     - 93 slew misses and one capacitance miss
+     - pass: no miss at any corner; failed only on its stale pending row
+   * - lvs, routing, parasitics
+     - pass
+     - fail: 157 nets open at M1 on the Vt-swapped cells of the ECO
+   * - gatesim
+     - pass, 24 of 24
+     - fail: 12 of 12 on the synthesized netlist, 0 of 12 on the final one
+   * - lock
+     - pass
+     - not applicable: the clone had no lock folder beside it
+   * - others
+     - pass
+     - pass: design, bench, coverage, mutants, size, structure, crossings,
+       equiv, rtl, placement, macros, grid, drc, corners, power, ir, sdc,
+       constrained, exceptions, goals
+
+The slack, clock and electrical figures of close-1 were read on a layout
+with 157 open nets, whose wires the extraction does not see whole, so they
+stand only for the nets that are connected. Its other main figures were
+power 57.8 mW at TT on the workload (39.0 mW in the macros), static drop
+2.31% on VDD and 2.80% on VSS, a die of 28,025 um2 at 60.5% utilization,
+69,021 placed cells, 733,710 um of wire, coverage of 99.7% of lines and
+99.4% of branches, and 29 of 30 and 19 of 20 mutants caught. The run wrote
+them to its clone's runs/signoff.csv, which was not taken into the
+project, so the file still holds signoff-2's figures.
+
+Each gate-level run on the final netlist stopped at its start on a null
+request: the response check of the testbench reads ``request.end_cycle``
+in the same condition that tests the request against null, and Verilator
+evaluates both, so a response that the model does not expect stops the run
+with no message. Which response the final netlist gave, and why, was not
+found. The clock gates' LVT cell and the split clock leaves are the netlist
+changes since signoff-2, whose final netlist passed.
+
+The layout and wire-density pictures of close-1 are layout_a0.png and
+congestion_a0.png. The RUDY map is densest over the issue queue's rows
+(x 40 to 60 um, y 80 to 130 um) and the match array, with small spots at
+the ends of the DMA band.
+
+Not Done
+========
+
+* The ECO's reroute stop (DRT-1231) was not traced to its cause. A test that
+  ran ``pin_access`` before the detailed route stopped on the same pin.
+* The ECO no longer inserts hold cells, so the aim of +5 ps of hold at
+  every corner is not met (+1.9 ps at FF).
+* The gate-level failure of the final netlist was not traced.
+* The worst paths of close-1 were not written to runs/, since its timing
+  is of a layout with open nets.
+* Of the project's own checks, four-state, utilization, Vt share, IR
+  estimate, spare distance and clock tree passed. The scan flush could not
+  trace chain 1 past 988 flops ("0 SI pins follow"), and the floorplan
+  check failed its chain item (16 chains of 66 to 997 flops, 14,703 in
+  all). Neither was traced; the spare flops rose from 160 to 200 in this
+  run. The clock-tree check read ``clk_core`` insertion of 323.6 to
+  438.7 ps at SS (skew 115.1 ps) and 237.7 to 327.2 ps at TT (89.5 ps),
+  against 361.6 to 483.3 ps (121.7 ps) and 266.1 to 357.1 ps (91.0 ps) in
+  eco-1.
+* The read-back of the views was still running when this record was
+  written.
+
