@@ -346,6 +346,9 @@ Not Done
   438.7 ps at SS (skew 115.1 ps) and 237.7 to 327.2 ps at TT (89.5 ps),
   against 361.6 to 483.3 ps (121.7 ps) and 266.1 to 357.1 ps (91.0 ps) in
   eco-1.
-* The read-back of the views was still running when this record was
-  written.
+* The read-back of close-1's views passed (abstract, Liberty, netlist and
+  SPEF ports against the DEF, the one-instance top at each corner, and the
+  timed port path), and the read-back test failed on the renamed and on
+  the moved pin, as it must. The fourth invocation of make took 69 minutes
+  and ended with exit status 2, from the sign-off and the two scan checks.
 

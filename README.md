@@ -86,7 +86,8 @@ Open (rows in signoff/pending):
   `checks/floorplan_targets.py` failed its chain item (66 to 997 flops,
   14,703 in all). The cause was not traced; the spare flops rose from 160
   to 200 in this run. Its other floorplan items, four-state, utilization,
-  Vt share, IR estimate, spare distance and clock tree passed.
+  Vt share, IR estimate, spare distance and clock tree passed, and so did
+  the read-back of close-1's views.
 - Hold margin: the project's aim of +5 ps at every corner is not met
   (+1.9 ps at FF in close-1's flow timing); the ECO inserts no hold cell.
 - Two mutants survive and are kept with their reasons
