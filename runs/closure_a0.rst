@@ -349,6 +349,6 @@ Not Done
 * The read-back of close-1's views passed (abstract, Liberty, netlist and
   SPEF ports against the DEF, the one-instance top at each corner, and the
   timed port path), and the read-back test failed on the renamed and on
-  the moved pin, as it must. The fourth invocation of make took 69 minutes
+  the moved pin, as it must. The fourth invocation of make took 60 minutes
   and ended with exit status 2, from the sign-off and the two scan checks.
 
