@@ -319,8 +319,14 @@ request: the response check of the testbench reads ``request.end_cycle``
 in the same condition that tests the request against null, and Verilator
 evaluates both, so a response that the model does not expect stops the run
 with no message. Which response the final netlist gave, and why, was not
-found. The clock gates' LVT cell and the split clock leaves are the netlist
-changes since signoff-2, whose final netlist passed.
+found in close-1 itself. The testbench now fails such a response with a
+message (commit after b3318ef; make bench and make bench-b1 pass 12 of 12
+with it). Run with that testbench on close-1's netlists, every gate-level
+run of the final netlist failed in cycle 1 from its first random start:
+tp_rsp0 presented a response before the reset had acted, which the
+synthesized netlist never does. The clock gates' LVT cell and the split
+clock leaves are the netlist changes since signoff-2, whose final netlist
+passed; which of them lets the response out was not found.
 
 The layout and wire-density pictures of close-1 are layout_a0.png and
 congestion_a0.png. The RUDY map is densest over the issue queue's rows
