@@ -19,9 +19,9 @@ Sign-off of that run failed on a fault that the last ECO made: its setup repair
 swapped the Vt of 50 cells without rerouting their nets, and the kit's Vt
 flavours differ in their pin shapes, so 157 nets are open at M1 (lvs,
 routing, parasitics). The final netlist also fails gate-level simulation in
-all 12 runs, where the testbench dereferences a null request on a response
-that its model does not expect, and the project's two scan checks fail on
-it (causes not yet found). Slack, clocks and electrical passed apart from
+all 12 runs on a response in cycle 1 that the testbench's model does not
+expect, and the project's two scan checks fail on it (causes not yet
+found). Slack, clocks and electrical passed apart from
 their now empty pending rows, but on a layout with those 157 open nets. The ECO is back in eco-1's form, which reroutes swapped
 cells, but on close-1's routed database it stops in detailed routing on a
 pin without an access point (DRT-1231), as the two earlier reroutes of
@@ -77,10 +77,13 @@ Open (rows in signoff/pending):
   its ECO (lvs, routing, parasitics). The ECO that reroutes them stops in
   detailed routing on the SE pin of `u_match.g_entry[48].successor[1]`,
   which has no access point (DRT-1231), for a cause not yet found.
-- Gate-level simulation of close-1's final netlist fails in all 12 runs:
-  the testbench dereferences a null request (tb/aob_tb.sv line 415, whose
-  condition Verilator does not cut short) on a response that its model
-  does not expect. The synthesized netlist passes all 12.
+- Gate-level simulation of close-1's final netlist fails in all 12 runs.
+  The testbench then dereferenced a null request on a response that its
+  model did not expect; it now fails such a response with a message, and
+  with it every run of the final netlist fails in cycle 1, where tp_rsp0
+  presents a response before the reset has acted. Whether the netlist or
+  the testbench's judging of outputs before reset is at fault was not
+  found. The synthesized netlist passes all 12.
 - The project's own scan checks fail on close-1's final netlist:
   `checks/scan_flush.py` could not trace chain 1 past 988 flops, and
   `checks/floorplan_targets.py` failed its chain item (66 to 997 flops,
