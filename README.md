@@ -21,11 +21,11 @@ flavours differ in their pin shapes, so 157 nets are open at M1 (lvs,
 routing, parasitics). The final netlist also fails gate-level simulation in
 all 12 runs on a response in cycle 1 that the testbench's model does not
 expect, and the project's two scan checks fail on it (causes not yet
-found). Slack, clocks and electrical passed apart from
-their now empty pending rows, but on a layout with those 157 open nets. The ECO is back in eco-1's form, which reroutes swapped
-cells, but on close-1's routed database it stops in detailed routing on a
-pin without an access point (DRT-1231), as the two earlier reroutes of
-close-1 did. The figures below come from close-1 unless a row names another
+found). Slack, clocks and electrical passed apart from their now empty
+pending rows, but on a layout with those 157 open nets. The ECO is back in
+eco-1's form, which reroutes swapped cells, but on close-1's routed
+database it stops in detailed routing on a pin without an access point
+(DRT-1231), as the two earlier reroutes of close-1 did. The figures below come from close-1 unless a row names another
 run; signoff-2 (eco-1, flow 02e0ae1) is the last run whose layout had no
 open net. runs/signoff.csv still holds signoff-2's figures, because
 close-1's layout is not one to compare later runs with.
