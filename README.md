@@ -100,8 +100,8 @@ Open (rows in signoff/pending):
 - B1: its patches and bench are done; its ECO scripts, sign-off
   configuration and GDS check are being written and are not in this commit.
 
-CI: `.ci/run` from a clean clone of d7a87e5 with an empty HOME gave 6
-passed, 0 failed in 16 minutes.
+CI: `.ci/run` from a clean clone of f292bf5 with an empty HOME gave 6
+passed, 0 failed in 12.5 minutes.
 
 ## Use
 
