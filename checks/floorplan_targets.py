@@ -148,12 +148,13 @@ def clock_port(net):
 
 
 def scan_successors(net, port_out):
-    """SI pins and the scan_out port reached from a net through buffers and inverters."""
+    """SI pins and the scan_out port reached from a net through buffers and
+    inverters, however long the repeater string that repair put on a link."""
     found = []
     reaches_port = False
     frontier = [net]
     visited = set()
-    for _ in range(8):
+    while frontier:
         following = []
         for current in frontier:
             if current is None or current.getId() in visited:

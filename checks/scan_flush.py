@@ -89,13 +89,19 @@ def trace_chains(instances, alias, chains):
         net, length, inversions = start, 0, 0
         visited = set()
         while net != end:
-            # Scan loads reached through buffers and inverters, with their inversions
+            # Scan loads reached through buffers and inverters, with their
+            # inversions, however long the repeater string that repair put on
+            # a link across the block
             frontier = [(net, 0)]
             scan_loads = []
             reaches_end = False
-            for _ in range(8):
+            passed = set()
+            while frontier:
                 following = []
                 for current, flips in frontier:
+                    if current in passed:
+                        continue
+                    passed.add(current)
                     if current == end:
                         reaches_end = True
                         end_flips = flips
