@@ -89,14 +89,49 @@ foreach inst [$block getInsts] {
         if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
     }
 }
+# A cell's pin access depends on the cells that abut it in its row. In test
+# ecofix the detailed router stopped on the SE pin of
+# u_match.g_entry[48].successor[1] (DRT-1231), a flop that the ECO had not
+# touched but had framed with two new hold buffers, one abutting each side;
+# the flop's own wires still ended on its old access points. So the nets of
+# every cell within a site or two of a new, resized, swapped or moved cell
+# in the same row are rerouted too.
+set reach [dbu 0.3]
+set rows [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} continue
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    lappend changed $inst
+}
+set neighbours 0
+foreach inst $changed {
+    set box [$inst getBBox]
+    if {![dict exists $rows [$box yMin]]} continue
+    foreach item [dict get $rows [$box yMin]] {
+        lassign $item low high other
+        if {$other eq $inst || $high < [$box xMin] - $reach || $low > [$box xMax] + $reach} continue
+        incr neighbours
+        foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+        }
+    }
+}
+puts "[llength $changed] cells changed, $neighbours row neighbours"
+
 # The incremental route took its capacity with the touched nets' wires in
 # place, and it does not get it back when they are removed, so a net can be
 # sent round its own old tracks (eco-1 lengthened u_issue.bank_row[16] by
 # 75 um, eco-2 some nets by up to 420 um). Routing the touched nets in a
-# session of their own avoids that, but its detailed route found no access
-# point on a pin (DRT-1231, close-1), so the reroute stays in this session
-# as in eco-1. This form stops on the same pin on close-1's routed database
-# (test ecofix), for a cause not yet found.
+# session of their own avoids that, but is untried with the neighbours'
+# nets included, so the reroute stays in this session as in eco-1.
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
