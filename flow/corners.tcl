@@ -52,8 +52,12 @@ proc report_corners {file} {
 # therefore aims 30% under the slew limit and 20% under the capacitance
 # limit. A fanout limit of 32 was tried as well and dropped, because the
 # repair met it with chains of BUFx2 that cost up to 300 ps of setup.
+# Global route repairs setup to 45 ps: in close-1 setup fell 23.3 ps from
+# global-route wires to extraction, and legalizing the repair's changes
+# cost another 7.4 ps in test grtest (+30.4 to +23.0 ps).
 array set repair_margin {
     setup_estimated    30
+    setup_global_route 45
     hold_estimated     15
     setup_extracted    15
     hold_extracted     10

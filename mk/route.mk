@@ -7,7 +7,7 @@
 # in the one before.
 SPARES_HASH       := $(call stage_hash,$(PLACE_HASH),flow/spares.tcl flow/common.tcl)
 CTS_HASH          := $(call stage_hash,$(SPARES_HASH),flow/cts.tcl flow/clock_leaves.tcl flow/clock_slew.tcl flow/corners.tcl flow/common.tcl constraints/aob.sdc)
-GLOBAL_ROUTE_HASH := $(call stage_hash,$(CTS_HASH),flow/global_route.tcl flow/clock_leaves.tcl flow/clock_slew.tcl flow/corners.tcl flow/common.tcl constraints/aob.sdc)
+GLOBAL_ROUTE_HASH := $(call stage_hash,$(CTS_HASH),flow/global_route.tcl flow/global_route_repair.tcl flow/routing.tcl flow/clock_leaves.tcl flow/clock_slew.tcl flow/corners.tcl flow/common.tcl constraints/aob.sdc)
 DETAIL_ROUTE_HASH := $(call stage_hash,$(GLOBAL_ROUTE_HASH),flow/detail_route.tcl flow/common.tcl)
 ECO_HASH          := $(call stage_hash,$(DETAIL_ROUTE_HASH),flow/extract.tcl flow/eco.tcl flow/corners.tcl flow/common.tcl constraints/aob.sdc)
 ECO_ELECTRICAL_HASH := $(call stage_hash,$(ECO_HASH),flow/extract.tcl flow/clock_slew.tcl flow/eco_electrical.tcl flow/corners.tcl flow/common.tcl constraints/aob.sdc)
@@ -50,7 +50,16 @@ $(FLOW_STAMPS)/$(1)-%: | $(FLOW_STAMPS)/$(2)-$$($(3)_HASH)
 endef
 
 $(eval $(call openroad_stage_tt,cts,spares,SPARES,placement))
-$(eval $(call openroad_stage_tt,global_route,cts,CTS,global_routing))
+
+# Global route splits the slow clock leaves, and a session of its own then
+# routes again and repairs setup and hold (flow/global_route_repair.tcl).
+$(FLOW_STAMPS)/global_route-%: | $(FLOW_STAMPS)/cts-$(CTS_HASH)
+	set -o pipefail; $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(FLOW_LOGS)/global_route.log
+	set -o pipefail; $(OPENROAD) flow/global_route_repair.tcl 2>&1 | tee $(FLOW_LOGS)/global_route_repair.log
+	set -o pipefail; EXTRACT_STAGE=global_route PARASITICS=global_routing $(OPENROAD) flow/clock_slew.tcl 2>&1 \
+	    | tee $(FLOW_LOGS)/clock_slew_global_route.log
+	rm -f $(FLOW_STAMPS)/global_route-*
+	touch $@
 
 # The ECO reads the routed database's parasitics from a session of their own
 $(FLOW_STAMPS)/eco-%: | $(FLOW_STAMPS)/detail_route-$(DETAIL_ROUTE_HASH)
