@@ -333,28 +333,68 @@ congestion_a0.png. The RUDY map is densest over the issue queue's rows
 (x 40 to 60 um, y 80 to 130 um) and the match array, with small spots at
 the ends of the DMA band.
 
+Causes Found After close-1
+==========================
+
+Four faults of close-1 were traced on its own databases, and each was
+mended where it arose. Each was then tested alone, as the following table
+shows, before the second closing run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Fault
+     - Cause
+     - Test
+   * - Gate-level simulation of the final netlist, 0 of 12
+     - The testbench judged the ports from cycle 1, where the registers
+       still hold their power-up values. A response taken there belongs to
+       no request. Why the synthesized netlist never showed one was not
+       traced.
+     - With the monitors held until the power-up reset first reaches the
+       logic (edge 3), ``signoff run --only gatesim`` on close-1's
+       netlists passed 24 of 24 items.
+   * - scan_flush and the floorplan chain item
+     - Both walkers followed at most eight buffers or inverters from a QN.
+       Placement repair put eight wire buffers and the port buffer between
+       the last flop of chain 1 and ``scan_out[1]``, and a like string on
+       chain 3, so the chains were whole.
+     - With the walk run until no repeater follows, scan_flush passed all
+       16 chains of close-1's final netlist and the chain item passed. The
+       same netlist with one SI pin moved to an open net failed ("chain 11:
+       after 697 flops, 0 SI pins follow").
+   * - The ECO's reroute stop (DRT-1231)
+     - The flop ``u_match.g_entry[48].successor[1]`` was untouched by the
+       ECO, but the two new hold buffers ``hold18608`` and ``hold14917``
+       abutted it on both sides, and its SE wire still ended on an access
+       point that they took away.
+     - The ECO now reroutes the nets of every cell within 0.3 um of a
+       changed cell in its row. On the ecofix database the two buffers
+       brought in four neighbours and 13 nets, the SE net among them. Its
+       detailed route was not run on that database.
+   * - Setup lost after repair at global route
+     - Global route repaired setup to +30.3 ps at SS, then split 32 clock
+       leaves and legalized, and ended at +0.2 ps. Detailed routing read
+       -23.1 ps.
+     - A second session after the split (test grtest, on close-1's
+       global-route database) routed again and repaired: setup +2.4 ps
+       before, +30.4 ps after repair, +23.0 ps after legalization; FF hold
+       +4.1 ps before and +11.2 ps after. The stage now repairs setup to
+       45 ps.
+
 Not Done
 ========
 
-* The ECO's reroute stop (DRT-1231) was not traced to its cause. A test that
-  ran ``pin_access`` before the detailed route stopped on the same pin.
-* The ECO no longer inserts hold cells, so the aim of +5 ps of hold at
-  every corner is not met (+1.9 ps at FF).
-* The gate-level failure of the final netlist was not traced.
 * The worst paths of close-1 were not written to runs/, since its timing
   is of a layout with open nets.
-* Of the project's own checks, four-state, utilization, Vt share, IR
-  estimate, spare distance and clock tree passed. The scan flush could not
-  trace chain 1 past 988 flops ("0 SI pins follow"), and the floorplan
-  check failed its chain item (16 chains of 66 to 997 flops, 14,703 in
-  all). Neither was traced; the spare flops rose from 160 to 200 in this
-  run. The clock-tree check read ``clk_core`` insertion of 323.6 to
-  438.7 ps at SS (skew 115.1 ps) and 237.7 to 327.2 ps at TT (89.5 ps),
+* The clock-tree check read ``clk_core`` insertion of 323.6 to 438.7 ps at
+  SS (skew 115.1 ps) and 237.7 to 327.2 ps at TT (89.5 ps) in close-1,
   against 361.6 to 483.3 ps (121.7 ps) and 266.1 to 357.1 ps (91.0 ps) in
-  eco-1.
+  eco-1. Four-state, utilization, Vt share, IR estimate and spare distance
+  passed on close-1.
 * The read-back of close-1's views passed (abstract, Liberty, netlist and
   SPEF ports against the DEF, the one-instance top at each corner, and the
   timed port path), and the read-back test failed on the renamed and on
   the moved pin, as it must. The fourth invocation of make took 60 minutes
   and ended with exit status 2, from the sign-off and the two scan checks.
-
