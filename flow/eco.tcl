@@ -76,7 +76,13 @@ if {$setup_slack < $setup_margin} {
     repair_timing -setup -setup_margin $repair_margin(setup_extracted) -repair_tns 100 \
         -skip_buffering -skip_gate_cloning -skip_buffer_removal
 }
-repair_hold $repair_margin(hold_extracted)
+
+# As at global route, hold repair may not spend the setup margin.
+set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin $repair_margin(hold_extracted) \
+    -setup_margin $repair_margin(setup_extracted) -max_buffer_percent 40
+set_dont_use $delay_cells
 detailed_placement
 
 set touched {}

@@ -30,7 +30,16 @@ report_corners $reports/global_route_before_timing_repair.txt
 # The clock tree is final here, so hold repair sees the arrivals that
 # routing will keep, and setup gets its margin back from the leaf buffers.
 repair_timing -setup -setup_margin $repair_margin(setup_global_route) -repair_tns 100
-repair_hold $repair_margin(hold_estimated)
+
+# Hold repair must keep the setup margin just made. Without that bound it put
+# a 133 ps delay cell (hold18888) on a stem shared with the worst setup paths
+# in close-2, and setup fell from +45.0 ps to +0.4 ps.
+set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin $repair_margin(hold_estimated) \
+    -setup_margin $repair_margin(setup_global_route) -max_buffer_percent 40
+set_dont_use $delay_cells
+
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_timing_repair.rpt
