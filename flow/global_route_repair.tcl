@@ -5,6 +5,7 @@
 
 source flow/common.tcl
 source flow/corners.tcl
+source flow/clock_leaves.tcl
 source flow/routing.tcl
 
 load_stage global_route_split
@@ -43,6 +44,18 @@ set_dont_use $delay_cells
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_timing_repair.rpt
+
+# ---------------------------------------------------------------- clock leaves
+
+# This session's route takes some leaves another way than the first one's. In
+# close-2 an issue-queue row leaf of 11 sinks, under 44 ps at SS before,
+# read 79.3 ps at TT here, so the leaves are checked again on this route.
+estimate_parasitics -global_routing
+split_slow_leaves 44.0 {global_route -start_incremental} {
+    detailed_placement
+    global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_clock_leaves_repair.rpt
+    estimate_parasitics -global_routing
+}
 check_placement -verbose
 
 # ---------------------------------------------------------------- reports
