@@ -549,16 +549,21 @@ following table.
    * - Item
      - A0
      - B1
-   * - Completion with status CA and EP clear
-     - Replayed with a new tag while retries remain, ERROR bit 2 set
-     - Answered as a remote access error without replay, ERROR bit 3 set
-   * - ``ERROR`` bit 3
-     - Reserved, reads 0
-     - Completer abort, sticky until written with 1
    * - Non-posted issue
      - While the credits less the TLPs in flight are above 0
      - While the credits less the TLPs in flight are above 2, which leaves
-       two credits for the DMA engine's reads
+       two non-posted header credits for the DMA engine's reads
+   * - Completion with status CA and EP clear
+     - Replayed with a new tag while retries remain, and counted in
+       ``REPLAYS``
+     - Answered at once with status 1 (remote access error) and value 0,
+       never replayed, and counted in ``ERRORS``
+   * - ``ERROR`` bit 2
+     - Set by UR, CRS, a reserved status and CA
+     - Set by UR, CRS and a reserved status
+   * - ``ERROR`` bit 3
+     - Reserved, reads 0
+     - Set by CA, sticky until written with 1
    * - ``ID``
      - 0x414F4201
      - 0x414F4201
@@ -570,20 +575,36 @@ Rebuilding
 ==========
 
 Each stepping is rebuilt from the committed sources by the commands in the
-following table. B1 needs the routed A0 database, and its views need the
-respin scripts in ``eco/``.
+following table. B1 is made from the routed A0 database of the same build
+folder, or from the one that ``B1_START`` names, in which case A0 is not
+built. Its views need the respin scripts in ``eco/``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 64
+   :widths: 40 60
 
    * - Command
      - Result
    * - ``make layout``
      - A0 from synthesis to the final database, DEF, netlist and GDS in
        ``build/flow/a0/``
+   * - ``make bench-b1``, ``make check-four-state REV=b1``
+     - The testbench and the four-state check on the B1 source, which is the
+       A0 source with the patches of ``eco/`` applied to a copy in
+       ``build/b1/``
    * - ``make b1``
-     - B1 from the A0 final database in ``build/flow/b1/``
+     - B1 from the A0 final database, in one OpenROAD session on four
+       threads, to the final database, DEF, netlist and GDS in
+       ``build/flow/b1/``
+   * - ``make b1-synth``
+     - The synthesis of the B1 source, against which B1 is proved equivalent
+   * - ``make signoff-b1``
+     - ``make b1`` and ``make b1-synth``, the sign-off run of
+       ``signoff/aob-b1.toml`` and ``make b1-checks``
+   * - ``make b1-checks``
+     - The spare cells of each change, the XOR of the A0 and B1 layers below
+       M1, the nets whose wiring changed, and the project's own checks on the
+       B1 layout
    * - ``make handoff``, ``make handoff REV=b1``
      - The views of A0 or B1
    * - ``make readback``, ``make readback REV=b1``
@@ -591,6 +612,12 @@ respin scripts in ``eco/``.
        sign-off run in ``build/signoff/aob-REV/``
    * - ``make readback-test``
      - The read-back on two faulty abstracts, each of which must fail
+
+B1 has not been built at this revision, because no routed A0 database of
+the current scripts existed to start from. Its source passes the testbench,
+the four-state check and sign-off's design, bench, coverage and mutants
+checks, and its synthesis for the equivalence proof has been run. No B1
+database, sign-off run, XOR or view exists yet.
 
 Read-Back
 =========

@@ -87,15 +87,21 @@ $(FLOW_STAMPS)/eco_electrical-%: | $(FLOW_STAMPS)/eco-$(ECO_HASH)
 # stay empty because the kit has no layout for them.
 # The technology file is written beside the DEF, since KLayout resolves its
 # LEF paths from the DEF's folder and drops the vias without them.
+# The final DEF streamed with the kit's cells into final.gds; $(1) is the
+# stage folder and $(2) its log folder.
+define stream_gds
+python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
+    --output $(1)/klayout.lyt --lef-files $(KIT_LEFS) --reference-dir $(1)
+set -o pipefail; GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=aob \
+    -rd in_def=$(1)/final.def -rd in_files="$(KIT_GDS)" -rd seal_file= \
+    -rd out_file=$(1)/final.gds -rd tech_file=$(1)/klayout.lyt \
+    -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(2)/gds.log
+endef
+
 $(FLOW_STAMPS)/finish-%: | $(FLOW_STAMPS)/eco-$(ECO_HASH)
 	set -o pipefail; $(OPENROAD) flow/finish.tcl 2>&1 | tee $(FLOW_LOGS)/finish.log
 	set -o pipefail; EXTRACT_STAGE=final $(OPENROAD) flow/clock_slew.tcl 2>&1 | tee $(FLOW_LOGS)/clock_slew_final.log
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
-	    --output $(FLOW_BUILD)/klayout.lyt --lef-files $(KIT_LEFS) --reference-dir $(FLOW_BUILD)
-	set -o pipefail; GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=aob \
-	    -rd in_def=$(FLOW_BUILD)/final.def -rd in_files="$(KIT_GDS)" -rd seal_file= \
-	    -rd out_file=$(FLOW_BUILD)/final.gds -rd tech_file=$(FLOW_BUILD)/klayout.lyt \
-	    -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_LOGS)/gds.log
+	$(call stream_gds,$(FLOW_BUILD),$(FLOW_LOGS))
 	set -o pipefail; for picture in placement layout congestion; do \
 	    FLOW_BUILD=$(FLOW_BUILD) PICTURE=$$picture xvfb-run -a openroad -no_init -no_splash -exit \
 	        -threads $(FLOW_THREADS) flow/pictures.tcl 2>&1 | tee $(FLOW_LOGS)/picture_$$picture.log || exit 1; \

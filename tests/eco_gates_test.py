@@ -1,0 +1,30 @@
+#!/usr/bin/env python3
+# -----------------------------------------------------------------------------
+# eco_gates_test.py
+# Spare count on good and bad respin netlists
+# -----------------------------------------------------------------------------
+
+import os
+import sys
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from case_runner import run_cases  # noqa: E402
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+CHECK = os.path.join(os.path.dirname(HERE), "checks", "eco_gates.py")
+
+# Case, expected exit status, and lines the output must hold
+CASES = [
+    ("eco_gates_respin.v", 0, [r"credit_reserve spare cells +2 gates, 0 flops .* pass",
+                               r"completer_abort spare cells +3 gates, 1 flops .* pass",
+                               r"completer_abort takes spares from clusters 3_4 as well",
+                               r"spare_error_flop0 +SDFHx1_ASAP7_75t_L +D=n4 QN=n5",
+                               r"spare_credit_inv0 +INVx1_ASAP7_75t_L +A=!u_issue.credit\[1\] Y=n1"]),
+    ("eco_gates_over_limit.v", 1, [r"credit_reserve spare cells +31 gates, 0 flops .* FAIL",
+                                   r"completer_abort spare cells +1 gates, 0 flops .* pass"]),
+    ("eco_gates_grid_spare.v", 1, [r"spares in no change +1 .* FAIL",
+                                   r"^  spare_3_4_inv0$"]),
+]
+
+run_cases(CASES, lambda case: [sys.executable, CHECK, os.path.join(HERE, "cases", case)])
