@@ -40,6 +40,10 @@ clone with an empty build folder.
    * - close-1
      - ae22a54
      - ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone
+   * - close-2
+     - deb8a79, 4c0d29c, 96edcce
+     - ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone, three
+       invocations (section 10)
 
 Estimates Against Extraction
 ============================
@@ -133,16 +137,18 @@ and footprint, which scales with the LVT tree.
 Slack Margins
 =============
 
-The stages before routing repair to 30 ps of setup and 15 ps of hold on
-their estimates, and the ECO repairs setup to 15 ps on extracted wires, so
-that sign-off reads at least +10 ps of setup at SS. The 10 ps hold margin
-of the ECO in flow/corners.tcl is no longer used, since the ECO inserts no
-hold cell (section 8), so the aim of +5 ps of hold at every corner rests on
-the stages before routing alone. In groute-6 setup was +0.2 ps at SS and hold +36.5 ps at SS and
-+6.6 ps at FF: the repair left the margins short on a clock-gating check of
-``u_order.g_head[46].u_head_gate``, whose clock pin arrives about 120 ps
-before the registers behind the gate, and on hold paths whose delay would
-break setup. The ECO takes the rest on extracted wires.
+The clock stage repairs to 30 ps of setup and 15 ps of hold on placement
+wires. Global route repairs setup to 45 ps and hold to 15 ps on its own
+wires, in a session that routes afresh after the clock leaves are split,
+because in close-1 setup fell 23.3 ps from global-route wires to extraction
+and legalizing the repair's changes cost another 7.4 ps (test grtest). The
+ECO repairs shortfalls on extracted wires to 15 ps of setup and 10 ps of
+hold, so that sign-off reads at least +10 ps of setup at SS and +5 ps of
+hold at every corner. Hold repair at global route and in the ECO may not
+take setup below that stage's setup margin. In close-2 it was unbounded at
+first: it put a delay cell of 133 ps (``hold18888``) on a stem shared with
+the worst setup paths, and setup at SS fell from the repair's +45.0 ps to
++0.4 ps. With the bound, the same stage ended at +43.5 ps.
 
 The Electrical ECO's Failure
 ============================
@@ -382,6 +388,66 @@ shows, before the second closing run.
        before, +30.4 ps after repair, +23.0 ps after legalization; FF hold
        +4.1 ps before and +11.2 ps after. The stage now repairs setup to
        45 ps.
+
+Second Closing Run
+==================
+
+Run close-2 is ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of
+deb8a79 with an empty build folder. It took three invocations of make in
+the same clone. The first two were stopped by hand in detailed routing,
+after the global-route reports showed a loss whose cause was then found and
+mended. Each later invocation pulled the new commit and went on from the
+global-route stage, since the two commits changed only
+flow/global_route_repair.tcl and flow/eco.tcl, which no earlier stage
+hashes. Synthesis, placement, spares and the clock stage ran once.
+
+#. deb8a79: synthesis to global route in 75 minutes. The repair session
+   brought setup at SS from -13.5 ps to +45.0 ps, but the stage ended at
+   +0.4 ps. The worst path then passed ``hold18888`` (HB4xp67, 133.3 ps),
+   which that session's hold repair had put on the stem
+   ``_50281_`` to ``place6902`` that also feeds the worst setup paths.
+   Hold repair had no setup bound, so it spent the whole margin.
+#. 4c0d29c: hold repair keeps the stage's setup margin. The stage ended at
+   +43.5 ps setup at SS, +10.9 ps hold at FF, no slew or capacitance miss,
+   but seven clock pins read over 60 ps at TT (79.3 ps at
+   ``u_issue.g_queue[38].row[0]``). The repair session routes afresh, and
+   its route took that 11-sink leaf, under 44 ps at SS in the first
+   session, another way.
+#. 96edcce: the repair session checks and splits the leaves again on its
+   own route. It split eight, and the stage ended at +43.5 ps setup and
+   +29.6 ps hold at SS, +10.9 ps hold at FF, with no clock pin over 52 ps
+   at TT on global-route wires (worst 41.5 ps) and no slew or capacitance
+   miss. Global route had 126 overflowed edges before its repair (94 in
+   close-1).
+
+The following table gives the stages of close-2 that ran to completion.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 56
+
+   * - Stage
+     - Wall time
+     - Result
+   * - Synthesis to placement
+     - 22.7 min
+     - 53,932 cells synthesized
+   * - Spares
+     - 1.9 min
+     - as close-1
+   * - Clock trees
+     - 17.6 min
+     - +27.0 ps setup at SS, hold +16.9 ps at SS and +13.9 ps at FF on
+       placement wires, worst clock pin 36.2 ps at TT, the same figures as
+       close-1
+   * - Global route
+     - 32.1 min
+     - two sessions, 32 and then 8 leaves split; figures as in item 3
+       above
+   * - Detailed route
+     - 
+     - 32,693, 9,486, 8,396, 1,032, 67, 24 and 23 violations after the
+       first passes; peak 30.5 GB
 
 Not Done
 ========

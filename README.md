@@ -11,24 +11,14 @@ respin.
 
 <img src="runs/layout_a0.png" width="240" alt="AOB A0 routed layout">
 
-**Status: not signed off.** The closing run close-1 (`make signoff` in a
-fresh clone, flow of commit e74bbd7 after three mended stops, RTL frozen at
-f596531) routed A0 with no router violation, and its sign-off found no
-clock pin over 60 ps at TT and no slew or capacitance miss at any corner.
-Sign-off of that run failed on a fault that the last ECO made: its setup repair
-swapped the Vt of 50 cells without rerouting their nets, and the kit's Vt
-flavours differ in their pin shapes, so 157 nets are open at M1 (lvs,
-routing, parasitics). The final netlist also fails gate-level simulation in
-all 12 runs on a response in cycle 1 that the testbench's model does not
-expect, and the project's two scan checks fail on it (causes not yet
-found). Slack, clocks and electrical passed apart from their now empty
-pending rows, but on a layout with those 157 open nets. The ECO is back in
-eco-1's form, which reroutes swapped cells, but on close-1's routed
-database it stops in detailed routing on a pin without an access point
-(DRT-1231), as the two earlier reroutes of close-1 did. The figures below come from close-1 unless a row names another
-run; signoff-2 (eco-1, flow 02e0ae1) is the last run whose layout had no
-open net. runs/signoff.csv still holds signoff-2's figures, because
-close-1's layout is not one to compare later runs with.
+**Status: not signed off.** The second closing run close-2 (`make signoff`
+in a fresh clone, flow of commit 96edcce after two mended stops, RTL frozen
+at f596531) has routed A0 with no router violation and is in its ECO and
+sign-off at this commit (runs/closure_a0.rst, section 10). The figures
+below come from close-1 (flow e74bbd7) unless a row names another run.
+close-1's layout had 157 nets open at M1 after its Vt-swap ECO, so its
+timing, clock and electrical figures stand only for the connected nets;
+the four faults of close-1 are mended (runs/closure_a0.rst, section 9).
 
 ## Targets
 
@@ -71,37 +61,21 @@ capacitance misses of signoff-2 are closed at their causes in the flow
 (runs/closure_a0.rst): repair margins before routing, the clock gates on
 LVT, and wide clock leaves split at the clock stage and global route.
 
-Open (rows in signoff/pending):
+Open (signoff/pending is empty until close-2's sign-off has run):
 
-- Open nets: 157 nets of close-1 are open at M1, made by the Vt swaps of
-  its ECO (lvs, routing, parasitics). The ECO that reroutes them stops in
-  detailed routing on the SE pin of `u_match.g_entry[48].successor[1]`,
-  which has no access point (DRT-1231), for a cause not yet found.
-- Gate-level simulation of close-1's final netlist fails in all 12 runs.
-  The testbench then dereferenced a null request on a response that its
-  model did not expect; it now fails such a response with a message, and
-  with it every run of the final netlist fails in cycle 1, where tp_rsp0
-  presents a response before the reset has acted. Whether the netlist or
-  the testbench's judging of outputs before reset is at fault was not
-  found. The synthesized netlist passes all 12.
-- The project's own scan checks fail on close-1's final netlist:
-  `checks/scan_flush.py` could not trace chain 1 past 988 flops, and
-  `checks/floorplan_targets.py` failed its chain item (66 to 997 flops,
-  14,703 in all). The cause was not traced; the spare flops rose from 160
-  to 200 in this run. Its other floorplan items, four-state, utilization,
-  Vt share, IR estimate, spare distance and clock tree passed, and so did
-  the read-back of close-1's views.
-- Hold margin: the project's aim of +5 ps at every corner is not met
-  (+1.9 ps at FF in close-1's flow timing); the ECO inserts no hold cell.
+- A0 sign-off: close-2 has not yet given its verdict. close-1 failed on
+  its ECO's open nets and on gate-level simulation; both causes are mended
+  and tested alone (runs/closure_a0.rst, section 9).
 - Two mutants survive and are kept with their reasons
   (runs/closure_a0.rst, section Tests).
-- The lock was not compared in close-1, whose clone had no lock folder
-  beside it; `signoff lock` passes in the working checkout.
-- B1: its patches and bench are done; its ECO scripts, sign-off
-  configuration and GDS check are being written and are not in this commit.
+- B1: its patches, bench (12 of 12), four-state check, respin scripts,
+  gate count, rerouted-net check, base-layer XOR and sign-off
+  configuration are committed. The respin has not yet been routed on a
+  finished A0, so B1 has no layout, sign-off verdict or hand-off views.
+- Release 1.0 is not made.
 
-CI: `.ci/run` from a clean clone of f292bf5 with an empty HOME gave 6
-passed, 0 failed in 12.5 minutes.
+CI: `.ci/run` from a clean clone of 33c76c0 with an empty HOME gave 6
+passed, 0 failed in 21.8 minutes (beside detailed routing).
 
 ## Use
 
@@ -128,6 +102,8 @@ Other entry points:
 | `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, respin files |
 | `make readback`, `make readback-test` | The views read back at a chip level, and the read-back seen to fail on a bad abstract |
 | `make signoff` | The layout, the views, `signoff run signoff/aob.toml`, the own checks and the read-back |
+| `make b1`, `make signoff-b1` | The B1 respin on the routed A0 database (`B1_START`), and its sign-off with `signoff/aob-b1.toml` and the B1 checks |
+| `make b1-checks`, `make b1-tests` | Gate count of each change, base-layer XOR, rerouted nets and the own checks on B1; those checks on bad inputs |
 
 Stage thread counts are fixed in mk/flow.mk (8, and 12 for detailed routing
 and the ECO), because the tools repeat a result exactly only at the same
