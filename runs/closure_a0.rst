@@ -445,9 +445,49 @@ The following table gives the stages of close-2 that ran to completion.
      - two sessions, 32 and then 8 leaves split; figures as in item 3
        above
    * - Detailed route
-     - 
-     - 32,693, 9,486, 8,396, 1,032, 67, 24 and 23 violations after the
-       first passes; peak 30.5 GB
+     - 140.0 min
+     - no violation (32,693, 9,486, 8,396 and 1,032 violations in the
+       first passes, 23 on three passes, then 0), peak 30.5 GB
+   * - ECO
+     - 51.6 min
+     - extracted -19.6 ps setup and -4.7 ps hold at SS, -11.3 ps hold at
+       FF before; 102 cells resized (98 Vt swaps), 8 hold cells; 128
+       changed cells and 181 row neighbours gave 744 nets to reroute, whose
+       detailed route went from 5,178 violations to none; peak 33.6 GB
+   * - Finish
+     - 6.4 min
+     - on its own extraction +12.0 ps setup and +19.2 ps hold at SS,
+       +5.0 ps hold at FF; no clock pin over 52 ps at TT (worst 47.2 ps);
+       20 pins over the 320 ps slew limit at SS (section 10.1)
+
+The third invocation stopped in the finish stage, because the machine
+lacked ``xvfb-run``, which the layout pictures need. The package (xvfb)
+was installed and a fourth invocation of the same commit went on from the
+finish stage. The third invocation took 3 h 54 min of wall time with a peak
+of 33.6 GB, in the ECO's detailed route.
+
+Global route read +43.5 ps of setup at SS and the ECO's extraction read
+-19.6 ps, a loss of 63.1 ps (23.3 ps in close-1). Detailed routing also
+took more than twice as long as in close-1. Neither was traced in this run.
+
+Slew After Routing
+------------------
+
+Twenty pins read over the 320 ps slew limit at SS on the finish stage's
+extraction, none over a capacitance limit:
+
+* 15 test-enable pins of match-unit slot registers (``u_match.g_entry[*]
+  .slot[*]/SE``), up to 337.7 ps. They are loads of ``net1674``, which one
+  BUFx16f (``load_slew1675``) drives to 30 pins spread over the match array.
+  This is the net class of signoff-2's misses. The driver is already the
+  largest buffer, so only a split of the net lowers the slew.
+* five D pins of DMA-band registers (``u_passthrough.dmaw_out[441]``,
+  ``[455]``, ``[370]``, ``[373]`` and ``[371]``), up to 368.9 ps, each
+  driven by a BUFx3 placed at the east edge over a long two-pin wire.
+
+Global route had found no pin over a limit at SS, TT or FF, with its 30%
+margin, so on these nets routing added more than that margin. The ECO
+repairs setup and hold only, and no stage after global route buffers a net.
 
 Not Done
 ========

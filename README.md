@@ -13,29 +13,30 @@ respin.
 
 **Status: not signed off.** The second closing run close-2 (`make signoff`
 in a fresh clone, flow of commit 96edcce after two mended stops, RTL frozen
-at f596531) has routed A0 with no router violation and is in its ECO and
-sign-off at this commit (runs/closure_a0.rst, section 10). The figures
-below come from close-1 (flow e74bbd7) unless a row names another run.
-close-1's layout had 157 nets open at M1 after its Vt-swap ECO, so its
-timing, clock and electrical figures stand only for the connected nets;
-the four faults of close-1 are mended (runs/closure_a0.rst, section 9).
+at f596531) routed A0 with no router violation, and its sign-off passed
+every class but electrical: 17 pins over the 320 ps slew limit at SS, 11
+at TT and 15 at FF, on one scan-enable net of the match unit and five
+DMA-band data wires (runs/closure_a0.rst, section 10). Setup is +12.0 ps
+at SS and hold +5.0 ps at FF on sign-off's extraction, LVS and routing are
+clean and gate-level simulation passes all runs. The figures below come
+from close-2 unless a row names another run.
 
 ## Targets
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Setup, `clk_core` at 1.0 GHz | met at SS, TT and FF, both modes | +19.5 ps at SS, +182.5 ps at TT, +246.2 ps at FF (func); +389.7 ps at SS (shift); on a layout with 157 open nets | close-1 |
-| Hold | met at SS, TT and FF, both modes | +23.0 ps at SS, +12.2 ps at TT, +1.9 ps at FF, both modes; on a layout with 157 open nets | close-1 |
-| Clock-pin slew at TT | at most 60 ps | 46.5 ps worst, 0 of 14,709 pins over (79.4 ps in signoff-2) | close-1 |
-| Slew and capacitance | Liberty's and the SDC's limits | no miss at SS, TT or FF (93 in signoff-2) | close-1 |
-| DRC | clean | clean | close-1 |
-| LVS, routing opens | clean | 157 nets open at M1 after the Vt-swap ECO (open) | close-1 |
-| Equivalence, RTL match, structure, crossings | pass | pass | close-1 |
-| Gate-level simulation | every run on both netlists | 12 of 12 on the synthesized netlist, 0 of 12 on the final one (open) | close-1 |
-| Port registers near the mean clock arrival | within 50 ps (`clk_core`) | 40.6 ps worst at SS | close-1 |
-| Clock insertion and skew, `clk_core` flops | measured (the plan sets no figure) | 323.6 to 438.7 ps at SS (115.1 ps), 237.7 to 327.2 ps at TT (89.5 ps); 483.3 ps and 121.7 ps at SS in eco-1 | close-1, `checks/clock_tree.py` |
-| Static IR drop per rail | at most 3% | 2.31% VDD, 2.80% VSS | close-1 |
-| Power | measured | 57.8 mW at TT on the workload (39.0 mW in the macros) | close-1 |
+| Setup, `clk_core` at 1.0 GHz | met at SS, TT and FF, both modes | +12.0 ps at SS, +185.1 ps at TT, +245.1 ps at FF (func); +387.7 ps at SS (shift) | close-2 |
+| Hold | met at SS, TT and FF, both modes | +19.3 ps at SS and TT, +5.0 ps at FF, both modes | close-2 |
+| Clock-pin slew at TT | at most 60 ps | 47.2 ps worst on the finish stage's extraction, 0 of 15,303 pins over; sign-off's clocks class had not finished at this commit | close-2 |
+| Slew and capacitance | Liberty's and the SDC's limits | 17 pins over the 320 ps slew limit at SS, 11 at TT, 15 at FF (worst 368.9 ps); no capacitance miss (open) | close-2 |
+| DRC | clean | clean (57,208 markers in 17 rules that stock blocks break too, not judged) | close-2 |
+| LVS, routing opens | clean | clean (no open net) | close-2 |
+| Equivalence, RTL match, structure, crossings | pass | pass | close-2 |
+| Gate-level simulation | every run on both netlists | 24 of 24 runs pass | close-2 |
+| Port registers near the mean clock arrival | within 50 ps (`clk_core`) | not yet read for close-2 (40.6 ps worst at SS in close-1) | close-2 |
+| Clock insertion and skew, `clk_core` flops | measured (the plan sets no figure) | not yet read for close-2 (323.6 to 438.7 ps at SS, skew 115.1 ps, in close-1) | close-2, `checks/clock_tree.py` |
+| Static IR drop per rail | at most 3% | not yet read for close-2 (2.31% VDD, 2.80% VSS in close-1) | close-2 |
+| Power | measured | sign-off's power class passed; the figure was not yet read (57.8 mW at TT in close-1) | close-2 |
 | Cells | about 50,000 | 49,837 logic cells (53,932 synthesized) at ENTRIES 116 | synthesis |
 | ENTRIES | accepted 96 to 128, planned 116 to 128 | 116 | synthesis |
 | Die area | at most 28,100 um2 | 28,025 um2 (132.73 x 211.14 um), 60.5% utilization routed | close-1 |
@@ -61,16 +62,20 @@ capacitance misses of signoff-2 are closed at their causes in the flow
 (runs/closure_a0.rst): repair margins before routing, the clock gates on
 LVT, and wide clock leaves split at the clock stage and global route.
 
-Open (signoff/pending is empty until close-2's sign-off has run):
+Open (rows in signoff/pending):
 
-- A0 sign-off: close-2 has not yet given its verdict. close-1 failed on
-  its ECO's open nets and on gate-level simulation; both causes are mended
-  and tested alone (runs/closure_a0.rst, section 9).
+- Electrical: the slew misses of close-2 above. Global route found no pin
+  over a limit with its 30% margin, and no stage after it buffers a net,
+  so the fix is a split of those nets before routing or a buffering ECO on
+  the routed database (not yet written).
+- Global route read +43.5 ps of setup at SS and the ECO's extraction
+  -19.6 ps (23.3 ps of loss in close-1), and detailed routing took 140
+  minutes (65 in close-1); neither was traced.
 - Two mutants survive and are kept with their reasons
   (runs/closure_a0.rst, section Tests).
 - B1: its patches, bench (12 of 12), four-state check, respin scripts,
   gate count, rerouted-net check, base-layer XOR and sign-off
-  configuration are committed. The respin has not yet been routed on a
+  configuration are committed. The respin has not been routed on a
   finished A0, so B1 has no layout, sign-off verdict or hand-off views.
 - Release 1.0 is not made.
 
@@ -114,8 +119,9 @@ never committed.
 
 The project needs the `signoff` command (its sign-off), OpenROAD,
 OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with read_slang, Verilator,
-Icarus Verilog, KLayout, Python 3, `patch` and, for the models only, `rumur`
-from the Debian packages. Only SIGNOFF PASS from
+Icarus Verilog, KLayout, Python 3, `patch`, `xvfb-run` (Debian package xvfb,
+for the layout pictures of the finish stage) and, for the models only,
+`rumur` from the Debian packages. Only SIGNOFF PASS from
 `signoff run signoff/aob.toml` counts as signed off.
 
 ## Documents
