@@ -470,6 +470,47 @@ Global route read +43.5 ps of setup at SS and the ECO's extraction read
 -19.6 ps, a loss of 63.1 ps (23.3 ps in close-1). Detailed routing also
 took more than twice as long as in close-1. Neither was traced in this run.
 
+The sign-off command printed SIGNOFF FAIL: 27 checks passed and
+electrical failed. The following table gives its verdict by class against
+close-1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - Class
+     - close-1
+     - close-2
+   * - slack
+     - pass on a layout with 157 open nets
+     - pass: setup +12.0 ps at SS, +185.1 ps at TT, +245.1 ps at FF (func),
+       hold +19.3 ps at SS and TT, +5.0 ps at FF
+   * - clocks
+     - pass on a layout with open nets
+     - pass: 47.2 ps worst at TT, skew 111.8 ps, port registers within
+       41.5 ps of the mean
+   * - electrical
+     - pass on a layout with open nets
+     - fail: 17 slew misses at SS, 11 at TT, 15 at FF (section 10.1)
+   * - lvs, routing, parasitics
+     - fail: 157 nets open at M1
+     - pass
+   * - gatesim
+     - fail: 0 of 12 on the final netlist
+     - pass, 24 of 24
+   * - others
+     - pass
+     - pass: lock, placement, size, structure, grid, design, crossings,
+       equiv, corners, bench, coverage, macros, power, drc, rtl, ir,
+       mutants, exceptions, constrained, sdc, goals
+
+Its other figures were power 57.9 mW at TT on the workload (39.0 mW in
+the macros), static drop 2.80% on the worse rail, 69,079 placed cells,
+739,493 um of wire and 29 of 30 and 19 of 20 mutants caught, the same two
+survivors as before. The run wrote them to runs/signoff.csv. The project's
+own checks ran after sign-off and had not ended when this record was
+written.
+
 Slew After Routing
 ------------------
 

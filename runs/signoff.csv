@@ -6,16 +6,16 @@ aob-a0,bench_peak_interval_cycles,2
 aob-a0,bench_response_latency_cycles,5
 aob-a0,bench_steady_end_ns,6080
 aob-a0,bench_steady_start_ns,2080
-aob-a0,cell_area_um2,10964.8
+aob-a0,cell_area_um2,11440
 aob-a0,core_area_um2,27286.9
 aob-a0,die_area_um2,28025
 aob-a0,excepted_endpoints,412
 aob-a0,exceptions,12
-aob-a0,hold_slack_ns,-0.000791
+aob-a0,hold_slack_ns,0.004953
 aob-a0,max_delays_ns,1
 aob-a0,period_ns,1
-aob-a0,power_mw,58.2635
-aob-a0,setup_slack_ns,0.006275
+aob-a0,power_mw,57.8787
+aob-a0,setup_slack_ns,0.011989
 aob-a0,synth_cells,53932
-aob-a0,timed_endpoints,63041
-aob-a0,wire_length_um,732620
+aob-a0,timed_endpoints,63121
+aob-a0,wire_length_um,739493

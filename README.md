@@ -14,7 +14,7 @@ respin.
 **Status: not signed off.** The second closing run close-2 (`make signoff`
 in a fresh clone, flow of commit 96edcce after two mended stops, RTL frozen
 at f596531) routed A0 with no router violation, and its sign-off passed
-every class but electrical: 17 pins over the 320 ps slew limit at SS, 11
+every class but electrical (SIGNOFF FAIL, 27 passed): 17 pins over the 320 ps slew limit at SS, 11
 at TT and 15 at FF, on one scan-enable net of the match unit and five
 DMA-band data wires (runs/closure_a0.rst, section 10). Setup is +12.0 ps
 at SS and hold +5.0 ps at FF on sign-off's extraction, LVS and routing are
@@ -27,26 +27,26 @@ from close-2 unless a row names another run.
 |---|---|---|---|
 | Setup, `clk_core` at 1.0 GHz | met at SS, TT and FF, both modes | +12.0 ps at SS, +185.1 ps at TT, +245.1 ps at FF (func); +387.7 ps at SS (shift) | close-2 |
 | Hold | met at SS, TT and FF, both modes | +19.3 ps at SS and TT, +5.0 ps at FF, both modes | close-2 |
-| Clock-pin slew at TT | at most 60 ps | 47.2 ps worst on the finish stage's extraction, 0 of 15,303 pins over; sign-off's clocks class had not finished at this commit | close-2 |
+| Clock-pin slew at TT | at most 60 ps | 47.2 ps worst, 0 of 15,303 pins over (clocks class pass) | close-2 |
 | Slew and capacitance | Liberty's and the SDC's limits | 17 pins over the 320 ps slew limit at SS, 11 at TT, 15 at FF (worst 368.9 ps); no capacitance miss (open) | close-2 |
 | DRC | clean | clean (57,208 markers in 17 rules that stock blocks break too, not judged) | close-2 |
 | LVS, routing opens | clean | clean (no open net) | close-2 |
 | Equivalence, RTL match, structure, crossings | pass | pass | close-2 |
 | Gate-level simulation | every run on both netlists | 24 of 24 runs pass | close-2 |
-| Port registers near the mean clock arrival | within 50 ps (`clk_core`) | not yet read for close-2 (40.6 ps worst at SS in close-1) | close-2 |
-| Clock insertion and skew, `clk_core` flops | measured (the plan sets no figure) | not yet read for close-2 (323.6 to 438.7 ps at SS, skew 115.1 ps, in close-1) | close-2, `checks/clock_tree.py` |
-| Static IR drop per rail | at most 3% | not yet read for close-2 (2.31% VDD, 2.80% VSS in close-1) | close-2 |
-| Power | measured | sign-off's power class passed; the figure was not yet read (57.8 mW at TT in close-1) | close-2 |
+| Port registers near the mean clock arrival | within 50 ps (`clk_core`) | 41.5 ps worst | close-2 |
+| Clock insertion and skew, `clk_core` flops | measured (the plan sets no figure) | skew 111.8 ps (sign-off); insertion not read for close-2 (323.6 to 438.7 ps at SS in close-1) | close-2, `checks/clock_tree.py` |
+| Static IR drop per rail | at most 3% | 2.80% worst rail (19.6 mV) | close-2 |
+| Power | measured | 57.9 mW at TT on the workload (39.0 mW in the macros) | close-2 |
 | Cells | about 50,000 | 49,837 logic cells (53,932 synthesized) at ENTRIES 116 | synthesis |
 | ENTRIES | accepted 96 to 128, planned 116 to 128 | 116 | synthesis |
-| Die area | at most 28,100 um2 | 28,025 um2 (132.73 x 211.14 um), 60.5% utilization routed | close-1 |
+| Die area | at most 28,100 um2 | 28,025 um2 (132.73 x 211.14 um), 60.5% utilization routed | close-2 |
 | Spare cells | about 2% of instances | 1,400 cells in 40 clusters, 2.0% of 69,021 placed cells; every kind within 21.9 um | close-1, `checks/spare_distance.py` |
 | `host_interval_cycles` | at most 9.0 | 8.62 | close-1 bench |
 | `peak_interval_cycles` | at most 2.0 | 2.00 | close-1 bench |
 | `ingress_latency_cycles` | at most 7 | 5 | close-1 bench |
 | `response_latency_cycles` | at most 7 | 5 | close-1 bench |
 | Line and branch coverage | at least 90% | 99.7% and 99.4% | close-1 |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30 (96.7%), 19 of 20 (95%) | close-1 |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30 (96.7%), 19 of 20 (95%) | close-2 |
 
 ## Closed and open
 
