@@ -507,9 +507,12 @@ close-1.
 Its other figures were power 57.9 mW at TT on the workload (39.0 mW in
 the macros), static drop 2.80% on the worse rail, 69,079 placed cells,
 739,493 um of wire and 29 of 30 and 19 of 20 mutants caught, the same two
-survivors as before. The run wrote them to runs/signoff.csv. The project's
-own checks ran after sign-off and had not ended when this record was
-written.
+survivors as before. The run wrote them to runs/signoff.csv. Of the project's
+own checks after sign-off, four-state, utilization, Vt share, floorplan
+targets, IR estimate, spare distance and clock tree passed (``clk_core``
+flops 324.9 to 449.6 ps at SS, skew 124.7 ps, against 323.6 to 438.7 ps in
+close-1). The scan flush and the read-back had not ended when this record
+was written.
 
 Slew After Routing
 ------------------

@@ -34,13 +34,13 @@ from close-2 unless a row names another run.
 | Equivalence, RTL match, structure, crossings | pass | pass | close-2 |
 | Gate-level simulation | every run on both netlists | 24 of 24 runs pass | close-2 |
 | Port registers near the mean clock arrival | within 50 ps (`clk_core`) | 41.5 ps worst | close-2 |
-| Clock insertion and skew, `clk_core` flops | measured (the plan sets no figure) | skew 111.8 ps (sign-off); insertion not read for close-2 (323.6 to 438.7 ps at SS in close-1) | close-2, `checks/clock_tree.py` |
+| Clock insertion and skew, `clk_core` flops | measured (the plan sets no figure) | 324.9 to 449.6 ps at SS (skew 124.7 ps), 238.9 to 338.5 ps at TT (99.6 ps); sign-off's skew figure 111.8 ps | close-2, `checks/clock_tree.py` |
 | Static IR drop per rail | at most 3% | 2.80% worst rail (19.6 mV) | close-2 |
 | Power | measured | 57.9 mW at TT on the workload (39.0 mW in the macros) | close-2 |
 | Cells | about 50,000 | 49,837 logic cells (53,932 synthesized) at ENTRIES 116 | synthesis |
 | ENTRIES | accepted 96 to 128, planned 116 to 128 | 116 | synthesis |
 | Die area | at most 28,100 um2 | 28,025 um2 (132.73 x 211.14 um), 60.5% utilization routed | close-2 |
-| Spare cells | about 2% of instances | 1,400 cells in 40 clusters, 2.0% of 69,021 placed cells; every kind within 21.9 um | close-1, `checks/spare_distance.py` |
+| Spare cells | about 2% of instances | 1,400 cells in 40 clusters, 2.0% of 69,079 placed cells; `checks/spare_distance.py` passes | close-2 |
 | `host_interval_cycles` | at most 9.0 | 8.62 | close-1 bench |
 | `peak_interval_cycles` | at most 2.0 | 2.00 | close-1 bench |
 | `ingress_latency_cycles` | at most 7 | 5 | close-1 bench |
