@@ -511,8 +511,8 @@ survivors as before. The run wrote them to runs/signoff.csv. Of the project's
 own checks after sign-off, four-state, utilization, Vt share, floorplan
 targets, IR estimate, spare distance and clock tree passed (``clk_core``
 flops 324.9 to 449.6 ps at SS, skew 124.7 ps, against 323.6 to 438.7 ps in
-close-1). The scan flush and the read-back had not ended when this record
-was written.
+close-1). The scan flush passed on all 16 chains, the read-back of the
+views passed, and the read-back failed on the renamed pin, as it must.
 
 Slew After Routing
 ------------------
