@@ -5,6 +5,8 @@
 
 source flow/common.tcl
 source flow/corners.tcl
+source flow/clock_leaves.tcl
+source flow/slow_nets.tcl
 
 load_stage detail_route
 set block [ord::get_db_block]
@@ -30,14 +32,21 @@ report_corners $reports/eco_before.txt
 set setup_slack [sta::worst_slack_scene slow max]
 set hold_slack  [expr {min([sta::worst_slack_scene slow min], [sta::worst_slack_scene fast min])}]
 
+# Data slews get a repeater above 90% of the kit's 320 ps limit, at either
+# corner, so that the reroute of the ECO's own changes cannot push a pin over.
+set slew_threshold 288.0
+set slow_pins [llength [slow_data_pins $slew_threshold]]
+report_check_types -max_slew -max_capacitance -violators > $reports/eco_before_rules.txt
+puts "$slow_pins data pins over $slew_threshold ps on extracted wires"
+
 # ---------------------------------------------------------------- repair
 
 # Only a shortfall against the extracted margins is repaired, so a database
 # that meets them passes through unchanged.
 set setup_margin [expr {$repair_margin(setup_extracted) * 1e-12}]
 set hold_margin  [expr {$repair_margin(hold_extracted) * 1e-12}]
-if {$setup_slack >= $setup_margin && $hold_slack >= $hold_margin} {
-    puts "timing met with margin on extracted wires; the database passes unchanged"
+if {$setup_slack >= $setup_margin && $hold_slack >= $hold_margin && $slow_pins == 0} {
+    puts "timing and slews met with margin on extracted wires; the database passes unchanged"
     save_stage eco
     return
 }
@@ -83,6 +92,12 @@ unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $repair_margin(hold_extracted) \
     -setup_margin $repair_margin(setup_extracted) -max_buffer_percent 40
 set_dont_use $delay_cells
+
+# Last, since the repeaters' nets have no parasitics until they are routed
+# (flow/slow_nets.tcl)
+if {$slow_pins > 0} {
+    puts "[repeat_slow_nets $slew_threshold] repeaters added"
+}
 detailed_placement
 
 set touched {}

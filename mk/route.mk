@@ -9,7 +9,7 @@ SPARES_HASH       := $(call stage_hash,$(PLACE_HASH),flow/spares.tcl flow/common
 CTS_HASH          := $(call stage_hash,$(SPARES_HASH),flow/cts.tcl flow/clock_leaves.tcl flow/clock_slew.tcl flow/corners.tcl flow/common.tcl constraints/aob.sdc)
 GLOBAL_ROUTE_HASH := $(call stage_hash,$(CTS_HASH),flow/global_route.tcl flow/global_route_repair.tcl flow/routing.tcl flow/clock_leaves.tcl flow/clock_slew.tcl flow/corners.tcl flow/common.tcl constraints/aob.sdc)
 DETAIL_ROUTE_HASH := $(call stage_hash,$(GLOBAL_ROUTE_HASH),flow/detail_route.tcl flow/common.tcl)
-ECO_HASH          := $(call stage_hash,$(DETAIL_ROUTE_HASH),flow/extract.tcl flow/eco.tcl flow/corners.tcl flow/common.tcl constraints/aob.sdc)
+ECO_HASH          := $(call stage_hash,$(DETAIL_ROUTE_HASH),flow/extract.tcl flow/eco.tcl flow/slow_nets.tcl flow/clock_leaves.tcl flow/corners.tcl flow/common.tcl constraints/aob.sdc)
 ECO_ELECTRICAL_HASH := $(call stage_hash,$(ECO_HASH),flow/extract.tcl flow/clock_slew.tcl flow/eco_electrical.tcl flow/corners.tcl flow/common.tcl constraints/aob.sdc)
 FINISH_HASH       := $(call stage_hash,$(ECO_HASH),flow/finish.tcl flow/clock_slew.tcl flow/pictures.tcl flow/common.tcl)
 

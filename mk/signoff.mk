@@ -8,10 +8,12 @@
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run
 SIGNOFF_FLAGS ?=
 
-# The layout, its hand-off views, the sign-off command, the project's own
-# checks and the read-back of the views, in that order. The checks run even
-# after a failed sign-off, and the target fails if any step does. The
-# verdict is the sign-off command's last line.
+# The A0 layout, its hand-off views, the sign-off command, the project's own
+# checks and the read-back of the views, in that order; then the B1 respin
+# from that layout with its sign-off and checks (mk/b1.mk), and B1's views
+# and their read-back. Every step runs even after a failed one, and the
+# target fails if any step does. Each verdict is its sign-off command's last
+# line.
 signoff: layout handoff
 	rc=0; \
 	signoff run signoff/aob.toml -j $(THREADS) -D rev=$(REV) $(SIGNOFF_FLAGS) || rc=$$?; \
@@ -20,4 +22,8 @@ signoff: layout handoff
 	    || rc=1; \
 	$(MAKE) --no-print-directory readback || rc=1; \
 	$(MAKE) --no-print-directory readback-test || rc=1; \
+	$(MAKE) --no-print-directory signoff-b1 || rc=1; \
+	$(MAKE) --no-print-directory handoff REV=b1 || rc=1; \
+	$(MAKE) --no-print-directory readback REV=b1 || rc=1; \
+	$(MAKE) --no-print-directory readback-test REV=b1 || rc=1; \
 	exit $$rc
