@@ -22,7 +22,7 @@ B1_SCRIPTS   := eco/b1.tcl eco/rewire.tcl eco/credit_reserve.tcl eco/completer_a
 # The respin reads and routes the whole database in one session. The thread
 # count is pinned, because the router repeats a result exactly only at the
 # same count.
-B1_THREADS   := 12
+B1_THREADS   := 8
 B1_OPENROAD   = SIGNOFF_MODE=flow FLOW_BUILD=$(B1_BUILD) FLOW_DONT_USE="$(FLOW_DONT_USE)" \
                 openroad -no_init -no_splash -exit -threads $(B1_THREADS)
 
