@@ -533,6 +533,79 @@ Global route had found no pin over a limit at SS, TT or FF, with its 30%
 margin, so on these nets routing added more than that margin. The ECO
 repairs setup and hold only, and no stage after global route buffers a net.
 
+Setup Loss After Global Route
+=============================
+
+Global route of close-2 read +43.5 ps of setup at SS and the extraction of
+its routed database -19.6 ps. The 20 worst endpoints on extracted wires were
+timed again through the same pins on the global-route estimate, which its
+own session rebuilt from the stage's saved routes to the same +43.5 ps. All
+20 are ``clk_core`` register paths, 16 of them in u_completion, launched
+from ``lookup_tag[6]`` and ``lookup_tag[3]`` on the gated beat clock and
+captured on the register tree. The following table splits the loss on four
+of them, in ps of slack.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 12 12 12 12 14
+
+   * - Endpoint
+     - Loss
+     - Data cells
+     - Data wires
+     - Launch clock
+     - Capture clock
+     - Global route
+   * - ``u_completion.release_entry[5]``
+     - -93.1
+     - -62.6
+     - -23.1
+     - +19.4
+     - -26.5
+     - +73.5
+   * - ``u_completion.ev_unexpected``
+     - -94.5
+     - -60.0
+     - -25.5
+     - +19.4
+     - -28.8
+     - +90.3
+   * - ``u_completion.done_slot[5]``
+     - -62.4
+     - -45.3
+     - -15.0
+     - +19.4
+     - -21.8
+     - +47.8
+   * - ``u_completion.release_entry[4]``
+     - -41.9
+     - -31.2
+     - -7.8
+     - +18.2
+     - -21.1
+     - +44.2
+
+No net on these paths was routed longer than its global route (the median
+routed length of the 232 data nets is 0.85 times the estimate). Extraction
+gives them more capacitance, 0.197 fF per routed um at the median against
+0.154 fF per um in the estimate, because 57 to 75% of it is coupling, which
+the estimate's per-layer values leave out. The multi-pin nets also read 8
+to 33% more resistance to the far sink. On six of the seven failing paths,
+``net6386`` (BUFx6f ``place6387`` to 24 loads, 76.6 um routed) went from
+12.9 to 15.3 fF and 2,683 to 3,582 ohm, the slew at ``_72888_/A`` from 107
+to 151 ps, and that NAND2x1 from 126.7 to 159.6 ps. So most of the loss
+shows as cell delay. Both clock trees arrive about 20 ps earlier on
+extracted wires, and launch and capture share only the ``clk_core`` port,
+so the clock costs at most 9.4 ps on any of these paths.
+
+The global-route repair margin of 45 ps was sized from close-1's loss of
+23.3 ps, and these endpoints had 44 to 90 ps before routing. A margin that
+covers them, or a coupling allowance in the estimate's wire capacitance for
+the u_completion cone, is the next change to the stage; it was not tried,
+because it rebuilds global and detailed routing. Not measured: layer
+assignment per net at global route, branch lengths from driver to sink,
+congestion around u_completion, and the fast corner.
+
 Not Done
 ========
 
