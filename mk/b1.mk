@@ -78,7 +78,8 @@ $(B1_STAMPS)/finish-%:
 # The gates that each change took, the XOR of the A0 and B1 layers below M1,
 # the nets whose wiring changed, and the project's own checks on the B1
 # layout and netlist. Utilization and the drop estimate are floorplan
-# figures, which B1 shares with A0. Every step runs, and the target fails if
+# figures, which B1 shares with A0, and the floorplan targets read A0's
+# floorplan beside B1's final database. Every step runs, and the target fails if
 # any of them does.
 b1-checks:
 	mkdir -p $(B1_CHECKS)
@@ -90,7 +91,9 @@ b1-checks:
 	checks/eco_routes.py $(B1_START_DEF) $(B1_BUILD)/final.def $(B1_BUILD)/eco_touched.txt \
 	    > $(B1_CHECKS)/eco_routes.txt || rc=1; \
 	cat $(B1_CHECKS)/eco_routes.txt; \
-	$(MAKE) --no-print-directory -k check-four-state check-vt check-spares check-clock check-floorplan-targets \
+	checks/floorplan_targets.py $(B1_BUILD)/final.odb --floorplan $(dir $(B1_START))scan.odb \
+	    --report $(dir $(B1_START))reports/floorplan.txt || rc=1; \
+	$(MAKE) --no-print-directory -k check-four-state check-vt check-spares check-clock \
 	    check-scan-flush REV=b1 VT_DESIGN=$(B1_BUILD)/final.odb SPARES_ODB=$(B1_BUILD)/final.odb \
 	    CLOCK_ODB=$(B1_BUILD)/final.odb CLOCK_SPEF=$(B1_BUILD)/final.spef FLOORPLAN_ODB=$(B1_BUILD)/final.odb \
 	    SCAN_NETLIST=$(B1_BUILD)/final.v || rc=1; \

@@ -44,6 +44,15 @@ clone with an empty build folder.
      - deb8a79, 4c0d29c, 96edcce
      - ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone, three
        invocations (section 10)
+   * - trace-1
+     - 96edcce
+     - Timing of close-2's global-route and routed databases, path by path
+       (section 11)
+   * - close-3
+     - e77ecc8, f02c9e2
+     - ``make signoff SIGNOFF_FLAGS=--record`` in close-2's clone from the
+       ECO on, with repeaters in the ECO, and the first B1 respin
+       (section 12)
 
 Estimates Against Extraction
 ============================
@@ -537,7 +546,7 @@ Setup Loss After Global Route
 =============================
 
 Global route of close-2 read +43.5 ps of setup at SS and the extraction of
-its routed database -19.6 ps. The 20 worst endpoints on extracted wires were
+its routed database -19.6 ps. In run trace-1 the 20 worst endpoints on extracted wires were
 timed again through the same pins on the global-route estimate, which its
 own session rebuilt from the stage's saved routes to the same +43.5 ps. All
 20 are ``clk_core`` register paths, 16 of them in u_completion, launched
@@ -606,8 +615,215 @@ because it rebuilds global and detailed routing. Not measured: layer
 assignment per net at global route, branch lengths from driver to sink,
 congestion around u_completion, and the fast corner.
 
+Third Closing Run
+=================
+
+Close-2's slew misses were wires that no larger driver mends. On
+``u_passthrough.dmaw_out[441]`` a BUFx3 at the east end of the DMA band
+drove one register 120 um west through 41.3 fF, with 185 ps at its output
+and 369 ps at the register, so the wire alone gave about 320 ps. The
+scan-enable net ``net1674`` had a BUFx16f, already the largest buffer, and
+30 loads over 48 um of the match array. The ECO now gives every data net
+with a load over 288 ps (90% of the limit) at SS or FF on the extracted
+wires a repeater of the driver's master, halfway between the driver and the
+centre of its farther half of loads, which then hangs on the repeater
+(flow/slow_nets.tcl). It runs after setup and hold repair and before the
+reroute.
+
+Run close-3 is ``make signoff SIGNOFF_FLAGS=--record`` in close-2's clone.
+Every stage through detailed routing hashes the same files as in close-2,
+so make took them from close-2 and began at the ECO.
+
+#. e77ecc8: the ECO and the finish stage. The invocation was stopped by
+   hand in A0's views.
+#. f02c9e2: make signoff routes the B1 respin beside A0's views, sign-off
+   and own checks, then signs off B1 (section 12.2). ``THREADS=6`` was
+   given for the sign-off command, beside the respin's 8 threads.
+
+The following table gives the A0 stages of close-3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 66
+
+   * - Stage
+     - Wall time
+     - Result
+   * - ECO
+     - 77 min
+     - extracted before: -19.6 ps setup and -4.7 ps hold at SS, -11.3 ps
+       hold at FF, 19 pins over 320 ps and 39 over 288 ps; 102 cells resized
+       (98 Vt swaps), 8 hold cells and 14 repeaters; 176 changed cells and
+       264 row neighbours gave 1,075 nets to reroute, whose detailed route
+       went from 11,038 violations to none in ten passes; peak 32.9 GB
+   * - Finish
+     - 6 min
+     - +12.2 ps setup and +25.1 ps hold at SS, +5.3 ps hold at FF; worst
+       clock pin 46.9 ps at TT; one pin over the slew limit at SS
+   * - Views, sign-off, own checks, read-back
+     - 78 min
+     - beside the B1 respin
+
+The repeaters took the scan-enable net's worst load from 337.7 ps to
+102.9 ps. The DMA-band wires fared less well, as the following table shows
+at SS on the finish stage's extraction. Every repeater is a BUFx3, and the
+west halves of the wires are loaded with 35 to 38 fF, so the repeater's
+output slew is 129 to 175 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Register D pin
+     - close-2
+     - close-3
+     - Repeater output
+   * - ``u_passthrough.dmaw_out[441]``
+     - 368.9
+     - 291.5
+     - 164.7
+   * - ``u_passthrough.dmaw_out[455]``
+     - 362.1
+     - 257.4
+     - 166.7
+   * - ``u_passthrough.dmaw_out[370]``
+     - 346.7
+     - 204.3
+     - 143.3
+   * - ``u_passthrough.dmaw_out[373]``
+     - 343.5
+     - 159.5
+     - 128.6
+   * - ``u_passthrough.dmaw_out[371]``
+     - 324.5
+     - 303.1
+     - 171.7
+   * - ``u_passthrough.dmaw_out[390]``
+     - 296.9
+     - 333.0
+     - 166.7
+   * - ``u_passthrough.dmaw_out[487]``
+     - 314.3
+     - 295.7
+     - 175.3
+
+Five data pins remain over 288 ps and one over 320 ps. The repeater of
+``dmaw_out[390]`` drives 37.7 fF on its 60 um west half, against 12.7 fF
+on the east half, so that half of the wire is either routed round the band's
+crowded west end or heavily coupled; its route was not examined. A
+stronger repeater (BUFx6f or larger) and segments of at most about 40 um on
+these wires are the next change. They were not tried in this session.
+
+A0 Sign-off
+-----------
+
+The sign-off command printed SIGNOFF OPEN for aob-a0, not signed off: 27
+checks passed, and electrical, which signoff/pending lists, failed on one
+pin at SS in both modes. The following table compares the classes that
+changed or carry figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Class
+     - close-2
+     - close-3
+   * - electrical
+     - fail: 17 slew misses at SS, 11 at TT, 15 at FF
+     - fail: 1 slew miss at SS (333.0 ps at ``dmaw_out[390]``), none at
+       TT (worst 302.0 ps) or FF (287.3 ps); no capacitance miss
+   * - slack
+     - +12.0 ps setup at SS, hold +19.3 ps at SS and TT, +5.0 ps at FF
+     - +12.2 ps setup at SS, +185.2 ps at TT, +245.8 ps at FF (func);
+       +387.7 ps at SS (shift); hold +25.2 ps at SS, +19.3 ps at TT,
+       +5.3 ps at FF
+   * - clocks
+     - 47.2 ps worst at TT, skew 111.8 ps
+     - 46.9 ps worst at TT, skew 111.6 ps, port registers within 41.3 ps
+   * - others
+     - pass
+     - pass: lock, placement, size, structure, grid, design, crossings,
+       equiv, lvs, parasitics, corners, bench, macros, coverage, power,
+       routing, ir, gatesim (24 of 24), rtl, drc, mutants, constrained,
+       sdc, goals
+
+Its other figures were power 57.9 mW at TT on the workload (39.0 mW in the
+macros), static drop 2.80% on the worse rail, 69,093 placed cells and
+740,399 um of wire. The project's own checks on the final database passed:
+four-state, utilization (52.5%), Vt share (SLVT 6.5%), floorplan targets,
+IR estimate, spare distance, clock tree (``clk_core`` flops 325.0 to
+449.4 ps at SS, skew 124.4 ps) and the scan flush on all 16 chains. The
+read-back of the views passed, and it failed on the renamed and on the
+moved pin, as it must. The worst path of each mode and check is in
+runs/signoff_paths_a0.txt, which flow/worst_paths.py wrote from close-3's
+sign-off reports; the worst setup path at SS runs from
+``u_completion.done_valid`` to ``u_match.i3_predecessor[2]`` at +12.2 ps.
+
+B1 Respin
+---------
+
+The B1 respin ran from close-3's A0 final database in one OpenROAD session
+on 8 threads, beside A0's sign-off. Its two changes took 38 spare cells,
+which ``checks/eco_gates.py`` counted on the final netlist: 18 for the
+credit reserve and 20 for the Completer Abort, two of them the spare flops
+``spare_class_flop0`` and ``spare_error_flop0``. The 67 nets that gained
+or lost a pin lost their wires, and the detailed route went from 354
+violations to 29, 21 and none in 52 minutes (peak 28.9 GB). No pin lacked
+an access point, so the retry on DRT-1231 was not exercised. The whole
+respin took 60 minutes and its finish stage 5 minutes.
+
+The sign-off command printed SIGNOFF FAIL for aob-b1: 28 checks passed and
+electrical failed on A0's pin, ``dmaw_out[390]`` at 333.0 ps at SS. The
+frozen check passed all seven items (ports, placement, base layers, pins,
+pin order, outline and clock tree unchanged), and the goals
+``cells_added``, ``cells_removed``, ``cells_resized`` and ``cells_moved``
+were all 0. Equivalence passed against the synthesis of the patched B1
+RTL (14,558 registers, 1,160 outputs). Setup was +12.2 ps at SS and hold
++5.3 ps at FF, as on A0, and shift setup +281.2 ps at SS against A0's
++387.7 ps. The B1 pin was not listed in signoff/pending when the run was
+made, which is why the verdict is FAIL rather than OPEN. The row has been
+added since.
+
+The project's checks on B1 gave the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Result
+   * - ``checks/eco_gates.py``
+     - pass: 18 and 20 gates, every used spare in a change
+   * - ``checks/gds_xor.py``
+     - pass: 0 shapes on every one of the 18 layers below M1 against A0's
+       GDS
+   * - ``checks/eco_routes.py``
+     - fail: 36 new nets and 31 rerouted nets, all touched, but 27 other
+       nets changed. Four differ only in the TAPER mark of a segment, and
+       23 in 4 to 21 segments, 13 of them clock nets (the ``clk_core``
+       root's delay nets among them); ``net7404`` took a new M5 and M6
+       path. The cause in the respin's route was not found.
+   * - four-state, SLVT share, spare distance, clock tree, scan flush
+     - pass; the scan flush shifted every bit of all 16 chains of the B1
+       netlist, with ``spare_error_flop0`` in its A0 place on the chain
+   * - floorplan targets
+     - fail inside the run: ``make b1-checks`` looked for the floorplan
+       database in B1's folder. Run by hand on B1's final database with
+       A0's floorplan database and report, every target passed, and
+       ``make b1-checks`` now passes those paths.
+
+B1's worst paths are in runs/signoff_paths_b1.txt. Its views and their
+read-back are given in the integration notes.
+
 Not Done
 ========
+
+* close-3 is not one build from a clean checkout: it reused close-2's
+  stages through detailed routing, whose inputs hash the same.
+* The route of the repeater's west half on ``dmaw_out[390]`` was not
+  examined, and no stronger repeater was tried.
+* Release 1.0 was not made, since neither stepping is signed off.
 
 * The worst paths of close-1 were not written to runs/, since its timing
   is of a layout with open nets.

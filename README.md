@@ -11,42 +11,47 @@ respin.
 
 <img src="runs/layout_a0.png" width="240" alt="AOB A0 routed layout">
 
-**Status: not signed off.** The second closing run close-2 (`make signoff`
-in a fresh clone, flow of commit 96edcce after two mended stops, RTL frozen
-at f596531) routed A0 with no router violation, and its sign-off passed
-every class but electrical (SIGNOFF FAIL, 27 passed): 17 pins over the 320 ps slew limit at SS, 11
-at TT and 15 at FF, on one scan-enable net of the match unit and five
-DMA-band data wires (runs/closure_a0.rst, section 10). Setup is +12.0 ps
-at SS and hold +5.0 ps at FF on sign-off's extraction, LVS and routing are
-clean and gate-level simulation passes all runs. The figures below come
-from close-2 unless a row names another run.
+**Status: not signed off.** Both steppings were built in run close-3
+(`make signoff` in close-2's clone, flow commits e77ecc8 and f02c9e2, RTL
+frozen at f596531). A0 gave SIGNOFF OPEN, not signed off: 27 checks passed
+and electrical failed on one pin, 333.0 ps against the 320 ps slew limit at
+SS on a repeated DMA-band wire, none at TT or FF. B1, the metal-only respin
+of that A0 database, gave SIGNOFF FAIL on the same pin with 28 checks
+passed, the frozen check among them (no cell added, removed, resized or
+moved, base layers, pins and clock tree unchanged). Both rows stand in
+signoff/pending. The figures below come from close-3 unless a row names
+another run (runs/closure_a0.rst, section 12).
 
 ## Targets
 
-| Target | Goal | Measured | Run |
-|---|---|---|---|
-| Setup, `clk_core` at 1.0 GHz | met at SS, TT and FF, both modes | +12.0 ps at SS, +185.1 ps at TT, +245.1 ps at FF (func); +387.7 ps at SS (shift) | close-2 |
-| Hold | met at SS, TT and FF, both modes | +19.3 ps at SS and TT, +5.0 ps at FF, both modes | close-2 |
-| Clock-pin slew at TT | at most 60 ps | 47.2 ps worst, 0 of 15,303 pins over (clocks class pass) | close-2 |
-| Slew and capacitance | Liberty's and the SDC's limits | 17 pins over the 320 ps slew limit at SS, 11 at TT, 15 at FF (worst 368.9 ps); no capacitance miss (open) | close-2 |
-| DRC | clean | clean (57,208 markers in 17 rules that stock blocks break too, not judged) | close-2 |
-| LVS, routing opens | clean | clean (no open net) | close-2 |
-| Equivalence, RTL match, structure, crossings | pass | pass | close-2 |
-| Gate-level simulation | every run on both netlists | 24 of 24 runs pass | close-2 |
-| Port registers near the mean clock arrival | within 50 ps (`clk_core`) | 41.5 ps worst | close-2 |
-| Clock insertion and skew, `clk_core` flops | measured (the plan sets no figure) | 324.9 to 449.6 ps at SS (skew 124.7 ps), 238.9 to 338.5 ps at TT (99.6 ps); sign-off's skew figure 111.8 ps | close-2, `checks/clock_tree.py` |
-| Static IR drop per rail | at most 3% | 2.80% worst rail (19.6 mV) | close-2 |
-| Power | measured | 57.9 mW at TT on the workload (39.0 mW in the macros) | close-2 |
-| Cells | about 50,000 | 49,837 logic cells (53,932 synthesized) at ENTRIES 116 | synthesis |
-| ENTRIES | accepted 96 to 128, planned 116 to 128 | 116 | synthesis |
-| Die area | at most 28,100 um2 | 28,025 um2 (132.73 x 211.14 um), 60.5% utilization routed | close-2 |
-| Spare cells | about 2% of instances | 1,400 cells in 40 clusters, 2.0% of 69,079 placed cells; `checks/spare_distance.py` passes | close-2 |
-| `host_interval_cycles` | at most 9.0 | 8.62 | close-1 bench |
-| `peak_interval_cycles` | at most 2.0 | 2.00 | close-1 bench |
-| `ingress_latency_cycles` | at most 7 | 5 | close-1 bench |
-| `response_latency_cycles` | at most 7 | 5 | close-1 bench |
-| Line and branch coverage | at least 90% | 99.7% and 99.4% | close-1 |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30 (96.7%), 19 of 20 (95%) | close-2 |
+| Target | Goal | A0 | B1 | Run |
+|---|---|---|---|---|
+| Setup, `clk_core` at 1.0 GHz | met at SS, TT and FF, both modes | +12.2 ps at SS, +185.2 ps at TT, +245.8 ps at FF (func); +387.7 ps at SS (shift) | +12.2 ps at SS, +182.0 ps at TT, +245.9 ps at FF (func); +281.2 ps at SS (shift) | close-3 |
+| Hold | met at SS, TT and FF, both modes | +25.2 ps at SS, +19.3 ps at TT, +5.3 ps at FF | +25.3 ps at SS, +19.3 ps at TT, +5.3 ps at FF | close-3 |
+| Clock-pin slew at TT | at most 60 ps | 46.9 ps worst | 46.9 ps worst | close-3 |
+| Slew and capacitance | Liberty's and the SDC's limits | 1 pin over the slew limit at SS (333.0 ps), none at TT or FF; no capacitance miss (open) | the same pin (open) | close-3 |
+| DRC | clean | clean (57,229 markers in rules that stock blocks break too, not judged) | clean | close-3 |
+| LVS, routing opens | clean | clean | clean | close-3 |
+| Equivalence | against the stepping's RTL | pass | pass, against the patched B1 RTL | close-3 |
+| Gate-level simulation | every run on both netlists | 24 of 24 | 24 of 24 | close-3 |
+| Metal-only respin | no cell added, removed, resized or moved; base layers unchanged | not applicable | frozen check pass; XOR of the layers below M1 empty (`checks/gds_xor.py`) | close-3 |
+| Gates of each change | at most 30, spares only | not applicable | credit reserve 18, Completer Abort 20 (two of them spare flops) | close-3, `checks/eco_gates.py` |
+| Only touched nets rerouted | 0 other nets | not applicable | 27 other nets changed (open) | close-3, `checks/eco_routes.py` |
+| Port registers near the mean clock arrival | within 50 ps (`clk_core`) | 41.3 ps worst | 41.3 ps worst | close-3 |
+| Clock insertion and skew, `clk_core` flops | measured (the plan sets no figure) | 325.0 to 449.4 ps at SS (skew 124.4 ps), 239.0 to 339.0 ps at TT (100.0 ps) | 325.1 to 449.5 ps at SS (124.4 ps) | close-3, `checks/clock_tree.py` |
+| Static IR drop per rail | at most 3% | 2.80% (19.6 mV) | 2.80% | close-3 |
+| Power | measured | 57.9 mW at TT on the workload (39.0 mW in the macros) | 57.9 mW | close-3 |
+| Cells | about 50,000 | 49,837 logic cells (53,932 synthesized) at ENTRIES 116 | 49,381 logic cells of the B1 source (53,752 synthesized) | close-3 |
+| ENTRIES | accepted 96 to 128, planned 116 to 128 | 116 | 116 | synthesis |
+| Die area | at most 28,100 um2 | 28,025 um2 (132.73 x 211.14 um), 60.5% utilization routed | the same | close-3 |
+| Spare cells | about 2% of instances | 1,400 cells in 40 clusters, 2.0% of 69,093 placed cells | 38 of them used | close-3 |
+| `host_interval_cycles` | at most 9.0 | 8.62 | 8.62 | close-3 |
+| `peak_interval_cycles` | at most 2.0 | 2.00 | 2.00 | close-3 |
+| `ingress_latency_cycles` | at most 7 | 5 | 5 | close-3 |
+| `response_latency_cycles` | at most 7 | 5 | 5 | close-3 |
+| Line and branch coverage | at least 90% | 99.7% and 99.4% | 99.7% and 99.4% | close-3 |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | close-3 |
+| Own checks | pass | four-state, utilization, SLVT share (6.5%), floorplan targets, IR estimate, spare distance, clock tree, scan flush (16 chains) pass | four-state, SLVT share, spare distance, clock tree, scan flush pass; floorplan targets pass on a rerun (see below) | close-3 |
 
 ## Closed and open
 
@@ -56,31 +61,38 @@ synthesizes is the same line for line once the src attributes are left out.
 
 Closed: the specification (doc/), the protocol models, the RTL and its B1
 patches, the testbench with all twelve runs passing on A0 and on B1, the
-constraints of both modes, and a flow that builds A0 from a clean checkout
-by one command with fixed thread counts. The clock-slew, slew and
-capacitance misses of signoff-2 are closed at their causes in the flow
-(runs/closure_a0.rst): repair margins before routing, the clock gates on
-LVT, and wide clock leaves split at the clock stage and global route.
+constraints of both modes, and a flow that builds both steppings by one
+command with fixed thread counts. Every sign-off class but electrical
+passes on A0 and B1. The 17 slew misses of close-2 came down to one, by
+repeaters that the ECO puts on wires over 90% of the limit. B1 uses 38
+spare cells, keeps every cell and the base layers, and is proved
+equivalent to its RTL.
 
 Open (rows in signoff/pending):
 
-- Electrical: the slew misses of close-2 above. Global route found no pin
-  over a limit with its 30% margin, and no stage after it buffers a net,
-  so the fix is a split of those nets before routing or a buffering ECO on
-  the routed database (not yet written).
-- Global route read +43.5 ps of setup at SS and the ECO's extraction
-  -19.6 ps (23.3 ps of loss in close-1), and detailed routing took 140
-  minutes (65 in close-1); neither was traced.
+- Electrical, A0 and B1: `u_passthrough.dmaw_out[390]` reads 333.0 ps at
+  SS. Its repeater is a BUFx3 and the wire's west half reads 37.7 fF. A
+  stronger repeater and shorter segments on the DMA band's long wires are
+  the next change to the ECO; they were not tried.
+- B1's route changed the wires of 27 nets that no change touched
+  (`checks/eco_routes.py` fails), 13 of them clock nets.
+- B1's floorplan-target check failed inside close-3's make, because
+  `make b1-checks` looked for the floorplan database in B1's folder. The
+  target was mended after the run, and the check passed when run by hand on
+  close-3's B1 database with A0's floorplan; `make signoff` has not run it
+  since.
+- Setup lost 63 ps from global route to extraction in close-2 (and
+  close-3, which reuses its route), from coupling that the estimate leaves
+  out in one u_completion cone. The global-route margin does not yet cover
+  it, and the ECO repairs it.
+- close-3 reused close-2's stages up to detailed routing by their content
+  hashes, so it is not one build from a clean checkout.
 - Two mutants survive and are kept with their reasons
   (runs/closure_a0.rst, section Tests).
-- B1: its patches, bench (12 of 12), four-state check, respin scripts,
-  gate count, rerouted-net check, base-layer XOR and sign-off
-  configuration are committed. The respin has not been routed on a
-  finished A0, so B1 has no layout, sign-off verdict or hand-off views.
 - Release 1.0 is not made.
 
-CI: `.ci/run` from a clean clone of 33c76c0 with an empty HOME gave 6
-passed, 0 failed in 21.8 minutes (beside detailed routing).
+CI: `.ci/run` from a clean clone of ee9eb5e with an empty HOME gave 6
+passed, 0 failed in 22.7 minutes (beside B1's sign-off).
 
 ## Use
 
