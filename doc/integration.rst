@@ -20,11 +20,24 @@ Each has its own views. The behaviour at the ports and registers is given in
 the AOB Interface Specification, and the floorplan, clocking and margins in
 the AOB Design Plan.
 
-Every figure below is of A0 and names the run that made it. Run signoff-2 is
-the whole sign-off run on the timing ECO eco-1, and the hand-off figures come
-from the views that ``make handoff`` wrote from eco-1's final database. A0 is
-not signed off yet, because hold at FF, clock-pin slew at TT and pin slew at
-SS are open (AOB Design Plan, section 11.3). B1 has no database yet.
+The figures below are of run close-3 and are of A0 unless B1 is named. Run
+close-3 is ``make signoff`` at commits e77ecc8, which made the ECO and the
+finish of A0, and f02c9e2, which made the views, the sign-off runs and B1.
+The hand-off figures come from the views that it wrote from each stepping's
+final database. Neither stepping is signed off, because one pin is over the
+320 ps slew limit at SS, the D pin of ``u_passthrough.dmaw_out[390]``
+(section 9). Every other check of the two sign-off runs passed or did not
+apply. The A0 run reports the pin as an open item and the B1 run as a
+failure, because the project's pending list named the pin for A0 alone when
+the runs were made. It names it for both steppings now.
+
+B1 was built from the A0 final database of close-3 in the same build folder.
+Its detailed route wired the 67 nets that the changes touched in 52 minutes,
+while the router's violations went from 354 to 29, 21 and 0. It uses 38
+spare cells, 18 for the credit reserve and 20 for the Completer Abort change,
+including the spare flops ``spare_class_flop0`` and ``spare_error_flop0``.
+The check of B1's wiring found 27 nets changed outside the respin, and the
+floorplan-target check stopped on B1 inside the run (section 9).
 
 Views
 =====
@@ -79,8 +92,8 @@ Signal pins lie on the edge that faces their neighbour, each wholly inside
 the die with its outer end on the edge and 0.24 um deep. East and west pins
 alternate between M4 and M6, and north pins between M5 and M7. The south
 edge has no pin. The groups are listed in the following table, from the
-south-west corner along each edge, as read back from the abstract
-(section 11).
+south-west corner along each edge, as read back from the abstracts of A0
+and B1 in close-3, which list the same pins (section 11).
 
 .. list-table::
    :header-rows: 1
@@ -203,7 +216,7 @@ Clocks
 
 Both clocks enter on the north edge and are asynchronous to each other. The
 mean arrival at each clock's registers, from which every port budget counts,
-is given in the following table from run signoff-2. It is measured from the
+is given in the following table from run close-3. It is measured from the
 pin driven by a BUFx4_ASAP7_75t_R, midway between the early and late arrival
 with the 5% derates.
 
@@ -220,22 +233,22 @@ with the 5% derates.
    * - ``clk_core``
      - 1.0 ns
      - 10 ns
-     - 394.5
-     - 292.2
-     - 236.2
+     - 355.6
+     - 264.7
+     - 215.3
    * - ``clk_fabric``
      - 2.5 ns
      - 10 ns
-     - 149.8
-     - 108.5
-     - 86.2
+     - 134.6
+     - 98.1
+     - 78.4
 
 Because the budgets count from this mean, the chip must deliver ``clk_core``
 to the block's pin earlier than to the neighbours' port registers by the
 block's insertion delay. The timing views hold that insertion inside their
 check arcs, counted from the pin, and also carry its range as clock tree
 arcs. The range and the mean, from the pin without a driver or derates, are
-given in the following table from the hand-off of eco-1.
+given in the following table from the A0 views of close-3.
 
 .. list-table::
    :header-rows: 1
@@ -246,32 +259,34 @@ given in the following table from the hand-off of eco-1.
      - TT (ps)
      - FF (ps)
    * - ``clk_core``, earliest to latest register
-     - 293.4 to 422.9
-     - 223.6 to 319.3
-     - 184.5 to 266.7
+     - 260.2 to 390.7
+     - 199.4 to 302.1
+     - 164.9 to 253.0
    * - ``clk_core``, mean
-     - 356.2
-     - 270.9
-     - 222.8
+     - 317.6
+     - 243.8
+     - 202.2
    * - ``clk_fabric``, earliest to latest register
-     - 115.7 to 128.6
-     - 87.5 to 95.4
-     - 71.3 to 78.8
+     - 97.9 to 119.7
+     - 74.9 to 90.6
+     - 62.0 to 74.6
 
 The block must be timed with propagated clocks. With an ideal clock, OpenSTA
-takes the view's clock tree arc off each check, about 300 ps at SS. The
-project's clock-tree script measured the ``clk_core`` flops on the final
-extraction of eco-1 at 361.6 to 483.3 ps at SS, 266.1 to 357.1 ps at TT and
-214.4 to 291.6 ps at FF, and signoff-2 found every port register within
-43.4 ps of the mean at SS.
+takes the view's clock tree arc off each check. The project's clock-tree
+script measured the ``clk_core`` flops on the final extraction of A0 in
+close-3 at 325.0 to 449.4 ps at SS, 239.0 to 339.0 ps at TT and 192.3 to
+279.7 ps at FF, and the A0 sign-off of close-3 found every port register
+within 41.3 ps of the mean at SS.
 
 Port Timing
 ===========
 
 Every port is driven by BUFx4_ASAP7_75t_R and loaded with 5 fF. The minimum
 input and output delay is 0, and in ``shift`` every budget is 2.0 ns. The
-``func`` budgets and the least slack that signoff-2 found on each interface,
-setup at SS and hold at FF, are given in the following table.
+``func`` budgets and the least slack of A0 on each interface in close-3,
+setup at SS and hold at FF, are given in the following table. Each interface
+was timed from and to its ports on the sign-off's database, extraction and
+constraints.
 
 .. list-table::
    :header-rows: 1
@@ -289,73 +304,73 @@ setup at SS and hold at FF, are given in the following table.
      - East
      - 500 ps
      - 500 ps
-     - 108.1
-     - 318.0
-     - 19.8
-     - 51.0
+     - 107.6
+     - 315.2
+     - 25.9
+     - 51.3
    * - ``tp_rsp*``
      - East
      - 500 ps
      - 500 ps
-     - 83.4
-     - 206.9
-     - 16.6
-     - 35.1
+     - 68.7
+     - 216.4
+     - 17.8
+     - 38.1
    * - ``dmaw_in``
      - East
      - 550 ps
      -
-     - 129.3
+     - 64.8
      -
-     - 19.4
+     - 19.7
      -
    * - ``dmaw_out``
      - West
      -
      - 450 ps
      -
-     - 282.6
+     - 291.7
      -
-     - 45.9
+     - 34.1
    * - ``pcie_tx_*``
      - West
      - 400 ps
      - 400 ps
-     - 290.8
-     - 259.1
-     - 20.3
-     - 30.8
+     - 286.4
+     - 239.8
+     - 34.0
+     - 32.5
    * - ``pcie_cpl_*``
      - West
      - 400 ps
      - 400 ps
-     - 313.6
-     - 396.8
-     - 15.1
-     - 74.0
+     - 230.8
+     - 408.2
+     - 21.6
+     - 62.5
    * - ``pcie_np_hdr_credit``
      - West
      - 400 ps
      -
-     - 257.7
+     - 259.8
      -
-     - 38.3
+     - 49.8
      -
    * - ``ahb_*``
      - North
      - 1.1 ns
      - 1.1 ns
-     - 981.5
-     - 1110.3
-     - 5.3
-     - 43.3
+     - 913.5
+     - 1132.7
+     - 26.2
+     - 48.2
 
 The timing views hold nominal delays, because ``write_timing_model`` leaves
 out the 5% derates and the 10% derate on the macros. They reproduce the
 block's flat timing without derates exactly, and so read each port path
-looser than sign-off. The difference on ``pcie_np_hdr_credit[3]``, the PCIe
+looser than sign-off. The difference on ``pcie_cpl_data[38]``, the PCIe
 input with the least setup slack, is given in the following table from the
-read-back of eco-1's views against signoff-2.
+read-back of the A0 views of close-3 against its sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -367,23 +382,23 @@ read-back of eco-1's views against signoff-2.
      - Hold, view
      - Hold, sign-off
    * - SS
-     - 314.2 ps
-     - 257.7 ps
-     - 181.3 ps
-     - 133.1 ps
+     - 296.0 ps
+     - 230.8 ps
+     - 161.9 ps
+     - 125.0 ps
    * - TT
-     - 399.8 ps
-     - 358.3 ps
-     - 116.5 ps
-     - 82.0 ps
+     - 393.2 ps
+     - 350.2 ps
+     - 101.9 ps
+     - 75.7 ps
    * - FF
-     - 446.1 ps
-     - 412.9 ps
-     - 79.4 ps
-     - 51.4 ps
+     - 447.4 ps
+     - 412.7 ps
+     - 69.0 ps
+     - 44.7 ps
 
-A chip timed with the views must therefore keep about 60 ps of margin at SS
-and 30 ps at FF on the block's port paths, or time the block flat from its
+A chip timed with the views must therefore keep about 65 ps of margin at SS
+and 35 ps at FF on the block's port paths, or time the block flat from its
 netlist and SPEF.
 
 Resets
@@ -440,8 +455,8 @@ Scan and Test
 =============
 
 The block has 16 scan chains, from ``scan_in[k]`` to ``scan_out[k]``, and no
-chain mixes clocks. Their lengths, traced on the final netlist of eco-1, are
-given in the following table.
+chain mixes clocks. Their lengths, traced on the final A0 netlist of
+close-3, are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -452,10 +467,10 @@ given in the following table.
      - Scan flops per chain
    * - 0 to 14
      - ``clk_core``
-     - 962 to 990
+     - 962 to 997
    * - 15
      - ``clk_fabric``
-     - 65
+     - 66
 
 The test controls are held by mode as shown in the following table.
 
@@ -477,10 +492,11 @@ The test controls are held by mode as shown in the following table.
      - Bypasses the reset synchronizers, so the tester drives each reset
        directly
 
-Both clocks shift at 100 MHz, so the longest chain takes 9.9 us. The
+Both clocks shift at 100 MHz, so the longest chain takes 10.0 us. The
 asynchronous flops of the reset synchronizers are not on the chains, and the
 spare flops are. ``scan_out`` is undefined in ``func``. Every chain flushed
-end to end in the project's scan simulation of the final netlist of eco-1.
+end to end in the project's scan simulation of the final A0 netlist of
+close-3.
 
 Power and IR Drop
 =================
@@ -490,7 +506,7 @@ inside the block is judged against 3% of 0.70 V at TT with 1.5 mW for each
 macro, and with each rail fed at 20 points on its M9 straps, which model
 bumps 50 um apart under 16 um pads. The drops of the chip and the block add,
 so the block takes the share of the chip's 3% given in the following table
-from run signoff-2.
+from the A0 sign-off of close-3.
 
 .. list-table::
    :header-rows: 1
@@ -513,9 +529,10 @@ The chip must therefore feed the block's straps from bumps at the pitch of
 the analysis, and its package, bumps and any grid between them and the
 straps must stay within the drop left over.
 
-Power on the workload run (4,000 ns of steady traffic) at TT is given in the
-following table from run signoff-2. The macros' figure rests on the kit's
-typical-only macro models and is an estimate, and glitch power is left out.
+Power of A0 on the workload run (4,000 ns of steady traffic) at TT is given
+in the following table from run close-3. The macros' figure rests on the
+kit's typical-only macro models and is an estimate, and glitch power is left
+out.
 
 .. list-table::
    :header-rows: 1
@@ -526,13 +543,13 @@ typical-only macro models and is an estimate, and glitch power is left out.
    * - Macros
      - 39.0 mW
    * - Clock network
-     - 6.5 mW
+     - 5.8 mW
    * - Registers
      - 7.5 mW
    * - Combinational logic
-     - 5.3 mW
+     - 5.5 mW
    * - Total, of which leakage 1.3 mW
-     - 58.3 mW
+     - 57.9 mW
 
 B1 Stepping
 ===========
@@ -571,6 +588,94 @@ following table.
 The ``ID`` register is the same in both steppings, so software must know the
 stepping from elsewhere, or test ``ERROR`` bit 3 after a Completer Abort.
 
+B1's sign-off run uses the limits of A0 and holds the ports, pins, pin order,
+outline, placement, base layers and clock tree of the A0 start database
+frozen. Its timing and slew are given in the following table beside those of
+A0, both from run close-3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - A0
+     - B1
+   * - Least setup slack in ``func``, SS, TT and FF
+     - 12.2, 185.2 and 245.8 ps
+     - 12.2, 182.0 and 245.9 ps
+   * - Least setup slack in ``shift``, SS
+     - 387.7 ps
+     - 281.2 ps
+   * - Least hold slack, SS, TT and FF
+     - 25.2, 19.3 and 5.3 ps
+     - 25.3, 19.3 and 5.3 ps
+   * - Worst pin slew, SS, TT and FF
+     - 333.0, 302.0 and 287.3 ps
+     - 333.0, 302.0 and 287.3 ps
+   * - Sign-off verdict
+     - Open, on electrical alone
+     - Failed, on electrical alone
+
+B1's power, drop, mean clock arrivals and port-register skew equal those of
+A0 to the digits given in sections 4 and 8, and the insertion delays of its
+views lie within 0.1 ps of A0's. Its interface slacks, timed as in
+section 5, lie within 4.3 ps of A0's for setup at SS and within 0.2 ps for
+hold at FF. The checks of the respin itself are given in the following
+table, from B1's sign-off run and ``make b1-checks``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 50 16
+
+   * - Check
+     - Finding
+     - Result
+   * - Cells added, removed, resized and moved against A0
+     - 0 of each
+     - Pass
+   * - Ports, pins, pin order, outline, placement, base layers and clock
+       tree against A0
+     - 0 changes in each
+     - Pass
+   * - Equivalence with the synthesis of the B1 source, and with the B1 RTL
+     - All 1,160 outputs, the next state, clock and reset of every register
+       and all 578 macro inputs proved equal, with ``scan_en`` and
+       ``test_mode`` at 0
+     - Pass
+   * - XOR of the A0 and B1 GDS below M1
+     - 0 shapes on each of the 18 layers compared
+     - Pass
+   * - Spare cells of each change
+     - Credit reserve 18 gates, Completer Abort 18 gates and 2 flops, no
+       spare cell outside the changes
+     - Pass
+   * - Nets whose wiring changed
+     - The 67 nets of the changes (36 new and 31 rerouted), and 27 nets
+       outside them
+     - Fail
+   * - Four-state check of the B1 source, SLVT share (5.7%), spare-cell
+       distance and clock tree
+     - Within their limits
+     - Pass
+   * - Floorplan targets
+     - Stopped inside the run, because ``make b1-checks`` looked for the
+       scan-stage database in B1's folder. Every target passed when the
+       script was run on B1's final database with A0's floorplan database,
+       which ``make b1-checks`` now reads
+     - Fail in the run, pass by hand
+   * - Scan flush of the B1 netlist
+     - Every bit of all 16 chains
+     - Pass
+
+Of the 27 nets outside the changes, 16 are clock nets. They are the
+``clk_core`` and ``clk_fabric`` trunks from the ports through the delay
+buffers to the first levels of the trees (``clk_core``, ``clk_core_regs``,
+``clknet_0_*``, two ``clknet_1_*`` nets and seven ``delaynet_*`` nets) and
+one leaf net of a queue-row clock gate. The other 11 are signal nets. Why
+the detailed route changed them was not examined. On B1's final extraction
+the project's clock-tree script gave insertions, means and skews within
+0.1 ps of A0's.
+
 Rebuilding
 ==========
 
@@ -585,6 +690,10 @@ built. Its views need the respin scripts in ``eco/``.
 
    * - Command
      - Result
+   * - ``make signoff``
+     - ``make layout``, then A0's views, sign-off run, the project's checks and
+       read-back with the B1 respin routed beside them, then B1's sign-off
+       run, checks, views and read-back
    * - ``make layout``
      - A0 from synthesis to the final database, DEF, netlist and GDS in
        ``build/flow/a0/``
@@ -593,7 +702,7 @@ built. Its views need the respin scripts in ``eco/``.
        A0 source with the patches of ``eco/`` applied to a copy in
        ``build/b1/``
    * - ``make b1``
-     - B1 from the A0 final database, in one OpenROAD session on four
+     - B1 from the A0 final database, in one OpenROAD session on eight
        threads, to the final database, DEF, netlist and GDS in
        ``build/flow/b1/``
    * - ``make b1-synth``
@@ -613,12 +722,6 @@ built. Its views need the respin scripts in ``eco/``.
    * - ``make readback-test``
      - The read-back on two faulty abstracts, each of which must fail
 
-B1 has not been built at this revision, because no routed A0 database of
-the current scripts existed to start from. Its source passes the testbench,
-the four-state check and sign-off's design, bench, coverage and mutants
-checks, and its synthesis for the equivalence proof has been run. No B1
-database, sign-off run, XOR or view exists yet.
-
 Read-Back
 =========
 
@@ -626,44 +729,53 @@ The views of each stepping are read back at a chip level by a one-instance
 top, ``aob_chip``, which loads the abstract and one timing view per corner in
 OpenROAD and links an instance of ``aob`` with every port. The block's DEF is
 the reference for the ports, and the sign-off run of the same GDS gives the
-budget and the sign-off slack. The A0 views of eco-1 were read back against
-signoff-2 with the results in the following table.
+budget and the sign-off slack. The views of A0 and B1 were read back in
+close-3 with the results in the following table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 50 20
+   :widths: 22 44 17 17
 
    * - View
      - Compared with the block's DEF or sign-off
-     - Result
+     - A0
+     - B1
    * - Abstract
      - Size, names, directions and widths of the 2,640 signal pins, the
        supply pins, and the edge, layer and shape of every pin
      - 0 differ
+     - 0 differ
    * - Timing views, SS, TT and FF
      - Names, directions and widths of the signal pins
      - 0 differ
+     - 0 differ
    * - Netlist
      - Names, directions and widths of the ports
+     - 0 differ
      - 0 differ
    * - SPEF, SS, TT and FF
      - Port names and directions, and every value against the sign-off's
        extraction
      - 0 differ
+     - 0 differ
    * - GDS
-     - Digest against the GDS that signoff-2 judged
+     - Digest against the GDS that the sign-off judged
+     - Equal
      - Equal
    * - Chip top, each corner
-     - Setup and hold of ``pcie_np_hdr_credit[3]`` against the flat block
+     - Setup and hold of ``pcie_cpl_data[38]`` against the flat block
        without derates, with the same budget and clock arrivals
-     - Within 0.01 ps
+     - Equal to 0.1 ps
+     - Equal to 0.1 ps
    * - Chip top, each corner
-     - The same path against signoff-2 (section 5)
-     - 28.0 to 56.5 ps looser
+     - The same path against the sign-off (section 5)
+     - 24.3 to 65.2 ps looser
+     - 23.6 to 61.0 ps looser
 
 Two abstracts with one pin changed, ``pcie_tx_ready`` renamed and
-``dmaw_in[100]`` moved 0.108 um along its edge, are kept as test cases, and
-the read-back fails on each and names the pin.
+``dmaw_in[100]`` moved 0.108 um along its edge, are kept as test cases. In
+close-3 the read-back failed on each, for both steppings, and named the
+pin.
 
 The following were not read back:
 
@@ -674,4 +786,3 @@ The following were not read back:
   ``clk_fabric`` paths
 * the SDC files, which no chip-level run has read
 * the SPEF values in any timing at the chip level
-* the B1 views, because B1 has no database yet

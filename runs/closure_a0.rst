@@ -661,7 +661,7 @@ The following table gives the A0 stages of close-3.
      - +12.2 ps setup and +25.1 ps hold at SS, +5.3 ps hold at FF; worst
        clock pin 46.9 ps at TT; one pin over the slew limit at SS
    * - Views, sign-off, own checks, read-back
-     - 78 min
+     - 84 min
      - beside the B1 respin
 
 The repeaters took the scan-enable net's worst load from 337.7 ps to
@@ -813,8 +813,14 @@ The project's checks on B1 gave the following.
        A0's floorplan database and report, every target passed, and
        ``make b1-checks`` now passes those paths.
 
-B1's worst paths are in runs/signoff_paths_b1.txt. Its views and their
-read-back are given in the integration notes.
+B1's views were written after its checks, and their read-back passed all
+48 items. The timed port path read 34 to 61 ps looser on the views than
+in B1's sign-off at the three corners, inside the check's 100 ps. The
+read-back failed on the renamed and on the moved pin, as
+it must. B1's worst paths are in runs/signoff_paths_b1.txt. The second
+invocation of make took 2 h 55 min of wall time, with a peak of 29.6 GB in
+the respin's route, and ended with exit status 2, from B1's sign-off,
+``checks/eco_routes.py`` and the floorplan targets.
 
 Not Done
 ========

@@ -51,7 +51,7 @@ another run (runs/closure_a0.rst, section 12).
 | `response_latency_cycles` | at most 7 | 5 | 5 | close-3 |
 | Line and branch coverage | at least 90% | 99.7% and 99.4% | 99.7% and 99.4% | close-3 |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | close-3 |
-| Own checks | pass | four-state, utilization, SLVT share (6.5%), floorplan targets, IR estimate, spare distance, clock tree, scan flush (16 chains) pass | four-state, SLVT share, spare distance, clock tree, scan flush pass; floorplan targets pass on a rerun (see below) | close-3 |
+| Own checks | pass | four-state, utilization, SLVT share (6.5%), floorplan targets, IR estimate, spare distance, clock tree, scan flush (16 chains) pass | four-state, SLVT share (5.7% of the final cells), spare distance, clock tree, scan flush pass; floorplan targets failed in the run and pass on a rerun (see below) | close-3 |
 
 ## Closed and open
 
@@ -75,7 +75,7 @@ Open (rows in signoff/pending):
   stronger repeater and shorter segments on the DMA band's long wires are
   the next change to the ECO; they were not tried.
 - B1's route changed the wires of 27 nets that no change touched
-  (`checks/eco_routes.py` fails), 13 of them clock nets.
+  (`checks/eco_routes.py` fails), 16 of them clock nets.
 - B1's floorplan-target check failed inside close-3's make, because
   `make b1-checks` looked for the floorplan database in B1's folder. The
   target was mended after the run, and the check passed when run by hand on
