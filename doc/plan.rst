@@ -1125,13 +1125,14 @@ plan:
   in C1. These timings are checked by the testbench only.
 * The testbench has no reader for ``tests/cases``. Each case is covered by a
   directed part of a run, as listed in section 12.5.
-* Three mutants survive the bench in the sign-off run signoff-2:
-  ``u_request_store.meta_enable`` stuck at 1, ``u_order.g_choice[0].ready_any``
-  stuck at 0, and ``u_completion.scan_enable`` stuck at 0 in the issue row
-  gates' test enable. Each needs a better test.
-* Hold at FF (-0.8 ps on one endpoint), clock-pin slew at TT (31 pins over
-  60 ps) and slew at SS (93 pins) are open on the routed A0 (AOB Runs,
-  Routing the Full-Size A0).
+* Two mutants survive the bench in run close-3:
+  ``u_request_store.meta_enable`` stuck at 1 and ``u_completion.scan_enable``
+  stuck at 0 in the issue row gates' test enable. Neither is visible at the
+  ports (Closing the A0 Layout, section Tests).
+* One pin is over the 320 ps slew limit at SS on the routed A0 and B1 of
+  run close-3, 333.0 ps on a repeated DMA-band wire
+  (``u_passthrough.dmaw_out[390]``). Hold, clock-pin slew and setup are met
+  (Closing the A0 Layout, section Third Closing Run).
 
 Protocol Models
 ===============
