@@ -91,8 +91,8 @@ Open (rows in signoff/pending):
   (runs/closure_a0.rst, section Tests).
 - Release 1.0 is not made.
 
-CI: `.ci/run` from a clean clone of ee9eb5e with an empty HOME gave 6
-passed, 0 failed in 22.7 minutes (beside B1's sign-off).
+CI: `.ci/run` from a clean clone of e71ebdd, the last commit that changed
+code, with an empty HOME gave 6 passed, 0 failed in 20.1 minutes.
 
 ## Use
 
