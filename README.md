@@ -123,8 +123,8 @@ Other entry points:
 | `make b1-checks`, `make b1-tests` | Gate count of each change, base-layer XOR, rerouted nets and the own checks on B1; those checks on bad inputs |
 
 Stage thread counts are fixed in mk/flow.mk (8, and 12 for detailed routing
-and the ECO), because the tools repeat a result exactly only at the same
-count. `build/` is a link to a folder under /var/cache, made by hand and
+and the ECO) and mk/b1.mk (8 for the B1 respin), because the tools repeat a
+result exactly only at the same count. `build/` is a link to a folder under /var/cache, made by hand and
 never committed.
 
 ## Tools
