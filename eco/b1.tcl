@@ -98,6 +98,10 @@ foreach name [lsort [dict keys $access_nets]] {
 }
 close $names
 
+# ---------------------------------------------------------------- untouched nets
+
+source eco/restore_routes.tcl
+
 # ---------------------------------------------------------------- checks
 
 set markers 0
