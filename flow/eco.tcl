@@ -8,6 +8,9 @@ source flow/corners.tcl
 source flow/clock_leaves.tcl
 source flow/slow_nets.tcl
 
+# ECO_PASS=survey lists the nets that the changes touch and stops
+set survey [expr {[info exists ::env(ECO_PASS)] && $::env(ECO_PASS) eq "survey"}]
+
 load_stage detail_route
 set block [ord::get_db_block]
 
@@ -47,8 +50,12 @@ set setup_margin [expr {$repair_margin(setup_extracted) * 1e-12}]
 set hold_margin  [expr {$repair_margin(hold_extracted) * 1e-12}]
 if {$setup_slack >= $setup_margin && $hold_slack >= $hold_margin && $slow_pins == 0} {
     puts "timing and slews met with margin on extracted wires; the database passes unchanged"
+    if {$survey} {
+        close [open $build/eco_survey.txt w]
+        exit
+    }
     save_stage eco
-    return
+    exit
 }
 
 # Each instance's master and place before repair, so that the nets of new,
@@ -71,6 +78,31 @@ foreach inst [$block getInsts] {
 }
 set fill_masters [dict keys [lsort -stride 2 -index 1 -integer -decreasing $fill_masters]]
 remove_fillers
+
+# The incremental route takes its capacity from the wires in place when it
+# starts, and does not get back what a net frees when its wires are removed
+# later. In eco-4 that sent the rerouted nets round their own old tracks
+# (net13349, 12 um of pins, routed 181 um) and left 77 slew misses. So a
+# survey pass of this script first makes the same changes and lists the nets
+# that they touch, and the reroute pass removes those nets' wires here,
+# before the route starts. That halved the global-route length of the
+# touched nets in test survey-1.
+set survey_file $build/eco_survey.txt
+if {!$survey} {
+    set survey_names [open $survey_file]
+    set cleared 0
+    foreach name [split [string trim [read $survey_names]] \n] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr cleared
+        }
+    }
+    close $survey_names
+    puts "$cleared wires of surveyed nets removed ahead of the reroute"
+}
 
 # The router must follow the resizer's changes, which otherwise crash it
 # (SIGSEGV in addDirtyNet, test eco-3).
@@ -146,6 +178,16 @@ foreach inst $changed {
     }
 }
 puts "[llength $changed] cells changed, $neighbours row neighbours"
+
+if {$survey} {
+    set survey_names [open $survey_file w]
+    foreach name [lsort [dict keys $touched]] {
+        puts $survey_names $name
+    }
+    close $survey_names
+    puts "survey: [dict size $touched] nets to reroute"
+    exit
+}
 
 # The incremental route took its capacity with the touched nets' wires in
 # place, and it does not get it back when they are removed, so a net can be

@@ -19,16 +19,11 @@
 # itself. A two-pin wire so gets a repeater at its middle. The detailed placer
 # legalizes it and the ECO reroutes its nets.
 #
-# close-3 gave each repeater the driver's master (a BUFx3 on the DMA band),
-# and one pin stayed over the limit: u_passthrough.dmaw_out[390] at 333.0 ps.
-# Its repeater's west half was routed 197 um for a 61 um span, across the
-# congested middle of the die (6.4 kohm and 37.2 fF on the flow's
-# extraction); the other DMA-band repeaters' west halves took 148 to 196 um.
-# The wire is still RC-dominated, but the driver's share counts: on close-3's
-# final wires a BUFx10 in place of every BUFx3 read 275.1 ps at that pin
-# (BUFx6f 289.9, BUFx12f 271.3, BUFx16f 267.3), and BUFx10 has half of
-# BUFx12f's input capacitance (1.16 fF). So every repeater is a BUFx10 of
-# the driver's Vt.
+# The repeater has the driver's master when that is a buffer, else BUFx4f of
+# the driver's Vt. A BUFx10 on every DMA-band wire (eco-4) would have read
+# 275 ps at the worst pin on close-3's wires, but the wider cells moved more
+# neighbours in the congested middle of the die, and their reroute missed
+# setup by 192.9 ps.
 
 proc slow_data_pins {threshold_ps} {
     set slow {}
@@ -43,12 +38,15 @@ proc slow_data_pins {threshold_ps} {
 
 proc repeater_master {driver} {
     set name [[$driver getMaster] getName]
+    if {[string match BUF* $name]} {
+        return [$driver getMaster]
+    }
     if {![regexp {(_ASAP7_75t_[A-Z]+)$} $name -> suffix]} {
         set suffix _ASAP7_75t_R
     }
-    set master [[ord::get_db] findMaster BUFx10$suffix]
+    set master [[ord::get_db] findMaster BUFx4f$suffix]
     if {$master eq "NULL"} {
-        error "no repeater master BUFx10$suffix for the driver [$driver getName]"
+        error "no repeater master BUFx4f$suffix for the driver [$driver getName]"
     }
     return $master
 }

@@ -61,9 +61,12 @@ $(FLOW_STAMPS)/global_route-%: | $(FLOW_STAMPS)/cts-$(CTS_HASH)
 	rm -f $(FLOW_STAMPS)/global_route-*
 	touch $@
 
-# The ECO reads the routed database's parasitics from a session of their own
+# The ECO reads the routed database's parasitics from a session of their own.
+# Its survey pass lists the nets that the reroute pass will touch.
 $(FLOW_STAMPS)/eco-%: | $(FLOW_STAMPS)/detail_route-$(DETAIL_ROUTE_HASH)
 	set -o pipefail; EXTRACT_STAGE=detail_route $(OPENROAD) flow/extract.tcl 2>&1 | tee $(FLOW_LOGS)/extract.log
+	rm -f $(FLOW_BUILD)/eco_survey.txt
+	set -o pipefail; ECO_PASS=survey $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_LOGS)/eco_survey.log
 	set -o pipefail; $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_LOGS)/eco.log
 	rm -f $(FLOW_STAMPS)/eco-*
 	touch $@
