@@ -85,8 +85,8 @@ remove_fillers
 # (net13349, 12 um of pins, routed 181 um) and left 77 slew misses. So a
 # survey pass of this script first makes the same changes and lists the nets
 # that they touch, and the reroute pass removes those nets' wires here,
-# before the route starts. That halved the global-route length of the
-# touched nets in test survey-1.
+# before the route starts. In test survey-1 that cut the touched nets'
+# global-route length by a quarter, and the DMA-band repeater nets' by half.
 set survey_file $build/eco_survey.txt
 if {!$survey} {
     set survey_names [open $survey_file]
