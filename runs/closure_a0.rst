@@ -53,6 +53,18 @@ clone with an empty build folder.
      - ``make signoff SIGNOFF_FLAGS=--record`` in close-2's clone from the
        ECO on, with repeaters in the ECO, and the first B1 respin
        (section 12)
+   * - eco-4
+     - e305077
+     - The ECO and finish stage with BUFx10 repeaters on close-2's routed
+       database (section 13.1)
+   * - survey-1
+     - a845952
+     - The ECO to its global route on close-2's routed database, with the
+       touched nets' wires removed first (section 13.1)
+   * - close-4
+     - b4a4078, e305077, c34cc44
+     - ``make`` from a fresh clone with an empty build folder, three
+       invocations (section 13.2)
 
 Estimates Against Extraction
 ============================
@@ -822,14 +834,232 @@ invocation of make took 2 h 55 min of wall time, with a peak of 29.6 GB in
 the respin's route, and ended with exit status 2, from B1's sign-off,
 ``checks/eco_routes.py`` and the floorplan targets.
 
+Fourth Closing Run
+==================
+
+The ECO's Reroute
+-----------------
+
+Run eco-4 was the ECO and finish stage of e305077 on close-2's routed
+database, in close-2's clone. It gave every repeater a BUFx10 of the
+driver's Vt, which on close-3's final wires had read 275.1 ps at
+``dmaw_out[390]`` in place of 333.0 ps. The ECO routed clean in 73
+minutes (peak 34.2 GB), but the finish stage read -192.9 ps of setup at SS
+and 74 slew and 3 capacitance misses at SS on the flow's extraction.
+
+The global route of the ECO ended with a warning that close-3's had not
+given::
+
+    [WARNING GRT-0115] Global routing finished with congestion.
+
+Nets that the ECO rerouted had been sent far round. ``net13349``, a hold
+buffer's output with 12.3 um between its pins, was routed 180.7 um and
+read 887.8 ps at its scan input, and ``net8258``, which feeds the worst
+setup path, grew from 86.6 um to 303.2 um. The wider repeaters moved more
+row neighbours in the crowded middle of the die (188 changed cells and
+281 neighbours against 176 and 264), and so 1,128 nets were rerouted.
+
+The cause lies in the incremental global route. It takes its capacity from
+the wires in place when it starts, and the ECO removed the touched nets'
+wires only after its changes, so the router still counted them as
+obstructions. Test survey-1 showed it at the global-route stage, where
+each trial took about 7 minutes and 3.3 GB, on close-2's routed database.
+The following table gives the global-route length of the touched nets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Trial
+     - Nets routed
+     - Length
+     - Repeater nets
+   * - BUFx10, wires removed after the changes (eco-4)
+     - 150
+     - 11,721 um
+     - 60 to 263 um, congestion
+   * - BUFx10, wires removed before the route starts
+     - 152
+     - 6,285 um
+     - 38 to 157 um
+   * - driver's master, wires removed after the changes (close-3)
+     - 122
+     - 5,526 um
+     - 56 to 232 um
+   * - driver's master, wires removed before the route starts (a845952)
+     - 124
+     - 4,211 um
+     - 36 to 123 um
+
+The ECO now runs twice in its stage (a845952). A survey pass makes the
+changes and lists the nets that they touch, and the reroute pass removes
+those nets' wires before the incremental route starts. The repeaters are
+the driver's master again, as in close-3, since they disturb fewer
+neighbours. The repeater net of ``dmaw_out[390]`` then had 103.7 um of
+global route in place of 224.6 um. The survey pass also showed that the
+ECO's early exits had used ``return`` outside a procedure, which stops
+OpenROAD with an error. They were never reached in a run and now use
+``exit``.
+
+The Clean Build
+---------------
+
+Run close-4 is ``make`` from a fresh clone of b4a4078 with an empty build
+folder. It took three invocations in the same clone, each going on from
+the stamps of the one before.
+
+#. b4a4078, ``make global_route``: synthesis to global route in 51.9
+   minutes. Its ``global_route.odb`` is byte for byte the one of close-2,
+   and so are its clock, spare and global-route reports.
+#. e305077, ``make finish``: detailed routing in 129.7 minutes (peak
+   31.4 GB), with the same violation counts pass by pass as close-2. Its
+   ``detail_route.odb`` is again byte for byte close-2's. The invocation
+   was stopped once routing was stamped, as the ECO's extraction began,
+   because eco-4 had shown that ECO to fail.
+#. c34cc44, ``make finish``: the ECO's survey and reroute passes and the
+   finish stage in 76.6 minutes (peak 34.5 GB).
+
+No stage before the ECO hashes a file that these commits changed, so the
+build is the one that ``make`` gives from a clean checkout of c34cc44.
+The ECO read -19.6 ps of setup and -4.7 ps of hold at SS and -11.3 ps of
+hold at FF on extracted wires, with 39 data pins over 288 ps, as in
+close-3. It resized 102 cells (98 of them Vt swaps), inserted 14 hold
+buffers and 14 repeaters, and removed the wires of 1,048 surveyed nets
+before its route. 177 changed cells and 264 row neighbours gave 1,077
+nets to reroute, whose detailed route went from 11,590 violations to none
+in ten passes (55 minutes, peak 33.7 GB). The global route gave no
+congestion warning.
+
+The repeaters' nets now run close to their spans, as the following table
+shows for the DMA-band wires of section 12 (routed length in um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Repeater net
+     - Span
+     - close-3
+     - close-4
+   * - ``eco_repeater_net_7`` (``dmaw_out[390]``)
+     - 61.2
+     - 197.3
+     - 82.0
+   * - ``eco_repeater_net_12``
+     - 61.2
+     - 196.2
+     - 70.3
+   * - ``eco_repeater_net_9``
+     - 60.8
+     - 187.6
+     - 92.9
+   * - ``eco_repeater_net_5``
+     - 59.2
+     - 182.8
+     - 84.1
+   * - ``eco_repeater_net_10``
+     - 62.0
+     - 183.3
+     - 93.8
+
+No net of the reroute grew more than 8.1 um over its length after
+detailed routing, where close-3 had 12 nets that grew by more than 50 um.
+The finish stage read +11.6 ps of setup and +19.2 ps of hold at SS,
++7.8 ps of hold at FF, no slew or capacitance miss at SS, and 46.7 ps at
+the worst clock pin at TT, on its own extraction.
+
+A0 Sign-off
+-----------
+
+``signoff run signoff/aob.toml`` on close-4's A0 layout (run with
+``--out`` beside the build, not recorded, 51 minutes on 11 jobs) printed
+SIGNOFF FAIL for aob-a0, not signed off: 28 checks passed and electrical
+failed. Electrical passed 13 of its 14 items. The fourteenth was the
+pending row of close-3's slew miss, which had nothing left to hold::
+
+    fail pending/*: nothing fails under the pending row aob:electrical: remove the row
+
+The row was removed after the run, and no sign-off has run since. The
+following table compares the classes that changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Class
+     - close-3
+     - close-4
+   * - electrical
+     - fail: 1 slew miss at SS (333.0 ps at ``dmaw_out[390]``)
+     - no slew or capacitance miss; worst slew 285.9 ps at SS
+       (``dmaw_out[347]``), 265.6 ps at TT and 272.7 ps at FF
+       (``u_issue.g_queue[121].row[3]`` scan enable)
+   * - slack
+     - +12.2 ps setup at SS, +185.2 ps at TT, +245.8 ps at FF (func);
+       +387.7 ps at SS (shift); hold +25.2 ps at SS, +19.3 ps at TT,
+       +5.3 ps at FF
+     - +11.6 ps setup at SS, +181.6 ps at TT, +244.8 ps at FF (func);
+       +387.7 ps at SS (shift); hold +19.3 ps at SS, +19.2 ps at TT,
+       +7.8 ps at FF
+   * - others
+     - pass
+     - pass: the 27 of close-3 and record, with power 57.9 mW at TT on
+       the workload and 739,330 um of wire
+
+The project's own checks on close-4's final database passed: four-state,
+utilization (52.5%), Vt share (SLVT 6.5%), floorplan targets, IR
+estimate, spare distance, clock tree (``clk_core`` flops 324.9 to
+451.2 ps at SS, skew 126.3 ps; 238.9 to 340.8 ps at TT, 101.9 ps) and the
+scan flush on all 16 chains. The worst path of each mode and check is in
+runs/signoff_paths_a0.txt, which flow/worst_paths.py wrote from this
+run's reports. The views and their read-back were not made from close-4
+in this session.
+
+B1 Route Restore
+----------------
+
+The 27 nets that close-3's B1 respin changed without a change touching
+them fall into two groups. Ten of them changed only within 0.1 to 4 um of
+a touched net's new wire, where the router ripped up and rerouted its
+neighbours. The others are the root clock nets with the non-default rule
+(``clk_core``, ``clknet_0_clk_core``, the delay nets ``delaynet_40`` to
+``delaynet_44``, the ``clk_fabric`` root), and three data nets beside them,
+which changed 8 to 45 um from any change, mostly at the pins, where the
+TAPER mark of a stub toggled or its access point moved by 36 to 180 nm.
+
+A crop of A0 (x 61 to 71 um, y 145 to 172 um, 1,925 instances) routed
+again with no change altered one net, the only clock net with the rule in
+it. After the router's first pass it reported one violation, M2 spacing
+between ``VSS`` and ``delaynet_42_clk_core`` at the tapered stub, 27 nm
+from the rail. That is legal at the default spacing and illegal at the
+rule's double spacing, so the router checks tapered stubs at the rule's
+spacing and reroutes them in every run. A0's own ECO had moved the same
+stubs, and some of them went back in B1. No router source is on the
+machine, so how the taper is read back was not traced.
+
+The respin now puts A0's wires back on every net that no change touched,
+where no wire that stays changed lies within 0.2 um on the same or an
+adjacent layer (eco/restore_routes.tcl, 9e9380c). No rule of M1 to M7
+reaches 0.1 um. On close-3's B1 database the step took under a minute and
+0.7 GB. It restored 18 nets word for word and held 9, each within 18 to
+198 nm of a new wire or of a held net's changed wire. ``checks/eco_routes.py`` then failed
+on 9 nets in place of 27. ``check_antennas`` found no violation and the
+route had no open net. The sign-off deck ran only on 16 clips around the
+restored nets, where it showed no marker that B1 lacked. The step has not
+yet run inside ``make b1``, and the whole-die DRC of a restored B1 is
+still to come.
+
 Not Done
 ========
 
-* close-3 is not one build from a clean checkout: it reused close-2's
-  stages through detailed routing, whose inputs hash the same.
-* The route of the repeater's west half on ``dmaw_out[390]`` was not
-  examined, and no stronger repeater was tried.
-* Release 1.0 was not made, since neither stepping is signed off.
+* close-4 built A0 from a fresh clone, but by three invocations of make
+  targets up to the finish stage, not by one ``make signoff``. Its views,
+  their read-back and a recorded sign-off (``SIGNOFF_FLAGS=--record``)
+  were not run, and B1 was not respun from it.
+* The B1 route restore (section 13.4) has run only on close-3's B1
+  database, outside ``make b1``, and no whole-die DRC of a restored B1
+  was run.
+* Release 1.0 was not made.
 
 * The worst paths of close-1 were not written to runs/, since its timing
   is of a layout with open nets.
