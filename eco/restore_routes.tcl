@@ -9,7 +9,7 @@
 # the rule's double spacing and reroutes them on every run, however far from
 # any change. Each such net gets its A0 wire back, unless a wire that stays
 # changed lies within reach of where it changed. Needs $touched and
-# $access_nets from eco/b1.tcl.
+# $access_nets from eco/b1.tcl, and the procedures of eco/wires.tcl.
 
 set start_db    [odb::dbDatabase_create]
 odb::read_db $start_db $::env(ECO_START)
@@ -25,145 +25,6 @@ foreach layer [$tech getLayers] {
 # wide-wire spacing (0.072) and the clock rule's double spacing (0.064).
 # Twice that is kept clear.
 set reach [dbu 0.2]
-
-# ---------------------------------------------------------------- wires
-
-# The raw words hold the taper marks that the DEF shows, and the ids of
-# vias and instance pins, which the respin leaves in place.
-proc wire_words {wire} {
-    set words {}
-    if {$wire eq "NULL"} { return $words }
-    set count [$wire length]
-    for {set i 0} {$i < $count} {incr i} {
-        lappend words [$wire getOpcode $i] [$wire getData $i]
-    }
-    return $words
-}
-
-# Shapes as {layer number, box}, the vias as their cut and metal boxes
-proc wire_shapes {wire} {
-    set shapes [dict create]
-    if {$wire eq "NULL"} { return {} }
-    set paths [odb::dbWirePathItr]
-    set path  [odb::dbWirePath]
-    set item  [odb::dbWirePathShape]
-    $paths begin $wire
-    while {[$paths getNextPath $path]} {
-        while {[$paths getNextShape $item]} {
-            set shape [odb::dbWirePathShape_shape_get $item]
-            if {![$shape isVia]} {
-                dict set shapes [list [[$shape getTechLayer] getNumber] \
-                    [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] 1
-                continue
-            }
-            set via [$shape getTechVia]
-            if {$via eq "NULL"} { set via [$shape getVia] }
-            set outline [$via getBBox]
-            set dx [expr {[$shape xMin] - [$outline xMin]}]
-            set dy [expr {[$shape yMin] - [$outline yMin]}]
-            foreach box [$via getBoxes] {
-                dict set shapes [list [[$box getTechLayer] getNumber] \
-                    [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
-                    [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]] 1
-            }
-        }
-    }
-    return [dict keys $shapes]
-}
-
-proc shapes_minus {shapes others} {
-    set drop [dict create]
-    foreach shape $others { dict set drop $shape 1 }
-    set left {}
-    foreach shape $shapes {
-        if {![dict exists $drop $shape]} { lappend left $shape }
-    }
-    return $left
-}
-
-# The decoder hands a rectangle out only through C++ references, so the
-# offsets of each RECT are read from the raw words (opcode 14).
-proc copy_wire {source target} {
-    set block [$target getBlock]
-    set tech  [[$block getDataBase] getTech]
-    set wire  [$source getWire]
-
-    set rects {}
-    set count [$wire length]
-    for {set i 0} {$i < $count} {incr i} {
-        if {([$wire getOpcode $i] & 31) == 14} {
-            lappend rects [lmap k {0 1 2 3} { $wire getData [expr {$i + $k}] }]
-        }
-    }
-
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    set encoder [odb::dbWireEncoder]
-    $encoder begin [odb::dbWire_create $target]
-    set junctions [dict create]
-    set rect 0
-    while {1} {
-        set op [$decoder next]
-        switch -- $op {
-            0 - 1 - 2 - 3 {
-                set type [$decoder getWireType]
-                if {$op != 1} { set layer [$tech findLayer [[$decoder getLayer] getName]] }
-                if {$op != 0} { set junction [dict get $junctions [$decoder getJunctionValue]] }
-                set rule {}
-                if {[$decoder peek] == 11} {
-                    $decoder next
-                    set source_rule [$decoder getRule]
-                    set rule [[$block findNonDefaultRule [[$source_rule getNonDefaultRule] getName]] \
-                        getLayerRule [$tech findLayer [[$source_rule getLayer] getName]]]
-                }
-                switch -- $op {
-                    0 { $encoder newPath $layer $type {*}$rule }
-                    1 { $encoder newPath $junction $type {*}$rule }
-                    2 { $encoder newPathShort $junction $layer $type {*}$rule }
-                    3 { $encoder newPathVirtualWire $junction $layer $type {*}$rule }
-                }
-            }
-            4 {
-                lassign [$decoder getPoint] x y
-                dict set junctions [$decoder getJunctionId] [$encoder addPoint $x $y]
-            }
-            5 {
-                lassign [$decoder getPoint_ext] x y extension
-                dict set junctions [$decoder getJunctionId] [$encoder addPoint $x $y $extension]
-            }
-            6 {
-                set via [$block findVia [[$decoder getVia] getName]]
-                dict set junctions [$decoder getJunctionId] [$encoder addVia $via]
-            }
-            7 {
-                set via [$tech findVia [[$decoder getTechVia] getName]]
-                dict set junctions [$decoder getJunctionId] [$encoder addTechVia $via]
-            }
-            8 {
-                $encoder addRect {*}[lindex $rects $rect]
-                incr rect
-            }
-            9 {
-                set iterm [$decoder getITerm]
-                set inst  [$block findInst [[$iterm getInst] getName]]
-                $encoder addITerm [$inst findITerm [[$iterm getMTerm] getName]]
-            }
-            10 {
-                $encoder addBTerm [$block findBTerm [[$decoder getBTerm] getName]]
-            }
-            12 {
-                $encoder end
-                break
-            }
-            default {
-                error "wire of [$source getName]: decoder step $op out of place"
-            }
-        }
-    }
-    if {$rect != [llength $rects]} {
-        error "wire of [$source getName]: $rect rectangles decoded, [llength $rects] in the data"
-    }
-}
 
 # ---------------------------------------------------------------- changed nets
 

@@ -17,7 +17,7 @@ B1_A0_STAGE  := $(if $(filter command line environment,$(origin B1_START)),,fini
 B1_CHECKS    := $(BUILD)/checks/b1
 B1_SIGNOFF   := $(BUILD)/signoff/aob-b1
 B1_SCRIPTS   := eco/b1.tcl eco/rewire.tcl eco/credit_reserve.tcl eco/completer_abort.tcl \
-                eco/restore_routes.tcl flow/routing.tcl flow/common.tcl
+                eco/restore_routes.tcl eco/wires.tcl flow/routing.tcl flow/common.tcl
 
 # The respin reads and routes the whole database in one session. The thread
 # count is pinned, because the router repeats a result exactly only at the
