@@ -35,29 +35,20 @@ close $names
 # ---------------------------------------------------------------- reroute
 
 # Every net that gained or lost a pin loses its wires. No cell has moved, so
-# placement and fill stay as they are. The other nets are not held as
+# placement and fill stay as they are, and the router keeps every other
+# wire, though it reads the whole database. The other nets are not held as
 # special wires in a smaller session, because the router does not check
 # corner spacing against special wires, and such a reroute left M2.S.6 and
-# M3.S.6 markers for the DRC deck.
+# M3.S.6 markers for the DRC deck. Nor are they held by giving their wires
+# the type FIXED: the router then rerouted no other net, but left two M2
+# shorts between new wires and held ones that it did not report (run
+# close-4, 9898fed).
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 puts "[dict size $touched] nets to route after the changes"
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
-
-# Every other net keeps its A0 wires as they are: they are given the type
-# FIXED for the detailed route, so that the router routes the touched nets
-# round them and neither rips up a neighbour of a new wire nor reroutes the
-# tapered pin stubs of the clock nets with the non-default rule. They are
-# set back to ROUTED after it, word for word as in A0.
-set fixed_nets {}
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
-    if {[$net getWire] ne "NULL"} { lappend fixed_nets $net }
-}
-set_wire_type $fixed_nets FIXED
-puts "[llength $fixed_nets] untouched nets held as FIXED for the detailed route"
 
 # The router can stop on a pin without an access point (DRT-1231) on a net
 # that no change touched. The wires of each net it names are removed too,
@@ -104,8 +95,6 @@ for {set attempt 1} {1} {incr attempt} {
     }
     puts "attempt $attempt stopped on pin access; [llength $named] more nets lose their wires"
 }
-
-set_wire_type $fixed_nets ROUTED
 
 set names [open $build/eco_access_nets.txt w]
 foreach name [lsort [dict keys $access_nets]] {

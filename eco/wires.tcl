@@ -146,13 +146,3 @@ proc copy_wire {source target {wire_type {}}} {
         $copy attach $target
     }
 }
-
-# The router keeps a wire of type FIXED as it is and routes the other nets
-# round it. Each net in the list is given that type, or ROUTED back, and
-# keeps its words otherwise.
-proc set_wire_type {nets wire_type} {
-    foreach net $nets {
-        if {[$net getWire] ne "NULL"} { copy_wire $net $net $wire_type }
-    }
-}
-
