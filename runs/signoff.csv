@@ -6,19 +6,19 @@ aob-a0,bench_peak_interval_cycles,2
 aob-a0,bench_response_latency_cycles,5
 aob-a0,bench_steady_end_ns,6080
 aob-a0,bench_steady_start_ns,2080
-aob-a0,cell_area_um2,11441.6
+aob-a0,cell_area_um2,11441.7
 aob-a0,core_area_um2,27286.9
 aob-a0,die_area_um2,28025
 aob-a0,excepted_endpoints,412
 aob-a0,exceptions,12
-aob-a0,hold_slack_ns,0.005312
+aob-a0,hold_slack_ns,0.007814
 aob-a0,max_delays_ns,1
 aob-a0,period_ns,1
-aob-a0,power_mw,57.8917
-aob-a0,setup_slack_ns,0.01216
+aob-a0,power_mw,57.8722
+aob-a0,setup_slack_ns,0.011637
 aob-a0,synth_cells,53932
 aob-a0,timed_endpoints,63121
-aob-a0,wire_length_um,740399
+aob-a0,wire_length_um,739334
 aob-b1,bench_cycles,7538
 aob-b1,bench_host_interval_cycles,8.62
 aob-b1,bench_ingress_latency_cycles,5
@@ -26,16 +26,16 @@ aob-b1,bench_peak_interval_cycles,2
 aob-b1,bench_response_latency_cycles,5
 aob-b1,bench_steady_end_ns,6080
 aob-b1,bench_steady_start_ns,2080
-aob-b1,cell_area_um2,11441.6
+aob-b1,cell_area_um2,11441.7
 aob-b1,core_area_um2,27286.9
 aob-b1,die_area_um2,28025
 aob-b1,excepted_endpoints,416
 aob-b1,exceptions,12
-aob-b1,hold_slack_ns,0.005312
+aob-b1,hold_slack_ns,0.007814
 aob-b1,max_delays_ns,1
 aob-b1,period_ns,1
-aob-b1,power_mw,57.8925
-aob-b1,setup_slack_ns,0.012198
+aob-b1,power_mw,57.8729
+aob-b1,setup_slack_ns,0.01181
 aob-b1,synth_cells,53752
 aob-b1,timed_endpoints,63125
-aob-b1,wire_length_um,741053
+aob-b1,wire_length_um,739986

@@ -11,49 +11,48 @@ respin.
 
 <img src="runs/layout_a0.png" width="240" alt="AOB A0 routed layout">
 
-**Status: not signed off.** Run close-4 rebuilt A0 from a fresh clone
-with an empty build folder (flow commit c34cc44, RTL frozen at f596531),
-by three invocations of make targets up to the finish stage. Its sign-off
-printed SIGNOFF FAIL for aob-a0, not signed off: 28 checks passed, and
-electrical failed only on the pending row of close-3's slew miss, which no
-longer fails. The row was removed after the run, and no sign-off has run
-since. The slew miss of close-3 is gone,
-setup is +11.6 ps at SS and hold +7.8 ps at FF. B1 has not yet been
-respun from close-4: the B1 column still comes from close-3, whose B1
-gave SIGNOFF FAIL on the A0 slew miss that it carried. The figures below
-come from close-4 for A0 and close-3 for B1 (runs/closure_a0.rst,
-sections 12 and 13).
+**Status: A0 signed off; B1 not signed off.** In run close-4, `make
+signoff SIGNOFF_FLAGS=--record` at commit 9898fed (RTL frozen at f596531)
+printed SIGNOFF PASS for aob-a0, and all of A0's own checks and the
+read-back of its views passed. That make reused the A0 stages that three
+earlier invocations had built in the same fresh clone, so it is not one
+`make signoff` from a clean checkout. The same run printed SIGNOFF FAIL for
+aob-b1: routing and LVS found two M2 shorts left by that commit's B1
+respin, which held the untouched nets' wires as FIXED. d05decb drops that
+hold; the B1 of d05decb has not been signed off. Release 1.0 is not made.
+The figures below come from close-4 (runs/closure_a0.rst, section The
+Recorded Sign-off).
 
 ## Targets
 
 | Target | Goal | A0 | B1 | Run |
 |---|---|---|---|---|
-| Setup, `clk_core` at 1.0 GHz | met at SS, TT and FF, both modes | +11.6 ps at SS, +181.6 ps at TT, +244.8 ps at FF (func); +387.7 ps at SS (shift) | +12.2 ps at SS, +182.0 ps at TT, +245.9 ps at FF (func); +281.2 ps at SS (shift) | close-4, close-3 |
-| Hold | met at SS, TT and FF, both modes | +19.3 ps at SS, +19.2 ps at TT, +7.8 ps at FF | +25.3 ps at SS, +19.3 ps at TT, +5.3 ps at FF | close-4, close-3 |
-| Clock-pin slew at TT | at most 60 ps | 46.9 ps worst | 46.9 ps worst | close-3 |
-| Slew and capacitance | Liberty's and the SDC's limits | no miss; worst slew 285.9 ps at SS, 265.6 ps at TT, 272.7 ps at FF | 1 pin over the slew limit at SS (333.0 ps), carried from close-3's A0 | close-4, close-3 |
-| DRC | clean | clean (57,229 markers in rules that stock blocks break too, not judged) | clean | close-3 |
-| LVS, routing opens | clean | clean | clean | close-3 |
-| Equivalence | against the stepping's RTL | pass | pass, against the patched B1 RTL | close-3 |
-| Gate-level simulation | every run on both netlists | 24 of 24 | 24 of 24 | close-3 |
-| Metal-only respin | no cell added, removed, resized or moved; base layers unchanged | not applicable | frozen check pass; XOR of the layers below M1 empty (`checks/gds_xor.py`) | close-3 |
-| Gates of each change | at most 30, spares only | not applicable | credit reserve 18, Completer Abort 20 (two of them spare flops) | close-3, `checks/eco_gates.py` |
-| Only touched nets rerouted | 0 other nets | not applicable | 27 other nets changed (open) | close-3, `checks/eco_routes.py` |
-| Port registers near the mean clock arrival | within 50 ps (`clk_core`) | 41.3 ps worst | 41.3 ps worst | close-3 |
-| Clock insertion and skew, `clk_core` flops | measured (the plan sets no figure) | 324.9 to 451.2 ps at SS (skew 126.3 ps), 238.9 to 340.8 ps at TT (101.9 ps) | 325.1 to 449.5 ps at SS (124.4 ps) | close-4, close-3, `checks/clock_tree.py` |
-| Static IR drop per rail | at most 3% | 2.80% (19.6 mV) | 2.80% | close-3 |
-| Power | measured | 57.9 mW at TT on the workload (39.0 mW in the macros) | 57.9 mW | close-3 |
-| Cells | about 50,000 | 49,837 logic cells (53,932 synthesized) at ENTRIES 116 | 49,381 logic cells of the B1 source (53,752 synthesized) | close-3 |
+| Setup, `clk_core` at 1.0 GHz | met at SS, TT and FF, both modes | +11.6 ps at SS, +181.6 ps at TT, +244.8 ps at FF (func); +387.7 ps at SS (shift) | +11.8 ps at SS, +182.7 ps at TT, +245.9 ps at FF (func); +272.3 ps at SS (shift) | close-4 |
+| Hold | met at SS, TT and FF, both modes | +19.3 ps at SS, +19.2 ps at TT, +7.8 ps at FF | +19.3 ps at SS, +19.2 ps at TT, +7.8 ps at FF | close-4 |
+| Clock-pin slew at TT | at most 60 ps | 46.7 ps worst | 46.7 ps worst | close-4 |
+| Slew and capacitance | Liberty's and the SDC's limits | no miss; worst slew 285.9 ps at SS, 265.6 ps at TT, 272.7 ps at FF | no miss; the same worst pins | close-4 |
+| DRC | clean | clean (markers in 17 rules that stock blocks break too, not judged) | deck clean on the 62 of 308 windows it ran; routing check: two M2 shorts (open) | close-4 |
+| LVS, routing opens | clean | clean | no open; two M2 shorts (open) | close-4 |
+| Equivalence | against the stepping's RTL | pass | pass, against the patched B1 RTL | close-4 |
+| Gate-level simulation | every run on both netlists | 24 of 24 | 24 of 24 | close-4 |
+| Metal-only respin | no cell added, removed, resized or moved; base layers unchanged | not applicable | frozen check pass; XOR of the layers below M1 empty (`checks/gds_xor.py`) | close-4 |
+| Gates of each change | at most 30, spares only | not applicable | credit reserve 18, Completer Abort 20 (two of them spare flops) | close-4, `checks/eco_gates.py` |
+| Only touched nets rerouted | 0 other nets | not applicable | 0 with the FIXED hold (9898fed, two shorts); 9 with the route restore alone (d05decb, not signed off) (open) | close-4, `checks/eco_routes.py` |
+| Port registers near the mean clock arrival | within 50 ps (`clk_core`) | 41.4 ps worst | 41.4 ps worst | close-4 |
+| Clock insertion and skew, `clk_core` flops | measured (the plan sets no figure) | 324.9 to 451.2 ps at SS (skew 126.3 ps), 238.9 to 340.8 ps at TT (101.9 ps) | 325.0 to 451.2 ps at SS (126.2 ps), 238.9 to 340.8 ps at TT (101.9 ps) | close-4, `checks/clock_tree.py` |
+| Static IR drop per rail | at most 3% | 2.80% (19.6 mV, VSS) | 2.80% | close-4 |
+| Power | measured | 57.9 mW at TT on the workload | 57.9 mW | close-4 |
+| Cells | about 50,000 | 49,837 logic cells (53,932 synthesized) at ENTRIES 116 | 49,381 logic cells of the B1 source (53,752 synthesized) | close-4, close-3 (B1 logic cells) |
 | ENTRIES | accepted 96 to 128, planned 116 to 128 | 116 | 116 | synthesis |
-| Die area | at most 28,100 um2 | 28,025 um2 (132.73 x 211.14 um), 60.5% utilization routed | the same | close-3 |
-| Spare cells | about 2% of instances | 1,400 cells in 40 clusters, 2.0% of 69,093 placed cells | 38 of them used | close-3 |
-| `host_interval_cycles` | at most 9.0 | 8.62 | 8.62 | close-3 |
-| `peak_interval_cycles` | at most 2.0 | 2.00 | 2.00 | close-3 |
-| `ingress_latency_cycles` | at most 7 | 5 | 5 | close-3 |
-| `response_latency_cycles` | at most 7 | 5 | 5 | close-3 |
-| Line and branch coverage | at least 90% | 99.7% and 99.4% | 99.7% and 99.4% | close-3 |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | close-3 |
-| Own checks | pass | four-state, utilization (52.5%), SLVT share (6.5%), floorplan targets, IR estimate, spare distance, clock tree, scan flush (16 chains) pass | four-state, SLVT share (5.7% of the final cells), spare distance, clock tree, scan flush pass; floorplan targets failed in the run and pass on a rerun (see below) | close-4, close-3 |
+| Die area | at most 28,100 um2 | 28,025 um2 (132.73 x 211.14 um), 60.5% utilization routed | the same | close-4 (area), close-3 (utilization) |
+| Spare cells | about 2% of instances | 1,400 cells in 40 clusters, 2.0% of 69,093 placed cells | 38 of them used | close-3, close-4 (used) |
+| `host_interval_cycles` | at most 9.0 | 8.62 | 8.62 | close-4 |
+| `peak_interval_cycles` | at most 2.0 | 2.00 | 2.00 | close-4 |
+| `ingress_latency_cycles` | at most 7 | 5 | 5 | close-4 |
+| `response_latency_cycles` | at most 7 | 5 | 5 | close-4 |
+| Line and branch coverage | at least 90% | 99.7% and 99.4% | 99.7% and 99.4% | close-4 |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | close-4 |
+| Own checks | pass | four-state, utilization (52.5%), SLVT share (6.5%), floorplan targets, IR estimate, spare distance, clock tree, scan flush (16 chains) pass | gate count, base-layer XOR, eco_routes (FIXED hold), floorplan targets, four-state, SLVT share (5.7%), spare distance, clock tree, scan flush (16 chains) pass | close-4 |
 
 ## Closed and open
 
@@ -64,38 +63,37 @@ synthesizes is the same line for line once the src attributes are left out.
 Closed: the specification (doc/), the protocol models, the RTL and its B1
 patches, the testbench with all twelve runs passing on A0 and on B1, the
 constraints of both modes, and a flow that builds both steppings by one
-command with fixed thread counts. A0's layout from a fresh clone (close-4)
-passes every sign-off check's items, with no slew or capacitance miss. Its ECO now
-clears the touched nets' wires before its reroute, which took the last
-slew miss away. B1 uses 38 spare cells, keeps every cell and the base
-layers, and is proved equivalent to its RTL.
+command with fixed thread counts. A0 (close-4) gives SIGNOFF PASS, with
+all own checks and the read-back of its views passing. B1 uses 38 spare
+cells, keeps every cell and the base layers, and is proved equivalent to
+its RTL.
 
 Open:
 
-- close-4 is not one `make signoff`: it ran `make global_route` and then
-  `make finish` twice in a fresh clone, and its sign-off ran beside the
-  build without `--record`. Its views and their read-back were not made.
-- B1 was not respun from close-4. Its figures are close-3's, with the A0
-  slew miss that it carried (row `aob-b1:electrical` was removed with
-  A0's, since a respin of close-4 keeps A0's wires outside its changes).
-- B1's route changes wires of nets that no change touched (row
-  `eco_routes`). The router reroutes the tapered pin stubs of the clock
-  nets with the non-default rule in every run, and the neighbours of new
-  wires. The respin now puts A0's wires back where no changed wire is
-  within 0.2 um, which on close-3's B1 left 9 of 27 such nets changed.
-  The step has not yet run inside `make b1`.
-- B1's floorplan-target check has not run inside `make b1-checks` since
-  its path was mended.
+- A0's SIGNOFF PASS is not from one `make signoff` on a clean checkout:
+  the `make signoff` of close-4 reused stages that three earlier
+  invocations in the same fresh clone had built (at b4a4078, e305077 and
+  c34cc44; their inputs hash the same at 9898fed).
+- B1 is not signed off (rows `aob-b1:routing`, `aob-b1:lvs`). The B1 of
+  9898fed has two M2 shorts between new wires and untouched wires held as
+  FIXED during its route. d05decb drops the hold and goes back to the
+  route restore. Its respin routed with no router violation inside
+  `make b1` at 016dabf, but it has not been signed off.
+- Untouched nets rerouted by B1 (row `eco_routes`): three attempts
+  missed. The plain reroute changed 27 nets. The route restore changed 9,
+  the neighbours of new wires. The FIXED hold changed none, but left the
+  two shorts.
 - Setup lost 63 ps from global route to extraction in close-2 and again
   in close-4, from coupling that the estimate leaves out in one
   u_completion cone. The ECO repairs it.
 - Two mutants survive and are kept with their reasons
   (runs/closure_a0.rst, section Tests).
-- Release 1.0 is not made.
+- `signoff run --release` was not run, and release 1.0 is not made.
+- doc/integration.rst still gives close-3's views and figures.
 
-CI: `.ci/run` from a clean clone of c34cc44, the last commit that changed
-code, with an empty HOME gave 6 passed, 0 failed in 23.7 minutes, beside
-close-4's detailed route.
+CI: `.ci/run` from a clean clone of 9898fed, with an empty HOME, gave 6
+passed, 0 failed in 22.7 minutes. d05decb changes only the B1 respin
+script, which CI does not run, and CI was not rerun on it.
 
 ## Use
 
