@@ -16,7 +16,7 @@ READBACK_SIGNOFF ?= $(BUILD)/signoff/aob-$(REV)
 READBACK_LEF     ?= $(HANDOFF_DIR)/aob.lef
 READBACK_CASES   = tests/cases/readback_pin_renamed.sed tests/cases/readback_pin_moved.sed
 
-.PHONY: handoff readback readback-test
+.PHONY: handoff readback readback-test port-slack
 
 # ---------------------------------------------------------------- views
 
@@ -81,3 +81,21 @@ readback-test:
 	  fi; \
 	done; \
 	exit $$failed
+
+# ---------------------------------------------------------------- interface slack
+
+# Least setup and hold slack of each port interface at each corner, on the
+# final database with the sign-off run's parasitics, for the integration
+# notes. One session a corner.
+PORT_SLACK_DIR = $(BUILD)/checks/$(REV)/port_slack
+
+port-slack: private STAGE_THREADS = $(HANDOFF_THREADS)
+port-slack:
+	mkdir -p $(PORT_SLACK_DIR)
+	for corner in $(HANDOFF_CORNERS); do \
+	  PORT_SLACK_CORNER=$$corner PORT_SLACK_SPEF=$(READBACK_SIGNOFF)/parasitics/$$corner.spef \
+	  PORT_SLACK_OUT=$(PORT_SLACK_DIR)/$$corner.txt \
+	    $(OPENROAD) flow/port_slack.tcl > $(PORT_SLACK_DIR)/$$corner.log 2>&1 || \
+	    { tail -n 5 $(PORT_SLACK_DIR)/$$corner.log; exit 1; }; \
+	done
+	cat $(PORT_SLACK_DIR)/SS.txt $(PORT_SLACK_DIR)/TT.txt $(PORT_SLACK_DIR)/FF.txt

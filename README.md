@@ -95,6 +95,22 @@ CI: `.ci/run` from a clean clone of 9898fed, with an empty HOME, gave 6
 passed, 0 failed in 22.7 minutes. d05decb changes only the B1 respin
 script, which CI does not run, and CI was not rerun on it.
 
+## Hand-off Views
+
+`make handoff` and `make handoff REV=b1` write each stepping's views into
+`build/handoff/a0/` and `build/handoff/b1/` from its final database. The
+views and their read-back at a chip level are described in doc/integration.rst.
+
+| View | Contents |
+|---|---|
+| `aob.gds` | Final GDS with the kit's cells merged in |
+| `aob.lef` | Abstract: signal pins on their edges, `VDD` and `VSS` on the M9 straps |
+| `aob_SS.lib`, `aob_TT.lib`, `aob_FF.lib` | Timing views of mode `func`, each written in a session of its own corner, from the constraints without `set_driving_cell` |
+| `aob.v` | Final netlist with the scan chains and spare cells |
+| `aob_SS.spef`, `aob_TT.spef`, `aob_FF.spef` | Parasitics of each corner |
+| `aob_func.sdc`, `aob_shift.sdc` | Constraints of each mode |
+| `eco/` | The B1 respin scripts and RTL patches |
+
 ## Use
 
 The test command, which CI runs through `.ci/run`, is
