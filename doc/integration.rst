@@ -20,24 +20,22 @@ Each has its own views. The behaviour at the ports and registers is given in
 the AOB Interface Specification, and the floorplan, clocking and margins in
 the AOB Design Plan.
 
-The figures below are of run close-3 and are of A0 unless B1 is named. Run
-close-3 is ``make signoff`` at commits e77ecc8, which made the ECO and the
-finish of A0, and f02c9e2, which made the views, the sign-off runs and B1.
-The hand-off figures come from the views that it wrote from each stepping's
-final database. Neither stepping is signed off, because one pin is over the
-320 ps slew limit at SS, the D pin of ``u_passthrough.dmaw_out[390]``
-(section 9). Every other check of the two sign-off runs passed or did not
-apply. The A0 run reports the pin as an open item and the B1 run as a
-failure, because the project's pending list named the pin for A0 alone when
-the runs were made. It names it for both steppings now.
+The figures below are of run close-5 and are of A0 unless B1 is named. Run
+close-5 is one ``make signoff`` from a fresh clone of commit f24b905 with an
+empty build folder. It built A0 from synthesis to GDS, wrote and read back
+A0's views and signed A0 off, then built B1 from A0's final database and did
+the same for B1. The hand-off figures come from the views that it wrote from
+each stepping's final database. The sign-off command printed SIGNOFF PASS
+for both steppings. One check of the project's own, on the wiring of B1,
+failed (section 9), and the block's release is therefore not signed off.
 
-B1 was built from the A0 final database of close-3 in the same build folder.
-Its detailed route wired the 67 nets that the changes touched in 52 minutes,
-while the router's violations went from 354 to 29, 21 and 0. It uses 38
-spare cells, 18 for the credit reserve and 20 for the Completer Abort change,
-including the spare flops ``spare_class_flop0`` and ``spare_error_flop0``.
-The check of B1's wiring found 27 nets changed outside the respin, and the
-floorplan-target check stopped on B1 inside the run (section 9).
+B1 was built from the A0 final database of close-5 in the same build
+folder. Its detailed route wired the 67 nets that the changes touched in 22
+minutes, while the router's violations went from 357 to 31, 18 and 0. It
+uses 38 spare cells, 18 for the credit reserve and 20 for the Completer
+Abort change, including the spare flops ``spare_class_flop0`` and
+``spare_error_flop0``. The check of B1's wiring found 9 nets changed outside
+the respin, all within 0.2 um of a new wire (section 9).
 
 Views
 =====
@@ -93,7 +91,7 @@ the die with its outer end on the edge and 0.24 um deep. East and west pins
 alternate between M4 and M6, and north pins between M5 and M7. The south
 edge has no pin. The groups are listed in the following table, from the
 south-west corner along each edge, as read back from the abstracts of A0
-and B1 in close-3, which list the same pins (section 11).
+and B1 in close-5, which list the same pins (section 11).
 
 .. list-table::
    :header-rows: 1
@@ -216,9 +214,9 @@ Clocks
 
 Both clocks enter on the north edge and are asynchronous to each other. The
 mean arrival at each clock's registers, from which every port budget counts,
-is given in the following table from run close-3. It is measured from the
-pin driven by a BUFx4_ASAP7_75t_R, midway between the early and late arrival
-with the 5% derates.
+is given in the following table from the A0 sign-off of run close-5. It is
+measured from the pin driven by a BUFx4_ASAP7_75t_R, midway between the early
+and late arrival with the 5% derates.
 
 .. list-table::
    :header-rows: 1
@@ -233,9 +231,9 @@ with the 5% derates.
    * - ``clk_core``
      - 1.0 ns
      - 10 ns
-     - 355.6
-     - 264.7
-     - 215.3
+     - 355.9
+     - 265.0
+     - 215.6
    * - ``clk_fabric``
      - 2.5 ns
      - 10 ns
@@ -248,7 +246,9 @@ to the block's pin earlier than to the neighbours' port registers by the
 block's insertion delay. The timing views hold that insertion inside their
 check arcs, counted from the pin, and also carry its range as clock tree
 arcs. The range and the mean, from the pin without a driver or derates, are
-given in the following table from the A0 views of close-3.
+given in the following table from the A0 views of close-5: the range is the
+views' clock tree arcs, and the mean is written by the session that wrote
+each view.
 
 .. list-table::
    :header-rows: 1
@@ -259,13 +259,13 @@ given in the following table from the A0 views of close-3.
      - TT (ps)
      - FF (ps)
    * - ``clk_core``, earliest to latest register
-     - 260.2 to 390.7
-     - 199.4 to 302.1
-     - 164.9 to 253.0
+     - 260.1 to 392.4
+     - 199.3 to 303.8
+     - 164.9 to 254.5
    * - ``clk_core``, mean
-     - 317.6
-     - 243.8
-     - 202.2
+     - 317.9
+     - 244.1
+     - 202.4
    * - ``clk_fabric``, earliest to latest register
      - 97.9 to 119.7
      - 74.9 to 90.6
@@ -274,19 +274,20 @@ given in the following table from the A0 views of close-3.
 The block must be timed with propagated clocks. With an ideal clock, OpenSTA
 takes the view's clock tree arc off each check. The project's clock-tree
 script measured the ``clk_core`` flops on the final extraction of A0 in
-close-3 at 325.0 to 449.4 ps at SS, 239.0 to 339.0 ps at TT and 192.3 to
-279.7 ps at FF, and the A0 sign-off of close-3 found every port register
-within 41.3 ps of the mean at SS.
+close-5 at 324.9 to 451.2 ps at SS, 238.9 to 340.8 ps at TT and 192.2 to
+281.4 ps at FF, and the A0 sign-off of close-5 found every port register
+within 41.4 ps of the mean at SS.
 
 Port Timing
 ===========
 
 Every port is driven by BUFx4_ASAP7_75t_R and loaded with 5 fF. The minimum
 input and output delay is 0, and in ``shift`` every budget is 2.0 ns. The
-``func`` budgets and the least slack of A0 on each interface in close-3,
+``func`` budgets and the least slack of A0 on each interface in close-5,
 setup at SS and hold at FF, are given in the following table. Each interface
-was timed from and to its ports on the sign-off's database, extraction and
-constraints.
+was timed from and to its ports by ``make port-slack``, in one session a
+corner, on the final database with the sign-off's parasitics, constraints
+and derates.
 
 .. list-table::
    :header-rows: 1
@@ -304,57 +305,57 @@ constraints.
      - East
      - 500 ps
      - 500 ps
-     - 107.6
-     - 315.2
-     - 25.9
-     - 51.3
+     - 106.3
+     - 316.6
+     - 25.4
+     - 51.8
    * - ``tp_rsp*``
      - East
      - 500 ps
      - 500 ps
-     - 68.7
-     - 216.4
-     - 17.8
-     - 38.1
+     - 67.3
+     - 217.4
+     - 17.3
+     - 38.7
    * - ``dmaw_in``
      - East
      - 550 ps
      -
-     - 64.8
+     - 63.4
      -
-     - 19.7
+     - 19.2
      -
    * - ``dmaw_out``
      - West
      -
      - 450 ps
      -
-     - 291.7
+     - 291.0
      -
-     - 34.1
+     - 34.5
    * - ``pcie_tx_*``
      - West
      - 400 ps
      - 400 ps
-     - 286.4
-     - 239.8
-     - 34.0
-     - 32.5
+     - 286.5
+     - 240.1
+     - 32.7
+     - 33.5
    * - ``pcie_cpl_*``
      - West
      - 400 ps
      - 400 ps
-     - 230.8
-     - 408.2
-     - 21.6
-     - 62.5
+     - 230.9
+     - 409.5
+     - 21.8
+     - 63.0
    * - ``pcie_np_hdr_credit``
      - West
      - 400 ps
      -
-     - 259.8
+     - 258.5
      -
-     - 49.8
+     - 49.2
      -
    * - ``ahb_*``
      - North
@@ -370,7 +371,7 @@ out the 5% derates and the 10% derate on the macros. They reproduce the
 block's flat timing without derates exactly, and so read each port path
 looser than sign-off. The difference on ``pcie_cpl_data[38]``, the PCIe
 input with the least setup slack, is given in the following table from the
-read-back of the A0 views of close-3 against its sign-off.
+read-back of the A0 views of close-5 against its sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -382,22 +383,22 @@ read-back of the A0 views of close-3 against its sign-off.
      - Hold, view
      - Hold, sign-off
    * - SS
-     - 296.0 ps
-     - 230.8 ps
-     - 161.9 ps
-     - 125.0 ps
+     - 298.4 ps
+     - 230.9 ps
+     - 161.7 ps
+     - 122.4 ps
    * - TT
-     - 393.2 ps
-     - 350.2 ps
-     - 101.9 ps
-     - 75.7 ps
+     - 393.9 ps
+     - 347.8 ps
+     - 100.6 ps
+     - 71.3 ps
    * - FF
-     - 447.4 ps
+     - 447.8 ps
      - 412.7 ps
-     - 69.0 ps
-     - 44.7 ps
+     - 67.8 ps
+     - 43.1 ps
 
-A chip timed with the views must therefore keep about 65 ps of margin at SS
+A chip timed with the views must therefore keep about 70 ps of margin at SS
 and 35 ps at FF on the block's port paths, or time the block flat from its
 netlist and SPEF.
 
@@ -456,7 +457,7 @@ Scan and Test
 
 The block has 16 scan chains, from ``scan_in[k]`` to ``scan_out[k]``, and no
 chain mixes clocks. Their lengths, traced on the final A0 netlist of
-close-3, are given in the following table.
+close-5, are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -496,7 +497,7 @@ Both clocks shift at 100 MHz, so the longest chain takes 10.0 us. The
 asynchronous flops of the reset synchronizers are not on the chains, and the
 spare flops are. ``scan_out`` is undefined in ``func``. Every chain flushed
 end to end in the project's scan simulation of the final A0 netlist of
-close-3.
+close-5.
 
 Power and IR Drop
 =================
@@ -506,7 +507,7 @@ inside the block is judged against 3% of 0.70 V at TT with 1.5 mW for each
 macro, and with each rail fed at 20 points on its M9 straps, which model
 bumps 50 um apart under 16 um pads. The drops of the chip and the block add,
 so the block takes the share of the chip's 3% given in the following table
-from the A0 sign-off of close-3.
+from the A0 sign-off of close-5.
 
 .. list-table::
    :header-rows: 1
@@ -530,7 +531,7 @@ the analysis, and its package, bumps and any grid between them and the
 straps must stay within the drop left over.
 
 Power of A0 on the workload run (4,000 ns of steady traffic) at TT is given
-in the following table from run close-3. The macros' figure rests on the
+in the following table from the A0 sign-off of close-5. The macros' figure rests on the
 kit's typical-only macro models and is an estimate, and glitch power is left
 out.
 
@@ -591,7 +592,7 @@ stepping from elsewhere, or test ``ERROR`` bit 3 after a Completer Abort.
 B1's sign-off run uses the limits of A0 and holds the ports, pins, pin order,
 outline, placement, base layers and clock tree of the A0 start database
 frozen. Its timing and slew are given in the following table beside those of
-A0, both from run close-3.
+A0, both from run close-5.
 
 .. list-table::
    :header-rows: 1
@@ -601,26 +602,28 @@ A0, both from run close-3.
      - A0
      - B1
    * - Least setup slack in ``func``, SS, TT and FF
-     - 12.2, 185.2 and 245.8 ps
-     - 12.2, 182.0 and 245.9 ps
+     - 11.6, 181.6 and 244.8 ps
+     - 11.8, 182.1 and 245.9 ps
    * - Least setup slack in ``shift``, SS
      - 387.7 ps
-     - 281.2 ps
+     - 274.3 ps
    * - Least hold slack, SS, TT and FF
-     - 25.2, 19.3 and 5.3 ps
-     - 25.3, 19.3 and 5.3 ps
+     - 19.3, 19.2 and 7.8 ps
+     - 19.3, 19.2 and 7.8 ps
    * - Worst pin slew, SS, TT and FF
-     - 333.0, 302.0 and 287.3 ps
-     - 333.0, 302.0 and 287.3 ps
+     - 285.9, 265.6 and 272.7 ps
+     - 285.9, 265.6 and 272.7 ps
    * - Sign-off verdict
-     - Open, on electrical alone
-     - Failed, on electrical alone
+     - SIGNOFF PASS
+     - SIGNOFF PASS
 
 B1's power, drop, mean clock arrivals and port-register skew equal those of
 A0 to the digits given in sections 4 and 8, and the insertion delays of its
 views lie within 0.1 ps of A0's. Its interface slacks, timed as in
-section 5, lie within 4.3 ps of A0's for setup at SS and within 0.2 ps for
-hold at FF. The checks of the respin itself are given in the following
+section 5 by ``make port-slack REV=b1``, lie within 6.0 ps of A0's for
+setup at SS (``pcie_np_hdr_credit``, 264.5 ps, whose compare the credit
+reserve changed) and within 1.2 ps for hold at FF (``pcie_cpl_*`` out,
+61.8 ps). The checks of the respin itself are given in the following
 table, from B1's sign-off run and ``make b1-checks``.
 
 .. list-table::
@@ -650,7 +653,7 @@ table, from B1's sign-off run and ``make b1-checks``.
        spare cell outside the changes
      - Pass
    * - Nets whose wiring changed
-     - The 67 nets of the changes (36 new and 31 rerouted), and 27 nets
+     - The 67 nets of the changes (36 new and 31 rerouted), and 9 nets
        outside them
      - Fail
    * - Four-state check of the B1 source, SLVT share (5.7%), spare-cell
@@ -658,23 +661,23 @@ table, from B1's sign-off run and ``make b1-checks``.
      - Within their limits
      - Pass
    * - Floorplan targets
-     - Stopped inside the run, because ``make b1-checks`` looked for the
-       scan-stage database in B1's folder. Every target passed when the
-       script was run on B1's final database with A0's floorplan database,
-       which ``make b1-checks`` now reads
-     - Fail in the run, pass by hand
+     - Every target, on B1's final database with A0's floorplan database
+     - Pass
    * - Scan flush of the B1 netlist
      - Every bit of all 16 chains
      - Pass
 
-Of the 27 nets outside the changes, 16 are clock nets. They are the
-``clk_core`` and ``clk_fabric`` trunks from the ports through the delay
-buffers to the first levels of the trees (``clk_core``, ``clk_core_regs``,
-``clknet_0_*``, two ``clknet_1_*`` nets and seven ``delaynet_*`` nets) and
-one leaf net of a queue-row clock gate. The other 11 are signal nets. Why
-the detailed route changed them was not examined. On B1's final extraction
-the project's clock-tree script gave insertions, means and skews within
-0.1 ps of A0's.
+The respin's detailed route also rerouted 27 nets that no change touched.
+It then put 18 of them back on their A0 wires word for word and kept the
+new wires of the other 9, because a wire that stays changed lies within
+0.2 um of them on the same or an adjacent layer. The 9 are the
+``clk_core_regs`` trunk, the leaf net
+``clknet_1_0__leaf_u_issue.g_queue[66].row_clock`` and seven signal nets
+(``_01943_``, ``_01945_``, ``_07224_``, ``_24095_``, ``_39680_``,
+``net14931`` and ``net8308``). The chip sees no difference at its ports:
+on B1's final extraction the project's clock-tree script gave insertions,
+means and skews within 0.3 ps of A0's, and B1 met every sign-off limit.
+This is the check that keeps the release from being signed off.
 
 Rebuilding
 ==========
@@ -682,7 +685,9 @@ Rebuilding
 Each stepping is rebuilt from the committed sources by the commands in the
 following table. B1 is made from the routed A0 database of the same build
 folder, or from the one that ``B1_START`` names, in which case A0 is not
-built. Its views need the respin scripts in ``eco/``.
+built. Its views need the respin scripts in ``eco/``. In close-5, ``make
+signoff`` took 3 h 13 min of wall time on 15 cores, with a peak of 33.7 GB
+in one process, and needs a machine with at least 48 GB of memory and swap.
 
 .. list-table::
    :header-rows: 1
@@ -721,6 +726,9 @@ built. Its views need the respin scripts in ``eco/``.
        sign-off run in ``build/signoff/aob-REV/``
    * - ``make readback-test``
      - The read-back on two faulty abstracts, each of which must fail
+   * - ``make port-slack``, ``make port-slack REV=b1``
+     - The least slack of each port interface and the clock arrivals at
+       each corner (section 5), after the stepping's sign-off run
 
 Read-Back
 =========
@@ -730,7 +738,7 @@ top, ``aob_chip``, which loads the abstract and one timing view per corner in
 OpenROAD and links an instance of ``aob`` with every port. The block's DEF is
 the reference for the ports, and the sign-off run of the same GDS gives the
 budget and the sign-off slack. The views of A0 and B1 were read back in
-close-3 with the results in the following table.
+close-5 with the results in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -769,12 +777,12 @@ close-3 with the results in the following table.
      - Equal to 0.1 ps
    * - Chip top, each corner
      - The same path against the sign-off (section 5)
-     - 24.3 to 65.2 ps looser
-     - 23.6 to 61.0 ps looser
+     - 24.7 to 67.5 ps looser
+     - 23.3 to 61.7 ps looser
 
 Two abstracts with one pin changed, ``pcie_tx_ready`` renamed and
 ``dmaw_in[100]`` moved 0.108 um along its edge, are kept as test cases. In
-close-3 the read-back failed on each, for both steppings, and named the
+close-5 the read-back failed on each, for both steppings, and named the
 pin.
 
 The following were not read back:

@@ -11,48 +11,49 @@ respin.
 
 <img src="runs/layout_a0.png" width="240" alt="AOB A0 routed layout">
 
-**Status: A0 signed off; B1 not signed off.** In run close-4, `make
-signoff SIGNOFF_FLAGS=--record` at commit 9898fed (RTL frozen at f596531)
-printed SIGNOFF PASS for aob-a0, and all of A0's own checks and the
-read-back of its views passed. That make reused the A0 stages that three
-earlier invocations had built in the same fresh clone, so it is not one
-`make signoff` from a clean checkout. The same run printed SIGNOFF FAIL for
-aob-b1: routing and LVS found two M2 shorts left by that commit's B1
-respin, which held the untouched nets' wires as FIXED. d05decb drops that
-hold; the B1 of d05decb has not been signed off. Release 1.0 is not made.
-The figures below come from close-4 (runs/closure_a0.rst, section The
-Recorded Sign-off).
+**Release 1.0, not signed off.** Run close-5 is one `make signoff
+SIGNOFF_FLAGS=--record` from a fresh clone of commit f24b905 (RTL frozen at
+f596531) with an empty build folder. It built A0 from synthesis to GDS, its
+views, sign-off, own checks and read-back, then B1 from A0's final database
+and the same for B1, in 3 h 13 min. `signoff run` printed SIGNOFF PASS for
+aob-a0 and for aob-b1. Every own check passed on both steppings but one:
+the B1 respin rerouted 9 nets that no change touched (`checks/eco_routes.py`,
+row `eco_routes` in signoff/pending), which three attempts have not
+removed. With that row open, `signoff run --release` cannot pass, so the
+release goes out as not signed off. The figures below come from close-5
+(runs/closure_a0.rst, section The Clean Sign-off).
 
 ## Targets
 
 | Target | Goal | A0 | B1 | Run |
 |---|---|---|---|---|
-| Setup, `clk_core` at 1.0 GHz | met at SS, TT and FF, both modes | +11.6 ps at SS, +181.6 ps at TT, +244.8 ps at FF (func); +387.7 ps at SS (shift) | +11.8 ps at SS, +182.7 ps at TT, +245.9 ps at FF (func); +272.3 ps at SS (shift) | close-4 |
-| Hold | met at SS, TT and FF, both modes | +19.3 ps at SS, +19.2 ps at TT, +7.8 ps at FF | +19.3 ps at SS, +19.2 ps at TT, +7.8 ps at FF | close-4 |
-| Clock-pin slew at TT | at most 60 ps | 46.7 ps worst | 46.7 ps worst | close-4 |
-| Slew and capacitance | Liberty's and the SDC's limits | no miss; worst slew 285.9 ps at SS, 265.6 ps at TT, 272.7 ps at FF | no miss; the same worst pins | close-4 |
-| DRC | clean | clean (markers in 17 rules that stock blocks break too, not judged) | deck clean on the 62 of 308 windows it ran; routing check: two M2 shorts (open) | close-4 |
-| LVS, routing opens | clean | clean | no open; two M2 shorts (open) | close-4 |
-| Equivalence | against the stepping's RTL | pass | pass, against the patched B1 RTL | close-4 |
-| Gate-level simulation | every run on both netlists | 24 of 24 | 24 of 24 | close-4 |
-| Metal-only respin | no cell added, removed, resized or moved; base layers unchanged | not applicable | frozen check pass; XOR of the layers below M1 empty (`checks/gds_xor.py`) | close-4 |
-| Gates of each change | at most 30, spares only | not applicable | credit reserve 18, Completer Abort 20 (two of them spare flops) | close-4, `checks/eco_gates.py` |
-| Only touched nets rerouted | 0 other nets | not applicable | 0 with the FIXED hold (9898fed, two shorts); 9 with the route restore alone (d05decb, not signed off) (open) | close-4, `checks/eco_routes.py` |
-| Port registers near the mean clock arrival | within 50 ps (`clk_core`) | 41.4 ps worst | 41.4 ps worst | close-4 |
-| Clock insertion and skew, `clk_core` flops | measured (the plan sets no figure) | 324.9 to 451.2 ps at SS (skew 126.3 ps), 238.9 to 340.8 ps at TT (101.9 ps) | 325.0 to 451.2 ps at SS (126.2 ps), 238.9 to 340.8 ps at TT (101.9 ps) | close-4, `checks/clock_tree.py` |
-| Static IR drop per rail | at most 3% | 2.80% (19.6 mV, VSS) | 2.80% | close-4 |
-| Power | measured | 57.9 mW at TT on the workload | 57.9 mW | close-4 |
-| Cells | about 50,000 | 49,837 logic cells (53,932 synthesized) at ENTRIES 116 | 49,381 logic cells of the B1 source (53,752 synthesized) | close-4, close-3 (B1 logic cells) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (27 passed, 7 with nothing to judge) | SIGNOFF PASS (28 passed, 6 with nothing to judge) | close-5 |
+| Setup, `clk_core` at 1.0 GHz | met at SS, TT and FF, both modes | +11.6 ps at SS, +181.6 ps at TT, +244.8 ps at FF (func); +387.7 ps at SS (shift) | +11.8 ps at SS, +182.1 ps at TT, +245.9 ps at FF (func); +274.3 ps at SS (shift) | close-5 |
+| Hold | met at SS, TT and FF, both modes | +19.3 ps at SS, +19.2 ps at TT, +7.8 ps at FF | +19.3 ps at SS, +19.2 ps at TT, +7.8 ps at FF | close-5 |
+| Clock-pin slew at TT | at most 60 ps | 46.7 ps worst | 46.7 ps worst | close-5 |
+| Slew and capacitance | Liberty's and the SDC's limits | no miss; worst slew 285.9 ps at SS, 265.6 ps at TT, 272.7 ps at FF | no miss; the same worst pins | close-5 |
+| DRC | clean | clean on the 62 of 308 windows that the deck ran (markers in 17 rules that stock blocks break too, not judged) | the same | close-5 |
+| LVS, routing | clean | no open, short or router violation | no open, short or router violation | close-5 |
+| Equivalence | against the stepping's RTL | pass | pass, against the patched B1 RTL | close-5 |
+| Gate-level simulation | every run on both netlists | 24 of 24 | 24 of 24 | close-5 |
+| Metal-only respin | no cell added, removed, resized or moved; base layers unchanged | not applicable | frozen check pass (0 of each); XOR of the layers below M1 empty on 18 layers (`checks/gds_xor.py`) | close-5 |
+| Gates of each change | at most 30, spares only | not applicable | credit reserve 18, Completer Abort 20 (two of them spare flops) | close-5, `checks/eco_gates.py` |
+| Only touched nets rerouted | 0 other nets | not applicable | 9 other nets (open, three attempts) | close-5, `checks/eco_routes.py` |
+| Port registers near the mean clock arrival | within 50 ps (`clk_core`) | 41.4 ps worst | 41.4 ps worst | close-5 |
+| Clock insertion and skew, `clk_core` flops | measured (the plan sets no figure) | 324.9 to 451.2 ps at SS (skew 126.3 ps), 238.9 to 340.8 ps at TT (101.9 ps) | the same to 0.1 ps | close-5, `checks/clock_tree.py` |
+| Static IR drop per rail | at most 3% | 2.80% (19.6 mV, VSS) | 2.80% | close-5 |
+| Power | measured | 57.9 mW at TT on the workload | 57.9 mW | close-5 |
+| Cells | about 50,000 | 49,837 logic cells (53,932 synthesized) at ENTRIES 116 | 49,381 logic cells of the B1 source (53,752 synthesized) | close-5 |
 | ENTRIES | accepted 96 to 128, planned 116 to 128 | 116 | 116 | synthesis |
-| Die area | at most 28,100 um2 | 28,025 um2 (132.73 x 211.14 um), 60.5% utilization routed | the same | close-4 (area), close-3 (utilization) |
-| Spare cells | about 2% of instances | 1,400 cells in 40 clusters, 2.0% of 69,093 placed cells | 38 of them used | close-3, close-4 (used) |
-| `host_interval_cycles` | at most 9.0 | 8.62 | 8.62 | close-4 |
-| `peak_interval_cycles` | at most 2.0 | 2.00 | 2.00 | close-4 |
-| `ingress_latency_cycles` | at most 7 | 5 | 5 | close-4 |
-| `response_latency_cycles` | at most 7 | 5 | 5 | close-4 |
-| Line and branch coverage | at least 90% | 99.7% and 99.4% | 99.7% and 99.4% | close-4 |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | close-4 |
-| Own checks | pass | four-state, utilization (52.5%), SLVT share (6.5%), floorplan targets, IR estimate, spare distance, clock tree, scan flush (16 chains) pass | gate count, base-layer XOR, eco_routes (FIXED hold), floorplan targets, four-state, SLVT share (5.7%), spare distance, clock tree, scan flush (16 chains) pass | close-4 |
+| Die area | at most 28,100 um2 | 28,025 um2 (132.73 x 211.14 um), 60.5% utilization routed | the same | close-5 |
+| Spare cells | about 2% of instances | 1,400 cells in 40 clusters, 2.0% of 69,094 placed cells | 38 of them used | close-5 |
+| `host_interval_cycles` | at most 9.0 | 8.62 | 8.62 | close-5 |
+| `peak_interval_cycles` | at most 2.0 | 2.00 | 2.00 | close-5 |
+| `ingress_latency_cycles` | at most 7 | 5 | 5 | close-5 |
+| `response_latency_cycles` | at most 7 | 5 | 5 | close-5 |
+| Line and branch coverage | at least 90% | 99.7% and 99.4% | 99.7% and 99.4% | close-5 |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | close-5 |
+| Own checks | pass | four-state, utilization (52.5%), SLVT share (6.5%), floorplan targets, IR estimate, spare distance, clock tree, scan flush (16 chains), read-back pass | gate count, base-layer XOR, floorplan targets, four-state, SLVT share (5.7%), spare distance, clock tree, scan flush (16 chains), read-back pass; eco_routes fails (9 nets) | close-5 |
 
 ## Closed and open
 
@@ -63,37 +64,38 @@ synthesizes is the same line for line once the src attributes are left out.
 Closed: the specification (doc/), the protocol models, the RTL and its B1
 patches, the testbench with all twelve runs passing on A0 and on B1, the
 constraints of both modes, and a flow that builds both steppings by one
-command with fixed thread counts. A0 (close-4) gives SIGNOFF PASS, with
-all own checks and the read-back of its views passing. B1 uses 38 spare
-cells, keeps every cell and the base layers, and is proved equivalent to
-its RTL.
+command with fixed thread counts. In close-5, one `make signoff` from a
+clean checkout gave SIGNOFF PASS for aob-a0 and for aob-b1, with A0's own
+checks, the read-back of both steppings' views and every B1 own check but
+one passing. B1 uses 38 spare cells, keeps every cell and the base layers,
+and is proved equivalent to its RTL. doc/integration.rst gives close-5's
+views and figures.
 
 Open:
 
-- A0's SIGNOFF PASS is not from one `make signoff` on a clean checkout:
-  the `make signoff` of close-4 reused stages that three earlier
-  invocations in the same fresh clone had built (at b4a4078, e305077 and
-  c34cc44; their inputs hash the same at 9898fed).
-- B1 is not signed off (rows `aob-b1:routing`, `aob-b1:lvs`). The B1 of
-  9898fed has two M2 shorts between new wires and untouched wires held as
-  FIXED during its route. d05decb drops the hold and goes back to the
-  route restore. Its respin routed with no router violation inside
-  `make b1` at 016dabf, but it has not been signed off.
-- Untouched nets rerouted by B1 (row `eco_routes`): three attempts
-  missed. The plain reroute changed 27 nets. The route restore changed 9,
-  the neighbours of new wires. The FIXED hold changed none, but left the
-  two shorts.
-- Setup lost 63 ps from global route to extraction in close-2 and again
-  in close-4, from coupling that the estimate leaves out in one
+- Untouched nets rerouted by B1 (row `eco_routes`, the one item that keeps
+  the release from being signed off): three attempts missed. The plain
+  reroute changed 27 nets (close-3). The route restore, which the respin
+  uses, changed 9 (close-5): `clk_core_regs`, one queue-row clock leaf and
+  seven signal nets, each within 0.2 um of a new wire. Holding every
+  untouched wire as FIXED changed none, but left two M2 shorts that the
+  router did not report (close-4), and was dropped.
+- `signoff run --release` on each stepping: see runs/closure_a0.rst,
+  section The Clean Sign-off; it cannot pass while signoff/pending holds
+  a row.
+- The DRC deck of the sign-off runs on 62 of the die's 308 windows; the
+  routing and LVS checks, which cover the whole die, found no short.
+- Setup lost 63 ps from global route to extraction in close-2, close-4
+  and close-5, from coupling that the estimate leaves out in one
   u_completion cone. The ECO repairs it.
 - Two mutants survive and are kept with their reasons
   (runs/closure_a0.rst, section Tests).
-- `signoff run --release` was not run, and release 1.0 is not made.
-- doc/integration.rst still gives close-3's views and figures.
+- The recorded run's clone had no lock folder beside it, so its sign-off
+  runs compared no locked file; `signoff lock` in the working checkout
+  printed LOCK PASS.
 
-CI: `.ci/run` from a clean clone of 9898fed, with an empty HOME, gave 6
-passed, 0 failed in 22.7 minutes. d05decb changes only the B1 respin
-script, which CI does not run, and CI was not rerun on it.
+CI: `.ci/run` from a clean clone of f24b905, with an empty HOME, gave 6
+passed, 0 failed in 10.7 minutes.
 
 ## Hand-off Views
 
