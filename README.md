@@ -19,8 +19,10 @@ and the same for B1, in 3 h 13 min. `signoff run` printed SIGNOFF PASS for
 aob-a0 and for aob-b1. Every own check passed on both steppings but one:
 the B1 respin rerouted 9 nets that no change touched (`checks/eco_routes.py`,
 row `eco_routes` in signoff/pending), which three attempts have not
-removed. With that row open, `signoff run --release` cannot pass, so the
-release goes out as not signed off. The figures below come from close-5
+removed. `signoff run --release`, run afterwards on close-5's layouts,
+printed SIGNOFF PASS for each stepping too, since the row is the project's
+own and not one of the command's checks. The release still goes out as not
+signed off, because signoff/pending is not empty. The figures below come from close-5
 (runs/closure_a0.rst, section The Clean Sign-off).
 
 ## Targets
@@ -80,9 +82,6 @@ Open:
   seven signal nets, each within 0.2 um of a new wire. Holding every
   untouched wire as FIXED changed none, but left two M2 shorts that the
   router did not report (close-4), and was dropped.
-- `signoff run --release` on each stepping: see runs/closure_a0.rst,
-  section The Clean Sign-off; it cannot pass while signoff/pending holds
-  a row.
 - The DRC deck of the sign-off runs on 62 of the die's 308 windows; the
   routing and LVS checks, which cover the whole die, found no short.
 - Setup lost 63 ps from global route to extraction in close-2, close-4
