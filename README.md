@@ -22,8 +22,8 @@ row `eco_routes` in signoff/pending), which three attempts have not
 removed. `signoff run --release`, run afterwards on close-5's layouts,
 printed SIGNOFF PASS for each stepping too, since the row is the project's
 own and not one of the command's checks. The release still goes out as not
-signed off, because signoff/pending is not empty. The figures below come from close-5
-(runs/closure_a0.rst, section The Clean Sign-off).
+signed off, because signoff/pending is not empty. The git tag `release-1.0` marks the release. The figures below come from
+close-5 (runs/closure_a0.rst, section The Clean Sign-off).
 
 ## Targets
 
@@ -93,8 +93,10 @@ Open:
   runs compared no locked file; `signoff lock` in the working checkout
   printed LOCK PASS.
 
-CI: `.ci/run` from a clean clone of f24b905, with an empty HOME, gave 6
-passed, 0 failed in 10.7 minutes.
+CI: `.ci/run` from a clean clone of e93467f (release 1.0's records), with an
+empty HOME, gave 6 passed, 0 failed in 10.7 minutes; so did a clean clone of
+f24b905, the commit that close-5 built. Later commits change only records
+and the text of the pending row.
 
 ## Hand-off Views
 
