@@ -22,8 +22,8 @@ row `eco_routes` in signoff/pending), which three attempts have not
 removed. `signoff run --release`, run afterwards on close-5's layouts,
 printed SIGNOFF PASS for each stepping too, since the row is the project's
 own and not one of the command's checks. The release still goes out as not
-signed off, because signoff/pending is not empty. The git tag `release-1.0` marks the release. The figures below come from
-close-5 (runs/closure_a0.rst, section The Clean Sign-off).
+signed off, because signoff/pending is not empty. The git tag
+`release-1.0` marks the release. The figures below come from close-5 (runs/closure_a0.rst, section The Clean Sign-off).
 
 ## Targets
 
@@ -81,7 +81,9 @@ Open:
   uses, changed 9 (close-5): `clk_core_regs`, one queue-row clock leaf and
   seven signal nets, each within 0.2 um of a new wire. Holding every
   untouched wire as FIXED changed none, but left two M2 shorts that the
-  router did not report (close-4), and was dropped.
+  router did not report (close-4), and was dropped. Both shorts lie on
+  the output pins of reconnected spares, which A0's wires of two
+  untouched nets cross, so at least those two nets must move.
 - The DRC deck of the sign-off runs on 62 of the die's 308 windows; the
   routing and LVS checks, which cover the whole die, found no short.
 - Setup lost 63 ps from global route to extraction in close-2, close-4
