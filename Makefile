@@ -23,6 +23,7 @@ help:
 	@echo "make model       the protocol models (outside CI)"
 	@echo "make place       synthesis, floorplan, grid, scan and placement"
 	@echo "make signoff     every level from a clean checkout, to GDS, and the sign-off run"
+	@echo "make tools       the programs that make signoff calls, checked first by it"
 
 signoff-function:
 	signoff run signoff/aob.toml --only lock,design,bench,mutants --out $(BUILD)/signoff-function

@@ -1133,6 +1133,19 @@ plan:
   run close-3, 333.0 ps on a repeated DMA-band wire
   (``u_passthrough.dmaw_out[390]``). Hold, clock-pin slew and setup are met
   (Closing the A0 Layout, section Third Closing Run).
+* The worst setup path of A0 at SS, with 11.6 ps of slack in run close-5,
+  runs from ``u_completion.done_valid`` to ``u_match.i3_predecessor[2]``.
+  Its launch clock passes the four delay buffers at the root of the
+  ``clk_core`` register tree (``delaybuf_41`` to ``delaybuf_44``). The
+  clock reaches its capture register, on a gated leaf behind
+  ``u_match.u_stage_gate``, 64.8 ps before the launch register (305.6
+  against 370.4 ps at SS). The clock-tree check reads a ``clk_core`` skew
+  of 126.3 ps at SS in the same run (Closing the A0 Layout, section The
+  Clean Sign-off). The root buffers balance every free register against
+  the gated ones, so a faster speed grade would first delay this leaf
+  alone, by a buffer before the ``i3_predecessor`` clock pins
+  (``insert_buffer -load_pins``), and would retime the response decision
+  only if that costs hold elsewhere.
 
 Protocol Models
 ===============
