@@ -110,7 +110,7 @@ set second_n      [gate error nand error_access_second_n $address_low $idle_high
 set error_access  [gate error nor error_access $first_n $second_n]
 
 # The status flop is picked before its next-state logic, which reads its output
-set status_flop [free_spare error flop]
+set status_flop [free_spare error flop {D QN}]
 set status_n    [[$status_flop findITerm QN] getNet]
 
 set clear_bit    [gate error nor error_clear_bit3 $write_n $data_n]

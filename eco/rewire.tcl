@@ -5,8 +5,9 @@
 
 # Every net that gains or loses a pin is rerouted, and every spare that a
 # change takes is listed under that change.
-set touched [dict create]
-set used    [dict create]
+set touched       [dict create]
+set used          [dict create]
+set spare_choices {}
 
 # ---------------------------------------------------------------- registers
 
@@ -250,41 +251,170 @@ proc ungated_clock {inst} {
 # spare flop must also hang on an ungated clk_core leaf, because the
 # registers that B1 adds are clocked every core cycle.
 proc free_in_cluster {cluster kind} {
-    set tie [tie_net $cluster]
+    set tie  [tie_net $cluster]
+    set free {}
     for {set copy 0} {1} {incr copy} {
         set inst [[ord::get_db_block] findInst spare_${cluster}_$kind$copy]
         if {$inst eq "NULL"} {
-            return NULL
+            return $free
         }
-        set free 1
+        set open 1
         foreach iterm [$inst getITerms] {
             set pin [[$iterm getMTerm] getName]
             if {![$iterm isInputSignal] || $pin in {CLK SI SE}} continue
-            if {[$iterm getNet] ne $tie} { set free 0 }
+            if {[$iterm getNet] ne $tie} { set open 0 }
         }
-        if {$kind eq "flop" && [ungated_clock $inst] ne "clk_core"} { set free 0 }
-        if {$free} { return $inst }
+        if {$kind eq "flop" && [ungated_clock $inst] ne "clk_core"} { set open 0 }
+        if {$open} { lappend free $inst }
     }
 }
 
-# The cluster nearest the clk_fabric registers has its flops on clk_fabric,
-# and that can be the cluster beside the ERROR register. A flop is then
-# taken from the nearest cluster that has one on clk_core.
-proc free_spare {cluster kind} {
-    set inst [free_in_cluster $cluster $kind]
-    if {$inst ne "NULL"} {
-        return $inst
+# ---------------------------------------------------------------- pin access
+
+# The held route moves no A0 wire, so a spare pin that A0's wires cover on
+# its M2 tracks can't be joined. Every M1 and M2 shape of A0's wiring, vias'
+# pads and cuts included, that lies over or beside a spare is listed by spare.
+set access_margin [expr {round([dbu 0.2])}]
+set access_layers {}
+foreach name {M1 V1 M2} {
+    dict set access_layers [[[ord::get_db_tech] findLayer $name] getNumber] $name
+}
+set spare_bins   [dict create]
+set spare_frames [dict create]
+set spare_shapes [dict create]
+set bin_size     [expr {round([dbu 2.0])}]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    set frame [list [expr {[$box xMin] - $access_margin}] [expr {[$box yMin] - $access_margin}] \
+        [expr {[$box xMax] + $access_margin}] [expr {[$box yMax] + $access_margin}]]
+    dict set spare_frames [$inst getName] $frame
+    lassign $frame x0 y0 x1 y1
+    for {set bx [expr {$x0 / $bin_size}]} {$bx <= $x1 / $bin_size} {incr bx} {
+        for {set by [expr {$y0 / $bin_size}]} {$by <= $y1 / $bin_size} {incr by} {
+            dict lappend spare_bins $bx,$by [$inst getName]
+        }
     }
-    if {$kind ne "flop"} {
-        error "cluster $cluster has no free $kind left"
+}
+
+proc note_spare_shape {net layer x0 y0 x1 y1} {
+    global spare_bins spare_frames spare_shapes bin_size
+    set near {}
+    for {set bx [expr {$x0 / $bin_size}]} {$bx <= $x1 / $bin_size} {incr bx} {
+        for {set by [expr {$y0 / $bin_size}]} {$by <= $y1 / $bin_size} {incr by} {
+            if {[dict exists $spare_bins $bx,$by]} { lappend near {*}[dict get $spare_bins $bx,$by] }
+        }
     }
+    foreach name [lsort -unique $near] {
+        lassign [dict get $spare_frames $name] fx0 fy0 fx1 fy1
+        if {$x1 < $fx0 || $x0 > $fx1 || $y1 < $fy0 || $y0 > $fy1} continue
+        dict lappend spare_shapes $name [list $net $layer $x0 $y0 $x1 $y1]
+    }
+}
+
+foreach net [[ord::get_db_block] getNets] {
+    foreach shape [wire_shapes [$net getWire]] {
+        set layer [lindex $shape 0]
+        if {[dict exists $access_layers $layer]} {
+            note_spare_shape $net [dict get $access_layers $layer] {*}[lrange $shape 1 end]
+        }
+    }
+}
+
+# A pin is free when no A0 wire of another net lies over any of its M1
+# shapes or beside them, on M2 within the 18 nm spacing along the track, or
+# on M1 and V1 within 27 nm. The router picks a pin's access point before it
+# sees the held wires, and it took one under an A0 wire on a pin whose other
+# points were open, so the whole pin must be clear. Nets that the change
+# reroutes don't count. The first blocking shape is returned, or nothing.
+proc pin_blocked {inst pin excluded} {
+    global spare_shapes
+    set master [$inst getMaster]
+    lassign [$inst getLocation] origin_x origin_y
+    set width  [$master getWidth]
+    set height [$master getHeight]
+    set orient [$inst getOrient]
+    set shapes [expr {[dict exists $spare_shapes [$inst getName]] ? [dict get $spare_shapes [$inst getName]] : {}}]
+    foreach mpin [[$master findMTerm $pin] getMPins] {
+        foreach box [$mpin getGeometry] {
+            if {[[$box getTechLayer] getName] ne "M1"} continue
+            lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+            if {$orient in {MX R180}} { lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1 }
+            if {$orient in {MY R180}} { lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1 }
+            set x0 [expr {$x0 + $origin_x}]
+            set x1 [expr {$x1 + $origin_x}]
+            set y0 [expr {$y0 + $origin_y}]
+            set y1 [expr {$y1 + $origin_y}]
+            foreach shape $shapes {
+                lassign $shape net layer sx0 sy0 sx1 sy1
+                if {[$net getName] in $excluded} continue
+                if {$layer eq "M2"} {
+                    set clear [expr {$sx1 <= $x0 - 18 || $sx0 >= $x1 + 18 || $sy1 <= $y0 || $sy0 >= $y1}]
+                } else {
+                    set clear [expr {$sx1 <= $x0 - 27 || $sx0 >= $x1 + 27 || $sy1 <= $y0 - 27 || $sy0 >= $y1 + 27}]
+                }
+                if {!$clear} {
+                    return [format "%s of %s at %.3f %.3f" $layer [$net getName] \
+                        [um [expr {max($sx0, $x0)}]] [um [expr {max($sy0, $y0)}]]]
+                }
+            }
+        }
+    }
+    return ""
+}
+
+# ---------------------------------------------------------------- spare choice
+
+# The first free spare of the kind in the named cluster whose pins are all
+# free is taken, and failing that one in the nearest other clusters within
+# 35 um, which takes in the grid clusters around it. A flop may come from farther, from the nearest
+# cluster that has one on clk_core. The nets on the judged pins now and the
+# given nets are rerouted, as is the cluster's tie net, so their wires don't
+# block. Every spare passed over is kept with its reason.
+set spare_reach 35.0
+set passed_over {}
+
+proc choose_spare {cluster kind pins nets} {
+    global spare_reach passed_over
     lassign [cluster_place $cluster] x y
-    set skip [list $cluster]
-    while {$inst eq "NULL"} {
-        set other [nearest_cluster $x $y $skip]
-        set inst [free_in_cluster $other flop]
-        lappend skip $other
+    set skip {}
+    set next $cluster
+    while {1} {
+        lassign [cluster_place $next] next_x next_y
+        set distance [expr {abs($next_x - $x) + abs($next_y - $y)}]
+        if {$next ne $cluster && $kind ne "flop" && $distance > $spare_reach} break
+        foreach inst [free_in_cluster $next $kind] {
+            set excluded [lmap net $nets { $net getName }]
+            lappend excluded [[tie_net $next] getName]
+            foreach pin $pins {
+                set net [[$inst findITerm $pin] getNet]
+                if {$net ne "NULL"} { lappend excluded [$net getName] }
+            }
+            set blocked ""
+            foreach pin $pins {
+                set reason [pin_blocked $inst $pin $excluded]
+                if {$reason ne ""} {
+                    set blocked "$pin blocked by $reason"
+                    break
+                }
+            }
+            if {$blocked eq ""} { return $inst }
+            lappend passed_over [list [$inst getName] $blocked]
+        }
+        lappend skip $next
+        if {[catch {nearest_cluster $x $y $skip} next]} break
     }
+    foreach entry $passed_over {
+        puts "passed over [join $entry {: }]"
+    }
+    error "no spare $kind within reach of cluster $cluster has free access to [join $pins {, }]"
+}
+
+proc free_spare {cluster kind pins {nets {}}} {
+    global passed_over
+    set passed $passed_over
+    set inst [choose_spare $cluster $kind $pins $nets]
+    set passed_over $passed
     return $inst
 }
 
@@ -303,11 +433,16 @@ proc reconnect {iterm net} {
     touch $net
 }
 
-proc take_spare {cluster kind} {
-    global change used
-    set inst [free_spare $cluster $kind]
+proc take_spare {cluster kind pins nets} {
+    global change used spare_choices passed_over
+    set passed_over {}
+    set inst [choose_spare $cluster $kind $pins $nets]
     $inst setDoNotTouch 0
     dict lappend used $change [$inst getName]
+    foreach entry $passed_over {
+        lappend spare_choices [list $change {*}$entry]
+    }
+    lappend spare_choices [list $change [$inst getName] taken]
     return $inst
 }
 
@@ -323,7 +458,7 @@ proc gate {cluster kind name args} {
     if {$output eq "NULL"} {
         error "a net $name is already in the design"
     }
-    set inst [take_spare $cluster $kind]
+    set inst [take_spare $cluster $kind [concat $pins Y] [concat $args [list $output]]]
     foreach pin $pins net $args {
         reconnect [$inst findITerm $pin] $net
     }
@@ -335,7 +470,7 @@ proc gate {cluster kind name args} {
 # given next state on D. Its QN net, which links the chain on, carries the
 # inverse of the register.
 proc register_from_spare {cluster next} {
-    set inst [take_spare $cluster flop]
+    set inst [take_spare $cluster flop {D QN} [list $next]]
     reconnect [$inst findITerm D] $next
     [$inst findITerm QN] getNet
 }

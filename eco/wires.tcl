@@ -15,10 +15,11 @@ proc wire_words {wire} {
     return $words
 }
 
-# Shapes as {layer number, box}, the vias as their cut and metal boxes
-proc wire_shapes {wire} {
-    set shapes [dict create]
-    if {$wire eq "NULL"} { return {} }
+# Each shape of a wire, as {box layer x0 y0 x1 y1} or {via via x y} with
+# the via's origin
+proc wire_pieces {wire} {
+    set pieces {}
+    if {$wire eq "NULL"} { return $pieces }
     set paths [odb::dbWirePathItr]
     set path  [odb::dbWirePath]
     set item  [odb::dbWirePathShape]
@@ -27,20 +28,32 @@ proc wire_shapes {wire} {
         while {[$paths getNextShape $item]} {
             set shape [odb::dbWirePathShape_shape_get $item]
             if {![$shape isVia]} {
-                dict set shapes [list [[$shape getTechLayer] getNumber] \
-                    [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] 1
+                lappend pieces [list box [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
                 continue
             }
             set via [$shape getTechVia]
             if {$via eq "NULL"} { set via [$shape getVia] }
             set outline [$via getBBox]
-            set dx [expr {[$shape xMin] - [$outline xMin]}]
-            set dy [expr {[$shape yMin] - [$outline yMin]}]
-            foreach box [$via getBoxes] {
-                dict set shapes [list [[$box getTechLayer] getNumber] \
-                    [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
-                    [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]] 1
-            }
+            lappend pieces [list via $via [expr {[$shape xMin] - [$outline xMin]}] [expr {[$shape yMin] - [$outline yMin]}]]
+        }
+    }
+    return $pieces
+}
+
+# Shapes as {layer number, box}, the vias as their cut and metal boxes
+proc wire_shapes {wire} {
+    set shapes [dict create]
+    foreach piece [wire_pieces $wire] {
+        if {[lindex $piece 0] eq "box"} {
+            lassign $piece kind layer x0 y0 x1 y1
+            dict set shapes [list [$layer getNumber] $x0 $y0 $x1 $y1] 1
+            continue
+        }
+        lassign $piece kind via dx dy
+        foreach box [$via getBoxes] {
+            dict set shapes [list [[$box getTechLayer] getNumber] \
+                [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
+                [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]] 1
         }
     }
     return [dict keys $shapes]

@@ -17,11 +17,10 @@ B1_A0_STAGE  := $(if $(filter command line environment,$(origin B1_START)),,fini
 B1_CHECKS    := $(BUILD)/checks/b1
 B1_SIGNOFF   := $(BUILD)/signoff/aob-b1
 B1_SCRIPTS   := eco/b1.tcl eco/rewire.tcl eco/credit_reserve.tcl eco/completer_abort.tcl \
-                eco/restore_routes.tcl eco/wires.tcl flow/routing.tcl flow/common.tcl
+                eco/held_route.tcl eco/splice.tcl eco/wires.tcl flow/routing.tcl flow/common.tcl
 
-# The respin reads and routes the whole database in one session. The thread
-# count is pinned, because the router repeats a result exactly only at the
-# same count.
+# The thread count is pinned, because the router repeats a result exactly
+# only at the same count.
 B1_THREADS   := 8
 B1_OPENROAD   = SIGNOFF_MODE=flow FLOW_BUILD=$(B1_BUILD) FLOW_DONT_USE="$(FLOW_DONT_USE)" \
                 openroad -no_init -no_splash -exit -threads $(B1_THREADS)
@@ -55,11 +54,14 @@ b1-synth: b1-source
 
 # ---------------------------------------------------------------- respin
 
-# The changes, the reroute of the touched nets and the detailed route, all in
-# one session on the A0 database
+# The changes on the A0 database, the route of the touched nets in a session
+# of their own with every other net held, and the splice of that wiring into
+# the patched database
 $(B1_STAMPS)/eco-%:
 	mkdir -p $(B1_STAMPS) $(B1_LOGS)
 	set -o pipefail; ECO_START=$(B1_START) $(B1_OPENROAD) eco/b1.tcl 2>&1 | tee $(B1_LOGS)/eco.log
+	set -o pipefail; $(B1_OPENROAD) eco/held_route.tcl 2>&1 | tee $(B1_LOGS)/held_route.log
+	set -o pipefail; $(B1_OPENROAD) eco/splice.tcl 2>&1 | tee $(B1_LOGS)/splice.log
 	rm -f $(B1_STAMPS)/eco-*
 	touch $@
 

@@ -46,3 +46,10 @@ max    = 0
 [[goal]]
 figure = "cells_moved"
 max    = 0
+
+# The held route wires only the nets that the changes touch (71: 36 new and
+# 35 that gained or lost a pin), so every other net keeps its A0 wires.
+# checks/eco_routes.py lists the nets that moved.
+[[goal]]
+figure = "nets_rerouted"
+max    = 71
