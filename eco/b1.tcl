@@ -48,11 +48,4 @@ dict for {name net} $touched {
 puts "[dict size $touched] nets lose their wires"
 
 save_stage eco_patched
-
-# The DEF writer gives a partial placement blockage SOFT as well, which the
-# DEF reader refuses. Placement blockages mean nothing to the router, so the
-# DEF goes without them.
-foreach blockage [$block getBlockages] {
-    odb::dbBlockage_destroy $blockage
-}
-write_def $build/eco_patched.def
+write_route_def $build/eco_patched.def {}

@@ -36,26 +36,86 @@ foreach net [$routed_block getNets] {
 odb::dbDatabase_destroy $routed_db
 puts "$spliced nets spliced from the held route"
 
-# ---------------------------------------------------------------- checks
+# ---------------------------------------------------------------- router violations
 
-set markers 0
 set drc_file [open $reports/eco_route_drc.rpt]
 set markers [regexp -all -line {^\s*violation type:} [read $drc_file]]
 close $drc_file
 puts "router violations after the held route: $markers"
-check_antennas -report_file $reports/eco_antennas.txt
+if {$markers > 0} {
+    save_stage eco_violations
+    error "the held route is not routed clean: $markers router violations"
+}
+
+# ---------------------------------------------------------------- rule check
+
+# The router keeps the plain spacing to special wires but not the corner
+# spacing or the end-of-line keep-outs, so new wires can break those next to
+# held ones. Its checker reads the spliced database, and each marker that
+# names a touched net sends that net back to the held route, with an
+# obstruction 9 nm wider than the marker on its layer. The router keeps
+# the plain spacing to it, and a wider one reached the pins next to some
+# markers. The database keeps
+# no obstruction, only the held route's DEF does.
+set names [open $build/eco_touched.txt]
+set touched [dict create]
+foreach name [split [string trim [read $names]] \n] {
+    dict set touched $name 1
+}
+close $names
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+drt::check_drc -output_file $reports/eco_check.rpt
+
+set check_file [open $reports/eco_check.rpt]
+set check [read $check_file]
+close $check_file
+set found {}
+set rerouted [dict create]
+foreach {- type sources x0 y0 x1 y1 layer} [regexp -all -inline \
+        {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $check] {
+    set nets {}
+    foreach source $sources {
+        if {[regexp {^net:(.+)$} $source -> name] && [dict exists $touched $name]} { lappend nets $name }
+    }
+    if {[llength $nets] == 0} continue
+    lappend found [list $layer [expr {round([dbu $x0]) - 9}] [expr {round([dbu $y0]) - 9}] \
+        [expr {round([dbu $x1]) + 9}] [expr {round([dbu $y1]) + 9}]]
+    foreach name $nets {
+        dict set rerouted $name 1
+    }
+    puts [format "%-22s %-4s %s" $type $layer $sources]
+}
+
+set obstructions {}
+if {[file exists $build/eco_obstructions.txt]} {
+    set obstruction_file [open $build/eco_obstructions.txt]
+    set obstructions [split [string trim [read $obstruction_file]] \n]
+    close $obstruction_file
+}
 
 set report [open $reports/eco_changes.txt a]
 puts $report [format "%-18s %3d" "spliced nets" $spliced]
-puts $report [format "%-18s %3d" "router violations" $markers]
+puts $report [format "%-18s %3d" "rule markers" [llength $found]]
 close $report
 
-# A database with router violations is kept under its own name for
-# inspection, and the stage stops.
-if {$markers > 0} {
-    save_stage eco_violations
-    error "the respin is not routed clean: $markers router violations"
+if {[llength $found] > 0} {
+    dict for {name -} $rerouted {
+        odb::dbWire_destroy [[$block findNet $name] getWire]
+    }
+    save_stage eco_patched
+    set obstructions [concat $obstructions $found]
+    set obstruction_file [open $build/eco_obstructions.txt w]
+    puts $obstruction_file [join $obstructions \n]
+    close $obstruction_file
+    write_route_def $build/eco_patched.def $obstructions
+    puts "[llength $found] rule markers on touched nets, [dict size $rerouted] nets go back to the held route"
+    exit
 }
+
+# ---------------------------------------------------------------- checks
+
+check_antennas -report_file $reports/eco_antennas.txt
 if {![design_is_routed]} {
     error "some nets are not routed after the respin"
 }

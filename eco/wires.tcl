@@ -159,3 +159,22 @@ proc copy_wire {source target {wire_type {}}} {
         $copy attach $target
     }
 }
+
+# ---------------------------------------------------------------- held-route input
+
+# The DEF that the held route reads, with a routing obstruction for each
+# {layer x0 y0 x1 y1} given. The DEF writer gives a partial placement
+# blockage SOFT as well, which the DEF reader refuses, and placement
+# blockages mean nothing to the router, so they are left out. Call it after
+# the database is saved.
+proc write_route_def {path obstructions} {
+    set block [ord::get_db_block]
+    foreach blockage [$block getBlockages] {
+        odb::dbBlockage_destroy $blockage
+    }
+    foreach obstruction $obstructions {
+        lassign $obstruction layer x0 y0 x1 y1
+        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1
+    }
+    write_def $path
+}

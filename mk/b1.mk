@@ -56,12 +56,19 @@ b1-synth: b1-source
 
 # The changes on the A0 database, the route of the touched nets in a session
 # of their own with every other net held, and the splice of that wiring into
-# the patched database
+# the patched database. A splice whose rule check finds markers on touched
+# nets sends them back to the held route, at most five more times, and only
+# a clean one writes eco.odb.
 $(B1_STAMPS)/eco-%:
 	mkdir -p $(B1_STAMPS) $(B1_LOGS)
+	rm -f $(B1_BUILD)/eco.odb $(B1_BUILD)/eco_obstructions.txt
 	set -o pipefail; ECO_START=$(B1_START) $(B1_OPENROAD) eco/b1.tcl 2>&1 | tee $(B1_LOGS)/eco.log
-	set -o pipefail; $(B1_OPENROAD) eco/held_route.tcl 2>&1 | tee $(B1_LOGS)/held_route.log
-	set -o pipefail; $(B1_OPENROAD) eco/splice.tcl 2>&1 | tee $(B1_LOGS)/splice.log
+	set -o pipefail; for round in 1 2 3 4 5 6; do \
+	    $(B1_OPENROAD) eco/held_route.tcl 2>&1 | tee $(B1_LOGS)/held_route_$$round.log || exit 1; \
+	    $(B1_OPENROAD) eco/splice.tcl 2>&1 | tee $(B1_LOGS)/splice_$$round.log || exit 1; \
+	    test -f $(B1_BUILD)/eco.odb && break; \
+	done
+	@test -f $(B1_BUILD)/eco.odb || { echo "b1-eco: rule markers remain after six held routes"; exit 1; }
 	rm -f $(B1_STAMPS)/eco-*
 	touch $@
 
