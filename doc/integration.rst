@@ -20,22 +20,23 @@ Each has its own views. The behaviour at the ports and registers is given in
 the AOB Interface Specification, and the floorplan, clocking and margins in
 the AOB Design Plan.
 
-The figures below are of run close-5 and are of A0 unless B1 is named. Run
-close-5 is one ``make signoff`` from a fresh clone of commit f24b905 with an
-empty build folder. It built A0 from synthesis to GDS, wrote and read back
-A0's views and signed A0 off, then built B1 from A0's final database and did
-the same for B1. The hand-off figures come from the views that it wrote from
-each stepping's final database. The sign-off command printed SIGNOFF PASS
-for both steppings. One check of the project's own, on the wiring of B1,
-failed (section 9), and the block's release is therefore not signed off.
+The figures below are of A0 unless B1 is named. A0's come from run
+close-5, one ``make signoff`` from a fresh clone of commit f24b905 with an
+empty build folder, which built A0 from synthesis to GDS, wrote and read
+back A0's views and signed A0 off. B1's come from run close-6, which built
+B1 from close-5's A0 final database at commit f9d9b5d and signed it off with
+the release bars (runs, The B1 Held Route and Release 1.1). A0's sign-off
+was repeated there with the release bars and gave close-5's figures. The
+hand-off figures come from the views written from each stepping's final
+database. Close-6's own clean build of A0 stopped in its ECO stage, so the
+block's release is not signed off (section 10).
 
-B1 was built from the A0 final database of close-5 in the same build
-folder. Its detailed route wired the 67 nets that the changes touched in 22
-minutes, while the router's violations went from 357 to 31, 18 and 0. It
-uses 38 spare cells, 18 for the credit reserve and 20 for the Completer
-Abort change, including the spare flops ``spare_class_flop0`` and
-``spare_error_flop0``. The check of B1's wiring found 9 nets changed outside
-the respin, all within 0.2 um of a new wire (section 9).
+B1 uses 38 spare cells, 18 for the credit reserve and 20 for the Completer
+Abort change, including the spare flops ``spare_class_flop1`` and
+``spare_error_flop1``. Each was taken only where no A0 wire lies over or
+beside the pins it uses. Ten of them come from the grid clusters next to
+the named ones, besides the two inverters that split the event wire. Only the 71 nets that the changes touch were routed, with
+every other net held as it was in A0 (section 9).
 
 Views
 =====
@@ -592,7 +593,7 @@ stepping from elsewhere, or test ``ERROR`` bit 3 after a Completer Abort.
 B1's sign-off run uses the limits of A0 and holds the ports, pins, pin order,
 outline, placement, base layers and clock tree of the A0 start database
 frozen. Its timing and slew are given in the following table beside those of
-A0, both from run close-5.
+A0, from runs close-6 and close-5.
 
 .. list-table::
    :header-rows: 1
@@ -603,10 +604,10 @@ A0, both from run close-5.
      - B1
    * - Least setup slack in ``func``, SS, TT and FF
      - 11.6, 181.6 and 244.8 ps
-     - 11.8, 182.1 and 245.9 ps
+     - 11.8, 181.0 and 245.9 ps
    * - Least setup slack in ``shift``, SS
      - 387.7 ps
-     - 274.3 ps
+     - 250.5 ps
    * - Least hold slack, SS, TT and FF
      - 19.3, 19.2 and 7.8 ps
      - 19.3, 19.2 and 7.8 ps
@@ -617,13 +618,14 @@ A0, both from run close-5.
      - SIGNOFF PASS
      - SIGNOFF PASS
 
-B1's power, drop, mean clock arrivals and port-register skew equal those of
-A0 to the digits given in sections 4 and 8, and the insertion delays of its
-views lie within 0.1 ps of A0's. Its interface slacks, timed as in
-section 5 by ``make port-slack REV=b1``, lie within 6.0 ps of A0's for
-setup at SS (``pcie_np_hdr_credit``, 264.5 ps, whose compare the credit
-reserve changed) and within 1.2 ps for hold at FF (``pcie_cpl_*`` out,
-61.8 ps). The checks of the respin itself are given in the following
+B1's power, drop, mean clock arrivals and port-register skew in close-6
+equal those of A0 to the digits given in sections 4 and 8. The insertion
+delays of the views and the interface slacks of section 5 (``make
+port-slack REV=b1``) were taken on close-5's B1 and not again on close-6's,
+whose wires differ from it only in the respin. On close-5's B1 the slacks
+lay within 6.0 ps of A0's for setup at SS (``pcie_np_hdr_credit``,
+264.5 ps, whose compare the credit reserve changed) and within 1.2 ps for
+hold at FF (``pcie_cpl_*`` out, 61.8 ps). The checks of the respin itself are given in the following
 table, from B1's sign-off run and ``make b1-checks``.
 
 .. list-table::
@@ -653,9 +655,9 @@ table, from B1's sign-off run and ``make b1-checks``.
        spare cell outside the changes
      - Pass
    * - Nets whose wiring changed
-     - The 67 nets of the changes (36 new and 31 rerouted), and 9 nets
+     - The 71 nets of the changes (36 new and 35 rerouted), and none
        outside them
-     - Fail
+     - Pass
    * - Four-state check of the B1 source, SLVT share (5.7%), spare-cell
        distance and clock tree
      - Within their limits
@@ -667,27 +669,34 @@ table, from B1's sign-off run and ``make b1-checks``.
      - Every bit of all 16 chains
      - Pass
 
-The respin's detailed route also rerouted 27 nets that no change touched.
-It then put 18 of them back on their A0 wires word for word and kept the
-new wires of the other 9, because a wire that stays changed lies within
-0.2 um of them on the same or an adjacent layer. The 9 are the
-``clk_core_regs`` trunk, the leaf net
-``clknet_1_0__leaf_u_issue.g_queue[66].row_clock`` and seven signal nets
-(``_01943_``, ``_01945_``, ``_07224_``, ``_24095_``, ``_39680_``,
-``net14931`` and ``net8308``). The chip sees no difference at its ports:
-on B1's final extraction the project's clock-tree script gave insertions,
-means and skews within 0.3 ps of A0's, and B1 met every sign-off limit.
-This is the check that keeps the release from being signed off.
+The respin routes the touched nets in an OpenROAD session of their own, in
+which every other net is a special net with its A0 shapes as special wires.
+The router keeps the plain spacing to those and reports a short rather than
+making one, but it does not check corner spacing or end-of-line keep-outs
+against them. After each splice the router's checker therefore reads the
+database, and the touched nets in its markers are routed again around an
+obstruction on the marker. In close-6 this took four rounds (23, 5, 1 and
+0 markers), and no untouched net changed. The sign-off's ``nets_rerouted``
+figure, which counts the new nets too, is held to the 71 touched nets by a
+goal of ``signoff/aob-b1.toml``.
 
 Rebuilding
 ==========
+
+In close-6, ``make signoff`` from a fresh clone did not repeat close-5's
+A0. Its clock-tree database differed from close-5's in 416 bytes with the
+same log, its detailed route differed from the first pass, and the A0 ECO's
+detailed route stopped on a pin without an access point (DRT-1231), which
+``flow/eco.tcl`` handles on one named net only. Until a clean build reaches
+sign-off again, the block's release is not signed off.
 
 Each stepping is rebuilt from the committed sources by the commands in the
 following table. B1 is made from the routed A0 database of the same build
 folder, or from the one that ``B1_START`` names, in which case A0 is not
 built. Its views need the respin scripts in ``eco/``. In close-5, ``make
 signoff`` took 3 h 13 min of wall time on 15 cores, with a peak of 33.7 GB
-in one process, and needs a machine with at least 48 GB of memory and swap.
+in one process. In close-6 the rule check of the held route held 39.8 GB in
+one session, so the respin needs a machine of 48 GB to itself.
 
 .. list-table::
    :header-rows: 1
@@ -696,9 +705,9 @@ in one process, and needs a machine with at least 48 GB of memory and swap.
    * - Command
      - Result
    * - ``make signoff``
-     - ``make layout``, then A0's views, sign-off run, the project's checks and
-       read-back with the B1 respin routed beside them, then B1's sign-off
-       run, checks, views and read-back
+     - ``make tools``, ``make layout``, A0's views and sign-off run, then
+       the B1 respin beside A0's own checks and read-back, then B1's
+       sign-off run, checks, views and read-back
    * - ``make layout``
      - A0 from synthesis to the final database, DEF, netlist and GDS in
        ``build/flow/a0/``
@@ -707,9 +716,10 @@ in one process, and needs a machine with at least 48 GB of memory and swap.
        A0 source with the patches of ``eco/`` applied to a copy in
        ``build/b1/``
    * - ``make b1``
-     - B1 from the A0 final database, in one OpenROAD session on eight
-       threads, to the final database, DEF, netlist and GDS in
-       ``build/flow/b1/``
+     - B1 from the A0 final database, on eight threads: the changes, the
+       held route of the touched nets and its splice, repeated while the
+       router's checker finds markers on touched nets, then the final
+       database, DEF, netlist and GDS in ``build/flow/b1/``
    * - ``make b1-synth``
      - The synthesis of the B1 source, against which B1 is proved equivalent
    * - ``make signoff-b1``

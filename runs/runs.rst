@@ -163,6 +163,15 @@ standard-cell area without macros, in um2.
      - routed
      - 0 (drc, routing)
      - 10,965, 58.8% utilization
+   * - close-6
+     - f596531
+     - B1 held route on close-5's A0, release sign-off of both
+     - +11.8 (B1)
+     - 0
+     - +19.3 SS, +7.8 FF
+     - routed
+     - 0 (drc, routing)
+     - 11,442 (B1), 71 nets rerouted
 
 Records
 =======
@@ -173,6 +182,7 @@ Each run that changed the design has a short record.
 - Spare cells, clock trees and global routing: clock_and_route.rst
 - The DMA band ends, hold delay cells and clock slew, to the routed A0: route_a0.rst
 - Repair margins, clock leaves, the ECO's reroute and the closing run of A0: closure_a0.rst
+- The B1 held route and the release run close-6: respin_b1.rst
 
 The sign-off command's size, structure, crossings, equiv and gatesim checks
 were also run with ``--only`` on the database of place-2 standing in for the

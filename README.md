@@ -11,51 +11,51 @@ respin.
 
 <img src="runs/layout_a0.png" width="240" alt="AOB A0 routed layout">
 
-**Release 1.0, not signed off.** Run close-5 is one `make signoff
-SIGNOFF_FLAGS=--record` from a fresh clone of commit f24b905 (RTL frozen at
-f596531) with an empty build folder. It built A0 from synthesis to GDS, its
-views, sign-off, own checks and read-back, then B1 from A0's final database
-and the same for B1, in 3 h 13 min. `signoff run` printed SIGNOFF PASS for
-aob-a0 and for aob-b1. Every own check passed on both steppings but one:
-the B1 respin rerouted 9 nets that no change touched (`checks/eco_routes.py`,
-row `eco_routes` in signoff/pending), which three attempts have not
-removed. `signoff run --release`, run afterwards on close-5's layouts,
-printed SIGNOFF PASS for each stepping too, since the row is the project's
-own and not one of the command's checks. The release still goes out as not
-signed off, because signoff/pending is not empty. The git tag
-`release-1.0` marks the release. The figures below come from close-5 (runs/closure_a0.rst, section The Clean Sign-off).
+**Release 1.1, not signed off.** Run close-6 was to be one `make signoff` from a
+fresh clone beside the working checkout, so that `signoff run` compared the
+locked limits. Its A0 build did not repeat close-5's from the clock-tree
+database on, and the A0 ECO's detailed route stopped on a pin without an
+access point (DRT-1231), so no clean build reached sign-off. Both
+steppings were then signed off from close-5's A0 database at commit
+f9d9b5d, in clones beside the checkout: `signoff run --release` printed
+SIGNOFF PASS for aob-a0 (29 passed, with close-5's figures) and for aob-b1
+(30 passed), lock and record included, and every own check of B1 passed.
+B1's held route changed no net that the changes do not touch, so
+signoff/pending is empty. The release still goes out as not signed off,
+because the clean build is missing. The git tag `release-1.1` marks it. A0's
+figures below come from close-5 and B1's from close-6 (runs/respin_b1.rst).
 
 ## Targets
 
 | Target | Goal | A0 | B1 | Run |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (27 passed, 7 with nothing to judge) | SIGNOFF PASS (28 passed, 6 with nothing to judge) | close-5 |
-| Setup, `clk_core` at 1.0 GHz | met at SS, TT and FF, both modes | +11.6 ps at SS, +181.6 ps at TT, +244.8 ps at FF (func); +387.7 ps at SS (shift) | +11.8 ps at SS, +182.1 ps at TT, +245.9 ps at FF (func); +274.3 ps at SS (shift) | close-5 |
-| Hold | met at SS, TT and FF, both modes | +19.3 ps at SS, +19.2 ps at TT, +7.8 ps at FF | +19.3 ps at SS, +19.2 ps at TT, +7.8 ps at FF | close-5 |
-| Clock-pin slew at TT | at most 60 ps | 46.7 ps worst | 46.7 ps worst | close-5 |
-| Slew and capacitance | Liberty's and the SDC's limits | no miss; worst slew 285.9 ps at SS, 265.6 ps at TT, 272.7 ps at FF | no miss; the same worst pins | close-5 |
-| DRC | clean | clean on the 62 of 308 windows that the deck ran (markers in 17 rules that stock blocks break too, not judged) | the same | close-5 |
-| LVS, routing | clean | no open, short or router violation | no open, short or router violation | close-5 |
-| Equivalence | against the stepping's RTL | pass | pass, against the patched B1 RTL | close-5 |
-| Gate-level simulation | every run on both netlists | 24 of 24 | 24 of 24 | close-5 |
-| Metal-only respin | no cell added, removed, resized or moved; base layers unchanged | not applicable | frozen check pass (0 of each); XOR of the layers below M1 empty on 18 layers (`checks/gds_xor.py`) | close-5 |
-| Gates of each change | at most 30, spares only | not applicable | credit reserve 18, Completer Abort 20 (two of them spare flops) | close-5, `checks/eco_gates.py` |
-| Only touched nets rerouted | 0 other nets | not applicable | 9 other nets (open, three attempts) | close-5, `checks/eco_routes.py` |
-| Port registers near the mean clock arrival | within 50 ps (`clk_core`) | 41.4 ps worst | 41.4 ps worst | close-5 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (27 passed, 7 with nothing to judge); with `--release` and lock, 29 passed | SIGNOFF PASS with `--release` (30 passed, 4 with nothing to judge) | close-5, close-6 |
+| Setup, `clk_core` at 1.0 GHz | met at SS, TT and FF, both modes | +11.6 ps at SS, +181.6 ps at TT, +244.8 ps at FF (func); +387.7 ps at SS (shift) | +11.8 ps at SS, +181.0 ps at TT, +245.9 ps at FF (func); +250.5 ps at SS (shift) | close-5, close-6 |
+| Hold | met at SS, TT and FF, both modes | +19.3 ps at SS, +19.2 ps at TT, +7.8 ps at FF | +19.3 ps at SS, +19.2 ps at TT, +7.8 ps at FF | close-5, close-6 |
+| Clock-pin slew at TT | at most 60 ps | 46.7 ps worst | 46.7 ps worst | close-5, close-6 |
+| Slew and capacitance | Liberty's and the SDC's limits | no miss; worst slew 285.9 ps at SS, 265.6 ps at TT, 272.7 ps at FF | no miss; the same worst pins | close-5, close-6 |
+| DRC | clean | clean on the 62 of 308 windows that the deck ran (markers in 17 rules that stock blocks break too, not judged) | the same | close-5, close-6 |
+| LVS, routing | clean | no open, short or router violation | no open, short or router violation | close-5, close-6 |
+| Equivalence | against the stepping's RTL | pass | pass, against the patched B1 RTL | close-5, close-6 |
+| Gate-level simulation | every run on both netlists | 24 of 24 | 24 of 24 | close-5, close-6 |
+| Metal-only respin | no cell added, removed, resized or moved; base layers unchanged | not applicable | frozen check pass (0 of each); XOR of the layers below M1 empty on 18 layers (`checks/gds_xor.py`) | close-5, close-6 |
+| Gates of each change | at most 30, spares only, pins clear of A0's wires | not applicable | credit reserve 18, Completer Abort 20 (two of them spare flops) | close-6, `checks/eco_gates.py`, runs/spares_b1.txt |
+| Only touched nets rerouted | 0 other nets; `nets_rerouted` at most 71 | not applicable | 0 other nets; `nets_rerouted` 71 | close-6, `checks/eco_routes.py` |
+| Port registers near the mean clock arrival | within 50 ps (`clk_core`) | 41.4 ps worst | 41.4 ps worst | close-5, close-6 |
 | Clock insertion and skew, `clk_core` flops | measured (the plan sets no figure) | 324.9 to 451.2 ps at SS (skew 126.3 ps), 238.9 to 340.8 ps at TT (101.9 ps) | the same to 0.1 ps | close-5, `checks/clock_tree.py` |
-| Static IR drop per rail | at most 3% | 2.80% (19.6 mV, VSS) | 2.80% | close-5 |
-| Power | measured | 57.9 mW at TT on the workload | 57.9 mW | close-5 |
-| Cells | about 50,000 | 49,837 logic cells (53,932 synthesized) at ENTRIES 116 | 49,381 logic cells of the B1 source (53,752 synthesized) | close-5 |
+| Static IR drop per rail | at most 3% | 2.80% (19.6 mV, VSS) | 2.80% | close-5, close-6 |
+| Power | measured | 57.9 mW at TT on the workload | 57.9 mW | close-5, close-6 |
+| Cells | about 50,000 | 49,837 logic cells (53,932 synthesized) at ENTRIES 116 | 49,381 logic cells of the B1 source (53,752 synthesized) | close-5, close-6 |
 | ENTRIES | accepted 96 to 128, planned 116 to 128 | 116 | 116 | synthesis |
-| Die area | at most 28,100 um2 | 28,025 um2 (132.73 x 211.14 um), 60.5% utilization routed | the same | close-5 |
-| Spare cells | about 2% of instances | 1,400 cells in 40 clusters, 2.0% of 69,094 placed cells | 38 of them used | close-5 |
-| `host_interval_cycles` | at most 9.0 | 8.62 | 8.62 | close-5 |
-| `peak_interval_cycles` | at most 2.0 | 2.00 | 2.00 | close-5 |
-| `ingress_latency_cycles` | at most 7 | 5 | 5 | close-5 |
-| `response_latency_cycles` | at most 7 | 5 | 5 | close-5 |
-| Line and branch coverage | at least 90% | 99.7% and 99.4% | 99.7% and 99.4% | close-5 |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | close-5 |
-| Own checks | pass | four-state, utilization (52.5%), SLVT share (6.5%), floorplan targets, IR estimate, spare distance, clock tree, scan flush (16 chains), read-back pass | gate count, base-layer XOR, floorplan targets, four-state, SLVT share (5.7%), spare distance, clock tree, scan flush (16 chains), read-back pass; eco_routes fails (9 nets) | close-5 |
+| Die area | at most 28,100 um2 | 28,025 um2 (132.73 x 211.14 um), 60.5% utilization routed | the same | close-5, close-6 |
+| Spare cells | about 2% of instances | 1,400 cells in 40 clusters, 2.0% of 69,094 placed cells | 38 of them used | close-5, close-6 |
+| `host_interval_cycles` | at most 9.0 | 8.62 | 8.62 | close-5, close-6 |
+| `peak_interval_cycles` | at most 2.0 | 2.00 | 2.00 | close-5, close-6 |
+| `ingress_latency_cycles` | at most 7 | 5 | 5 | close-5, close-6 |
+| `response_latency_cycles` | at most 7 | 5 | 5 | close-5, close-6 |
+| Line and branch coverage | at least 90% | 99.7% and 99.4% | 99.7% and 99.4% | close-5, close-6 |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | close-5, close-6 |
+| Own checks | pass | four-state, utilization (52.5%), SLVT share (6.5%), floorplan targets, IR estimate, spare distance, clock tree, scan flush (16 chains), read-back pass | gate count, base-layer XOR, rerouted nets, floorplan targets, four-state, SLVT share, spare distance, clock tree, scan flush (16 chains) pass | close-6 |
 
 ## Closed and open
 
@@ -67,23 +67,28 @@ Closed: the specification (doc/), the protocol models, the RTL and its B1
 patches, the testbench with all twelve runs passing on A0 and on B1, the
 constraints of both modes, and a flow that builds both steppings by one
 command with fixed thread counts. In close-5, one `make signoff` from a
-clean checkout gave SIGNOFF PASS for aob-a0 and for aob-b1, with A0's own
-checks, the read-back of both steppings' views and every B1 own check but
-one passing. B1 uses 38 spare cells, keeps every cell and the base layers,
-and is proved equivalent to its RTL. doc/integration.rst gives close-5's
-views and figures.
+clean checkout gave SIGNOFF PASS for aob-a0 and aob-b1. In close-6, B1's
+held route changed no net outside the 71 that the changes touch, and both
+steppings passed `signoff run --release` with the locked limits compared,
+from close-5's A0 database. signoff/pending is empty. doc/integration.rst
+gives the views and figures.
 
 Open:
 
-- Untouched nets rerouted by B1 (row `eco_routes`, the one item that keeps
-  the release from being signed off): three attempts missed. The plain
-  reroute changed 27 nets (close-3). The route restore, which the respin
-  uses, changed 9 (close-5): `clk_core_regs`, one queue-row clock leaf and
-  seven signal nets, each within 0.2 um of a new wire. Holding every
-  untouched wire as FIXED changed none, but left two M2 shorts that the
-  router did not report (close-4), and was dropped. Both shorts lie on
-  the output pins of reconnected spares, which A0's wires of two
-  untouched nets cross, so at least those two nets must move.
+- No clean build has reached sign-off at the release commit. Close-6's
+  `make signoff` did not repeat close-5's A0: the clock-tree database
+  differed in 416 bytes with the same log, the detailed route differed
+  from its first pass, and the A0 ECO's detailed route stopped on a pin
+  without an access point (DRT-1231 on `u_issue.g_queue[3].row[6]/D`),
+  which `flow/eco.tcl` handles on one named net only. The cause of the
+  difference was not found, and the release is not signed off until a
+  clean build passes.
+- The held route's rule check (`drt::check_drc` on the whole die, eight
+  threads) held 39.8 GB in one session. Beside A0's sign-off it was killed
+  for memory even with a 16 GB swap file, and alone it used about 43 GB of
+  the machine's 47 GB. `make signoff` runs it after A0's sign-off run, but
+  that leaves little room; a check limited to the touched nets' region or
+  to fewer threads has not been tried.
 - The DRC deck of the sign-off runs on 62 of the die's 308 windows; the
   routing and LVS checks, which cover the whole die, found no short.
 - Setup lost 63 ps from global route to extraction in close-2, close-4
@@ -91,14 +96,12 @@ Open:
   u_completion cone. The ECO repairs it.
 - Two mutants survive and are kept with their reasons
   (runs/closure_a0.rst, section Tests).
-- The recorded run's clone had no lock folder beside it, so its sign-off
-  runs compared no locked file; `signoff lock` in the working checkout
-  printed LOCK PASS.
+- B1's view read-back and interface slacks were taken on close-5's B1, not
+  on close-6's.
 
-CI: `.ci/run` from a clean clone of e93467f (release 1.0's records), with an
-empty HOME, gave 6 passed, 0 failed in 10.7 minutes; so did a clean clone of
-f24b905, the commit that close-5 built. Later commits change only records
-and the text of the pending row.
+CI: `.ci/run` from a clean clone of f9d9b5d, with an empty HOME, gave 6
+passed, 0 failed in 15.4 minutes, at low priority beside the flow. Later
+commits change only records and documents.
 
 ## Hand-off Views
 
@@ -140,8 +143,9 @@ Other entry points:
 | `make layout` | The stages after placement: spares, clock trees, routing, the timing ECO, fill and GDS |
 | `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, respin files |
 | `make readback`, `make readback-test` | The views read back at a chip level, and the read-back seen to fail on a bad abstract |
-| `make signoff` | Both revisions: the A0 layout, views, `signoff run signoff/aob.toml`, own checks and read-back, with the B1 respin routed beside them, then B1's sign-off, checks, views and read-back |
-| `make b1`, `make signoff-b1` | The B1 respin on the routed A0 database (`B1_START`), and its sign-off with `signoff/aob-b1.toml` and the B1 checks |
+| `make signoff` | Both revisions: the tool check, the A0 layout, views and `signoff run signoff/aob.toml`, then the B1 respin beside A0's own checks and read-back, then B1's sign-off, checks, views and read-back. Each step's wall time and peak memory go to `build/flow/step_memory.txt` |
+| `make tools`, `make tools-test` | Every program and Python module that the build calls, named where missing; the check on a PATH without `xvfb-run` and `iverilog`, where it must fail |
+| `make b1`, `make signoff-b1` | The B1 respin on the routed A0 database (`B1_START`): the changes from spares whose pins A0's wires leave clear, the route of the touched nets with every other net held as special wires, and the splice of that wiring, repeated while the router's checker finds markers on touched nets; and its sign-off with `signoff/aob-b1.toml` and the B1 checks |
 | `make b1-checks`, `make b1-tests` | Gate count of each change, base-layer XOR, rerouted nets and the own checks on B1; those checks on bad inputs |
 
 Stage thread counts are fixed in mk/flow.mk (8, and 12 for detailed routing
@@ -155,7 +159,8 @@ The project needs the `signoff` command (its sign-off), OpenROAD,
 OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with read_slang, Verilator,
 Icarus Verilog, KLayout, Python 3, `patch`, `xvfb-run` (Debian package xvfb,
 for the layout pictures of the finish stage) and, for the models only,
-`rumur` from the Debian packages. Only SIGNOFF PASS from
+`rumur` from the Debian packages. `make signoff` checks these first and
+names any that is missing. Only SIGNOFF PASS from
 `signoff run signoff/aob.toml` counts as signed off.
 
 ## Documents
