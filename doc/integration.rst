@@ -748,7 +748,9 @@ top, ``aob_chip``, which loads the abstract and one timing view per corner in
 OpenROAD and links an instance of ``aob`` with every port. The block's DEF is
 the reference for the ports, and the sign-off run of the same GDS gives the
 budget and the sign-off slack. The views of A0 and B1 were read back in
-close-5 with the results in the following table.
+close-5 with the results in the following table. Close-6's B1 views gave
+the same results, with the chip top within 1 ps of the flat block at each
+corner.
 
 .. list-table::
    :header-rows: 1

@@ -258,6 +258,13 @@ nets, floorplan targets, four-state, SLVT share, spare distance, clock
 tree and the scan flush of all 16 chains. runs/layout_b1.png is drawn
 from B1's final database by ``flow/pictures.tcl``.
 
+B1's views were then written and read back in the same clone (``make
+handoff``, ``readback`` and ``readback-test`` with ``REV=b1``, 8.5 minutes
+at 1.6 GB): 0 differences in the abstract, Liberty, netlist and SPEF
+against the DEF, the port path at the top within 1 ps of the flat block at
+each corner, and the read-back test failed on the renamed and on the moved
+pin, as it must.
+
 runs/signoff.csv was not renewed, because ``--release`` and ``--record``
 cannot run together. The record check compared close-6's figures with it
 and passed on both steppings.
@@ -306,7 +313,6 @@ Not Done
 * The rule check of the held route holds about 40 GB at eight threads. A
   check limited to the touched nets' region or to fewer threads was not
   tried.
-* The views of close-6's B1 were not written or read back in time for this
-  record, and ``make port-slack REV=b1`` was not run on it.
+* ``make port-slack REV=b1`` was not run on close-6's B1.
 * ``make signoff``'s new step order and memory record were run only as far
   as the layout step.

@@ -96,8 +96,8 @@ Open:
   u_completion cone. The ECO repairs it.
 - Two mutants survive and are kept with their reasons
   (runs/closure_a0.rst, section Tests).
-- B1's view read-back and interface slacks were taken on close-5's B1, not
-  on close-6's.
+- B1's interface slacks (`make port-slack REV=b1`) were taken on close-5's
+  B1, not on close-6's.
 
 CI: `.ci/run` from a clean clone of f9d9b5d, with an empty HOME, gave 6
 passed, 0 failed in 15.4 minutes, at low priority beside the flow. Later
@@ -171,3 +171,4 @@ names any that is missing. Only SIGNOFF PASS from
 - doc/integration.rst: notes for chip integration
 - runs/runs.rst: the run table and the records of runs that decided something
 - runs/closure_a0.rst: the closing work on A0 and its closing run close-1
+- runs/respin_b1.rst: the B1 held route and run close-6
