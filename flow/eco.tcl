@@ -207,10 +207,61 @@ global_connect
 check_placement -verbose
 
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route \
-    -output_drc $reports/eco_route_drc.rpt \
-    -drc_report_iter_step 5 \
-    -verbose 1
+
+# The router can still stop on a pin without an access point (DRT-1231) on
+# a net that kept its wires: the clean build of close-6 stopped so at
+# u_issue.g_queue[3].row[6]/D, five minutes into the route, after its
+# clock-tree database had come out different from close-5's. The wires of
+# each net that it names are removed too, and the route runs again in this
+# session, at most twice more. Those nets are listed in
+# reports/eco_access_nets.txt, which is empty when the first route ran
+# through.
+set access_nets [dict create]
+for {set attempt 1} {1} {incr attempt} {
+    file delete -force $reports/eco_route_drc.rpt
+    utl::teeStringBegin
+    set failed [catch {
+        detailed_route \
+            -output_drc $reports/eco_route_drc.rpt \
+            -drc_report_iter_step 5 \
+            -verbose 1
+    } message]
+    set output [utl::teeStringEnd]
+    if {!$failed} break
+
+    set named {}
+    foreach line [regexp -all -inline -line {^\[ERROR DRT-1231\].*$} $output] {
+        if {![regexp {Pin (\S+)/([^/\s]+) does not have access point} $line -> inst_name pin]} {
+            error "unparsed DRT-1231 line: $line"
+        }
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ ""} $inst_name]]
+        }
+        if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
+            error "DRT-1231 names $inst_name/$pin, which the database lacks"
+        }
+        set net [[$inst findITerm $pin] getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            lappend named $net
+        }
+    }
+    if {$attempt >= 3 || [llength $named] == 0} {
+        error "the ECO's detailed route stopped ($message) on attempt $attempt"
+    }
+    foreach net $named {
+        dict set access_nets [$net getName] $net
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    puts "attempt $attempt stopped on pin access; [llength $named] more nets lose their wires:\
+        [lmap net $named {$net getName}]"
+}
+set access_file [open $reports/eco_access_nets.txt w]
+foreach name [lsort [dict keys $access_nets]] {
+    puts $access_file $name
+}
+close $access_file
 check_antennas -report_file $reports/eco_antennas.txt
 if {![design_is_routed]} {
     error "some nets are not routed after the ECO"

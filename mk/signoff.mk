@@ -12,14 +12,16 @@ SIGNOFF_STEPS  = $(BUILD)/flow/step_memory.txt
 SIGNOFF_STEP   = python3 mk/step_memory.py --log $(SIGNOFF_STEPS)
 
 # The tool check comes first, so a missing program stops the target before
-# anything is built, and nothing else runs when the A0 layout fails. A0's
-# views and sign-off run then have the machine to themselves, because the B1
-# respin beside that run was killed for memory on a 47 GB machine without
-# swap. The respin starts after it and routes beside A0's own checks and
-# read-back, and B1's sign-off, checks, views and read-back follow. Every
-# later step runs even after a failed one, and the target fails if any step
-# does. Each verdict is its sign-off command's last line, and each step's
-# wall time and peak memory are added to $(SIGNOFF_STEPS).
+# anything is built, and nothing else runs when the A0 layout fails. Every
+# step then has the machine to itself: the B1 respin beside A0's sign-off
+# run was killed for memory on a 47 GB machine without swap, and the
+# respin's splice alone held about 43 GB in close-6, which leaves no room
+# for A0's checks beside it. A0's views, sign-off run, own checks and
+# read-back come first, then the respin, and B1's sign-off, checks, views
+# and read-back. Every later step runs even after a failed one, and the
+# target fails if any step does. Each verdict is its sign-off command's
+# last line, and each step's wall time and peak memory are added to
+# $(SIGNOFF_STEPS).
 signoff: tools
 	rc=0; \
 	mkdir -p $(BUILD)/flow; \
@@ -27,13 +29,13 @@ signoff: tools
 	$(SIGNOFF_STEP) layout $(MAKE) --no-print-directory layout || exit 1; \
 	$(SIGNOFF_STEP) handoff $(MAKE) --no-print-directory handoff || rc=1; \
 	$(SIGNOFF_STEP) signoff-run signoff run signoff/aob.toml -j $(THREADS) -D rev=$(REV) $(SIGNOFF_FLAGS) || rc=1; \
-	$(SIGNOFF_STEP) respin $(MAKE) --no-print-directory b1 > $(SIGNOFF_B1_LOG) 2>&1 & respin=$$!; \
 	$(SIGNOFF_STEP) checks $(MAKE) --no-print-directory -k checks SPARES_ODB=$(FLOW_BUILD)/final.odb \
 	    CLOCK_ODB=$(FLOW_BUILD)/final.odb CLOCK_SPEF=$(FLOW_BUILD)/final.spef FLOORPLAN_ODB=$(FLOW_BUILD)/final.odb \
 	    SCAN_NETLIST=$(FLOW_BUILD)/final.v || rc=1; \
 	$(SIGNOFF_STEP) readback $(MAKE) --no-print-directory readback || rc=1; \
 	$(SIGNOFF_STEP) readback-test $(MAKE) --no-print-directory readback-test || rc=1; \
-	wait $$respin || { echo "B1 respin failed (see $(SIGNOFF_B1_LOG))"; rc=1; }; \
+	$(SIGNOFF_STEP) respin $(MAKE) --no-print-directory b1 > $(SIGNOFF_B1_LOG) 2>&1 || \
+	    { echo "B1 respin failed (see $(SIGNOFF_B1_LOG))"; rc=1; }; \
 	$(SIGNOFF_STEP) signoff-b1 $(MAKE) --no-print-directory signoff-b1 || rc=1; \
 	$(SIGNOFF_STEP) handoff-b1 $(MAKE) --no-print-directory handoff REV=b1 || rc=1; \
 	$(SIGNOFF_STEP) readback-b1 $(MAKE) --no-print-directory readback REV=b1 || rc=1; \
