@@ -104,6 +104,28 @@ if {!$survey} {
     puts "$cleared wires of surveyed nets removed ahead of the reroute"
 }
 
+# Nets whose pins the detailed route of an earlier run of this pass found
+# without an access point (DRT-1231, below) lose their wires too. They keep
+# their guides from the routed database. The file is empty when no run
+# stopped so.
+set access_file $build/eco_access_nets.txt
+set access_nets [dict create]
+if {!$survey} {
+    if {![file exists $access_file]} { close [open $access_file w] }
+    set names [open $access_file]
+    foreach name [split [string trim [read $names]] \n] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "$access_file names $name, which the database lacks"
+        }
+        dict set access_nets $name $net
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    close $names
+    puts "[dict size $access_nets] wires of nets without pin access in an earlier run removed"
+}
+
 # The router must follow the resizer's changes, which otherwise crash it
 # (SIGSEGV in addDirtyNet, test eco-3).
 global_route -start_incremental
@@ -211,57 +233,51 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # The router can still stop on a pin without an access point (DRT-1231) on
 # a net that kept its wires: the clean build of close-6 stopped so at
 # u_issue.g_queue[3].row[6]/D, five minutes into the route, after its
-# clock-tree database had come out different from close-5's. The wires of
-# each net that it names are removed too, and the route runs again in this
-# session, at most twice more. Those nets are listed in
-# reports/eco_access_nets.txt, which is empty when the first route ran
-# through.
-set access_nets [dict create]
-for {set attempt 1} {1} {incr attempt} {
-    file delete -force $reports/eco_route_drc.rpt
-    utl::teeStringBegin
-    set failed [catch {
-        detailed_route \
-            -output_drc $reports/eco_route_drc.rpt \
-            -drc_report_iter_step 5 \
-            -verbose 1
-    } message]
-    set output [utl::teeStringEnd]
-    if {!$failed} break
-
+# clock-tree database had come out different from close-5's. A second
+# route in the same session then ran its 64 passes on a stale state and
+# ended with the first attempt's 5,185 violations (test access-1), so the
+# nets that the router names are added to $access_file and the session
+# exits with status 3. mk/route.mk then runs this pass again, at most twice,
+# and each run removes those nets' wires ahead of the reroute, above.
+utl::teeStringBegin
+set failed [catch {
+    detailed_route \
+        -output_drc $reports/eco_route_drc.rpt \
+        -drc_report_iter_step 5 \
+        -verbose 1
+} message]
+set output [utl::teeStringEnd]
+if {$failed} {
     set named {}
     foreach line [regexp -all -inline -line {^\[ERROR DRT-1231\].*$} $output] {
         if {![regexp {Pin (\S+)/([^/\s]+) does not have access point} $line -> inst_name pin]} {
             error "unparsed DRT-1231 line: $line"
         }
         set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} {
-            set inst [$block findInst [string map {\\ ""} $inst_name]]
-        }
         if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
             error "DRT-1231 names $inst_name/$pin, which the database lacks"
         }
         set net [[$inst findITerm $pin] getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            lappend named $net
+        if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $access_nets [$net getName]]} {
+            lappend named [$net getName]
         }
     }
-    if {$attempt >= 3 || [llength $named] == 0} {
-        error "the ECO's detailed route stopped ($message) on attempt $attempt"
+    if {[llength $named] == 0} {
+        error "the ECO's detailed route stopped ($message), with no new net to reroute"
     }
-    foreach net $named {
-        dict set access_nets [$net getName] $net
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    set names [open $access_file a]
+    foreach name $named {
+        puts $names $name
     }
-    puts "attempt $attempt stopped on pin access; [llength $named] more nets lose their wires:\
-        [lmap net $named {$net getName}]"
+    close $names
+    puts "the detailed route stopped on pin access; [llength $named] more nets lose their wires\
+        in the next run: $named"
+    exit 3
 }
-set access_file [open $reports/eco_access_nets.txt w]
-foreach name [lsort [dict keys $access_nets]] {
-    puts $access_file $name
+set violations [drt::detailed_route_num_drvs]
+if {$violations != 0} {
+    error "the ECO's detailed route ended with $violations violations"
 }
-close $access_file
 check_antennas -report_file $reports/eco_antennas.txt
 if {![design_is_routed]} {
     error "some nets are not routed after the ECO"

@@ -62,12 +62,21 @@ $(FLOW_STAMPS)/global_route-%: | $(FLOW_STAMPS)/cts-$(CTS_HASH)
 	touch $@
 
 # The ECO reads the routed database's parasitics from a session of their own.
-# Its survey pass lists the nets that the reroute pass will touch.
+# Its survey pass lists the nets that the reroute pass will touch. A reroute
+# pass whose detailed route stopped on a pin without an access point exits
+# with status 3, having listed the pin's net in eco_access_nets.txt, and is
+# run again, at most three times in all; each stopped run keeps its log as
+# eco_stopped_N.log.
 $(FLOW_STAMPS)/eco-%: | $(FLOW_STAMPS)/detail_route-$(DETAIL_ROUTE_HASH)
 	set -o pipefail; EXTRACT_STAGE=detail_route $(OPENROAD) flow/extract.tcl 2>&1 | tee $(FLOW_LOGS)/extract.log
-	rm -f $(FLOW_BUILD)/eco_survey.txt
+	rm -f $(FLOW_BUILD)/eco_survey.txt $(FLOW_BUILD)/eco_access_nets.txt $(FLOW_LOGS)/eco_stopped_*.log
 	set -o pipefail; ECO_PASS=survey $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_LOGS)/eco_survey.log
-	set -o pipefail; $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_LOGS)/eco.log
+	set -o pipefail; for run in 1 2 3; do \
+	    $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_LOGS)/eco.log; status=$$?; \
+	    test $$status -eq 3 || exit $$status; \
+	    mv $(FLOW_LOGS)/eco.log $(FLOW_LOGS)/eco_stopped_$$run.log; \
+	done; \
+	echo "the ECO's detailed route stopped on pin access in three runs"; exit 1
 	rm -f $(FLOW_STAMPS)/eco-*
 	touch $@
 
