@@ -28,8 +28,14 @@ B1 from close-5's A0 final database at commit f9d9b5d and signed it off with
 the release bars (runs, The B1 Held Route and Release 1.1). A0's sign-off
 was repeated there with the release bars and gave close-5's figures. The
 hand-off figures come from the views written from each stepping's final
-database. Close-6's own clean build of A0 stopped in its ECO stage, so the
-block's release is not signed off (section 10).
+database. Close-6's own clean build of A0 stopped in its ECO stage. Run
+close-7, one ``make signoff`` from a fresh clone of commit b332585, built A0
+again and signed it off with the release bars (setup +16.2 ps at SS, hold
++8.6 ps at FF, IR drop 2.80%, 57.88 mW), but its clock tree, and so its
+routing, differ from close-5's, and its B1 respin failed on a spare
+cluster's tie net. No clean build has signed off both steppings, so the
+block's release is not signed off (section 10). The views delivered are
+close-5's A0 and close-6's B1, which were signed off as a pair.
 
 B1 uses 38 spare cells, 18 for the credit reserve and 20 for the Completer
 Abort change, including the spare flops ``spare_class_flop1`` and
@@ -683,20 +689,24 @@ goal of ``signoff/aob-b1.toml``.
 Rebuilding
 ==========
 
-In close-6, ``make signoff`` from a fresh clone did not repeat close-5's
-A0. Its clock-tree database differed from close-5's in 416 bytes with the
-same log, its detailed route differed from the first pass, and the A0 ECO's
-detailed route stopped on a pin without an access point (DRT-1231), which
-``flow/eco.tcl`` handles on one named net only. Until a clean build reaches
-sign-off again, the block's release is not signed off.
+In close-6 and close-7, ``make signoff`` from a fresh clone did not repeat
+close-5's A0: under ``make`` the clock-tree stage writes other bytes from
+the same spares database than in a session started by hand, and the
+routing then differs. Close-6's A0 ECO stopped on a pin without an access
+point (DRT-1231); the ECO now lists such a pin's net and runs again with
+its wires removed. Close-7 signed A0 off, and its B1 respin failed on the
+tie net of spare cluster ``3_6``. Until a clean build signs off both
+steppings, the block's release is not signed off.
 
 Each stepping is rebuilt from the committed sources by the commands in the
 following table. B1 is made from the routed A0 database of the same build
 folder, or from the one that ``B1_START`` names, in which case A0 is not
 built. Its views need the respin scripts in ``eco/``. In close-5, ``make
 signoff`` took 3 h 13 min of wall time on 15 cores, with a peak of 33.7 GB
-in one process. In close-6 the rule check of the held route held 39.8 GB in
-one session, so the respin needs a machine of 48 GB to itself.
+in one process. The rule check of the held route holds about 40 GB in one
+session (close-7's respin step peaked at 42.6 GB), so ``make signoff`` runs
+every step alone, and the respin needs a machine of 47 GB to itself. In
+close-7 the A0 steps took 2 h 33 min, the layout 1 h 56 min of it.
 
 .. list-table::
    :header-rows: 1
@@ -705,8 +715,8 @@ one session, so the respin needs a machine of 48 GB to itself.
    * - Command
      - Result
    * - ``make signoff``
-     - ``make tools``, ``make layout``, A0's views and sign-off run, then
-       the B1 respin beside A0's own checks and read-back, then B1's
+     - One step at a time: ``make tools``, ``make layout``, A0's views,
+       sign-off run, own checks and read-back, then the B1 respin, B1's
        sign-off run, checks, views and read-back
    * - ``make layout``
      - A0 from synthesis to the final database, DEF, netlist and GDS in

@@ -1145,7 +1145,11 @@ plan:
   the gated ones, so a faster speed grade would first delay this leaf
   alone, by a buffer before the ``i3_predecessor`` clock pins
   (``insert_buffer -load_pins``), and would retime the response decision
-  only if that costs hold elsewhere.
+  only if that costs hold elsewhere. In run close-7, whose clock tree
+  differs from close-5's, the worst path at SS ran from
+  ``u_completion.lookup_tag[2]`` to ``u_completion.release_entry[2]`` at
+  +16.2 ps, and the clock-tree check read a ``clk_core`` skew of 124.9 ps
+  at SS; the slack of the ``done_valid`` path there was not read.
 
 Protocol Models
 ===============

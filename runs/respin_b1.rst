@@ -18,8 +18,11 @@ the output pins of reconnected spares (``spare_error_nor2`` and
 cross (Closing the A0 Layout, section The Clean Sign-off).
 
 This fourth attempt holds every untouched wire in a form that the router
-checks, and takes only spares whose pins those wires leave clear. A0 is not
-changed: its source, scripts and database are close-5's.
+checks, and takes only spares whose pins those wires leave clear. A0's
+source is not changed. Its ECO script changed after close-6 only where a
+detailed route stops on pin access or ends with violations (section
+Release Run close-7), and the signed-off B1 of this record starts from
+close-5's A0 database.
 
 Held Route
 ==========
@@ -304,15 +307,291 @@ The peak memory of each step is given in the following table, from
      - 42.6
      - SIGNOFF PASS, every B1 check passed
 
+Release Run close-7
+===================
+
+Changes Since close-6
+---------------------
+
+Two of close-6's failures were mended before the run, each in the scripts
+only.
+
+* A0's ECO on pin access. ``flow/eco.tcl`` handled a pin without an access
+  point (DRT-1231) on one named net only. Now a reroute pass whose detailed
+  route stops so adds the pin's net to ``eco_access_nets.txt`` and exits
+  with status 3, and ``mk/route.mk`` runs the pass again, at most three
+  times in all. Each run removes the listed nets' wires ahead of the
+  reroute, where they keep their guides from the routed database. The pass
+  also fails now when the route ends with any violation. Neither branch
+  changes a build whose route runs through, as close-5's did.
+* The order of ``make signoff``. Every step now has the machine to itself,
+  and the B1 respin runs after A0's own checks and read-back, because the
+  respin's splice held about 43 GB in close-6.
+
+Tests access-1 and access-2
+---------------------------
+
+Both tests ran ``make eco`` in close-6's clone (f9d9b5d, with the scripts
+under test copied in) on close-6's detailed-route database, on 12 threads
+as the flow runs it. The first attempt of each stopped as close-6 had, at
+``u_issue.g_queue[3].row[6]/D`` (net ``net18714``), in the first pass of
+its route.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - Test
+     - Retry
+     - Result
+   * - access-1 (0a3103c)
+     - The net's wires removed, and the route run again in the same
+       OpenROAD session
+     - The second route passed the pin, but its passes from the sixth on
+       took no time and kept 5,185 violations, the count of the stopped
+       first pass, to the 64th. The stage saved its database and exited
+       with status 0, because it checked only that every net had wires.
+       37 min, peak 32.3 GB.
+   * - access-2 (b332585)
+     - The pass exits with status 3, and make runs it again with the net's
+       wires removed ahead of the reroute
+     - The second run passed the pin. Its first route pass left 9,433
+       violations (close-5's ECO: 11,590), and its second pass was
+       working through them (7,456 at half way) when the test was stopped
+       after 34 min, at 31.9 GB, to leave the machine to close-7's
+       detailed route.
+
+So the retry of 0a3103c was wrong, and its commit's build was stopped
+before its ECO (below). The retry of b332585 passed the pin and routed
+normally as far as it was run. Its route was not run to the end.
+
+Clock-Tree Database
+-------------------
+
+The clock-tree stage was run again from close-5's spares database, in
+OpenROAD sessions started outside make with the flow's command line and
+eight threads. All four runs (three in the working checkout, one in
+close-7's clone) wrote close-5's clock-tree database byte for byte. Under
+``make`` the same stage gave other bytes: close-6's clock-tree database
+differed from close-5's in 416 bytes and close-7's in 433, both from the
+same spares database as close-5's. The bytes that differ hold the order of
+a net's pins and the links between them; the logs are the same line for
+line. close-7's placement database also differed from close-5's in 6
+bytes, on net ``_56384_``, while its spares database was close-5's again.
+What in the make invocation changes the result was not found.
+
+Invocation
+----------
+
+Run close-7 was made in a fresh clone of b332585 beside the working
+checkout, so that ``signoff run`` compares the locked
+limits, with its build link on an empty folder, by ``make signoff
+SIGNOFF_FLAGS=--release``. A first start of the same kind at 0a3103c was
+stopped in its global-route repair after test access-1, and its folder was
+removed. Beside close-7 ran only the end of test access-2 (its first 33
+minutes), one clock-tree run (minutes 34 to 43) and trial pinfree-1
+(below), which started 8 minutes before the respin failed and routed in
+another build folder.
+
+A0
+--
+
+The layout step took 1 h 56 min. Synthesis, scan, floorplan, grid, global
+placement and spares are close-5's byte for byte; placement and the clock
+tree differ as above. A0's detailed route took 47 minutes and nine passes
+(32,895, 9,368, 8,128, 838, 265, 117, 34, 34 and 0 violations; close-5's
+took twelve from 32,693). The ECO's route ran through on its first run:
+``eco_access_nets.txt`` is empty and no pass stopped on pin access. The
+ECO changed 161 cells (close-5: 177), rerouted 957 nets and took nine
+passes to 0 violations in 22 minutes, with a peak of 33.0 GB.
+
+``signoff run signoff/aob.toml --release`` printed SIGNOFF PASS for aob-a0:
+29 checks passed, lock (2 of 2 items) and record (22 of 22) included, and
+frozen, antenna, rebuilt, levels and faults had nothing to judge. It took
+25.5 minutes with a peak of 21.5 GB. A0's figures differ from close-5's, as
+its clock tree does, and are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - close-5
+     - close-7
+   * - Setup, func, SS, TT and FF (ps)
+     - +11.6, +181.6, +244.8
+     - +16.2, +179.4, +243.5
+   * - Setup, shift, SS (ps)
+     - +387.7
+     - +389.2
+   * - Hold, SS, TT and FF (ps)
+     - +19.3, +19.2, +7.8
+     - +18.1, +18.7, +8.6
+   * - Worst data slew, SS, TT and FF (ps)
+     - 285.9, 265.6, 272.7
+     - 287.4, 273.2, 279.5
+   * - Clock-pin slew at TT (ps)
+     - 46.7
+     - 43.8
+   * - Port-register skew, ``clk_core`` at SS (ps)
+     - 41.4
+     - 41.2
+   * - IR drop (VSS)
+     - 2.80% (19.6 mV)
+     - 2.80% (19.6 mV)
+   * - Power at TT on the workload (mW)
+     - 57.87
+     - 57.88
+   * - Placed cells, cell area (um2)
+     - 69,094, 11,441.7
+     - 69,100, 11,442.4
+   * - Wire length (um), vias
+     - 739,334, 913,288
+     - 739,588, 913,195
+
+The worst setup path at SS is no longer close-5's: it runs from
+``u_completion.lookup_tag[2]`` to ``u_completion.release_entry[2]`` at
++16.2 ps. flow/worst_paths.py wrote the worst path of each mode and check
+from this run's sign-off reports into runs/signoff_paths_a0_close7.txt, and
+runs/layout_a0_close7.png is the layout picture of its finish stage.
+runs/signoff_paths_a0.txt and runs/layout_a0.png stay close-5's, whose A0
+was signed off with close-6's B1.
+
+B1
+--
+
+The respin took 38 spares, 18 for the credit reserve (as in close-6) and
+20 for the Completer Abort. On close-7's A0 the spare choice passed over
+138 candidates, and the Completer Abort took ``spare_1_1_mux2`` from grid
+cluster ``1_1`` where close-6 took ``spare_class_nor4``, whose pins A0's
+wires now cover. The changes touched 72 nets, one more than on close-5's
+A0.
+
+The held route's first round routed the touched nets clean (327, 27, 6, 1,
+1 and 0 violations), and the splice's rule check found 14 markers on
+touched nets, all of them corner spacing on M2 or M3; 12 nets went back to
+the held route. In the second round the router ended with 3 violations,
+as it had from its fourth pass on (4 to 10 in three of its 60 passes): a short and two
+end-of-line keep-outs on M2 at (91.459, 194.013) between
+``tielo_spare_3_6_net`` and the obstruction of the first round's marker
+between that net and ``_20787_``. The obstruction's 9 nm margin covered the
+top of the pins ``spare_3_6_aoi1/A1`` and ``A2``, which the tie net must
+reach. The splice then stopped on the router's violations, and the respin
+failed after 30 minutes, with a peak of 42.6 GB in its process tree, most
+of it the rule check.
+
+``make signoff`` went on to B1's sign-off step, whose first act is the
+same respin; it was stopped by hand there, 3 h 3 min after its start
+(exit 143), since that step could only repeat the failure and B1 had no
+database to sign off. B1's sign-off, checks, views and read-back did not
+run in close-7.
+
+Trial pinfree-1
+---------------
+
+A trial kept the obstructions off the touched nets' pins: each marker's
+box, 9 nm wider, had the outline of every pin of a touched net cut out of
+it. It ran ``make b1-eco`` on close-7's A0 final database, in another build
+folder. The first round was close-7's, and its 14 markers gave 13
+obstruction pieces (one marker lay wholly over pins and gave none). In the
+second round the short was gone, but from the fifth pass on the router
+kept 3 or 4 violations on ``tielo_spare_3_6_net``, now end-of-line
+keep-outs on M2 at (91.431, 193.968) against ``_01902_``, an A0 wire below
+the same pins; the same three stood in its reports after passes 5, 10, 20
+and 30, and the trial was stopped at its 35th pass, after 19 minutes. The
+pins ``spare_3_6_aoi1/A1`` and ``A2`` lie between two A0 wires, and the
+held route reaches them only as A0's route did, which a tie net whose
+wires are all removed does not repeat. The change was not kept.
+
+The cause is the tie nets. A spare taken from a cluster leaves that
+cluster's tie net, so the tie net is touched, loses all its wires and is
+routed again to every spare that it still ties, beside A0's wires. Six of
+the 14 first-round markers of close-7 lie on tie nets, and one more on a
+spare flop's output. The
+respin would keep a tie net's A0 wires and remove only the branch to each
+pin that left it; that is not written.
+
+Memory
+------
+
+The wall time and peak memory of each step of close-7 are given in the
+following table, from ``build/flow/step_memory.txt`` (the process tree of
+the step, and the machine's use at the same moment).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 18 18 18
+
+   * - Step
+     - Wall time
+     - Tree (GiB)
+     - Machine (GiB)
+     - Exit
+   * - layout
+     - 1:55:39
+     - 32.2
+     - 35.2
+     - 0
+   * - handoff
+     - 0:07:38
+     - 1.6
+     - 2.2
+     - 0
+   * - signoff-run (A0, ``--release``)
+     - 0:25:32
+     - 21.5
+     - 22.4
+     - 0
+   * - checks (A0)
+     - 0:03:27
+     - 3.9
+     - 4.5
+     - 0
+   * - readback, readback-test (A0)
+     - 0:00:21
+     - 0.2
+     - 1.1
+     - 0
+   * - respin
+     - 0:30:21
+     - 42.6
+     - 43.3
+     - 2
+   * - signoff-b1
+     - stopped by hand in its first seconds
+     - not recorded
+     - not recorded
+     - 143
+
+With every step alone, the machine's use stayed at or below 43.3 GB of
+its 47. The respin's rule check is the largest step, as in close-6.
+
 Not Done
 ========
 
-* No clean ``make signoff`` reached sign-off at f9d9b5d. The cause of the
-  difference in close-6's clock-tree database, and so of its A0 ECO's
-  DRT-1231, was not found.
-* The rule check of the held route holds about 40 GB at eight threads. A
-  check limited to the touched nets' region or to fewer threads was not
-  tried.
-* ``make port-slack REV=b1`` was not run on close-6's B1.
-* ``make signoff``'s new step order and memory record were run only as far
-  as the layout step.
+* No clean ``make signoff`` has signed off both steppings. Close-7
+  (b332585) signed A0 off with ``--release`` and the lock compared, but its
+  B1 respin failed on a tie net, and B1's sign-off, checks, views and
+  read-back did not run. The signed-off B1 is still close-6's, built from
+  close-5's A0.
+* A taken spare's tie net loses all its wires and is routed again beside
+  A0's wires; where a tied pin lies between two A0 wires, the held route
+  can fail (close-7, trial pinfree-1). Keeping a tie net's A0 wires and
+  removing only the branches to the pins that left it is not written.
+* ``signoff/aob-b1.toml`` bounds ``nets_rerouted`` at 71, the nets that the
+  changes touch on close-5's A0. On close-7's A0 they touch 72, so a B1
+  from that A0 would fail the goal even if it routed clean. The bound
+  follows the A0 database that B1 starts from.
+* Under ``make``, the clock-tree stage wrote other bytes from the same
+  spares database than in sessions started by hand (close-6: 416 bytes,
+  close-7: 433, four hand-started runs: close-5's). Why was not found, so a
+  clean build does not repeat close-5's A0.
+* The ECO's retry on DRT-1231 (b332585) passed the stopping pin in test
+  access-2, but that route was stopped after its second pass. Close-7 did
+  not need the retry.
+* The rule check of the held route holds about 40 GB at eight threads
+  (42.6 GB for close-7's respin step). A check limited to the touched nets'
+  region or to fewer threads was not tried.
+* ``make port-slack REV=b1`` was not run on close-6's B1, and
+  runs/signoff.csv was not renewed (``--release`` and ``--record`` cannot
+  run together).

@@ -172,6 +172,15 @@ standard-cell area without macros, in um2.
      - routed
      - 0 (drc, routing)
      - 11,442 (B1), 71 nets rerouted
+   * - close-7
+     - f596531
+     - Release ``make signoff`` from a clean clone of b332585
+     - +16.2 (A0)
+     - 0
+     - +18.1 SS, +8.6 FF (A0)
+     - routed (A0); B1 respin failed
+     - 0 (drc, routing, A0)
+     - 11,442, 60.5% utilization (A0)
 
 Records
 =======
@@ -182,7 +191,7 @@ Each run that changed the design has a short record.
 - Spare cells, clock trees and global routing: clock_and_route.rst
 - The DMA band ends, hold delay cells and clock slew, to the routed A0: route_a0.rst
 - Repair margins, clock leaves, the ECO's reroute and the closing run of A0: closure_a0.rst
-- The B1 held route and the release run close-6: respin_b1.rst
+- The B1 held route and the release runs close-6 and close-7: respin_b1.rst
 
 The sign-off command's size, structure, crossings, equiv and gatesim checks
 were also run with ``--only`` on the database of place-2 standing in for the

@@ -9,21 +9,30 @@ is one flat ASAP7 block at 1.0 GHz with nine SRAM macros, a 608-bit DMA
 pass-through, full scan, clock gating and spare cells for a metal-only B1
 respin.
 
-<img src="runs/layout_a0.png" width="240" alt="AOB A0 routed layout">
+<img src="runs/layout_a0.png" width="240" alt="AOB A0 routed layout, run close-5">
 
-**Release 1.1, not signed off.** Run close-6 was to be one `make signoff` from a
-fresh clone beside the working checkout, so that `signoff run` compared the
-locked limits. Its A0 build did not repeat close-5's from the clock-tree
-database on, and the A0 ECO's detailed route stopped on a pin without an
-access point (DRT-1231), so no clean build reached sign-off. Both
-steppings were then signed off from close-5's A0 database at commit
-f9d9b5d, in clones beside the checkout: `signoff run --release` printed
-SIGNOFF PASS for aob-a0 (29 passed, with close-5's figures) and for aob-b1
-(30 passed), lock and record included, and every own check of B1 passed.
-B1's held route changed no net that the changes do not touch, so
-signoff/pending is empty. The release still goes out as not signed off,
-because the clean build is missing. The git tag `release-1.1` marks it. A0's
-figures below come from close-5 and B1's from close-6 (runs/respin_b1.rst).
+**Release 1.1, not signed off.** The git tag `release-1.1` marks it, at
+d4bdbaf. Both steppings pass `signoff run --release` with the locked limits
+compared: A0 from close-5's database (29 passed) and B1 from close-6, its
+held route on close-5's A0 (30 passed), and B1's held route changes no net
+that the changes do not touch, so signoff/pending is empty. The release is
+not signed off because no clean build has signed off both steppings:
+
+- Run close-6, one `make signoff` from a fresh clone, did not repeat
+  close-5's A0 from the clock-tree database on, and its A0 ECO stopped on a
+  pin without an access point (DRT-1231).
+- Run close-7, one `make signoff SIGNOFF_FLAGS=--release` from a fresh clone
+  of b332585 beside the checkout, rebuilt A0 with the ECO's retry on
+  DRT-1231 and signed it off: SIGNOFF PASS, 29 passed, lock and record
+  included, setup +16.2 ps and hold +8.6 ps at their worst corners. Its
+  clock tree again differed from close-5's, and on that A0 the B1 respin
+  failed: the held route of a spare cluster's tie net ended on 3
+  violations beside A0's wires (runs/respin_b1.rst, section Release Run
+  close-7).
+
+The table's A0 figures come from close-5 (commit f24b905) and B1's from
+close-6 (commit f9d9b5d), the pair that was signed off together; close-7's
+A0 figures are in its record.
 
 ## Targets
 
@@ -70,25 +79,35 @@ command with fixed thread counts. In close-5, one `make signoff` from a
 clean checkout gave SIGNOFF PASS for aob-a0 and aob-b1. In close-6, B1's
 held route changed no net outside the 71 that the changes touch, and both
 steppings passed `signoff run --release` with the locked limits compared,
-from close-5's A0 database. signoff/pending is empty. doc/integration.rst
-gives the views and figures.
+from close-5's A0 database. In close-7, one `make signoff` from a clean
+clone of b332585 signed A0 off with `--release` and the locked limits compared,
+and its own checks and read-back passed. signoff/pending is empty.
+doc/integration.rst gives the views and figures.
 
 Open:
 
-- No clean build has reached sign-off at the release commit. Close-6's
-  `make signoff` did not repeat close-5's A0: the clock-tree database
-  differed in 416 bytes with the same log, the detailed route differed
-  from its first pass, and the A0 ECO's detailed route stopped on a pin
-  without an access point (DRT-1231 on `u_issue.g_queue[3].row[6]/D`),
-  which `flow/eco.tcl` handles on one named net only. The cause of the
-  difference was not found, and the release is not signed off until a
-  clean build passes.
+- No clean build has signed off both steppings. Close-7 (b332585) signed
+  A0 off, but its B1 respin failed, and B1's sign-off, checks, views and
+  read-back did not run in it.
+- A taken spare's tie net loses all its wires in the respin and is routed
+  again beside A0's wires. In close-7 the tie net of cluster `3_6` could
+  not reach `spare_3_6_aoi1/A1` and `A2`, which lie between two A0 wires,
+  with or without an obstruction over them (trial pinfree-1). Keeping a tie
+  net's A0 wires and removing only the branches to the pins that left it is
+  not written.
+- The goal on `nets_rerouted` in `signoff/aob-b1.toml` is 71, the nets that
+  the changes touch on close-5's A0; on close-7's A0 they touch 72.
+- Under `make`, the clock-tree stage gives other bytes from the same spares
+  database than in sessions started by hand, which repeat close-5's. The
+  cause was not found, so a clean build does not repeat close-5's A0.
 - The held route's rule check (`drt::check_drc` on the whole die, eight
-  threads) held 39.8 GB in one session. Beside A0's sign-off it was killed
-  for memory even with a 16 GB swap file, and alone it used about 43 GB of
-  the machine's 47 GB. `make signoff` runs it after A0's sign-off run, but
-  that leaves little room; a check limited to the touched nets' region or
-  to fewer threads has not been tried.
+  threads) holds about 40 GB; close-7's respin step peaked at 42.6 GB of
+  the machine's 47. `make signoff` now runs every step alone. A check
+  limited to the touched nets' region or to fewer threads has not been
+  tried.
+- The ECO's retry on DRT-1231 passed the stopping pin on close-6's database
+  (test access-2), but that route was not run to its end; close-7 did not
+  need the retry.
 - The DRC deck of the sign-off runs on 62 of the die's 308 windows; the
   routing and LVS checks, which cover the whole die, found no short.
 - Setup lost 63 ps from global route to extraction in close-2, close-4
@@ -143,14 +162,15 @@ Other entry points:
 | `make layout` | The stages after placement: spares, clock trees, routing, the timing ECO, fill and GDS |
 | `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, respin files |
 | `make readback`, `make readback-test` | The views read back at a chip level, and the read-back seen to fail on a bad abstract |
-| `make signoff` | Both revisions: the tool check, the A0 layout, views and `signoff run signoff/aob.toml`, then the B1 respin beside A0's own checks and read-back, then B1's sign-off, checks, views and read-back. Each step's wall time and peak memory go to `build/flow/step_memory.txt` |
+| `make signoff` | Both revisions, one step at a time: the tool check, the A0 layout, views, `signoff run signoff/aob.toml`, A0's own checks and read-back, then the B1 respin, B1's sign-off, checks, views and read-back. Each step's wall time and peak memory go to `build/flow/step_memory.txt` |
 | `make tools`, `make tools-test` | Every program and Python module that the build calls, named where missing; the check on a PATH without `xvfb-run` and `iverilog`, where it must fail |
 | `make b1`, `make signoff-b1` | The B1 respin on the routed A0 database (`B1_START`): the changes from spares whose pins A0's wires leave clear, the route of the touched nets with every other net held as special wires, and the splice of that wiring, repeated while the router's checker finds markers on touched nets; and its sign-off with `signoff/aob-b1.toml` and the B1 checks |
 | `make b1-checks`, `make b1-tests` | Gate count of each change, base-layer XOR, rerouted nets and the own checks on B1; those checks on bad inputs |
 
 Stage thread counts are fixed in mk/flow.mk (8, and 12 for detailed routing
 and the ECO) and mk/b1.mk (8 for the B1 respin), because the tools repeat a
-result exactly only at the same count. `build/` is a link to a folder under /var/cache, made by hand and
+result exactly only at the same count. Even so, the clock-tree stage under
+`make` did not repeat close-5's database in close-6 and close-7 (see Open). `build/` is a link to a folder under /var/cache, made by hand and
 never committed.
 
 ## Tools
@@ -171,4 +191,4 @@ names any that is missing. Only SIGNOFF PASS from
 - doc/integration.rst: notes for chip integration
 - runs/runs.rst: the run table and the records of runs that decided something
 - runs/closure_a0.rst: the closing work on A0 and its closing run close-1
-- runs/respin_b1.rst: the B1 held route and run close-6
+- runs/respin_b1.rst: the B1 held route and runs close-6 and close-7
