@@ -626,12 +626,12 @@ A0, from runs close-6 and close-5.
 
 B1's power, drop, mean clock arrivals and port-register skew in close-6
 equal those of A0 to the digits given in sections 4 and 8. The insertion
-delays of the views and the interface slacks of section 5 (``make
-port-slack REV=b1``) were taken on close-5's B1 and not again on close-6's,
-whose wires differ from it only in the respin. On close-5's B1 the slacks
-lay within 6.0 ps of A0's for setup at SS (``pcie_np_hdr_credit``,
-264.5 ps, whose compare the credit reserve changed) and within 1.2 ps for
-hold at FF (``pcie_cpl_*`` out, 61.8 ps). The checks of the respin itself are given in the following
+delays of the views were taken on close-5's B1. The interface slacks of
+section 5 were taken on close-6's B1 by ``make port-slack REV=b1`` with
+close-6's sign-off parasitics: they lie within 5.9 ps of A0's for setup at
+SS (``pcie_np_hdr_credit``, 264.4 ps, whose compare the credit reserve
+changed; the ``clk_core`` interfaces all move by 5.6 to 5.9 ps) and within
+1.2 ps for hold at FF (``pcie_cpl_*`` out, 61.8 ps), as close-5's B1 did. The checks of the respin itself are given in the following
 table, from B1's sign-off run and ``make b1-checks``.
 
 .. list-table::

@@ -347,7 +347,7 @@ its route.
    * - access-1 (0a3103c)
      - The net's wires removed, and the route run again in the same
        OpenROAD session
-     - The second route passed the pin, but its passes from the sixth on
+     - The second route passed the pin, but its passes from the seventh on
        took no time and kept 5,185 violations, the count of the stopped
        first pass, to the 64th. The stage saved its database and exited
        with status 0, because it checked only that every net had wires.
@@ -374,9 +374,9 @@ eight threads. All four runs (three in the working checkout, one in
 close-7's clone) wrote close-5's clock-tree database byte for byte. Under
 ``make`` the same stage gave other bytes: close-6's clock-tree database
 differed from close-5's in 416 bytes and close-7's in 433, both from the
-same spares database as close-5's. The bytes that differ hold the order of
-a net's pins and the links between them; the logs are the same line for
-line. close-7's placement database also differed from close-5's in 6
+same spares database as close-5's. The bytes that differ are one list of
+object ids in another order and the links that follow from it; the logs
+are the same line for line. Close-7's placement database also differed from close-5's in 6
 bytes, on net ``_56384_``, while its spares database was close-5's again.
 What in the make invocation changes the result was not found.
 
@@ -460,12 +460,13 @@ was signed off with close-6's B1.
 B1
 --
 
-The respin took 38 spares, 18 for the credit reserve (as in close-6) and
-20 for the Completer Abort. On close-7's A0 the spare choice passed over
-138 candidates, and the Completer Abort took ``spare_1_1_mux2`` from grid
-cluster ``1_1`` where close-6 took ``spare_class_nor4``, whose pins A0's
-wires now cover. The changes touched 72 nets, one more than on close-5's
-A0.
+The respin took 38 spares: for the credit reserve the same 18 as in
+close-6, and for the Completer Abort 20, of which 8 differ from close-6's
+because close-7's A0 wires cover other pins. Among them is
+``spare_1_1_mux2`` from grid cluster ``1_1``, in place of
+``spare_class_mux3``, whose output an A0 wire of ``_00063_`` now covers.
+The choice passed over 138 candidates (72 spares). The changes touched 72
+nets, one more than on close-5's A0.
 
 The held route's first round routed the touched nets clean (327, 27, 6, 1,
 1 and 0 violations), and the splice's rule check found 14 markers on
@@ -499,17 +500,17 @@ kept 3 or 4 violations on ``tielo_spare_3_6_net``, now end-of-line
 keep-outs on M2 at (91.431, 193.968) against ``_01902_``, an A0 wire below
 the same pins; the same three stood in its reports after passes 5, 10, 20
 and 30, and the trial was stopped at its 35th pass, after 19 minutes. The
-pins ``spare_3_6_aoi1/A1`` and ``A2`` lie between two A0 wires, and the
-held route reaches them only as A0's route did, which a tie net whose
-wires are all removed does not repeat. The change was not kept.
+pins ``spare_3_6_aoi1/A1`` and ``A2`` lie between two A0 wires, which A0's
+own route of the tie net met, and which the held route did not meet in
+either form. The change was not kept.
 
-The cause is the tie nets. A spare taken from a cluster leaves that
-cluster's tie net, so the tie net is touched, loses all its wires and is
-routed again to every spare that it still ties, beside A0's wires. Six of
-the 14 first-round markers of close-7 lie on tie nets, and one more on a
-spare flop's output. The
-respin would keep a tie net's A0 wires and remove only the branch to each
-pin that left it; that is not written.
+The likely cause, from these two runs and not yet tested, is the tie nets.
+A spare taken from a cluster leaves that cluster's tie net, so the tie net
+is touched, loses all its wires and is routed again to every spare that it
+still ties, beside A0's wires. Six of the 14 first-round markers of
+close-7 lie on tie nets, and one more on a spare flop's output. Keeping a
+tie net's A0 wires and removing only the branch to each pin that left it
+would avoid that route; it is not written.
 
 Memory
 ------
@@ -588,10 +589,11 @@ Not Done
   clean build does not repeat close-5's A0.
 * The ECO's retry on DRT-1231 (b332585) passed the stopping pin in test
   access-2, but that route was stopped after its second pass. Close-7 did
-  not need the retry.
+  not need the retry. The ECO's new check that its route ends with no
+  violation has not been seen to fail on a bad input.
 * The rule check of the held route holds about 40 GB at eight threads
   (42.6 GB for close-7's respin step). A check limited to the touched nets'
   region or to fewer threads was not tried.
-* ``make port-slack REV=b1`` was not run on close-6's B1, and
-  runs/signoff.csv was not renewed (``--release`` and ``--record`` cannot
-  run together).
+* runs/signoff.csv was not renewed (``--release`` and ``--record`` cannot
+  run together). ``make port-slack REV=b1`` was run on close-6's B1 after
+  close-7 (doc/integration.rst, section 9).

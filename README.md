@@ -115,12 +115,10 @@ Open:
   u_completion cone. The ECO repairs it.
 - Two mutants survive and are kept with their reasons
   (runs/closure_a0.rst, section Tests).
-- B1's interface slacks (`make port-slack REV=b1`) were taken on close-5's
-  B1, not on close-6's.
 
-CI: `.ci/run` from a clean clone of f9d9b5d, with an empty HOME, gave 6
-passed, 0 failed in 15.4 minutes, at low priority beside the flow. Later
-commits change only records and documents.
+CI: `.ci/run` from a clean clone of ded4ce4, with an empty HOME, gave 6
+passed, 0 failed in 9.8 minutes, with nothing else running on the machine.
+Later commits change only records and documents.
 
 ## Hand-off Views
 
