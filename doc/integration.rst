@@ -690,9 +690,9 @@ Rebuilding
 ==========
 
 In close-6 and close-7, ``make signoff`` from a fresh clone did not repeat
-close-5's A0: under ``make`` the clock-tree stage writes other bytes from
-the same spares database than in a session started by hand, and the
-routing then differs. Close-6's A0 ECO stopped on a pin without an access
+close-5's A0: in both, the clock-tree stage wrote other bytes from the
+same spares database than in nine other runs of it, which repeated
+close-5's, and the routing then differs. Close-6's A0 ECO stopped on a pin without an access
 point (DRT-1231); the ECO now lists such a pin's net and runs again with
 its wires removed. Close-7 signed A0 off, and its B1 respin failed on the
 tie net of spare cluster ``3_6``. Until a clean build signs off both

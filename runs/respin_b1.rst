@@ -371,14 +371,24 @@ Clock-Tree Database
 The clock-tree stage was run again from close-5's spares database, in
 OpenROAD sessions started outside make with the flow's command line and
 eight threads. All four runs (three in the working checkout, one in
-close-7's clone) wrote close-5's clock-tree database byte for byte. Under
-``make`` the same stage gave other bytes: close-6's clock-tree database
-differed from close-5's in 416 bytes and close-7's in 433, both from the
-same spares database as close-5's. The bytes that differ are one list of
+close-7's clone) wrote close-5's clock-tree database byte for byte. In
+the release builds the same stage gave other bytes: close-6's clock-tree
+database differed from close-5's in 416 bytes and close-7's in 433, both
+from the same spares database as close-5's. The bytes that differ are one list of
 object ids in another order and the links that follow from it; the logs
 are the same line for line. Close-7's placement database also differed from close-5's in 6
 bytes, on net ``_56384_``, while its spares database was close-5's again.
-What in the make invocation changes the result was not found.
+After close-7 the stage was run five times more from close-7's spares
+database (close-5's bytes), each in a fresh clone of b332585 with
+close-7's earlier stages copied in: by ``make cts``; by the recipe's own
+command line with and without ``tee``; by ``make cts`` under 16 busy
+loops that kept the machine's 15 cores oversubscribed; and by ``make cts``
+under ``mk/step_memory.py`` as ``make signoff`` runs it. All five wrote
+close-5's clock-tree database byte for byte. So nine runs outside the two
+release builds repeated close-5, and the two release builds gave two
+other results. What makes those two differ was not found; make, the
+command line, the output pipe, an oversubscribed machine and the memory
+recorder were each ruled out by one run.
 
 Invocation
 ----------
@@ -583,10 +593,11 @@ Not Done
   changes touch on close-5's A0. On close-7's A0 they touch 72, so a B1
   from that A0 would fail the goal even if it routed clean. The bound
   follows the A0 database that B1 starts from.
-* Under ``make``, the clock-tree stage wrote other bytes from the same
-  spares database than in sessions started by hand (close-6: 416 bytes,
-  close-7: 433, four hand-started runs: close-5's). Why was not found, so a
-  clean build does not repeat close-5's A0.
+* In the two release builds close-6 and close-7, the clock-tree stage
+  wrote other bytes from close-5's spares database (416 and 433 bytes
+  differ), while nine other runs of it, by hand and by make, wrote
+  close-5's. Why was not found, so a clean build does not repeat close-5's
+  A0.
 * The ECO's retry on DRT-1231 (b332585) passed the stopping pin in test
   access-2, but that route was stopped after its second pass. Close-7 did
   not need the retry. The ECO's new check that its route ends with no

@@ -97,9 +97,10 @@ Open:
   not written.
 - The goal on `nets_rerouted` in `signoff/aob-b1.toml` is 71, the nets that
   the changes touch on close-5's A0; on close-7's A0 they touch 72.
-- Under `make`, the clock-tree stage gives other bytes from the same spares
-  database than in sessions started by hand, which repeat close-5's. The
-  cause was not found, so a clean build does not repeat close-5's A0.
+- In the release builds close-6 and close-7 the clock-tree stage wrote
+  other bytes from close-5's spares database, while nine other runs of it,
+  by hand and by `make`, repeated close-5's. The cause was not found, so a
+  clean build does not repeat close-5's A0.
 - The held route's rule check (`drt::check_drc` on the whole die, eight
   threads) holds about 40 GB; close-7's respin step peaked at 42.6 GB of
   the machine's 47. `make signoff` now runs every step alone. A check
@@ -167,8 +168,9 @@ Other entry points:
 
 Stage thread counts are fixed in mk/flow.mk (8, and 12 for detailed routing
 and the ECO) and mk/b1.mk (8 for the B1 respin), because the tools repeat a
-result exactly only at the same count. Even so, the clock-tree stage under
-`make` did not repeat close-5's database in close-6 and close-7 (see Open). `build/` is a link to a folder under /var/cache, made by hand and
+result exactly only at the same count. Even so, the clock-tree stage did
+not repeat close-5's database in the release builds close-6 and close-7
+(see Open). `build/` is a link to a folder under /var/cache, made by hand and
 never committed.
 
 ## Tools
