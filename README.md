@@ -22,8 +22,8 @@ not signed off because no clean build has signed off both steppings:
   close-5's A0 from the clock-tree database on, and its A0 ECO stopped on a
   pin without an access point (DRT-1231).
 - Run close-7, one `make signoff SIGNOFF_FLAGS=--release` from a fresh clone
-  of b332585 beside the checkout, rebuilt A0 with the ECO's retry on
-  DRT-1231 and signed it off: SIGNOFF PASS, 29 passed, lock and record
+  of b332585 beside the checkout, rebuilt A0 (the ECO's new retry on
+  DRT-1231 was in place but not needed) and signed it off: SIGNOFF PASS, 29 passed, lock and record
   included, setup +16.2 ps and hold +8.6 ps at their worst corners. Its
   clock tree again differed from close-5's, and on that A0 the B1 respin
   failed: the held route of a spare cluster's tie net ended on 3
