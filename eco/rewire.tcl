@@ -329,34 +329,20 @@ foreach net [[ord::get_db_block] getNets] {
 # reroutes don't count. The first blocking shape is returned, or nothing.
 proc pin_blocked {inst pin excluded} {
     global spare_shapes
-    set master [$inst getMaster]
-    lassign [$inst getLocation] origin_x origin_y
-    set width  [$master getWidth]
-    set height [$master getHeight]
-    set orient [$inst getOrient]
     set shapes [expr {[dict exists $spare_shapes [$inst getName]] ? [dict get $spare_shapes [$inst getName]] : {}}]
-    foreach mpin [[$master findMTerm $pin] getMPins] {
-        foreach box [$mpin getGeometry] {
-            if {[[$box getTechLayer] getName] ne "M1"} continue
-            lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
-            if {$orient in {MX R180}} { lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1 }
-            if {$orient in {MY R180}} { lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1 }
-            set x0 [expr {$x0 + $origin_x}]
-            set x1 [expr {$x1 + $origin_x}]
-            set y0 [expr {$y0 + $origin_y}]
-            set y1 [expr {$y1 + $origin_y}]
-            foreach shape $shapes {
-                lassign $shape net layer sx0 sy0 sx1 sy1
-                if {[$net getName] in $excluded} continue
-                if {$layer eq "M2"} {
-                    set clear [expr {$sx1 <= $x0 - 18 || $sx0 >= $x1 + 18 || $sy1 <= $y0 || $sy0 >= $y1}]
-                } else {
-                    set clear [expr {$sx1 <= $x0 - 27 || $sx0 >= $x1 + 27 || $sy1 <= $y0 - 27 || $sy0 >= $y1 + 27}]
-                }
-                if {!$clear} {
-                    return [format "%s of %s at %.3f %.3f" $layer [$net getName] \
-                        [um [expr {max($sx0, $x0)}]] [um [expr {max($sy0, $y0)}]]]
-                }
+    foreach box [pin_boxes $inst $pin] {
+        lassign $box x0 y0 x1 y1
+        foreach shape $shapes {
+            lassign $shape net layer sx0 sy0 sx1 sy1
+            if {[$net getName] in $excluded} continue
+            if {$layer eq "M2"} {
+                set clear [expr {$sx1 <= $x0 - 18 || $sx0 >= $x1 + 18 || $sy1 <= $y0 || $sy0 >= $y1}]
+            } else {
+                set clear [expr {$sx1 <= $x0 - 27 || $sx0 >= $x1 + 27 || $sy1 <= $y0 - 27 || $sy0 >= $y1 + 27}]
+            }
+            if {!$clear} {
+                return [format "%s of %s at %.3f %.3f" $layer [$net getName] \
+                    [um [expr {max($sx0, $x0)}]] [um [expr {max($sy0, $y0)}]]]
             }
         }
     }
@@ -369,8 +355,9 @@ proc pin_blocked {inst pin excluded} {
 # free is taken, and failing that one in the nearest other clusters within
 # 35 um, which takes in the grid clusters around it. A flop may come from farther, from the nearest
 # cluster that has one on clk_core. The nets on the judged pins now and the
-# given nets are rerouted, as is the cluster's tie net, so their wires don't
-# block. Every spare passed over is kept with its reason.
+# given nets are rerouted, so their wires don't block; the cluster's tie net
+# keeps its A0 wires less the branches to the pins that leave it (eco/b1.tcl),
+# and where it keeps none over a pin, that pin is free. Every spare passed over is kept with its reason.
 set spare_reach 35.0
 set passed_over {}
 

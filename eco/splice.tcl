@@ -64,6 +64,15 @@ foreach name [split [string trim [read $names]] \n] {
 }
 close $names
 
+# A marker between a routed net and a pruned tie net, which kept its A0
+# wires, sends back only the routed net.
+set names [open $build/eco_pruned.txt]
+set pruned [dict create]
+foreach name [split [string trim [read $names]] \n] {
+    dict set pruned $name 1
+}
+close $names
+
 set_routing_layers -signal M2-M7 -clock M4-M7
 drt::check_drc -output_file $reports/eco_check.rpt
 
@@ -75,10 +84,15 @@ set rerouted [dict create]
 foreach {- type sources x0 y0 x1 y1 layer} [regexp -all -inline \
         {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $check] {
     set nets {}
+    set wired {}
     foreach source $sources {
-        if {[regexp {^net:(.+)$} $source -> name] && [dict exists $touched $name]} { lappend nets $name }
+        if {[regexp {^net:(.+)$} $source -> name] && [dict exists $touched $name]} {
+            lappend nets $name
+            if {![dict exists $pruned $name]} { lappend wired $name }
+        }
     }
     if {[llength $nets] == 0} continue
+    if {[llength $wired] > 0} { set nets $wired }
     lappend found [list $layer [expr {round([dbu $x0]) - 9}] [expr {round([dbu $y0]) - 9}] \
         [expr {round([dbu $x1]) + 9}] [expr {round([dbu $y1]) + 9}]]
     foreach name $nets {

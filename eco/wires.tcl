@@ -160,6 +160,340 @@ proc copy_wire {source target {wire_type {}}} {
     }
 }
 
+# ---------------------------------------------------------------- pins
+
+# The shapes of an instance pin, as {layer number x0 y0 x1 y1} in the
+# design's coordinates. Some cells' pins have M2 and V1 shapes beside M1.
+proc pin_shapes {inst pin} {
+    set master [$inst getMaster]
+    lassign [$inst getLocation] origin_x origin_y
+    set width  [$master getWidth]
+    set height [$master getHeight]
+    set orient [$inst getOrient]
+    set shapes {}
+    foreach mpin [[$master findMTerm $pin] getMPins] {
+        foreach box [$mpin getGeometry] {
+            lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+            if {$orient in {MX R180}} { lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1 }
+            if {$orient in {MY R180}} { lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1 }
+            lappend shapes [list [[$box getTechLayer] getNumber] [expr {$x0 + $origin_x}] \
+                [expr {$y0 + $origin_y}] [expr {$x1 + $origin_x}] [expr {$y1 + $origin_y}]]
+        }
+    }
+    return $shapes
+}
+
+# The boxes of an instance pin on M1
+proc pin_boxes {inst pin} {
+    set m1 [[[ord::get_db_tech] findLayer M1] getNumber]
+    set boxes {}
+    foreach shape [pin_shapes $inst $pin] {
+        if {[lindex $shape 0] == $m1} { lappend boxes [lrange $shape 1 end] }
+    }
+    return $boxes
+}
+
+proc iterm_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# ---------------------------------------------------------------- tie-net pruning
+
+# A routed wire as its paths, each with the steps that encode it and its
+# shapes as {layer number x0 y0 x1 y1}. The detailed router writes every
+# segment, via and patch as a path of its own, with no branch from a
+# junction, and only such wires are taken.
+proc wire_paths {wire} {
+    set rects {}
+    set count [$wire length]
+    for {set i 0} {$i < $count} {incr i} {
+        if {([$wire getOpcode $i] & 31) == 14} {
+            lappend rects [lmap k {0 1 2 3} { $wire getData [expr {$i + $k}] }]
+        }
+    }
+    set steps {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set rect 0
+    while {1} {
+        set op [$decoder next]
+        switch -- $op {
+            0 { lappend steps [list [list path [[$decoder getLayer] getName] [$decoder getWireType]]] }
+            4 { lset steps end end+1 [list point {*}[$decoder getPoint]] }
+            5 { lset steps end end+1 [list point {*}[$decoder getPoint_ext]] }
+            6 { lset steps end end+1 [list via [[$decoder getVia] getName]] }
+            7 { lset steps end end+1 [list techvia [[$decoder getTechVia] getName]] }
+            8 {
+                lset steps end end+1 [list rect {*}[lindex $rects $rect]]
+                incr rect
+            }
+            12 break
+            default { error "decoder step $op, which a router's path of its own doesn't hold" }
+        }
+    }
+
+    set shapes {}
+    set iterator [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set item [odb::dbWirePathShape]
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+        set path_shapes {}
+        while {[$iterator getNextShape $item]} {
+            set shape [odb::dbWirePathShape_shape_get $item]
+            if {![$shape isVia]} {
+                lappend path_shapes [list [[$shape getTechLayer] getNumber] \
+                    [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                continue
+            }
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} { set via [$shape getVia] }
+            set outline [$via getBBox]
+            set dx [expr {[$shape xMin] - [$outline xMin]}]
+            set dy [expr {[$shape yMin] - [$outline yMin]}]
+            foreach box [$via getBoxes] {
+                lappend path_shapes [list [[$box getTechLayer] getNumber] \
+                    [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
+                    [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]
+            }
+        }
+        lappend shapes $path_shapes
+    }
+    if {[llength $shapes] != [llength $steps]} {
+        error "[llength $steps] paths decoded but [llength $shapes] walked"
+    }
+    lmap step $steps shape $shapes { list $step $shape }
+}
+
+proc boxes_touch {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    expr {$ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1}
+}
+
+proc shapes_touch {a b} {
+    foreach sa $a {
+        foreach sb $b {
+            if {[lindex $sa 0] == [lindex $sb 0] && [boxes_touch [lrange $sa 1 end] [lrange $sb 1 end]]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+# A spare cluster's tie net that only lost pins keeps its A0 wiring less
+# the branches that served the departed pins. A segment or via that
+# touches no pin left on the net, and whose kept neighbours touch each
+# other without it, is removed, again and again, when it has at most one
+# kept neighbour, when it is a via whose neighbours all touch it on one
+# layer (a via down to a departed pin from a straight run), or when it is
+# a segment whose contacts all keep clear of one of its ends (a stub
+# beyond its last joint). A patch stays while a kept segment or via
+# touches it. The wire is
+# then written anew from the kept paths, which must join every pin left,
+# touch no departed pin and give exactly the kept shapes. The counts
+# of kept and removed paths are returned.
+proc prune_tie_wire {net departed} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { error "[$net getName] has no wire" }
+    set paths [wire_paths $wire]
+    set count [llength $paths]
+
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [pin_shapes [$iterm getInst] [[$iterm getMTerm] getName]]
+    }
+    set gone {}
+    foreach iterm $departed {
+        lappend gone {*}[pin_shapes [$iterm getInst] [[$iterm getMTerm] getName]]
+    }
+
+    set patch {}
+    set via {}
+    set terminal {}
+    set shapes {}
+    foreach entry $paths {
+        lassign $entry step path_shapes
+        lappend shapes $path_shapes
+        lappend patch [expr {[lsearch -index 0 $step rect] >= 0}]
+        lappend via [expr {[lsearch -index 0 $step techvia] >= 0 || [lsearch -index 0 $step via] >= 0}]
+        set at_pin 0
+        foreach pin $pins {
+            if {[shapes_touch $path_shapes $pin]} { set at_pin 1; break }
+        }
+        lappend terminal $at_pin
+    }
+    set neighbours [lrepeat $count {}]
+    for {set i 0} {$i < $count} {incr i} {
+        for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+            if {[shapes_touch [lindex $shapes $i] [lindex $shapes $j]]} {
+                lset neighbours $i end+1 $j
+                lset neighbours $j end+1 $i
+            }
+        }
+    }
+
+    # Pieces and pins in one group each, by the wire and by the pins' own metal
+    pins_joined $count $shapes $neighbours $pins [lrepeat $count 1] "the A0 wire of [$net getName]"
+
+    set kept [lrepeat $count 1]
+    set changed 1
+    while {$changed} {
+        set changed 0
+        for {set i 0} {$i < $count} {incr i} {
+            if {![lindex $kept $i] || [lindex $patch $i] || [lindex $terminal $i]} continue
+            set near {}
+            set contacts {}
+            foreach j [lindex $neighbours $i] {
+                if {![lindex $kept $j] || [lindex $patch $j]} continue
+                lappend near $j
+                foreach a [lindex $shapes $i] {
+                    foreach b [lindex $shapes $j] {
+                        if {[shapes_touch [list $a] [list $b]]} { lappend contacts [overlap $a $b] }
+                    }
+                }
+            }
+            if {![pieces_joined $near $neighbours]} continue
+            if {[llength $near] <= 1 || ([lindex $via $i] && [llength [lsort -unique -index 0 $contacts]] <= 1)
+                    || (![lindex $via $i] && [one_end [lindex $shapes $i 0] $contacts])} {
+                lset kept $i 0
+                set changed 1
+            }
+        }
+    }
+    for {set i 0} {$i < $count} {incr i} {
+        if {![lindex $patch $i]} continue
+        set near 0
+        foreach j [lindex $neighbours $i] {
+            if {[lindex $kept $j] && ![lindex $patch $j]} { set near 1 }
+        }
+        lset kept $i $near
+    }
+
+    pins_joined $count $shapes $neighbours $pins $kept "the pruned wire of [$net getName]"
+    set expected [dict create]
+    for {set i 0} {$i < $count} {incr i} {
+        if {![lindex $kept $i]} continue
+        foreach shape [lindex $shapes $i] {
+            foreach box $gone {
+                if {[shapes_touch [list $shape] [list $box]]} {
+                    error "the pruned wire of [$net getName] still touches a departed pin at [lrange $box 1 end]"
+                }
+            }
+            dict set expected $shape 1
+        }
+    }
+
+    set block [$net getBlock]
+    set tech  [ord::get_db_tech]
+    odb::dbWire_destroy $wire
+    set wire [odb::dbWire_create $net]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    foreach entry $paths keep $kept {
+        if {!$keep} continue
+        foreach step [lindex $entry 0] {
+            set args [lrange $step 1 end]
+            switch -- [lindex $step 0] {
+                path    { $encoder newPath [$tech findLayer [lindex $args 0]] [lindex $args 1] }
+                point   { $encoder addPoint {*}$args }
+                via     { $encoder addVia [$block findVia [lindex $args 0]] }
+                techvia { $encoder addTechVia [$tech findVia [lindex $args 0]] }
+                rect    { $encoder addRect {*}$args }
+            }
+        }
+    }
+    $encoder end
+    if {[lsort [wire_shapes $wire]] ne [lsort [dict keys $expected]]} {
+        error "the pruned wire of [$net getName] was not written shape for shape"
+    }
+    set left 0
+    foreach keep $kept { incr left $keep }
+    list $left [expr {$count - $left}]
+}
+
+# The overlap of two touching shapes on one layer
+proc overlap {a b} {
+    lassign $a layer ax0 ay0 ax1 ay1
+    lassign $b -     bx0 by0 bx1 by1
+    list $layer [expr {max($ax0, $bx0)}] [expr {max($ay0, $by0)}] [expr {min($ax1, $bx1)}] [expr {min($ay1, $by1)}]
+}
+
+# Whether all contacts on a segment stay clear of one of its ends, by more
+# than half its width: a stub beyond its last joint
+proc one_end {segment contacts} {
+    lassign $segment - x0 y0 x1 y1
+    set along [expr {$x1 - $x0 >= $y1 - $y0 ? 0 : 1}]
+    set half  [expr {($along ? $x1 - $x0 : $y1 - $y0) / 2}]
+    set low   [expr {$along ? $y0 : $x0}]
+    set high  [expr {$along ? $y1 : $x1}]
+    set reach_low 0
+    set reach_high 0
+    foreach contact $contacts {
+        lassign $contact - cx0 cy0 cx1 cy1
+        if {($along ? $cy0 : $cx0) <= $low + $half} { set reach_low 1 }
+        if {($along ? $cy1 : $cx1) >= $high - $half} { set reach_high 1 }
+    }
+    expr {!($reach_low && $reach_high)}
+}
+
+# Whether the given pieces form one group by touching each other alone
+proc pieces_joined {pieces neighbours} {
+    if {[llength $pieces] <= 1} { return 1 }
+    set reached [list [lindex $pieces 0]]
+    set queue $reached
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue i]
+        foreach j [lindex $neighbours $i] {
+            if {$j in $pieces && $j ni $reached} {
+                lappend reached $j
+                lappend queue $j
+            }
+        }
+    }
+    expr {[llength $reached] == [llength $pieces]}
+}
+
+# Every pin must share one group with the first, joined by the given
+# pieces and by the pins' own boxes.
+proc pins_joined {count shapes neighbours pins kept what} {
+    set group [lrepeat $count -1]
+    set pin_group [lrepeat [llength $pins] -1]
+    set queue {}
+    foreach i [lsearch -all -exact $kept 1] {
+        if {[shapes_touch [lindex $shapes $i] [lindex $pins 0]]} {
+            lset group $i 0
+            lappend queue $i
+        }
+    }
+    lset pin_group 0 0
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue i]
+        set near [lindex $neighbours $i]
+        foreach j $near {
+            if {[lindex $kept $j] && [lindex $group $j] < 0} {
+                lset group $j 0
+                lappend queue $j
+            }
+        }
+        for {set p 0} {$p < [llength $pins]} {incr p} {
+            if {[lindex $pin_group $p] >= 0 || ![shapes_touch [lindex $shapes $i] [lindex $pins $p]]} continue
+            lset pin_group $p 0
+            foreach k [lsearch -all -exact $kept 1] {
+                if {[lindex $group $k] < 0 && [shapes_touch [lindex $shapes $k] [lindex $pins $p]]} {
+                    lset group $k 0
+                    lappend queue $k
+                }
+            }
+        }
+    }
+    set open [llength [lsearch -all -exact $pin_group -1]]
+    if {$open > 0} {
+        error "$what leaves $open of [llength $pins] pins apart"
+    }
+}
+
 # ---------------------------------------------------------------- held-route input
 
 # The DEF that the held route reads, with a routing obstruction for each

@@ -54,8 +54,9 @@ b1-synth: b1-source
 
 # ---------------------------------------------------------------- respin
 
-# The changes on the A0 database, the route of the touched nets in a session
-# of their own with every other net held, and the splice of that wiring into
+# The changes on the A0 database (a touched tie net keeps its A0 wires less
+# the branches to the pins that left it), the route of the touched nets in a
+# session of their own with every other net held, and the splice of that wiring into
 # the patched database. A splice whose rule check finds markers on touched
 # nets sends them back to the held route, at most five more times, and only
 # a clean one writes eco.odb.
@@ -117,9 +118,11 @@ signoff-b1: b1 b1-synth
 	$(MAKE) --no-print-directory b1-checks || rc=1; \
 	exit $$rc
 
-# The gate count on written netlists, the rerouted nets on written DEFs, and
-# the XOR on a copy of the A0 GDS with one cell moved
+# The gate count on written netlists, the rerouted nets on written DEFs, the
+# tie-net pruning on small written wires, and the XOR on a copy of the A0 GDS
+# with one cell moved
 b1-tests:
+	openroad -no_init -no_splash -exit tests/prune_tie_wire_test.tcl
 	tests/eco_gates_test.py
 	tests/eco_routes_test.py
 	tests/gds_xor_moved_cell.py $(B1_START_GDS) --work $(BUILD)/tests/gds_xor

@@ -9,8 +9,9 @@ CI_JOBS    ?= 4
 
 # Each step is one test: it passes when its command exits 0. The function
 # checks run beside the flow, on four cores of their own, and the B1 bench
-# and four-state check on the patched copy run beside both on two more.
-CI_STEPS := function place early floorplan bench-b1 four-state-b1
+# and four-state check on the patched copy run beside both on two more,
+# followed by the unit test of the B1 tie-net pruning (seconds).
+CI_STEPS := function place early floorplan bench-b1 four-state-b1 prune-tie-wire
 
 .PHONY: ci
 
@@ -30,7 +31,9 @@ ci:
 	  fi ) & \
 	( $(MAKE) --no-print-directory bench-b1 BENCH_JOBS=2 > $(CI_DIR)/bench-b1.log 2>&1; echo $$? > $(CI_DIR)/bench-b1.rc; \
 	  $(MAKE) --no-print-directory check-four-state REV=b1 > $(CI_DIR)/four-state-b1.log 2>&1; \
-	  echo $$? > $(CI_DIR)/four-state-b1.rc ) & \
+	  echo $$? > $(CI_DIR)/four-state-b1.rc; \
+	  openroad -no_init -no_splash -exit tests/prune_tie_wire_test.tcl > $(CI_DIR)/prune-tie-wire.log 2>&1; \
+	  echo $$? > $(CI_DIR)/prune-tie-wire.rc ) & \
 	wait
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

@@ -492,7 +492,7 @@ failed after 30 minutes, with a peak of 42.6 GB in its process tree, most
 of it the rule check.
 
 ``make signoff`` went on to B1's sign-off step, whose first act is the
-same respin; it was stopped by hand there, 3 h 3 min after its start
+same respin; it was stopped there, 3 h 3 min after its start
 (exit 143), since that step could only repeat the failure and B1 had no
 database to sign off. B1's sign-off, checks, views and read-back did not
 run in close-7.
@@ -569,7 +569,7 @@ the step, and the machine's use at the same moment).
      - 43.3
      - 2
    * - signoff-b1
-     - stopped by hand in its first seconds
+     - stopped in its first seconds
      - not recorded
      - not recorded
      - 143
@@ -595,7 +595,7 @@ Not Done
   follows the A0 database that B1 starts from.
 * In the two release builds close-6 and close-7, the clock-tree stage
   wrote other bytes from close-5's spares database (416 and 433 bytes
-  differ), while nine other runs of it, by hand and by make, wrote
+  differ), while nine other runs of it, from the command line and by make, wrote
   close-5's. Why was not found, so a clean build does not repeat close-5's
   A0.
 * The ECO's retry on DRT-1231 (b332585) passed the stopping pin in test

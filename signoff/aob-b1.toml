@@ -3,7 +3,13 @@
 # Sign-off configuration of the metal-only B1 respin
 # ------------------------------------------------------------------------------
 
-include = "signoff/aob.common.toml"
+# The goal on nets_rerouted is written by the respin (eco/b1.tcl) into the
+# build folder: its max is the number of nets that the changes touch, new
+# nets included, which follows the spares taken on the A0 database. The
+# held route wires only those nets, so every other net keeps its A0 wires,
+# and checks/eco_routes.py lists the nets that moved.
+
+include = ["signoff/aob.common.toml", "$build/flow/b1/nets_rerouted.toml"]
 name    = "aob-b1"
 design  = "$build/b1/design.json"
 
@@ -47,9 +53,3 @@ max    = 0
 figure = "cells_moved"
 max    = 0
 
-# The held route wires only the nets that the changes touch (71: 36 new and
-# 35 that gained or lost a pin), so every other net keeps its A0 wires.
-# checks/eco_routes.py lists the nets that moved.
-[[goal]]
-figure = "nets_rerouted"
-max    = 71

@@ -89,17 +89,22 @@ Open:
 - No clean build has signed off both steppings. Close-7 (b332585) signed
   A0 off, but its B1 respin failed, and B1's sign-off, checks, views and
   read-back did not run in it.
-- A taken spare's tie net loses all its wires in the respin and is routed
-  again beside A0's wires. In close-7 the tie net of cluster `3_6` could
-  not reach `spare_3_6_aoi1/A1` and `A2`, which lie between two A0 wires,
-  with or without an obstruction over them (trial pinfree-1). Keeping a tie
-  net's A0 wires and removing only the branches to the pins that left it is
-  not written.
-- The goal on `nets_rerouted` in `signoff/aob-b1.toml` is 71, the nets that
-  the changes touch on close-5's A0; on close-7's A0 they touch 72.
+- A taken spare's tie net lost all its wires in close-7's respin and was
+  routed again beside A0's wires; the tie net of cluster `3_6` could not
+  reach `spare_3_6_aoi1/A1` and `A2`, which lie between two A0 wires, with
+  or without an obstruction over them (trial pinfree-1). The respin now
+  keeps a touched tie net's A0 wires less the branches to the pins that left
+  it (`prune_tie_wire` in eco/wires.tcl, tests/prune_tie_wire_test.tcl, 8
+  cases, 3 of them bad inputs that must fail). No full respin has run with
+  it yet.
+- The goal on `nets_rerouted` is written by the respin itself
+  (`$build/flow/b1/nets_rerouted.toml`, included by `signoff/aob-b1.toml`),
+  its max the number of nets that the changes touch on the A0 database in
+  hand: 71 on close-5's A0, 72 on close-7's. Without a respin's build
+  folder, `signoff validate signoff/aob-b1.toml` stops on the missing file.
 - In the release builds close-6 and close-7 the clock-tree stage wrote
   other bytes from close-5's spares database, while nine other runs of it,
-  by hand and by `make`, repeated close-5's. The cause was not found, so a
+  from the command line and by `make`, repeated close-5's. The cause was not found, so a
   clean build does not repeat close-5's A0.
 - The held route's rule check (`drt::check_drc` on the whole die, eight
   threads) holds about 40 GB; close-7's respin step peaked at 42.6 GB of
