@@ -290,10 +290,11 @@ proc shapes_touch {a b} {
 # layer (a via down to a departed pin from a straight run), or when it is
 # a segment whose contacts all keep clear of one of its ends (a stub
 # beyond its last joint). A patch stays while a kept segment or via
-# touches it. The wire is
+# touches it, and a kept group of metal under its layer's minimum area
+# takes back the removed segments beside it (restore_min_area). The wire is
 # then written anew from the kept paths, which must join every pin left,
 # touch no departed pin and give exactly the kept shapes. The counts
-# of kept and removed paths are returned.
+# of kept and removed paths and of segments taken back are returned.
 proc prune_tie_wire {net departed} {
     set wire [$net getWire]
     if {$wire eq "NULL"} { error "[$net getName] has no wire" }
@@ -362,6 +363,8 @@ proc prune_tie_wire {net departed} {
             }
         }
     }
+    set back [restore_min_area $shapes $kept $via $patch $neighbours $gone]
+    foreach i $back { lset kept $i 1 }
     for {set i 0} {$i < $count} {incr i} {
         if {![lindex $patch $i]} continue
         set near 0
@@ -410,7 +413,115 @@ proc prune_tie_wire {net departed} {
     }
     set left 0
     foreach keep $kept { incr left $keep }
-    list $left [expr {$count - $left}]
+    list $left [expr {$count - $left}] [llength $back]
+}
+
+# A removed segment leaves a kept joint with less metal on its layer, and
+# where a via stack is all that stays, its landing falls under the layer's
+# minimum area (run close-8: 24 of the first splice's 44 rule markers on
+# touched nets were Min Area on M2 of pruned tie nets). Each kept group of
+# touching metal on one routing layer (kept pieces and the patches beside
+# them) under the layer's minimum area takes back the removed segments on
+# that layer that touch it, as A0 had them, until it meets the area or none
+# is left; vias stay removed, and a segment that touches a departed pin is
+# not taken back. The indices of the pieces taken back are returned.
+proc restore_min_area {shapes kept via patch neighbours gone} {
+    set tech [ord::get_db_tech]
+    set dbu  [$tech getDbUnitsPerMicron]
+    set min_area [dict create]
+    foreach layer [$tech getLayers] {
+        if {[$layer getType] eq "ROUTING" && [$layer getArea] > 0} {
+            dict set min_area [$layer getNumber] [expr {[$layer getArea] * $dbu * $dbu}]
+        }
+    }
+    set count [llength $shapes]
+    set back {}
+    set changed 1
+    while {$changed} {
+        set changed 0
+        # Pieces counted as kept metal: kept ones and patches beside them
+        set metal {}
+        for {set i 0} {$i < $count} {incr i} {
+            if {[lindex $kept $i] && ![lindex $patch $i]} { lappend metal $i; continue }
+            if {[lindex $patch $i]} {
+                foreach j [lindex $neighbours $i] {
+                    if {[lindex $kept $j] && ![lindex $patch $j]} { lappend metal $i; break }
+                }
+            }
+        }
+        dict for {number area} $min_area {
+            set boxes {}
+            foreach i $metal {
+                foreach shape [lindex $shapes $i] {
+                    if {[lindex $shape 0] == $number} { lappend boxes [lrange $shape 1 end] }
+                }
+            }
+            foreach group [box_groups $boxes] {
+                if {[union_area $group] >= $area} continue
+                for {set i 0} {$i < $count} {incr i} {
+                    if {[lindex $kept $i] || [lindex $via $i] || [lindex $patch $i]} continue
+                    set own [lsearch -all -inline -index 0 [lindex $shapes $i] $number]
+                    if {[llength $own] == 0} continue
+                    set touch 0
+                    foreach shape $own {
+                        foreach box $group {
+                            if {[boxes_touch [lrange $shape 1 end] $box]} { set touch 1 }
+                        }
+                    }
+                    if {!$touch || [shapes_touch [lindex $shapes $i] $gone]} continue
+                    lset kept $i 1
+                    lappend back $i
+                    set changed 1
+                }
+            }
+            if {$changed} break
+        }
+    }
+    return $back
+}
+
+# Boxes {x0 y0 x1 y1} in groups of touching ones
+proc box_groups {boxes} {
+    set groups {}
+    set left $boxes
+    while {[llength $left] > 0} {
+        set group [list [lindex $left 0]]
+        set left [lrange $left 1 end]
+        set grown 1
+        while {$grown} {
+            set grown 0
+            set rest {}
+            foreach box $left {
+                set touch 0
+                foreach member $group {
+                    if {[boxes_touch $box $member]} { set touch 1; break }
+                }
+                if {$touch} { lappend group $box; set grown 1 } else { lappend rest $box }
+            }
+            set left $rest
+        }
+        lappend groups $group
+    }
+    return $groups
+}
+
+# The area of a union of boxes {x0 y0 x1 y1}, on the grid of their edges
+proc union_area {boxes} {
+    set xs [lsort -integer -unique [concat {*}[lmap box $boxes { list [lindex $box 0] [lindex $box 2] }]]]
+    set ys [lsort -integer -unique [concat {*}[lmap box $boxes { list [lindex $box 1] [lindex $box 3] }]]]
+    set area 0
+    foreach xa [lrange $xs 0 end-1] xb [lrange $xs 1 end] {
+        foreach ya [lrange $ys 0 end-1] yb [lrange $ys 1 end] {
+            foreach box $boxes {
+                lassign $box x0 y0 x1 y1
+                if {$x0 <= $xa && $xb <= $x1 && $y0 <= $ya && $yb <= $y1} {
+                    incr area [expr {($xb - $xa) * ($yb - $ya)}]
+                    break
+                }
+            }
+        }
+    }
+    return $area
 }
 
 # The overlap of two touching shapes on one layer

@@ -3,7 +3,7 @@
 # Sign-off of both revisions from a clean checkout
 # ------------------------------------------------------------------------------
 
-.PHONY: signoff
+.PHONY: signoff signoff-respin
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run
 SIGNOFF_FLAGS ?=
@@ -34,11 +34,25 @@ signoff: tools
 	    SCAN_NETLIST=$(FLOW_BUILD)/final.v || rc=1; \
 	$(SIGNOFF_STEP) readback $(MAKE) --no-print-directory readback || rc=1; \
 	$(SIGNOFF_STEP) readback-test $(MAKE) --no-print-directory readback-test || rc=1; \
-	$(SIGNOFF_STEP) respin $(MAKE) --no-print-directory b1 > $(SIGNOFF_B1_LOG) 2>&1 || \
-	    { echo "B1 respin failed (see $(SIGNOFF_B1_LOG))"; rc=1; }; \
-	$(SIGNOFF_STEP) signoff-b1 $(MAKE) --no-print-directory signoff-b1 || rc=1; \
-	$(SIGNOFF_STEP) handoff-b1 $(MAKE) --no-print-directory handoff REV=b1 || rc=1; \
-	$(SIGNOFF_STEP) readback-b1 $(MAKE) --no-print-directory readback REV=b1 || rc=1; \
-	$(SIGNOFF_STEP) readback-test-b1 $(MAKE) --no-print-directory readback-test REV=b1 || rc=1; \
+	$(MAKE) --no-print-directory signoff-respin || rc=1; \
+	exit $$rc
+
+# The B1 half of make signoff, on the A0 database that the build holds: the
+# respin, B1's sign-off, views and read-back. B1's steps run only after a
+# respin that wrote its database, since the sign-off's first act would be
+# the same respin again (close-7 spent its last minutes so). Run alone, the
+# target adds its steps to those of the last make signoff in
+# $(SIGNOFF_STEPS).
+signoff-respin: tools
+	rc=0; \
+	test -f $(B1_START) || { echo "signoff-respin: the A0 database $(B1_START) is missing"; exit 1; }; \
+	if $(SIGNOFF_STEP) respin $(MAKE) --no-print-directory b1 > $(SIGNOFF_B1_LOG) 2>&1; then \
+	  $(SIGNOFF_STEP) signoff-b1 $(MAKE) --no-print-directory signoff-b1 || rc=1; \
+	  $(SIGNOFF_STEP) handoff-b1 $(MAKE) --no-print-directory handoff REV=b1 || rc=1; \
+	  $(SIGNOFF_STEP) readback-b1 $(MAKE) --no-print-directory readback REV=b1 || rc=1; \
+	  $(SIGNOFF_STEP) readback-test-b1 $(MAKE) --no-print-directory readback-test REV=b1 || rc=1; \
+	else \
+	  echo "B1 respin failed (see $(SIGNOFF_B1_LOG)); B1's sign-off, views and read-back not run"; rc=1; \
+	fi; \
 	cat $(SIGNOFF_STEPS); \
 	exit $$rc

@@ -102,7 +102,7 @@ proc expect {case script pattern} {
 set net [build_case end {} -1]
 set before [wire_shapes [$net getWire]]
 set result [expect "end pin leaves" { prune_tie_wire $net [depart $net inv3] } ok]
-expect "end pin leaves, 5 of 7 paths kept" { expr {$result eq {5 2} ? "5 2" : [error "kept $result"]} } ok
+expect "end pin leaves, 5 of 7 paths kept" { expr {$result eq {5 2 0} ? "5 2 0" : [error "kept $result"]} } ok
 expect "end pin leaves, kept shapes are A0's" {
     set extra [shapes_minus [wire_shapes [$net getWire]] $before]
     expr {[llength $extra] == 0 ? "none new" : [error "new shapes: $extra"]}
@@ -112,7 +112,63 @@ expect "end pin leaves, kept shapes are A0's" {
 # the last inverter.
 set net [build_case middle {} -1]
 set result [expect "middle pin leaves" { prune_tie_wire $net [depart $net inv2] } ok]
-expect "middle pin leaves, 6 of 7 paths kept" { expr {$result eq {6 1} ? "6 1" : [error "kept $result"]} } ok
+expect "middle pin leaves, 6 of 7 paths kept" { expr {$result eq {6 1 0} ? "6 1 0" : [error "kept $result"]} } ok
+
+# A via stack: the tie cell's pin and the first inverter's are joined on
+# M3 through M1-M2-M3 stacks, and an M2 segment runs from the first
+# inverter's stack to the second inverter's via. When the second inverter
+# leaves, its via goes and the segment would leave the stack's M2 landing
+# alone, under M2's minimum area; the segment is taken back, the via not.
+proc build_stack_case {name} {
+    global pin_x db block row
+    set tech [$db getTech]
+    set y0 [expr {[incr row] * 540}]
+    set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_R] ${name}_tie]
+    $tie setLocation 0 $y0
+    $tie setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_net]
+    [$tie findITerm L] connect $net
+    foreach k {1 2} {
+        set inst [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_R] ${name}_inv$k]
+        $inst setLocation [expr {$k * 1080}] $y0
+        $inst setPlacementStatus PLACED
+        [$inst findITerm A] connect $net
+    }
+    set y [expr {$y0 + 135}]
+    set wire [odb::dbWire_create $net]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    foreach x [lrange $pin_x 0 1] {
+        $encoder newPath [$tech findLayer M1] ROUTED
+        $encoder addPoint $x $y
+        $encoder addTechVia [$tech findVia VIA12]
+        $encoder newPath [$tech findLayer M2] ROUTED
+        $encoder addPoint $x $y
+        $encoder addTechVia [$tech findVia VIA23]
+    }
+    $encoder newPath [$tech findLayer M3] ROUTED
+    $encoder addPoint [lindex $pin_x 0] $y
+    $encoder addPoint [lindex $pin_x 1] $y
+    $encoder newPath [$tech findLayer M2] ROUTED
+    $encoder addPoint [lindex $pin_x 1] $y
+    $encoder addPoint [lindex $pin_x 2] $y
+    $encoder newPath [$tech findLayer M1] ROUTED
+    $encoder addPoint [lindex $pin_x 2] $y
+    $encoder addTechVia [$tech findVia VIA12]
+    $encoder end
+    return $net
+}
+
+set net [build_stack_case stack]
+set before [wire_shapes [$net getWire]]
+set result [expect "stack pin leaves" { prune_tie_wire $net [depart $net inv2] } ok]
+expect "stack pin leaves, 6 of 7 paths kept, 1 taken back" {
+    expr {$result eq {6 1 1} ? "6 1 1" : [error "kept $result"]}
+} ok
+expect "stack pin leaves, kept shapes are A0's" {
+    set extra [shapes_minus [wire_shapes [$net getWire]] $before]
+    expr {[llength $extra] == 0 ? "none new" : [error "new shapes: $extra"]}
+} ok
 
 # ---------------------------------------------------------------- bad cases
 
