@@ -25,21 +25,29 @@ set db [ord::get_db]
 set block [odb::dbBlock_create [odb::dbChip_create $db [$db getTech]] prune_test]
 set row -1
 
-proc build_case {name extra_paths skip_via} {
-    global pin_x db block row
-    set tech [$db getTech]
-    set y0 [expr {[incr row] * 540}]
+# A tie cell and the given number of inverters in a row at y0, the tie net
+# on the tie cell's output and every inverter's input
+proc place_cells {name y0 count} {
+    global db block
     set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_R] ${name}_tie]
     $tie setLocation 0 $y0
     $tie setPlacementStatus PLACED
     set net [odb::dbNet_create $block ${name}_net]
     [$tie findITerm L] connect $net
-    foreach k {1 2 3} {
+    for {set k 1} {$k <= $count} {incr k} {
         set inst [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_R] ${name}_inv$k]
         $inst setLocation [expr {$k * 1080}] $y0
         $inst setPlacementStatus PLACED
         [$inst findITerm A] connect $net
     }
+    return $net
+}
+
+proc build_case {name extra_paths skip_via} {
+    global pin_x db block row
+    set tech [$db getTech]
+    set y0 [expr {[incr row] * 540}]
+    set net [place_cells $name $y0 3]
     set wire [odb::dbWire_create $net]
     set encoder [odb::dbWireEncoder]
     $encoder begin $wire
@@ -123,17 +131,7 @@ proc build_stack_case {name} {
     global pin_x db block row
     set tech [$db getTech]
     set y0 [expr {[incr row] * 540}]
-    set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_R] ${name}_tie]
-    $tie setLocation 0 $y0
-    $tie setPlacementStatus PLACED
-    set net [odb::dbNet_create $block ${name}_net]
-    [$tie findITerm L] connect $net
-    foreach k {1 2} {
-        set inst [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_R] ${name}_inv$k]
-        $inst setLocation [expr {$k * 1080}] $y0
-        $inst setPlacementStatus PLACED
-        [$inst findITerm A] connect $net
-    }
+    set net [place_cells $name $y0 2]
     set y [expr {$y0 + 135}]
     set wire [odb::dbWire_create $net]
     set encoder [odb::dbWireEncoder]
