@@ -37,7 +37,48 @@ proc wire_pieces {wire} {
             lappend pieces [list via $via [expr {[$shape xMin] - [$outline xMin]}] [expr {[$shape yMin] - [$outline yMin]}]]
         }
     }
+    foreach rect [wire_rects $wire] {
+        lappend pieces [list box {*}$rect]
+    }
     return $pieces
+}
+
+# The path iterator skips the patches (RECT) that the detailed router adds
+# for minimum area, so they are read from the decoder: each one as {layer x0
+# y0 x1 y1}, its offsets (raw words, opcode 14) added to the point it is
+# written at.
+proc wire_rects {wire} {
+    set offsets {}
+    set count [$wire length]
+    for {set i 0} {$i < $count} {incr i} {
+        if {([$wire getOpcode $i] & 31) == 14} {
+            lappend offsets [lmap k {0 1 2 3} { $wire getData [expr {$i + $k}] }]
+        }
+    }
+    if {[llength $offsets] == 0} { return {} }
+    set rects {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set point {}
+    while {1} {
+        set op [$decoder next]
+        if {$op == 12} break
+        switch -- $op {
+            4 { set point [$decoder getPoint] }
+            5 { set point [lrange [$decoder getPoint_ext] 0 1] }
+            8 {
+                if {[llength $point] != 2} { error "a patch of wire [$wire getId] has no point before it" }
+                lassign $point x y
+                lassign [lindex $offsets [llength $rects]] dx0 dy0 dx1 dy1
+                lappend rects [list [$decoder getLayer] [expr {$x + $dx0}] [expr {$y + $dy0}] \
+                    [expr {$x + $dx1}] [expr {$y + $dy1}]]
+            }
+        }
+    }
+    if {[llength $rects] != [llength $offsets]} {
+        error "wire [$wire getId]: [llength $rects] patches decoded, [llength $offsets] in the data"
+    }
+    return $rects
 }
 
 # Shapes as {layer number, box}, the vias as their cut and metal boxes
@@ -261,6 +302,21 @@ proc wire_paths {wire} {
     }
     if {[llength $shapes] != [llength $steps]} {
         error "[llength $steps] paths decoded but [llength $shapes] walked"
+    }
+    # A patch path's shape, which the iterator skips, from its point and offsets
+    set tech [ord::get_db_tech]
+    for {set i 0} {$i < [llength $steps]} {incr i} {
+        set step [lindex $steps $i]
+        set at [lsearch -index 0 $step rect]
+        if {$at < 0} continue
+        set point [lindex [lsearch -all -inline -index 0 [lrange $step 0 $at] point] end]
+        if {$point eq "" || [lsearch -index 0 [lrange $step 0 $at] techvia] >= 0 || [lsearch -index 0 [lrange $step 0 $at] via] >= 0} {
+            error "a patch path that is not a point and a rectangle on one layer: $step"
+        }
+        lassign $point - x y
+        lassign [lindex $step $at] - dx0 dy0 dx1 dy1
+        set layer [[$tech findLayer [lindex $step 0 1]] getNumber]
+        lset shapes $i end+1 [list $layer [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]]
     }
     lmap step $steps shape $shapes { list $step $shape }
 }

@@ -127,7 +127,7 @@ expect "middle pin leaves, 6 of 7 paths kept" { expr {$result eq {6 1 0} ? "6 1 
 # inverter's stack to the second inverter's via. When the second inverter
 # leaves, its via goes and the segment would leave the stack's M2 landing
 # alone, under M2's minimum area; the segment is taken back, the via not.
-proc build_stack_case {name} {
+proc build_stack_case {name {patch 0}} {
     global pin_x db block row
     set tech [$db getTech]
     set y0 [expr {[incr row] * 540}]
@@ -153,6 +153,11 @@ proc build_stack_case {name} {
     $encoder newPath [$tech findLayer M1] ROUTED
     $encoder addPoint [lindex $pin_x 2] $y
     $encoder addTechVia [$tech findVia VIA12]
+    if {$patch} {
+        $encoder newPath [$tech findLayer M2] ROUTED
+        $encoder addPoint [lindex $pin_x 1] $y
+        $encoder addRect -40 -9 0 9
+    }
     $encoder end
     return $net
 }
@@ -166,6 +171,22 @@ expect "stack pin leaves, 6 of 7 paths kept, 1 taken back" {
 expect "stack pin leaves, kept shapes are A0's" {
     set extra [shapes_minus [wire_shapes [$net getWire]] $before]
     expr {[llength $extra] == 0 ? "none new" : [error "new shapes: $extra"]}
+} ok
+
+# The same with the router's patch on the first inverter's M2 landing
+# (a RECT, which the path iterator skips): the patch stays, the landing
+# with it meets the minimum area, and the segment goes.
+set net [build_stack_case patch 1]
+set before [wire_shapes [$net getWire]]
+expect "patched stack, the patch is a shape" {
+    expr {[lsearch -glob $before {13 1067 * 1107 *}] >= 0 ? "found" : [error "no patch in $before"]}
+} ok
+set result [expect "patched stack pin leaves" { prune_tie_wire $net [depart $net inv2] } ok]
+expect "patched stack pin leaves, 6 of 8 paths kept, none taken back" {
+    expr {$result eq {6 2 0} ? "6 2 0" : [error "kept $result"]}
+} ok
+expect "patched stack pin leaves, the patch is kept" {
+    expr {[lsearch -glob [wire_shapes [$net getWire]] {13 1067 * 1107 *}] >= 0 ? "kept" : [error "patch gone"]}
 } ok
 
 # ---------------------------------------------------------------- bad cases
