@@ -43,11 +43,9 @@ proc wire_pieces {wire} {
     return $pieces
 }
 
-# The path iterator skips the patches (RECT) that the detailed router adds
-# for minimum area, so they are read from the decoder: each one as {layer x0
-# y0 x1 y1}, its offsets (raw words, opcode 14) added to the point it is
-# written at.
-proc wire_rects {wire} {
+# The offsets of each RECT of a wire, in order, from its raw words (opcode
+# 14), since the decoder hands a rectangle out only through C++ references
+proc rect_offsets {wire} {
     set offsets {}
     set count [$wire length]
     for {set i 0} {$i < $count} {incr i} {
@@ -55,6 +53,15 @@ proc wire_rects {wire} {
             lappend offsets [lmap k {0 1 2 3} { $wire getData [expr {$i + $k}] }]
         }
     }
+    return $offsets
+}
+
+# The path iterator skips the patches (RECT) that the detailed router adds
+# for minimum area, so they are read from the decoder: each one as {layer x0
+# y0 x1 y1}, its offsets (raw words, opcode 14) added to the point it is
+# written at.
+proc wire_rects {wire} {
+    set offsets [rect_offsets $wire]
     if {[llength $offsets] == 0} { return {} }
     set rects {}
     set decoder [odb::dbWireDecoder]
@@ -119,13 +126,7 @@ proc copy_wire {source target {wire_type {}}} {
     set tech  [[$block getDataBase] getTech]
     set wire  [$source getWire]
 
-    set rects {}
-    set count [$wire length]
-    for {set i 0} {$i < $count} {incr i} {
-        if {([$wire getOpcode $i] & 31) == 14} {
-            lappend rects [lmap k {0 1 2 3} { $wire getData [expr {$i + $k}] }]
-        }
-    }
+    set rects [rect_offsets $wire]
 
     set decoder [odb::dbWireDecoder]
     $decoder begin $wire
@@ -245,13 +246,7 @@ proc iterm_name {iterm} {
 # segment, via and patch as a path of its own, with no branch from a
 # junction, and only such wires are taken.
 proc wire_paths {wire} {
-    set rects {}
-    set count [$wire length]
-    for {set i 0} {$i < $count} {incr i} {
-        if {([$wire getOpcode $i] & 31) == 14} {
-            lappend rects [lmap k {0 1 2 3} { $wire getData [expr {$i + $k}] }]
-        }
-    }
+    set rects [rect_offsets $wire]
     set steps {}
     set decoder [odb::dbWireDecoder]
     $decoder begin $wire
