@@ -33,9 +33,19 @@ close-7, one ``make signoff`` from a fresh clone of commit b332585, built A0
 again and signed it off with the release bars (setup +16.2 ps at SS, hold
 +8.6 ps at FF, IR drop 2.80%, 57.88 mW), but its clock tree, and so its
 routing, differ from close-5's, and its B1 respin failed on a spare
-cluster's tie net. No clean build has signed off both steppings, so the
-block's release is not signed off (section 10). The views delivered are
-close-5's A0 and close-6's B1, which were signed off as a pair.
+cluster's tie net. Run close-8 (runs, The B1 Held Route and Release 1.1,
+section Release Run close-8) built A0 by ``make signoff`` of commit
+f5d8e3e in a fresh clone, with close-7's figures, and, after two fixes to
+the respin scripts, B1 by ``make signoff-respin`` of commit 9c56ee6 in the
+same build folder: both gave SIGNOFF PASS with the release bars, B1 at
+setup +16.2 ps at SS and hold +8.6 ps at FF, and B1's held route moved no
+untouched net (``nets_rerouted`` 72, the nets that the changes touch). One
+own check of B1 failed there (``checks/eco_gates.py`` placed the spare
+``spare_1_1_mux2`` in no change). No single clean build has signed off
+both steppings, so the block's release is not signed off (section 10). The
+views delivered are close-5's A0 and close-6's B1, which were signed off
+as a pair; close-8's views were written and read back in its build folder
+and are not delivered.
 
 B1 uses 38 spare cells, 18 for the credit reserve and 20 for the Completer
 Abort change, including the spare flops ``spare_class_flop1`` and
@@ -695,8 +705,11 @@ same spares database than in nine other runs of it, which repeated
 close-5's, and the routing then differs. Close-6's A0 ECO stopped on a pin without an access
 point (DRT-1231); the ECO now lists such a pin's net and runs again with
 its wires removed. Close-7 signed A0 off, and its B1 respin failed on the
-tie net of spare cluster ``3_6``. Until a clean build signs off both
-steppings, the block's release is not signed off.
+tie net of spare cluster ``3_6``. Close-8 repeated close-7's A0, and its
+respin, which keeps a tie net's A0 wires less the branches to the pins
+that left it, signed B1 off from a second invocation in the same build
+folder. Until one clean build signs off both steppings, the block's
+release is not signed off.
 
 Each stepping is rebuilt from the committed sources by the commands in the
 following table. B1 is made from the routed A0 database of the same build
@@ -704,9 +717,11 @@ folder, or from the one that ``B1_START`` names, in which case A0 is not
 built. Its views need the respin scripts in ``eco/``. In close-5, ``make
 signoff`` took 3 h 13 min of wall time on 15 cores, with a peak of 33.7 GB
 in one process. The rule check of the held route holds about 40 GB in one
-session (close-7's respin step peaked at 42.6 GB), so ``make signoff`` runs
-every step alone, and the respin needs a machine of 47 GB to itself. In
-close-7 the A0 steps took 2 h 33 min, the layout 1 h 56 min of it.
+session (close-7's and close-8's respin steps peaked at 42.6 GB), so ``make
+signoff`` runs every step alone, and the respin needs a machine of 47 GB to
+itself. In close-8 the A0 steps took 2 h 21 min, the layout 1 h 48 min of
+it, and the B1 steps 1 h 9 min (respin 29 min, sign-off and B1 checks 32
+min, views 8 min).
 
 .. list-table::
    :header-rows: 1

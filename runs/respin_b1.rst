@@ -577,34 +577,302 @@ the step, and the machine's use at the same moment).
 With every step alone, the machine's use stayed at or below 43.3 GB of
 its 47. The respin's rule check is the largest step, as in close-6.
 
+Release Run close-8
+===================
+
+Changes Since close-7
+---------------------
+
+* Tie-net pruning (f5d8e3e). A touched spare tie net that only lost pins
+  keeps its A0 wires less the branches to the pins that left it
+  (``prune_tie_wire`` in ``eco/wires.tcl``), instead of losing all its wires
+  and being routed again beside A0's. The result is checked: A0's wire
+  joins all pins, the pruned wire joins all pins left, no kept shape
+  touches a departed pin, and the written wire equals the kept shapes.
+* The goal on ``nets_rerouted`` (f5d8e3e) is written by the respin into
+  ``$build/flow/b1/nets_rerouted.toml``, its max the number of nets that
+  the changes touch on the A0 database in hand, and ``signoff/aob-b1.toml``
+  includes it.
+* Minimum area (e95f3cd). A kept group of metal under its layer's minimum
+  area takes back the removed segments beside it.
+* The router's patches (9c56ee6). The path iterator of the database yields
+  no shape for the RECT patches that the detailed router adds for minimum
+  area, so the first two respins below dropped every patch of a pruned
+  tie net, and the held route held no patch of any net. ``wire_rects`` now
+  decodes them, and the pruning, the held route and the pin-access query
+  of the spare choice see them.
+* ``make signoff-respin`` (e95f3cd) is the B1 half of ``make signoff``. It
+  runs B1's sign-off, views and read-back only after a respin that wrote
+  its database, since the sign-off's first act would be the same respin
+  again.
+
+``tests/prune_tie_wire_test.tcl`` checks the pruning on a small database
+that the test builds: 15 cases, three of them bad inputs that must fail.
+The via-stack case fails with the take-back turned off, and the two patch
+cases fail with the patch shapes left out.
+
+Invocation
+----------
+
+Run close-8 was made in a fresh clone beside the working checkout, so that
+``signoff run`` compares the locked limits, with its build link on an empty
+folder. The machine had been restarted and its /var/cache emptied, so no
+earlier build was at hand; ``xvfb`` was installed from the package
+archive before the run. Nothing else ran beside it.
+
+1. ``make signoff SIGNOFF_FLAGS=--release`` of f5d8e3e, started at
+   11:46 UTC: the layout, A0's views, sign-off, own checks and read-back,
+   then the respin, which was stopped after 60 minutes (below).
+2. ``make signoff-respin SIGNOFF_FLAGS=--release`` of e95f3cd in the same
+   clone and build folder: stopped after the first splice, 11.5 minutes.
+3. ``make signoff-respin SIGNOFF_FLAGS=--release`` of 9c56ee6 in the same
+   clone and build folder: the respin, B1's sign-off, checks, views and
+   read-back.
+
+A0's sources and scripts are the same in the three commits; only
+``eco/``, ``mk/``, ``tests/``, ``signoff/aob-b1.toml`` and the records
+differ. A0 and B1 are therefore from one build folder, but not from one
+clean ``make signoff``, which the release asks for.
+
+A0
+--
+
+The layout step took 1 h 48 min, with a peak of 32.1 GB. A0's detailed
+route took nine passes (32,895, 9,368, 8,128, 838, 265, 117, 34, 34 and 0
+violations), the ECO changed 161 cells, rerouted 957 nets and took nine
+passes to 0 violations: all as in close-7. ``signoff run signoff/aob.toml
+--release`` printed SIGNOFF PASS for aob-a0: 29 checks passed, lock (2 of
+2 items) and record (22 of 22) included; frozen, antenna, rebuilt, levels
+and faults had nothing to judge. It took 21.0 minutes with a peak of 22.8
+GB. A0's own checks and read-back passed.
+
+A0's figures equal close-7's to the digits compared (setup +16.2, +179.4
+and +243.5 ps at SS, TT and FF, +389.2 ps for shift at SS; hold +18.1,
++18.7 and +8.6 ps; clock-pin slew 43.8 ps; port-register skew 41.2 ps; IR
+drop 2.80% (19.6 mV); 57.88 mW; 69,100 placed cells, 11,442.4 um2), and so
+differ from close-5's as close-7's do (table in section Release Run
+close-7). The databases of close-7 were gone with the machine's cache, so
+no byte comparison was made; A0's layout picture is byte for byte
+close-7's.
+
+First Respin: Pruning Without Patches
+-------------------------------------
+
+The pruning kept 133 of 233 paths of ``tielo_spare_credit_net`` (41 pins
+left it), and between 193 and 258 of the paths of the nine other touched
+tie nets. The held route's first round routed the 61 nets with no wire
+clean (271, 18, 5, 1, 1 and 0 violations). The splice's rule check then
+found 44 markers on touched nets, 24 of them Min Area on M2 of pruned tie
+nets, each at a via stack to a kept pin: the stacks had kept their vias
+but lost A0's RECT patch, which the path iterator does not yield. The
+markers' obstructions then stood over the tie nets' own pins, and the
+second round's router kept 6 to 13 violations, all between tie nets and
+those obstructions, from its sixth pass to its 57th. The step was stopped
+there (exit 143, 60 minutes, peak 42.6 GB), as it could not end clean.
+
+Second Respin: Minimum-Area Take-Back
+-------------------------------------
+
+With ``restore_min_area`` added, the pruning took back no segment, since
+the groups it measured had lost their patches too; the first splice found
+the same 44 markers, and the step was stopped after it (11.5 minutes).
+Reading the pruned tie net ``tielo_spare_0_4_net`` in the patched DEF
+against A0's showed the cause: none of its 26 RECT patches was left.
+
+Third Respin
+------------
+
+With the patches read (9c56ee6), the pruning kept 152 of 233 paths of
+``tielo_spare_credit_net`` and between 213 and 290 of the paths of the
+nine other touched tie nets, and took back no segment for minimum area.
+The changes took 38 spares and touched 72 nets; the choice passed over
+138 candidates (73 spares), and runs/spares_b1_close8.txt names each spare
+taken and passed over with its reason. The held route ran three rounds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 36 30
+
+   * - Round
+     - Nets routed
+     - Router violations by pass
+     - Rule markers on touched nets
+   * - 1
+     - 61
+     - 276, 17, 2, 1, 1, 0
+     - 14 (12 corner spacing on M3, EOL rules on M4 of ``spare_error_flop1_QN``); 10 nets back
+   * - 2
+     - 10
+     - 94, 3, 1, 0
+     - 1 (corner spacing on M2, ``tielo_spare_4_6_net`` and ``completer_abort_event_far_n``); 1 net back
+   * - 3
+     - 1
+     - 8, 2, 2, 0
+     - 0
+
+No marker of round 1 lay on Min Area, and no tie net went back to the
+route. The respin took 29 minutes, with a peak of 42.6 GB.
+
+B1
+--
+
+``signoff run signoff/aob-b1.toml --release`` printed SIGNOFF PASS for
+aob-b1: 30 checks passed, lock, frozen (7 of 7), goals (10 of 10) and
+record (22 of 22) included; antenna, rebuilt, levels and faults had nothing
+to judge. It took 25.5 minutes. Its ``nets_rerouted`` is 72, the goal's
+max, which is the number of nets that the changes touch: B1's held route
+moved no untouched net. B1's figures, beside A0's of the same build, are
+given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - A0, close-8
+     - B1, close-8
+   * - Setup, func, SS, TT and FF (ps)
+     - +16.2, +179.4, +243.5
+     - +16.2, +179.5, +243.3
+   * - Setup, shift, SS (ps)
+     - +389.2
+     - +264.3
+   * - Hold, SS, TT and FF (ps)
+     - +18.1, +18.7, +8.6
+     - +18.1, +18.6, +8.6
+   * - Port-register skew, ``clk_core`` at SS (ps)
+     - 41.2
+     - 41.2
+   * - IR drop (VSS)
+     - 2.80% (19.6 mV)
+     - 2.80% (19.6 mV)
+   * - Power at TT on the workload (mW)
+     - 57.88
+     - 57.88
+   * - ``nets_rerouted``
+     - not applicable
+     - 72 (goal: at most 72)
+
+The worst setup path at SS is A0's, from ``u_completion.lookup_tag[2]`` to
+``u_completion.release_entry[2]``; runs/signoff_paths_b1_close8.txt holds
+the worst path of each mode and check, written by flow/worst_paths.py from
+this run's reports. runs/layout_b1_close8.png is B1's final database drawn
+by ``flow/pictures.tcl``. A0's picture of this run is byte for byte
+runs/layout_a0_close7.png.
+
+``make b1-checks`` failed on one item. ``checks/eco_gates.py`` gave credit
+reserve 18 gates and Completer Abort 17 gates and 2 flops, within 30 each,
+and listed ``spare_1_1_mux2`` as a spare in no change. The respin's report
+puts it in the Completer Abort change, as the gate that makes
+``remote_error_n`` from ``_00565_`` and ``_00271_``: it comes from grid
+cluster ``1_1`` and touches no other spare, and the check joins a spare to
+a change only by its cluster or by a net shared with that change's spares.
+The check's attribution is open; the design was not changed for it. The
+other B1 checks passed: the XOR of the layers below M1 (empty), rerouted
+nets, floorplan targets, four-state, SLVT share (5.7%), spare distance,
+clock tree and the scan flush of all 16 chains. Because of that item the
+``signoff-b1`` step exited 2. B1's views were written and read back
+(``readback: PASS``; both bad-input read-backs failed as they must).
+
+Memory
+------
+
+The wall time and peak memory of each step of close-8 are given in the
+following table, from ``build/flow/step_memory.txt`` (the process tree of
+the step, and the machine's use at the same moment). The respin rows are
+the three invocations in order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 18 18 18
+
+   * - Step
+     - Wall time
+     - Tree (GiB)
+     - Machine (GiB)
+     - Exit
+   * - layout
+     - 1:48:13
+     - 32.1
+     - 32.8
+     - 0
+   * - handoff
+     - 0:07:31
+     - 1.6
+     - 2.1
+     - 0
+   * - signoff-run (A0, ``--release``)
+     - 0:20:57
+     - 22.8
+     - 23.4
+     - 0
+   * - checks (A0)
+     - 0:03:36
+     - 4.0
+     - 4.5
+     - 0
+   * - readback, readback-test (A0)
+     - 0:00:24
+     - 0.2
+     - 0.9
+     - 0
+   * - respin (f5d8e3e, stopped)
+     - 0:59:47
+     - 42.6
+     - 43.3
+     - 143
+   * - respin (e95f3cd, stopped)
+     - 0:11:30
+     - 42.6
+     - 43.4
+     - 143
+   * - respin (9c56ee6)
+     - 0:29:04
+     - 42.6
+     - 43.4
+     - 0
+   * - signoff-b1 (``--release`` and B1 checks)
+     - 0:31:55
+     - 25.3
+     - 25.9
+     - 2
+   * - handoff-b1
+     - 0:08:00
+     - 1.6
+     - 2.3
+     - 0
+   * - readback-b1, readback-test-b1
+     - 0:00:25
+     - 0.2
+     - 1.1
+     - 0
+
+The steps that made the delivered A0 and B1 took 3 h 30 min of wall time
+in all, the stopped respins left out. The machine's use stayed at or
+below 43.4 GB of its 47.
+
 Not Done
 ========
 
-* No clean ``make signoff`` has signed off both steppings. Close-7
-  (b332585) signed A0 off with ``--release`` and the lock compared, but its
-  B1 respin failed on a tie net, and B1's sign-off, checks, views and
-  read-back did not run. The signed-off B1 is still close-6's, built from
-  close-5's A0.
-* A taken spare's tie net loses all its wires and is routed again beside
-  A0's wires; where a tied pin lies between two A0 wires, the held route
-  can fail (close-7, trial pinfree-1). Keeping a tie net's A0 wires and
-  removing only the branches to the pins that left it is not written.
-* ``signoff/aob-b1.toml`` bounds ``nets_rerouted`` at 71, the nets that the
-  changes touch on close-5's A0. On close-7's A0 they touch 72, so a B1
-  from that A0 would fail the goal even if it routed clean. The bound
-  follows the A0 database that B1 starts from.
-* In the two release builds close-6 and close-7, the clock-tree stage
-  wrote other bytes from close-5's spares database (416 and 433 bytes
-  differ), while nine other runs of it, from the command line and by make, wrote
-  close-5's. Why was not found, so a clean build does not repeat close-5's
-  A0.
+* No single clean ``make signoff`` has signed off both steppings. In
+  close-8 (A0 at f5d8e3e, B1 at 9c56ee6, one build folder, three
+  invocations) both passed ``signoff run --release`` with the lock
+  compared, and B1's respin moved no untouched net (``nets_rerouted`` 72,
+  the touched count), but the respin scripts changed twice between A0's
+  sign-off and B1's.
+* ``checks/eco_gates.py`` cannot place ``spare_1_1_mux2`` in a change: a
+  spare from a grid cluster that shares no net with the change's other
+  spares. It fails the B1 checks in close-8 (section Release Run close-8).
+* In the release builds close-6 and close-7 the clock-tree stage did not
+  repeat close-5's database, while nine other runs of it, from the command
+  line and by make, did; close-8's A0 gave close-7's figures. Why was not
+  found.
 * The ECO's retry on DRT-1231 (b332585) passed the stopping pin in test
-  access-2, but that route was stopped after its second pass. Close-7 did
-  not need the retry. The ECO's new check that its route ends with no
+  access-2, but that route was stopped after its second pass; close-7 and
+  close-8 did not need it. The ECO's check that its route ends with no
   violation has not been seen to fail on a bad input.
 * The rule check of the held route holds about 40 GB at eight threads
-  (42.6 GB for close-7's respin step). A check limited to the touched nets'
+  (42.6 GB in close-8's respin step). A check limited to the touched nets'
   region or to fewer threads was not tried.
 * runs/signoff.csv was not renewed (``--release`` and ``--record`` cannot
-  run together). ``make port-slack REV=b1`` was run on close-6's B1 after
-  close-7 (doc/integration.rst, section 9).
+  run together).

@@ -181,6 +181,15 @@ standard-cell area without macros, in um2.
      - routed (A0); B1 respin failed
      - 0 (drc, routing, A0)
      - 11,442, 60.5% utilization (A0)
+   * - close-8
+     - f596531
+     - ``make signoff`` of f5d8e3e in a fresh clone (A0), then ``make signoff-respin`` of 9c56ee6 in the same build (B1)
+     - +16.2 (A0), +16.2 (B1)
+     - 0
+     - +18.1 SS, +8.6 FF (A0 and B1)
+     - routed; B1 moved no untouched net (``nets_rerouted`` 72)
+     - 0 (drc, routing, A0 and B1)
+     - 11,442, 60.5% utilization (A0 and B1)
 
 Records
 =======
@@ -191,7 +200,7 @@ Each run that changed the design has a short record.
 - Spare cells, clock trees and global routing: clock_and_route.rst
 - The DMA band ends, hold delay cells and clock slew, to the routed A0: route_a0.rst
 - Repair margins, clock leaves, the ECO's reroute and the closing run of A0: closure_a0.rst
-- The B1 held route and the release runs close-6 and close-7: respin_b1.rst
+- The B1 held route and the release runs close-6, close-7 and close-8: respin_b1.rst
 
 The sign-off command's size, structure, crossings, equiv and gatesim checks
 were also run with ``--only`` on the database of place-2 standing in for the

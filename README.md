@@ -12,27 +12,34 @@ respin.
 <img src="runs/layout_a0.png" width="240" alt="AOB A0 routed layout, run close-5">
 
 **Release 1.1, not signed off.** The git tag `release-1.1` marks it, at
-d4bdbaf. Both steppings pass `signoff run --release` with the locked limits
-compared: A0 from close-5's database (29 passed) and B1 from close-6, its
-held route on close-5's A0 (30 passed), and B1's held route changes no net
-that the changes do not touch, so signoff/pending is empty. The release is
-not signed off because no clean build has signed off both steppings:
+the commit that records run close-8. Both steppings pass `signoff run
+--release` with the locked limits compared, from one build folder, and
+B1's held route moves no net that the changes do not touch; signoff/pending
+is empty. The release is not signed off because no single clean
+`make signoff` has signed off both steppings, and one of B1's own checks
+fails:
 
-- Run close-6, one `make signoff` from a fresh clone, did not repeat
-  close-5's A0 from the clock-tree database on, and its A0 ECO stopped on a
-  pin without an access point (DRT-1231).
-- Run close-7, one `make signoff SIGNOFF_FLAGS=--release` from a fresh clone
-  of b332585 beside the checkout, rebuilt A0 (the ECO's new retry on
-  DRT-1231 was in place but not needed) and signed it off: SIGNOFF PASS, 29 passed, lock and record
-  included, setup +16.2 ps and hold +8.6 ps at their worst corners. Its
-  clock tree again differed from close-5's, and on that A0 the B1 respin
-  failed: the held route of a spare cluster's tie net ended on 3
-  violations beside A0's wires (runs/respin_b1.rst, section Release Run
-  close-7).
+- Run close-8, in a fresh clone beside the checkout with an empty build
+  folder: `make signoff SIGNOFF_FLAGS=--release` of f5d8e3e built A0 and
+  signed it off (SIGNOFF PASS, 29 passed, lock and record included; setup
+  +16.2 ps at SS, hold +8.6 ps at FF, the same figures as close-7). Its B1
+  respin, the first with tie-net pruning, was stopped when the held route
+  could not end clean: the pruning had dropped the router's minimum-area
+  patches. After two script fixes (e95f3cd, 9c56ee6), `make
+  signoff-respin SIGNOFF_FLAGS=--release` in the same build folder made B1
+  and signed it off: SIGNOFF PASS, 30 passed, `nets_rerouted` 72, the
+  number of nets that the changes touch. B1's views were written and read
+  back.
+- In that run `checks/eco_gates.py` listed `spare_1_1_mux2` as a spare in
+  no change, so `make b1-checks` failed; the respin puts it in the
+  Completer Abort change (20 gates, within 30). The check's attribution is
+  open.
 
 The table's A0 figures come from close-5 (commit f24b905) and B1's from
-close-6 (commit f9d9b5d), the pair that was signed off together; close-7's
-A0 figures are in its record.
+close-6 (commit f9d9b5d), the pair that was first signed off together.
+Close-8's figures for both steppings are in runs/respin_b1.rst, section
+Release Run close-8: A0 equal to close-7's, B1 within 0.2 ps of its A0 in
+setup and hold.
 
 ## Targets
 
@@ -49,7 +56,7 @@ A0 figures are in its record.
 | Gate-level simulation | every run on both netlists | 24 of 24 | 24 of 24 | close-5, close-6 |
 | Metal-only respin | no cell added, removed, resized or moved; base layers unchanged | not applicable | frozen check pass (0 of each); XOR of the layers below M1 empty on 18 layers (`checks/gds_xor.py`) | close-5, close-6 |
 | Gates of each change | at most 30, spares only, pins clear of A0's wires | not applicable | credit reserve 18, Completer Abort 20 (two of them spare flops) | close-6, `checks/eco_gates.py`, runs/spares_b1.txt |
-| Only touched nets rerouted | 0 other nets; `nets_rerouted` at most 71 | not applicable | 0 other nets; `nets_rerouted` 71 | close-6, `checks/eco_routes.py` |
+| Only touched nets rerouted | 0 other nets; `nets_rerouted` at most the touched nets | not applicable | 0 other nets; `nets_rerouted` 71 of 71 (close-6), 72 of 72 (close-8) | close-6, close-8, `checks/eco_routes.py` |
 | Port registers near the mean clock arrival | within 50 ps (`clk_core`) | 41.4 ps worst | 41.4 ps worst | close-5, close-6 |
 | Clock insertion and skew, `clk_core` flops | measured (the plan sets no figure) | 324.9 to 451.2 ps at SS (skew 126.3 ps), 238.9 to 340.8 ps at TT (101.9 ps) | the same to 0.1 ps | close-5, `checks/clock_tree.py` |
 | Static IR drop per rail | at most 3% | 2.80% (19.6 mV, VSS) | 2.80% | close-5, close-6 |
@@ -86,26 +93,28 @@ doc/integration.rst gives the views and figures.
 
 Open:
 
-- No clean build has signed off both steppings. Close-7 (b332585) signed
-  A0 off, but its B1 respin failed, and B1's sign-off, checks, views and
-  read-back did not run in it.
-- A taken spare's tie net lost all its wires in close-7's respin and was
-  routed again beside A0's wires; the tie net of cluster `3_6` could not
-  reach `spare_3_6_aoi1/A1` and `A2`, which lie between two A0 wires, with
-  or without an obstruction over them (trial pinfree-1). The respin now
-  keeps a touched tie net's A0 wires less the branches to the pins that left
-  it (`prune_tie_wire` in eco/wires.tcl, tests/prune_tie_wire_test.tcl, 8
-  cases, 3 of them bad inputs that must fail). No full respin has run with
-  it yet.
+- No single clean `make signoff` has signed off both steppings. Close-8
+  signed both off from one build folder, but in three invocations, with
+  the respin scripts changed twice between A0's sign-off and B1's.
+- `checks/eco_gates.py` places a spare in a change only by its cluster or
+  by a net shared with the change's other spares, so it lists
+  `spare_1_1_mux2`, which close-8's Completer Abort change takes from grid
+  cluster `1_1`, as a spare in no change, and `make b1-checks` fails.
+- A taken spare's tie net keeps its A0 wires less the branches to the
+  pins that left it (`prune_tie_wire` in eco/wires.tcl,
+  tests/prune_tie_wire_test.tcl, 15 cases, 3 of them bad inputs that must
+  fail). Close-8's third respin is the one that ran through with it.
 - The goal on `nets_rerouted` is written by the respin itself
   (`$build/flow/b1/nets_rerouted.toml`, included by `signoff/aob-b1.toml`),
   its max the number of nets that the changes touch on the A0 database in
-  hand: 71 on close-5's A0, 72 on close-7's. Without a respin's build
+  hand: 71 on close-5's A0, 72 on close-7's and close-8's. Without a respin's build
   folder, `signoff validate signoff/aob-b1.toml` stops on the missing file.
 - In the release builds close-6 and close-7 the clock-tree stage wrote
   other bytes from close-5's spares database, while nine other runs of it,
-  from the command line and by `make`, repeated close-5's. The cause was not found, so a
-  clean build does not repeat close-5's A0.
+  from the command line and by `make`, repeated close-5's. Close-8's A0
+  gave close-7's figures, not close-5's (no byte comparison: the earlier
+  databases were gone). The cause was not found, so a clean build does not
+  repeat close-5's A0.
 - The held route's rule check (`drt::check_drc` on the whole die, eight
   threads) holds about 40 GB; close-7's respin step peaked at 42.6 GB of
   the machine's 47. `make signoff` now runs every step alone. A check
@@ -197,4 +206,4 @@ names any that is missing. Only SIGNOFF PASS from
 - doc/integration.rst: notes for chip integration
 - runs/runs.rst: the run table and the records of runs that decided something
 - runs/closure_a0.rst: the closing work on A0 and its closing run close-1
-- runs/respin_b1.rst: the B1 held route and runs close-6 and close-7
+- runs/respin_b1.rst: the B1 held route and runs close-6, close-7 and close-8
