@@ -15,9 +15,15 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import common  # noqa: E402
 from scan_flush import canonical, read_netlist  # noqa: E402
 
-# Each change takes its spares from the clusters placed beside the logic it
-# changes. A spare of another cluster, such as a repeater on a long wire,
-# counts toward the change whose spares it is wired to.
+# The respin's record (reports/eco_changes.txt, written by the change
+# scripts) says which spares each change took; the netlist says which spares
+# have left their tie net. The two must agree: every spare off its tie net is
+# recorded under exactly one change, and every recorded spare is off its tie
+# net. Wiring alone cannot place every spare: a change may take a gate from
+# a grid cluster whose inputs and output are all design nets (a gate that
+# shares no net with the change's other spares). So the wiring is a cross
+# check: a spare of a change's own clusters, or one wired to spares that the
+# wiring places, must be recorded under that change.
 CHANGES = {
     "credit_reserve": ["credit"],
     "completer_abort": ["class", "error"],
@@ -55,8 +61,9 @@ def used_spares(instances, alias):
 
 
 def attribute(used, alias):
-    """{change: spares}; a spare of another cluster joins the change whose spare drives it or that it drives.
-    None holds the spares that no change reaches."""
+    """{spare name: change} by wiring alone: a spare of a change's own clusters, or one
+    that drives or is driven by a spare so placed. A spare that the wiring ties to two
+    changes is placed in neither."""
     owner = {cluster: change for change, clusters in CHANGES.items() for cluster in clusters}
     change_of, inputs, outputs = {}, {}, {}
     for cluster, cells in used.items():
@@ -68,17 +75,35 @@ def attribute(used, alias):
     joined = True
     while joined:
         joined = False
-        for name in inputs.keys() - change_of.keys():
-            for other, change in list(change_of.items()):
-                if outputs[other] & inputs[name] or outputs[name] & inputs[other]:
-                    change_of[name] = change
-                    joined = True
-                    break
-    changes = collections.defaultdict(list)
-    for cluster, cells in sorted(used.items()):
-        for entry in cells:
-            changes[change_of.get(entry[0])].append(entry)
-    return changes
+        for name in sorted(inputs.keys() - change_of.keys()):
+            reached = {change for other, change in change_of.items()
+                       if outputs[other] & inputs[name] or outputs[name] & inputs[other]}
+            if len(reached) == 1:
+                change_of[name] = reached.pop()
+                joined = True
+    return change_of
+
+
+def read_record(path):
+    """{change: [spare names]} from the respin's lines 'NAME  COUNT cells: SPARE ...'."""
+    record = {}
+    with open(path) as text:
+        for number, line in enumerate(text, 1):
+            match = re.match(r"^(\w+)\s+(\d+) cells:(.*)$", line)
+            if not match:
+                continue
+            change, count, names = match.group(1), int(match.group(2)), match.group(3).split()
+            if change not in CHANGES:
+                raise common.CheckError(f"{path}:{number}: change {change} is not one of {', '.join(CHANGES)}")
+            if change in record:
+                raise common.CheckError(f"{path}:{number}: change {change} is listed twice")
+            if count != len(names):
+                raise common.CheckError(f"{path}:{number}: {change} counts {count} cells and names {len(names)}")
+            record[change] = names
+    missing = [change for change in CHANGES if change not in record]
+    if missing:
+        raise common.CheckError(f"{path} has no line for {', '.join(missing)}")
+    return record
 
 
 def register_outputs(instances, alias):
@@ -94,27 +119,41 @@ def register_outputs(instances, alias):
 def main():
     parser = argparse.ArgumentParser(description="Spare cells that each metal-only change took")
     parser.add_argument("netlist", help="the respin's netlist, such as build/flow/b1/final.v")
+    parser.add_argument("--changes", help="the respin's record of the spares each change took "
+                        "(default: reports/eco_changes.txt beside the netlist)")
     parser.add_argument("--top", default="aob")
     parser.add_argument("--limit", type=int, default=LIMIT, help="most spare cells one change may take")
     arguments = parser.parse_args()
+    changes_path = arguments.changes or os.path.join(os.path.dirname(arguments.netlist), "reports", "eco_changes.txt")
 
     def body(results):
         instances, alias = read_netlist(common.need_file(arguments.netlist, "netlist"), arguments.top)
+        record = read_record(common.need_file(changes_path, "respin record"))
         used, spares, clusters = used_spares(instances, alias)
         shown = register_outputs(instances, alias)
         results.note(f"{spares} spare cells in {clusters} clusters")
 
-        changes = attribute(used, alias)
+        cells_of = {name: (name, cell, pins) for cells in used.values() for name, cell, pins in cells}
+        recorded = collections.defaultdict(list)
+        for change, names in record.items():
+            for name in names:
+                recorded[name].append(change)
+        wired = attribute(used, alias)
+
         for change in CHANGES:
-            cells = changes.get(change, [])
+            cells = [cells_of[name] for name in record[change] if name in cells_of]
             flops = sum(1 for _, cell, _ in cells if cell.startswith("SDF"))
             kinds = collections.Counter(SPARE.match(name).group(2) for name, _, _ in cells)
             summary = ", ".join(f"{kind} {count}" for kind, count in sorted(kinds.items()))
             results.line(f"{change} spare cells", f"{len(cells) - flops} gates, {flops} flops",
-                         f"at most {arguments.limit}", 0 < len(cells) <= arguments.limit)
+                         f"at most {arguments.limit}", 0 < len(record[change]) <= arguments.limit)
             others = sorted({SPARE.match(name).group(1) for name, _, _ in cells} - set(CHANGES[change]))
             if others:
                 results.note(f"{change} takes spares from clusters {', '.join(others)} as well")
+            alone = [name for name, _, _ in cells if name not in wired]
+            if alone:
+                results.note(f"{change}: the record alone places {', '.join(alone)} (no net shared with "
+                             "a spare that the wiring places)")
             if summary:
                 print(f"  {summary}")
             for name, cell, pins in cells:
@@ -122,10 +161,26 @@ def main():
                                   for pin, net in sorted(pins.items()) if pin not in SCAN_PINS)
                 print(f"  {name:<20} {cell:<22} {wiring}")
 
-        loose = changes.get(None, [])
+        loose = sorted(cells_of.keys() - recorded.keys())
         results.line("spares in no change", str(len(loose)), "0", not loose)
-        for name, _, _ in loose:
+        for name in loose:
             print(f"  {name}")
+
+        twice = sorted(name for name, owners in recorded.items() if len(owners) > 1)
+        results.line("spares in two changes", str(len(twice)), "0", not twice)
+        for name in twice:
+            print(f"  {name}: {', '.join(recorded[name])}")
+
+        idle = sorted(name for name in recorded if name not in cells_of)
+        results.line("recorded spares on the tie net", str(len(idle)), "0", not idle)
+        for name in idle:
+            print(f"  {name}" + ("" if SPARE.match(name) else " (not a spare cell)"))
+
+        crossed = sorted(name for name, change in wired.items() if change not in recorded.get(name, [change]))
+        results.line("spares wired to another change", str(len(crossed)), "0",
+                     not crossed)
+        for name in crossed:
+            print(f"  {name}: recorded in {', '.join(recorded[name])}, wired to {wired[name]}")
 
     common.run("eco_gates", body)
 

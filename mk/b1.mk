@@ -94,7 +94,7 @@ $(B1_STAMPS)/finish-%:
 b1-checks:
 	mkdir -p $(B1_CHECKS)
 	rc=0; \
-	checks/eco_gates.py $(B1_BUILD)/final.v > $(B1_CHECKS)/eco_gates.txt || rc=1; \
+	checks/eco_gates.py $(B1_BUILD)/final.v --changes $(B1_BUILD)/reports/eco_changes.txt > $(B1_CHECKS)/eco_gates.txt || rc=1; \
 	cat $(B1_CHECKS)/eco_gates.txt; \
 	checks/gds_xor.py $(B1_START_GDS) $(B1_BUILD)/final.gds > $(B1_CHECKS)/gds_xor.txt || rc=1; \
 	cat $(B1_CHECKS)/gds_xor.txt; \

@@ -96,10 +96,16 @@ Open:
 - No single clean `make signoff` has signed off both steppings. Close-8
   signed both off from one build folder, but in three invocations, with
   the respin scripts changed twice between A0's sign-off and B1's.
-- `checks/eco_gates.py` places a spare in a change only by its cluster or
-  by a net shared with the change's other spares, so it lists
-  `spare_1_1_mux2`, which close-8's Completer Abort change takes from grid
-  cluster `1_1`, as a spare in no change, and `make b1-checks` fails.
+- `checks/eco_gates.py` now takes each change's spares from the respin's
+  record (`reports/eco_changes.txt`) and checks it against the netlist:
+  every spare off its tie net recorded under one change, every recorded
+  spare off its tie net, and no spare that the wiring (cluster, or a net
+  shared with a spare so placed) puts in one change recorded under the
+  other. On close-8's B1 netlist it passes, with `spare_1_1_mux2` placed by
+  the record alone (tests/eco_gates_test.py, 10 cases, 7 bad inputs that
+  must fail). The rule trusts the change scripts' record for a spare that
+  shares no net with the change's other spares. It has not yet run in a
+  release build.
 - A taken spare's tie net keeps its A0 wires less the branches to the
   pins that left it (`prune_tie_wire` in eco/wires.tcl,
   tests/prune_tie_wire_test.tcl, 15 cases, 3 of them bad inputs that must
