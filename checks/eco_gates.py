@@ -20,10 +20,10 @@ from scan_flush import canonical, read_netlist  # noqa: E402
 # have left their tie net. The two must agree: every spare off its tie net is
 # recorded under exactly one change, and every recorded spare is off its tie
 # net. Wiring alone cannot place every spare: a change may take a gate from
-# a grid cluster whose inputs and output are all design nets (a gate that
-# shares no net with the change's other spares). So the wiring is a cross
-# check: a spare of a change's own clusters, or one wired to spares that the
-# wiring places, must be recorded under that change.
+# a grid cluster that reads design nets and drives design loads, so that it
+# neither drives nor reads another spare. So the wiring is a cross check: a
+# spare of a change's own clusters, or one that drives or reads a spare so
+# placed, must be recorded under that change.
 CHANGES = {
     "credit_reserve": ["credit"],
     "completer_abort": ["class", "error"],
@@ -152,8 +152,8 @@ def main():
                 results.note(f"{change} takes spares from clusters {', '.join(others)} as well")
             alone = [name for name, _, _ in cells if name not in wired]
             if alone:
-                results.note(f"{change}: the record alone places {', '.join(alone)} (no net shared with "
-                             "a spare that the wiring places)")
+                results.note(f"{change}: the record alone places {', '.join(alone)} (it neither drives "
+                             "nor reads a spare that the wiring places)")
             if summary:
                 print(f"  {summary}")
             for name, cell, pins in cells:

@@ -99,12 +99,12 @@ Open:
 - `checks/eco_gates.py` now takes each change's spares from the respin's
   record (`reports/eco_changes.txt`) and checks it against the netlist:
   every spare off its tie net recorded under one change, every recorded
-  spare off its tie net, and no spare that the wiring (cluster, or a net
-  shared with a spare so placed) puts in one change recorded under the
-  other. On close-8's B1 netlist it passes, with `spare_1_1_mux2` placed by
+  spare off its tie net, and no spare that the wiring (its cluster, or a
+  spare so placed that it drives or reads) puts in one change recorded
+  under the other. On close-8's B1 netlist it passes, with `spare_1_1_mux2` placed by
   the record alone (tests/eco_gates_test.py, 10 cases, 7 bad inputs that
   must fail). The rule trusts the change scripts' record for a spare that
-  shares no net with the change's other spares. It has not yet run in a
+  neither drives nor reads another of the change's spares. It has not yet run in a
   release build.
 - A taken spare's tie net keeps its A0 wires less the branches to the
   pins that left it (`prune_tie_wire` in eco/wires.tcl,
