@@ -20,32 +20,29 @@ Each has its own views. The behaviour at the ports and registers is given in
 the AOB Interface Specification, and the floorplan, clocking and margins in
 the AOB Design Plan.
 
-The figures below are of A0 unless B1 is named. A0's come from run
-close-5, one ``make signoff`` from a fresh clone of commit f24b905 with an
-empty build folder, which built A0 from synthesis to GDS, wrote and read
-back A0's views and signed A0 off. B1's come from run close-6, which built
-B1 from close-5's A0 final database at commit f9d9b5d and signed it off with
-the release bars (runs, The B1 Held Route and Release 1.1). A0's sign-off
-was repeated there with the release bars and gave close-5's figures. The
-hand-off figures come from the views written from each stepping's final
-database. Close-6's own clean build of A0 stopped in its ECO stage. Run
-close-7, one ``make signoff`` from a fresh clone of commit b332585, built A0
-again and signed it off with the release bars (setup +16.2 ps at SS, hold
-+8.6 ps at FF, IR drop 2.80%, 57.88 mW), but its clock tree, and so its
-routing, differ from close-5's, and its B1 respin failed on a spare
-cluster's tie net. Run close-8 (runs, The B1 Held Route and Release 1.1,
-section Release Run close-8) built A0 by ``make signoff`` of commit
-f5d8e3e in a fresh clone, with close-7's figures, and, after two fixes to
-the respin scripts, B1 by ``make signoff-respin`` of commit 9c56ee6 in the
-same build folder: both gave SIGNOFF PASS with the release bars, B1 at
-setup +16.2 ps at SS and hold +8.6 ps at FF, and B1's held route moved no
-untouched net (``nets_rerouted`` 72, the nets that the changes touch). One
-own check of B1 failed there (``checks/eco_gates.py`` placed the spare
-``spare_1_1_mux2`` in no change). No single clean build has signed off
-both steppings, so the block's release is not signed off (section 10). The
-views delivered are close-5's A0 and close-6's B1, which were signed off
-as a pair; close-8's views were written and read back in its build folder
-and are not delivered.
+Release 1.1 is signed off from run close-9 (runs, The B1 Held Route and
+Release 1.1, section Release Run close-9): one ``make signoff
+SIGNOFF_FLAGS=--release`` of commit 8dd0978 in a fresh clone with an empty
+build folder, which built A0 from synthesis to GDS, made B1 from A0's
+routed database, wrote and read back both steppings' views, and gave
+SIGNOFF PASS for both with the release bars and the locked limits
+compared. Its figures: setup +16.2 ps at SS for both steppings (func),
++389.2 ps (A0) and +264.3 ps (B1) for shift; hold +18.1 ps at SS and
++8.6 ps at FF for both; IR drop 2.80% (19.6 mV); 57.88 mW at TT on the
+workload; port-register skew 41.2 ps; ``clk_core`` flops clocked 324.1 to
+449.0 ps after the port at SS (skew 124.9 ps). B1's held route moved no
+untouched net (``nets_rerouted`` 72, the nets that the changes touch). The
+release's views are close-9's, rebuilt by that command; close-8 made the
+same databases byte for byte.
+
+Close-9's A0 is not release 1.0's: its clock tree, and so its routing,
+differ from those of run close-5 (section 10). The detailed tables of the
+sections below were taken on close-5's A0 (commit f24b905) and on
+close-6's B1 (commit f9d9b5d), which were signed off as a pair, and were
+not taken again on close-9; where a table gives a figure that close-9
+also reports, close-9's is within 5 ps for slacks and clock arrivals
+(setup at SS +11.6 ps in close-5 against +16.2 ps, hold at FF +7.8 ps
+against +8.6 ps) and equal for drop and power. The figures below are of A0 unless B1 is named.
 
 B1 uses 38 spare cells, 18 for the credit reserve and 20 for the Completer
 Abort change, including the spare flops ``spare_class_flop1`` and
@@ -702,14 +699,15 @@ Rebuilding
 In close-6 and close-7, ``make signoff`` from a fresh clone did not repeat
 close-5's A0: in both, the clock-tree stage wrote other bytes from the
 same spares database than in nine other runs of it, which repeated
-close-5's, and the routing then differs. Close-6's A0 ECO stopped on a pin without an access
-point (DRT-1231); the ECO now lists such a pin's net and runs again with
-its wires removed. Close-7 signed A0 off, and its B1 respin failed on the
-tie net of spare cluster ``3_6``. Close-8 repeated close-7's A0, and its
-respin, which keeps a tie net's A0 wires less the branches to the pins
-that left it, signed B1 off from a second invocation in the same build
-folder. Until one clean build signs off both steppings, the block's
-release is not signed off.
+close-5's, and the routing then differs. Close-6's A0 ECO stopped on a pin
+without an access point (DRT-1231); the ECO now lists such a pin's net and
+runs again with its wires removed. Close-7 signed A0 off, and its B1
+respin failed on the tie net of spare cluster ``3_6``. Close-8 repeated
+close-7's A0, and its respin, which keeps a tie net's A0 wires less the
+branches to the pins that left it, signed B1 off from a second invocation
+in the same build folder. Close-9, one clean ``make signoff`` of 8dd0978,
+signed off both steppings and made close-8's databases byte for byte; it
+took 4 h 11 min of wall time, with a peak of 42.6 GB in the respin.
 
 Each stepping is rebuilt from the committed sources by the commands in the
 following table. B1 is made from the routed A0 database of the same build
@@ -717,11 +715,12 @@ folder, or from the one that ``B1_START`` names, in which case A0 is not
 built. Its views need the respin scripts in ``eco/``. In close-5, ``make
 signoff`` took 3 h 13 min of wall time on 15 cores, with a peak of 33.7 GB
 in one process. The rule check of the held route holds about 40 GB in one
-session (close-7's and close-8's respin steps peaked at 42.6 GB), so ``make
+session (the respin steps of close-7 to close-9 peaked at 42.6 GB), so ``make
 signoff`` runs every step alone, and the respin needs a machine of 47 GB to
 itself. In close-8 the A0 steps took 2 h 21 min, the layout 1 h 48 min of
 it, and the B1 steps 1 h 9 min (respin 29 min, sign-off and B1 checks 32
-min, views 8 min).
+min, views 8 min). In close-9, on the same scripts, the A0 steps took
+2 h 55 min (layout 2 h 11 min) and the B1 steps 1 h 16 min.
 
 .. list-table::
    :header-rows: 1

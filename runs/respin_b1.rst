@@ -765,8 +765,10 @@ reserve 18 gates and Completer Abort 17 gates and 2 flops, within 30 each,
 and listed ``spare_1_1_mux2`` as a spare in no change. The respin's report
 puts it in the Completer Abort change, as the gate that makes
 ``remote_error_n`` from ``_00565_`` and ``_00271_``: it comes from grid
-cluster ``1_1`` and touches no other spare, and the check joins a spare to
-a change only by its cluster or by a net shared with that change's spares.
+cluster ``1_1`` and neither drives nor reads another spare (it shares the
+input ``_00271_`` with ``spare_class_nor3``), and the check joined a spare
+to a change only by its cluster or by a spare of that change that it
+drives or reads.
 The check's attribution is open; the design was not changed for it. The
 other B1 checks passed: the XOR of the layers below M1 (empty), rerouted
 nets, floorplan targets, four-state, SLVT share (5.7%), spare distance,
@@ -851,28 +853,187 @@ The steps that made the delivered A0 and B1 took 3 h 30 min of wall time
 in all, the stopped respins left out. The machine's use stayed at or
 below 43.4 GB of its 47.
 
+Release Run close-9
+===================
+
+Changes Since close-8
+---------------------
+
+* ``checks/eco_gates.py`` (1ba656b, 8dd0978) takes the spares of each
+  change from the respin's record (``reports/eco_changes.txt``, written by
+  the change scripts) and checks the record against B1's netlist: every
+  spare off its tie net is recorded under one change, no spare is recorded
+  under two, every recorded spare is off its tie net, and no spare that the
+  wiring places in one change (its cluster, or a spare so placed that it
+  drives or reads) is recorded under the other. The wiring alone could not
+  place ``spare_1_1_mux2``, which close-8's check listed in no change; the
+  record places it, and the check says so in a note.
+  ``tests/eco_gates_test.py`` has 10 cases, 7 of them bad inputs that must
+  fail (a change over 30 spares, an unrecorded grid spare, a spare recorded
+  against its wiring, a recorded spare left on its tie net, a spare
+  recorded twice, a miscounted record line, a missing change line and a
+  missing record).
+* No script of A0 or of the respin changed after close-8's third respin
+  (9c56ee6): only ``checks/eco_gates.py``, ``mk/b1.mk`` (its arguments),
+  ``tests/`` and the records differ.
+
+Invocation
+----------
+
+Run close-9 is one ``make signoff SIGNOFF_FLAGS=--release`` of 8dd0978 in
+a fresh clone beside the working checkout, so that ``signoff run``
+compares the locked limits, with its build link on an empty folder. It was
+started at 17:54 UTC and nothing else ran beside it. The one invocation
+built A0 from synthesis to GDS, wrote and read back A0's views, signed A0
+off, ran A0's own checks, made the B1 respin from that A0 database, signed
+B1 off, ran B1's own checks, and wrote and read back B1's views.
+
+A0
+--
+
+The layout step took 2 h 11 min, with a peak of 32.5 GB; close-8's took
+1 h 48 min on the same commit's A0 scripts. Every stage database from
+synthesis to ``final.odb`` is close-8's byte for byte (compared with
+``cmp`` on synth.v, synth.odb, scan.odb, floorplan.odb, pdn.odb,
+global_place.odb, place.odb, spares.odb, cts.odb, global_route.odb,
+detail_route.odb, eco.odb and final.odb); the GDS differs in its header's
+date. ``signoff run signoff/aob.toml --release`` printed SIGNOFF PASS for
+aob-a0: 29 checks passed, lock (2 of 2 items) and record (22 of 22)
+included; frozen, antenna, rebuilt, levels and faults had nothing to
+judge. It took 28.9 minutes, with a peak of 21.0 GB. Its figures are
+close-8's and close-7's: setup +16.2, +179.4 and +243.5 ps at SS, TT and
+FF, +389.2 ps for shift at SS; hold +18.1, +18.7 and +8.6 ps; clock-pin
+slew 43.8 ps; port-register skew 41.2 ps; IR drop 2.80% (19.6 mV);
+57.88 mW; 69,100 placed cells, 11,442.4 um2, 60.5% utilization. A0's own
+checks and read-back passed.
+
+A0's figures do not equal close-5's: close-9 repeats the clock tree of the
+release builds close-7 and close-8, not close-5's (section Release Run
+close-7); why the release builds differ from close-5 was not found.
+
+B1
+--
+
+The respin took 31.4 minutes with a peak of 42.6 GB. It repeated close-8's
+third respin exactly: the same 38 spares taken and 138 candidates passed
+over (``reports/eco_spares.txt`` equals runs/spares_b1_close8.txt below
+its first line), 72 touched nets, and three held-route rounds with 61, 10
+and 1 nets routed and 14, 1 and 0 rule markers after them. Its patched
+DEF, its ``eco.odb``, its ``final.odb``, its netlist and its goal file are
+close-8's byte for byte.
+
+``signoff run signoff/aob-b1.toml --release`` printed SIGNOFF PASS for
+aob-b1: 30 checks passed, lock, frozen (7 of 7: no cell added, removed,
+resized or moved), goals (10 of 10) and record (22 of 22) included;
+antenna, rebuilt, levels and faults had nothing to judge. Its
+``nets_rerouted`` is 72, the goal's max, which is the number of nets that
+the changes touch: B1's held route moved no untouched net. B1's figures
+are close-8's: setup +16.2, +179.5 and +243.3 ps at SS, TT and FF, +264.3
+ps for shift at SS; hold +18.1, +18.6 and +8.6 ps; port-register skew
+41.2 ps; IR drop 2.80% (19.6 mV); 57.88 mW.
+
+``make b1-checks`` passed every item. ``checks/eco_gates.py`` gave credit
+reserve 18 gates and Completer Abort 18 gates and 2 flops, within 30
+each, no spare in no change or in two, no recorded spare on its tie net
+and none recorded against its wiring, with the note that the record alone
+places ``spare_1_1_mux2``. The XOR of the 18 layers below M1 was empty,
+``checks/eco_routes.py`` found no untouched net rerouted, and floorplan
+targets, four-state, SLVT share (5.7%), spare distance, clock tree and the
+scan flush of all 16 chains passed. B1's views were written and read back
+(``readback: PASS``; both bad-input read-backs failed as they must).
+
+The worst path of each mode and check that ``flow/worst_paths.py`` writes
+from this run's B1 reports equals runs/signoff_paths_b1_close8.txt below
+its first line, and A0's equals runs/signoff_paths_a0_close7.txt. B1's
+final database drawn by ``flow/pictures.tcl`` is runs/layout_b1_close8.png
+byte for byte, and A0's picture is runs/layout_a0_close7.png byte for
+byte, so no new excerpt or picture was committed for close-9.
+
+Memory
+------
+
+The wall time and peak memory of each step of close-9 are given in the
+following table, from ``build/flow/step_memory.txt``. The whole
+``make signoff`` took 4 h 11 min 20 s; its largest process tree held
+42.6 GiB, and ``/usr/bin/time`` gave 42.5 GiB as the largest resident set
+of one process.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 18 18 18
+
+   * - Step
+     - Wall time
+     - Tree (GiB)
+     - Machine (GiB)
+     - Exit
+   * - layout
+     - 2:11:19
+     - 32.5
+     - 33.3
+     - 0
+   * - handoff
+     - 0:08:39
+     - 1.6
+     - 2.2
+     - 0
+   * - signoff-run (A0, ``--release``)
+     - 0:28:56
+     - 21.0
+     - 21.4
+     - 0
+   * - checks (A0)
+     - 0:05:24
+     - 4.0
+     - 4.6
+     - 0
+   * - readback, readback-test (A0)
+     - 0:00:37
+     - 0.2
+     - 1.1
+     - 0
+   * - respin
+     - 0:31:21
+     - 42.6
+     - 43.4
+     - 0
+   * - signoff-b1 (``--release`` and B1 checks)
+     - 0:33:51
+     - 24.1
+     - 24.9
+     - 0
+   * - handoff-b1
+     - 0:10:41
+     - 1.6
+     - 2.3
+     - 0
+   * - readback-b1, readback-test-b1
+     - 0:00:29
+     - 0.2
+     - 1.1
+     - 0
+
+The machine's use stayed at or below 43.4 GB of its 47. The steps took 6%
+(B1's sign-off) to 38% (A0's sign-off) longer than in close-8 on the same
+scripts, with nothing else running; the results were the same bytes.
+
 Not Done
 ========
 
-* No single clean ``make signoff`` has signed off both steppings. In
-  close-8 (A0 at f5d8e3e, B1 at 9c56ee6, one build folder, three
-  invocations) both passed ``signoff run --release`` with the lock
-  compared, and B1's respin moved no untouched net (``nets_rerouted`` 72,
-  the touched count), but the respin scripts changed twice between A0's
-  sign-off and B1's.
-* ``checks/eco_gates.py`` cannot place ``spare_1_1_mux2`` in a change: a
-  spare from a grid cluster that shares no net with the change's other
-  spares. It fails the B1 checks in close-8 (section Release Run close-8).
-* In the release builds close-6 and close-7 the clock-tree stage did not
-  repeat close-5's database, while nine other runs of it, from the command
-  line and by make, did; close-8's A0 gave close-7's figures. Why was not
-  found.
+* ``checks/eco_gates.py`` trusts the change scripts' record for a spare
+  that neither drives nor reads another of the change's spares
+  (``spare_1_1_mux2``); the netlist alone cannot place it.
+* A0 does not repeat close-5. In the release builds close-6 and close-7
+  the clock-tree stage did not repeat close-5's database, while nine other
+  runs of it, from the command line and by make, did; close-8 and close-9
+  gave close-7's figures, and close-9's databases are close-8's byte for
+  byte. Why close-6 and close-7 differ from close-5 was not found.
 * The ECO's retry on DRT-1231 (b332585) passed the stopping pin in test
-  access-2, but that route was stopped after its second pass; close-7 and
-  close-8 did not need it. The ECO's check that its route ends with no
+  access-2, but that route was stopped after its second pass; close-7 to
+  close-9 did not need it. The ECO's check that its route ends with no
   violation has not been seen to fail on a bad input.
 * The rule check of the held route holds about 40 GB at eight threads
-  (42.6 GB in close-8's respin step). A check limited to the touched nets'
-  region or to fewer threads was not tried.
+  (42.6 GB in the respin steps of close-8 and close-9). A check limited to
+  the touched nets' region or to fewer threads was not tried.
 * runs/signoff.csv was not renewed (``--release`` and ``--record`` cannot
   run together).

@@ -190,6 +190,15 @@ standard-cell area without macros, in um2.
      - routed; B1 moved no untouched net (``nets_rerouted`` 72)
      - 0 (drc, routing, A0 and B1)
      - 11,442, 60.5% utilization (A0 and B1)
+   * - close-9
+     - f596531
+     - Release ``make signoff SIGNOFF_FLAGS=--release`` of 8dd0978 in a fresh clone, both steppings in one invocation
+     - +16.2 (A0), +16.2 (B1)
+     - 0
+     - +18.1 SS, +8.6 FF (A0 and B1)
+     - routed; SIGNOFF PASS for both; B1 moved no untouched net (``nets_rerouted`` 72)
+     - 0 (drc, routing, A0 and B1)
+     - 11,442, 60.5% utilization (A0 and B1)
 
 Records
 =======
@@ -200,7 +209,7 @@ Each run that changed the design has a short record.
 - Spare cells, clock trees and global routing: clock_and_route.rst
 - The DMA band ends, hold delay cells and clock slew, to the routed A0: route_a0.rst
 - Repair margins, clock leaves, the ECO's reroute and the closing run of A0: closure_a0.rst
-- The B1 held route and the release runs close-6, close-7 and close-8: respin_b1.rst
+- The B1 held route and the release runs close-6 to close-9: respin_b1.rst
 
 The sign-off command's size, structure, crossings, equiv and gatesim checks
 were also run with ``--only`` on the database of place-2 standing in for the
