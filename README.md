@@ -128,10 +128,9 @@ Open:
 - Two mutants survive and are kept with their reasons
   (runs/closure_a0.rst, section Tests).
 
-CI: `.ci/run` from a clean clone of 44c20d1, with an empty HOME, gave 7
-passed, 0 failed in 14.5 minutes (the seventh step is the tie-net pruning
-test), with nothing else running on the machine. Later commits change only
-records and documents.
+CI: `.ci/run` from a clean clone of 8dd0978, the commit of close-9, with
+an empty HOME, gave 7 passed, 0 failed in 13.1 minutes, with nothing else
+running on the machine. Later commits change only records and documents.
 
 ## Hand-off Views
 
