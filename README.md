@@ -19,7 +19,7 @@ bars and the locked limits compared for both steppings: aob-a0 29 passed,
 aob-b1 30 passed. Every own check of both steppings passed, both
 steppings' views were written and read back, B1's held route moved no net
 that the changes do not touch (`nets_rerouted` 72, the touched count), and
-signoff/pending is empty. The run took 4 h 11 min with a peak of 42.6 GB
+the pending list (signoff/pending then) was empty. The run took 4 h 11 min with a peak of 42.6 GB
 (runs/respin_b1.rst, section Release Run close-9). The git tag
 `release-1.1` marks the commit that records it.
 
@@ -74,7 +74,7 @@ command with fixed thread counts. In close-9, one `make signoff
 SIGNOFF_FLAGS=--release` of 8dd0978 from a clean clone gave SIGNOFF PASS
 for aob-a0 and aob-b1 with the locked limits compared, every own check of
 both passed, and B1's held route moved no untouched net. Issue 17's
-release asks for exactly that, and signoff/pending is empty.
+release asks for exactly that, and the pending list (signoff/pending then) was empty.
 doc/integration.rst gives the views and figures.
 
 How the respin holds A0's wires, and which checks judge it:
