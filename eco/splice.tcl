@@ -73,12 +73,84 @@ foreach name [split [string trim [read $names]] \n] {
 }
 close $names
 
-set_routing_layers -signal M2-M7 -clock M4-M7
-drt::check_drc -output_file $reports/eco_check.rpt
+# The checker reads only the touched nets' regions. On the whole die it
+# held about 43 GB at eight threads, nearly all of a 47 GB machine. Each
+# touched net gives the box of its wire and its pins' cells, grown by
+# check_margin, and each group of touching boxes is checked as the box
+# around it. A marker that names a touched net lies on that net's wire or
+# pins, so it lies inside one of the boxes; one that two boxes share is
+# counted once.
+set check_margin [dbu 2.0]
+set net_boxes {}
+dict for {name -} $touched {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "the touched net $name is not in the spliced database"
+    }
+    set xs {}
+    set ys {}
+    if {[$net getWire] ne "NULL"} {
+        foreach shape [wire_shapes [$net getWire]] {
+            lassign $shape - x0 y0 x1 y1
+            lappend xs $x0 $x1
+            lappend ys $y0 $y1
+        }
+    }
+    foreach iterm [$net getITerms] {
+        set cell [[$iterm getInst] getBBox]
+        lappend xs [$cell xMin] [$cell xMax]
+        lappend ys [$cell yMin] [$cell yMax]
+    }
+    if {[llength $xs] == 0} {
+        error "the touched net $name has neither wires nor pins to check"
+    }
+    lappend net_boxes [list [expr {[tcl::mathfunc::min {*}$xs] - $check_margin}] \
+        [expr {[tcl::mathfunc::min {*}$ys] - $check_margin}] \
+        [expr {[tcl::mathfunc::max {*}$xs] + $check_margin}] \
+        [expr {[tcl::mathfunc::max {*}$ys] + $check_margin}]]
+}
 
-set check_file [open $reports/eco_check.rpt]
-set check [read $check_file]
+set check_boxes {}
+foreach group [box_groups $net_boxes] {
+    set xs {}
+    set ys {}
+    foreach box $group {
+        lassign $box x0 y0 x1 y1
+        lappend xs $x0 $x1
+        lappend ys $y0 $y1
+    }
+    lappend check_boxes [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+        [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+set check_boxes [lsort -integer -index 1 [lsort -integer -index 0 $check_boxes]]
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set check {}
+set seen [dict create]
+set checked_area 0.0
+foreach box $check_boxes {
+    lassign $box x0 y0 x1 y1
+    set checked_area [expr {$checked_area + [um [expr {$x1 - $x0}]] * [um [expr {$y1 - $y0}]]}]
+    file delete $reports/eco_check_box.rpt
+    drt::check_drc -box $box -output_file $reports/eco_check_box.rpt
+    set check_file [open $reports/eco_check_box.rpt]
+    set text [read $check_file]
+    close $check_file
+    foreach marker [regexp -all -inline \
+            {violation type: [^\n]*\n\s*srcs: [^\n]*\n\s*bbox = \([^\n]*\) on Layer \S+} $text] {
+        if {[dict exists $seen $marker]} continue
+        dict set seen $marker 1
+        append check $marker \n
+    }
+}
+file delete $reports/eco_check_box.rpt
+set check_file [open $reports/eco_check.rpt w]
+puts -nonewline $check_file $check
 close $check_file
+set die_area [expr {[um [[$block getDieArea] dx]] * [um [[$block getDieArea] dy]]}]
+puts [format "rule check on %d boxes around %d touched nets, %.0f um2 (%.1f%% of the die), %d markers" \
+    [llength $check_boxes] [dict size $touched] $checked_area \
+    [expr {100.0 * $checked_area / $die_area}] [dict size $seen]]
 set found {}
 set rerouted [dict create]
 foreach {- type sources x0 y0 x1 y1 layer} [regexp -all -inline \

@@ -10,8 +10,9 @@ CI_JOBS    ?= 4
 # Each step is one test: it passes when its command exits 0. The function
 # checks run beside the flow, on four cores of their own, and the B1 bench
 # and four-state check on the patched copy run beside both on two more,
-# followed by the unit test of the B1 tie-net pruning (seconds).
-CI_STEPS := function place early floorplan bench-b1 four-state-b1 prune-tie-wire
+# followed by the unit tests of the B1 tie-net pruning and of the release
+# checksums (seconds).
+CI_STEPS := function place early floorplan bench-b1 four-state-b1 prune-tie-wire release-sums
 
 .PHONY: ci
 
@@ -33,7 +34,9 @@ ci:
 	  $(MAKE) --no-print-directory check-four-state REV=b1 > $(CI_DIR)/four-state-b1.log 2>&1; \
 	  echo $$? > $(CI_DIR)/four-state-b1.rc; \
 	  openroad -no_init -no_splash -exit tests/prune_tie_wire_test.tcl > $(CI_DIR)/prune-tie-wire.log 2>&1; \
-	  echo $$? > $(CI_DIR)/prune-tie-wire.rc ) & \
+	  echo $$? > $(CI_DIR)/prune-tie-wire.rc; \
+	  python3 tests/release_sums_test.py > $(CI_DIR)/release-sums.log 2>&1; \
+	  echo $$? > $(CI_DIR)/release-sums.rc ) & \
 	wait
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

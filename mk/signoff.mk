@@ -3,7 +3,7 @@
 # Sign-off of both revisions from a clean checkout
 # ------------------------------------------------------------------------------
 
-.PHONY: signoff signoff-respin
+.PHONY: signoff signoff-respin release-sums
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run
 SIGNOFF_FLAGS ?=
@@ -35,6 +35,7 @@ signoff: tools
 	$(SIGNOFF_STEP) readback $(MAKE) --no-print-directory readback || rc=1; \
 	$(SIGNOFF_STEP) readback-test $(MAKE) --no-print-directory readback-test || rc=1; \
 	$(MAKE) --no-print-directory signoff-respin || rc=1; \
+	$(MAKE) --no-print-directory release-sums || rc=1; \
 	exit $$rc
 
 # The B1 half of make signoff, on the A0 database that the build holds: the
@@ -56,3 +57,14 @@ signoff-respin: tools
 	fi; \
 	cat $(SIGNOFF_STEPS); \
 	exit $$rc
+
+# The SHA-256 of each released stage database, GDS (less its dates) and
+# hand-off view of both steppings, written to $(RELEASE_SUMS) and printed.
+# SUMS_COMPARE names a recorded list, such as a release's under runs/, and
+# the target then fails on any file that differs from it.
+RELEASE_SUMS  = $(BUILD)/flow/release_sums.txt
+SUMS_REVS    ?= a0 b1
+SUMS_COMPARE ?=
+release-sums:
+	set -o pipefail; python3 checks/release_sums.py --build $(BUILD) $(foreach rev,$(SUMS_REVS),--rev $(rev)) \
+	    $(if $(SUMS_COMPARE),--compare $(SUMS_COMPARE)) | tee $(RELEASE_SUMS)
