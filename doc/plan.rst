@@ -836,26 +836,83 @@ routed database.
 Spare Cells
 -----------
 
-Spare cells are about 2% of the routed instances. They stand in clusters of
-NAND2, NOR2, INV, AOI22, MUX2, XOR2 and scan flops, placed on a grid whose
-pitch is at most 30 um in each direction. The farthest point from a cluster is
-then the center of a grid cell, at most 30 um x sqrt(2) / 2 = 21.2 um away,
-which leaves 3.8 um of the 25 um limit for the size of a cluster and the
-placement of its cells. On the 130.57 um by 208.98 um core the grid holds 35
-clusters, three more stand beside the points that B1 changes, and two more
-cover core corners that a macro left out of reach of the grid.
+Spare cells are about 2% of the routed instances. They stand in clusters
+placed on a grid whose pitch is at most 30 um in each direction. Each grid
+cluster stands at the center of its grid cell. No core point is then farther
+from a cluster than half the cell's diagonal, at most 30 um x sqrt(2) / 2 =
+21.2 um, which leaves 3.8 um of the 25 um limit for the size of a cluster
+and the placement of its cells. On the 130.57 um by 208.98 um core the grid
+holds 35 clusters, and three more stand beside the points that B1 changes.
+Bit 3 of ERROR has no register in A0, and its cluster stands beside the
+register of bit 2. A core point that is left more than 22 um from every
+cluster gets a cluster of its own at the nearest free place, and two such
+clusters cover a core corner that a macro left out of reach of the grid.
+
+Each cluster holds five cells of each kind in the following table, 35 cells
+in all, laid out in five rows with the kinds side by side and the flop in
+the middle of its row. Every kind is an LVT cell, as the flops are, which
+keeps the gates of the respin fast.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Kind
+     - Name part
+     - Kit cell
+   * - NAND2
+     - ``nand``
+     - NAND2x1_ASAP7_75t_L
+   * - NOR2
+     - ``nor``
+     - NOR2x1_ASAP7_75t_L
+   * - AOI22
+     - ``aoi``
+     - AOI22x1_ASAP7_75t_L
+   * - Scan flop
+     - ``flop``
+     - SDFHx1_ASAP7_75t_L
+   * - Mux (AO22)
+     - ``mux``
+     - AO22x1_ASAP7_75t_L
+   * - XOR2
+     - ``xor``
+     - XOR2x1_ASAP7_75t_L
+   * - INV
+     - ``inv``
+     - INVx1_ASAP7_75t_L
+
+The kit has no two-input mux cell, and the mux spare is therefore an AO22.
+With the select on one input of its first AND, the select inverted by an
+INV spare on one input of its second AND, and a data input on each remaining
+pin, it serves as a two-input mux. With its inputs paired it also serves as
+a two-input AND or OR.
+
+Each spare is named ``spare_<cluster>_<kind><copy>``, with the copy numbered
+0 to 4. The mux kind keeps its name although the cell is an AO22
+(``spare_1_1_mux2`` is the third AO22 of grid cluster ``1_1``). A grid
+cluster is named by its column and row (``1_1``), a cluster beside a B1
+point by that point (``credit``, ``class`` and ``error``), and a corner
+cluster by ``extra`` and a number. One tie cell in each cluster
+(TIELOx1_ASAP7_75t_L, ``tielo_spare_<cluster>``) holds every spare input
+low, the data input of each spare flop included.
 
 The share is counted against the routed instances, taps aside, because the
 clock trees and hold cells are added after the spares. Four cells of each
 kind (1,120 cells) were 1.9% of the 58,116 cells at the spare stage but only
 1.7% of the 64,605 routed instances of eco-1, so each cluster holds five of
-each kind, 35 cells, and the 40 clusters hold 1,400.
+each kind, and the 40 clusters hold 1,400.
 
-Clusters may stand in the band. A cluster that falls on a macro moves to the
-macro's edge, which can break the grid bound, so the distance of each kind is
-checked by script on the placed and routed databases. Spare inputs are tied
-off, and the spare flops sit on the leaves of both clock trees and on the
-scan chains.
+Clusters may stand in the band. A cluster that falls on a macro or its halo
+moves out across the nearest edge until the whole cluster is clear. This can
+break the grid bound, so the distance of each kind is checked by script on
+the placed and routed databases. The flops of the cluster nearest the
+``clk_fabric`` registers are clocked by ``clk_fabric`` and every other spare
+flop by ``clk_core``. Each spare flop is linked into the scan chain right
+after the nearest scan flop of its clock whose clock is not gated, and
+takes that flop's clock net and scan enable. Every spare except the flops
+is marked dont_touch, and the flops stay free because the clock tree
+builder stops at a dont_touch flop.
 
 Clocking
 ========
@@ -1104,6 +1161,76 @@ outside it.
 Open Items
 ----------
 
+Release 1.1 was signed off from run close-9, in which both steppings met
+every sign-off limit (The B1 Held Route and Release 1.1, section Release Run
+close-9). The margins of that run are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 26 26
+
+   * - Figure
+     - Limit
+     - A0, run close-9
+     - B1, run close-9
+   * - Setup in ``func`` at SS, TT and FF (ps)
+     - at least 0
+     - +16.2, +179.4, +243.5
+     - +16.2, +179.5, +243.3
+   * - Setup in ``shift`` at SS (ps)
+     - at least 0
+     - +389.2
+     - +264.3
+   * - Hold at SS, TT and FF (ps)
+     - at least 0
+     - +18.1, +18.7, +8.6
+     - +18.1, +18.6, +8.6
+   * - Worst data slew at SS, TT and FF (ps)
+     - at most 320
+     - 287.4, 273.2, 279.5
+     - 287.4, 273.2, 279.5
+   * - Worst clock-pin slew (ps)
+     - at most 60
+     - 43.8
+     - 43.8
+   * - Port-register clock from the mean ``clk_core`` arrival (ps)
+     - at most 50
+     - 41.2
+     - 41.2
+   * - ``clk_core`` flop insertion and skew at SS (ps)
+     - none
+     - 324.1 to 449.0, skew 124.9
+     - 324.1 to 449.0, skew 124.9
+   * - ``clk_core`` flop insertion and skew at TT (ps)
+     - none
+     - 238.1 to 339.4, skew 101.3
+     - 238.1 to 339.4, skew 101.3
+   * - Static IR drop of the worst rail
+     - at most 3%
+     - 2.80% (19.6 mV, VSS)
+     - 2.80% (19.6 mV)
+
+The worst setup path of ``func`` is the same in both steppings. It lies at
+SS and runs from ``u_completion.lookup_tag[2]`` to
+``u_completion.release_entry[2]``, with +16.2 ps of slack in run close-9.
+In the A0 of that run the clock reaches the launch register at 426.7 ps,
+through the gated leaf behind ``u_completion.u_beat_gate``, and the capture
+register at 315.5 ps, through the four delay buffers at the root of the
+register tree (``delaybuf_41_clk_core`` to ``delaybuf_44_clk_core``). The
+path therefore gives up 111.2 ps to skew.
+
+In ``shift`` the worst setup path is the bounded crossing of section 9.3
+from ``u_regs_ahb.access_address[2]`` on ``clk_fabric`` into the register
+file's read data. In run close-9 it ends at
+``u_regs_core.access_read_data[30]`` in A0 (+389.2 ps) and at
+``u_regs_core.access_read_data[3]`` in B1 (+264.3 ps), where it passes the
+spares ``spare_error_aoi1`` and ``spare_4_6_inv2``. The worst hold path of
+both steppings and both modes lies at FF and runs from
+``u_issue.g_queue[91].row[6]`` to the scan input of
+``u_issue.g_queue[109].row[6]``, with +8.6 ps of slack in run close-9. No
+pin misses a slew or capacitance limit in run close-9, and B1 has the same
+worst slew pins as A0.
+
 The following items are known gaps between the design, its checks and this
 plan:
 
@@ -1125,31 +1252,23 @@ plan:
   in C1. These timings are checked by the testbench only.
 * The testbench has no reader for ``tests/cases``. Each case is covered by a
   directed part of a run, as listed in section 12.5.
-* Two mutants survive the bench in run close-3:
+* Two mutants survive the bench, and the mutants check of run close-9
+  caught 29 of 30 and 19 of 20. The survivors are
   ``u_request_store.meta_enable`` stuck at 1 and ``u_completion.scan_enable``
   stuck at 0 in the issue row gates' test enable. Neither is visible at the
   ports (Closing the A0 Layout, section Tests).
-* One pin is over the 320 ps slew limit at SS on the routed A0 and B1 of
-  run close-3, 333.0 ps on a repeated DMA-band wire
-  (``u_passthrough.dmaw_out[390]``). Hold, clock-pin slew and setup are met
-  (Closing the A0 Layout, section Third Closing Run).
-* The worst setup path of A0 at SS, with 11.6 ps of slack in run close-5,
-  runs from ``u_completion.done_valid`` to ``u_match.i3_predecessor[2]``.
-  Its launch clock passes the four delay buffers at the root of the
-  ``clk_core`` register tree (``delaybuf_41`` to ``delaybuf_44``). The
-  clock reaches its capture register, on a gated leaf behind
-  ``u_match.u_stage_gate``, 64.8 ps before the launch register (305.6
-  against 370.4 ps at SS). The clock-tree check reads a ``clk_core`` skew
-  of 126.3 ps at SS in the same run (Closing the A0 Layout, section The
-  Clean Sign-off). The root buffers balance every free register against
-  the gated ones, so a faster speed grade would first delay this leaf
-  alone, by a buffer before the ``i3_predecessor`` clock pins
-  (``insert_buffer -load_pins``), and would retime the response decision
-  only if that costs hold elsewhere. In run close-7, whose clock tree
-  differs from close-5's, the worst path at SS ran from
-  ``u_completion.lookup_tag[2]`` to ``u_completion.release_entry[2]`` at
-  +16.2 ps, and the clock-tree check read a ``clk_core`` skew of 124.9 ps
-  at SS; the slack of the ``done_valid`` path there was not read.
+* The sign-off DRC deck runs on 62 of the die's 308 windows. In run close-9
+  it found nothing there in the rules that it judges, and its markers in 18
+  rules that stock blocks break too are not judged. The routing and LVS
+  checks cover the whole die and found no open, short or router violation
+  in run close-9.
+* The gate-count check of the respin places a spare in a change by its
+  cluster or by a spare of that change that it drives or reads. Otherwise
+  it relies on the record written by the change scripts, and in run close-9
+  that record alone placed ``spare_1_1_mux2``.
+* The A0 of run close-9 does not repeat release 1.0 (run close-5). Its
+  clock tree is that of runs close-7 and close-8, and the cause of the
+  difference from close-5 was not found.
 
 Protocol Models
 ===============
