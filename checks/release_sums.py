@@ -32,6 +32,7 @@ STAGES = {
     "b1": ["synth.v", "eco_patched.def", "eco.odb", "final.odb", "final.def",
            "final.v", "final.gds"],
 }
+STAGES["c0"] = STAGES["a0"]
 
 GDS_DATED = {0x01: "BGNLIB", 0x05: "BGNSTR"}
 
@@ -137,7 +138,7 @@ def read_list(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--build", default="build", help="the build folder")
-    parser.add_argument("--rev", action="append", required=True, help="a stepping (a0, b1); repeatable")
+    parser.add_argument("--rev", action="append", required=True, help="a stepping (a0, b1, c0); repeatable")
     parser.add_argument("--compare", help="a recorded list to compare with")
     args = parser.parse_args()
 

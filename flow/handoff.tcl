@@ -48,12 +48,13 @@ read_spef $out/aob_$corner.spef
 # The view is timed without the ports' driving cell. write_timing_model would
 # count the clock port's driver into every arc, and the chip level adds its
 # own driver in any case.
-set sdc_file [open constraints/aob.sdc]
+set sdc_path [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/aob.sdc"}]
+set sdc_file [open $sdc_path]
 set sdc_text [read $sdc_file]
 close $sdc_file
 set removed [regsub -all -line {^set_driving_cell .*$} $sdc_text {} view_text]
 if {$removed == 0 || [string match *set_driving_cell* $view_text]} {
-    error "constraints/aob.sdc: set_driving_cell is not on lines of its own, so the view would count it"
+    error "$sdc_path: set_driving_cell is not on lines of its own, so the view would count it"
 }
 set view_sdc $out/logs/aob_view_$corner.sdc
 set view_file [open $view_sdc w]

@@ -53,7 +53,7 @@ read_spef $spef
 
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
-read_sdc constraints/aob.sdc
+read_sdc [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/aob.sdc"}]
 
 # Least slack over the paths through a set of ports; an empty set is none
 proc least_slack {direction ports side} {

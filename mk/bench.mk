@@ -16,34 +16,48 @@ BENCH_TOP    = $(call design_field,d["bench"]["top"])
 BENCH_PERIOD = $(call design_field,d["clocks"][0]["period_ns"])
 BENCH_MODELS = $(wildcard sim/*.v)
 
-# ---------------------------------------------------------------- B1 source
-# B1 is the A0 source with the patches of eco/ applied to a copy. Its
-# design.json names the patched files, counted from the project root.
+# ---------------------------------------------------------------- B1 and C0 source
+# B1 is the A0 source with the patches of eco/ applied to a copy, and C0 the
+# same with its own patches of eco/c0/ after them. Each design.json names
+# the patched files, counted from the project root.
 B1_DIR     = $(BUILD)/b1
 B1_SOURCE  = $(B1_DIR)/src
 B1_DESIGN  = $(B1_DIR)/design.json
 B1_PATCHES = $(sort $(wildcard eco/*.patch))
 
-.PHONY: b1-source
+C0_DIR     = $(BUILD)/c0
+C0_SOURCE  = $(C0_DIR)/src
+C0_DESIGN  = $(C0_DIR)/design.json
+C0_PATCHES = $(B1_PATCHES) $(sort $(wildcard eco/c0/*.patch))
 
-b1-source:
-	@test -n "$(B1_PATCHES)" || { echo "b1-source: no patches in eco/"; exit 1; }
-	@rm -rf $(B1_SOURCE) $(B1_DESIGN)
-	@mkdir -p $(B1_SOURCE)
-	@cp -R rtl tb $(B1_SOURCE)/
-	@for patch in $(B1_PATCHES); do \
-	  patch -p1 -s -N -F0 --no-backup-if-mismatch -d $(B1_SOURCE) < $$patch \
-	    || { echo "b1-source: $$patch does not apply"; exit 1; }; \
+.PHONY: b1-source c0-source
+
+# $(1) is the stepping, $(2) its copy, $(3) its design.json and $(4) its patches
+define patched_source
+	@test -n "$(B1_PATCHES)" || { echo "$(1)-source: no patches in eco/"; exit 1; }
+	@rm -rf $(2) $(3)
+	@mkdir -p $(2)
+	@cp -R rtl tb $(2)/
+	@for patch in $(4); do \
+	  patch -p1 -s -N -F0 --no-backup-if-mismatch -d $(2) < $$patch \
+	    || { echo "$(1)-source: $$patch does not apply"; exit 1; }; \
 	done
 	@python3 -c 'import json, os; \
 	  design = json.load(open("design.json")); \
-	  copy = os.path.relpath("$(B1_SOURCE)"); \
+	  copy = os.path.relpath("$(2)"); \
 	  moved = lambda path: os.path.join(copy, path) if path.split("/")[0] in ("rtl", "tb") else path; \
 	  design["files"] = [moved(path) for path in design["files"]]; \
 	  design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]; \
 	  design["model"] = moved(design["model"]); \
-	  open("$(B1_DESIGN)", "w").write(json.dumps(design, indent=2) + "\n"); \
-	  print("b1-source: %d patches applied in %s" % (len("$(B1_PATCHES)".split()), copy))'
+	  open("$(3)", "w").write(json.dumps(design, indent=2) + "\n"); \
+	  print("$(1)-source: %d patches applied in %s" % (len("$(4)".split()), copy))'
+endef
+
+b1-source:
+	$(call patched_source,b1,$(B1_SOURCE),$(B1_DESIGN),$(B1_PATCHES))
+
+c0-source:
+	$(call patched_source,c0,$(C0_SOURCE),$(C0_DESIGN),$(C0_PATCHES))
 
 # ---------------------------------------------------------------- build and run
 # $(1) is the stepping.

@@ -66,13 +66,13 @@ check-ir:
 check-clock: input = $(or $(call given,ODB),$(CLOCK_ODB))
 check-clock:
 	$(call need_input,$(input))
-	checks/clock_tree.py $(input) $(if $(CLOCK_SPEF),--spef '$(CLOCK_SPEF)')
+	checks/clock_tree.py $(input) $(if $(CLOCK_SPEF),--spef '$(CLOCK_SPEF)') $(if $(C0),--sdc $(FLOW_SDC))
 
 # ---------------------------------------------------------------- simulation
 
-# B1 reads the patched copy that b1-source writes.
-check-four-state: input = $(or $(call given,DESIGN),$(if $(filter b1,$(REV)),$(B1_DESIGN),$(FOUR_STATE_JSON)))
-check-four-state: $(if $(filter b1,$(REV)),b1-source)
+# B1 and C0 read the patched copies that b1-source and c0-source write.
+check-four-state: input = $(or $(call given,DESIGN),$(if $(filter b1,$(REV)),$(B1_DESIGN),$(if $(C0),$(C0_DESIGN),$(FOUR_STATE_JSON))))
+check-four-state: $(if $(filter b1,$(REV)),b1-source) $(if $(C0),c0-source)
 	$(call need_input,$(input))
 	checks/four_state.py $(input) --work $(CHECKS_WORK)/four_state
 

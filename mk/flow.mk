@@ -20,15 +20,33 @@ ROUTE_THREADS := 12
 STAGE_THREADS  = $(FLOW_THREADS)
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-           DESIGN_CONFIG=flow/config.mk \
+           DESIGN_CONFIG=$(if $(filter c0,$(REV)),flow/c0/config.mk,flow/config.mk) \
            REV=$(REV) \
            WORK_HOME=$(abspath $(FLOW_BUILD))/orfs \
            NUM_CORES=$(FLOW_THREADS) \
            DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-OPENROAD = SIGNOFF_MODE=flow FLOW_BUILD=$(FLOW_BUILD) \
+OPENROAD = SIGNOFF_MODE=flow FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC=$(FLOW_SDC) \
            FLOW_DONT_USE="$(FLOW_DONT_USE)" \
            openroad -no_init -no_splash -exit -threads $(STAGE_THREADS)
+
+# ---------------------------------------------------------------- C0
+
+# C0 is the revised function at 1.1 GHz in A0's outline. Its constraints are
+# generated from A0's, and each stage runs A0's script through
+# flow/c0/stage.tcl, which adds C0's settings, unless flow/c0/ holds a
+# script of the stage's own. A0 and B1 read exactly the files they read in
+# release 1.1, so their stage hashes stay as they were.
+C0          := $(filter c0,$(REV))
+C0_SDC      := $(FLOW_BUILD)/aob-c0.sdc
+C0_SETTINGS := flow/c0/stage.tcl flow/c0/common.tcl constraints/c0_sdc.py
+FLOW_SDC    := $(if $(C0),$(C0_SDC),constraints/aob.sdc)
+
+c0_script = $(if $(wildcard flow/c0/$(1).tcl),flow/c0/$(1).tcl,flow/$(1).tcl)
+flow_tcl  = $(if $(C0),FLOW_STAGE=$(call c0_script,$(1)) $(OPENROAD) flow/c0/stage.tcl,$(OPENROAD) flow/$(1).tcl)
+
+# A stage's inputs: for C0, its own scripts in place of A0's, and its settings
+flow_inputs = $(if $(C0),$(foreach file,$(1),$(if $(filter flow/%.tcl,$(file)),$(call c0_script,$(basename $(notdir $(file)))),$(file))) $(C0_SETTINGS),$(1))
 
 # ---------------------------------------------------------------- stage stamps
 
@@ -39,14 +57,16 @@ stage_hash = $(firstword $(shell (echo '$(1)'; cat $(2)) | sha1sum))
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-# B1 is synthesized from the A0 source with the patches of eco/ applied
+# B1 is synthesized from the A0 source with the patches of eco/ applied, and
+# C0 with those and its own of eco/c0/. C0's floorplan is copied from A0's.
 B1_SYNTH_FILES := $(if $(filter b1,$(REV)),$(wildcard eco/*.patch))
-SYNTH_HASH     := $(call stage_hash,$(REV) $(FLOW_DONT_USE),$(RTL_FILES) $(B1_SYNTH_FILES) flow/config.mk constraints/aob.sdc)
-FLOORPLAN_HASH := $(call stage_hash,$(SYNTH_HASH),flow/floorplan.tcl flow/common.tcl)
-PDN_HASH       := $(call stage_hash,$(FLOORPLAN_HASH),flow/pdn.tcl flow/common.tcl)
-SCAN_HASH      := $(call stage_hash,$(PDN_HASH),flow/scan.tcl flow/common.tcl)
-GLOBAL_HASH    := $(call stage_hash,$(SCAN_HASH),flow/global_place.tcl flow/common.tcl constraints/aob.sdc)
-PLACE_HASH     := $(call stage_hash,$(GLOBAL_HASH),flow/place.tcl flow/corners.tcl flow/common.tcl constraints/aob.sdc)
+C0_SYNTH_FILES := $(if $(C0),$(wildcard eco/*.patch eco/c0/*.patch) flow/c0/config.mk)
+SYNTH_HASH     := $(call stage_hash,$(REV) $(FLOW_DONT_USE),$(RTL_FILES) $(B1_SYNTH_FILES) $(C0_SYNTH_FILES) flow/config.mk constraints/aob.sdc)
+FLOORPLAN_HASH := $(call stage_hash,$(SYNTH_HASH),$(call flow_inputs,flow/floorplan.tcl flow/common.tcl) $(if $(C0),$(BUILD)/flow/a0/floorplan.odb))
+PDN_HASH       := $(call stage_hash,$(FLOORPLAN_HASH),$(call flow_inputs,flow/pdn.tcl flow/common.tcl))
+SCAN_HASH      := $(call stage_hash,$(PDN_HASH),$(call flow_inputs,flow/scan.tcl flow/common.tcl))
+GLOBAL_HASH    := $(call stage_hash,$(SCAN_HASH),$(call flow_inputs,flow/global_place.tcl flow/common.tcl constraints/aob.sdc))
+PLACE_HASH     := $(call stage_hash,$(GLOBAL_HASH),$(call flow_inputs,flow/place.tcl flow/corners.tcl flow/common.tcl constraints/aob.sdc))
 
 # ---------------------------------------------------------------- targets
 
@@ -74,7 +94,7 @@ clean-flow:
 
 # ---------------------------------------------------------------- synthesis
 
-$(FLOW_STAMPS)/synth-%: | $(if $(filter b1,$(REV)),b1-source)
+$(FLOW_STAMPS)/synth-%: | $(if $(filter b1,$(REV)),b1-source) $(if $(C0),c0-source $(C0_SDC))
 	rm -rf $(FLOW_BUILD)/orfs
 	mkdir -p $(FLOW_STAMPS) $(FLOW_LOGS) $(FLOW_BUILD)/reports
 	set -o pipefail; $(ORFS) synth 2>&1 | tee $(FLOW_LOGS)/synth.log
@@ -88,7 +108,7 @@ $(FLOW_STAMPS)/synth-%: | $(if $(filter b1,$(REV)),b1-source)
 
 define openroad_stage
 $(FLOW_STAMPS)/$(1)-%: | $(FLOW_STAMPS)/$(2)-$$($(3)_HASH)
-	set -o pipefail; $$(OPENROAD) flow/$(1).tcl 2>&1 | tee $(FLOW_LOGS)/$(1).log
+	set -o pipefail; $$(call flow_tcl,$(1)) 2>&1 | tee $(FLOW_LOGS)/$(1).log
 	rm -f $(FLOW_STAMPS)/$(1)-*
 	touch $$@
 endef
@@ -102,3 +122,24 @@ $(eval $(call openroad_stage,place,global_place,GLOBAL))
 # The failing endpoints of placement, grouped for the RTL owners
 $(FLOW_BUILD)/reports/place_summary.txt: $(FLOW_STAMPS)/place-$(PLACE_HASH)
 	python3 flow/path_summary.py $(FLOW_BUILD)/reports/place_endpoints.txt > $@
+
+# ---------------------------------------------------------------- C0 constraints
+
+# Written afresh by every make that needs them; the stage hashes follow the
+# generator and A0's file, not this copy's date.
+.PHONY: c0-sdc
+c0-sdc: $(C0_SDC)
+$(FLOW_BUILD)/aob-c0.sdc: FORCE
+	@mkdir -p $(dir $@)
+	python3 constraints/c0_sdc.py constraints/aob.sdc $@
+
+FORCE:
+
+# ---------------------------------------------------------------- stage hashes
+
+# The hash of each stage's inputs, for comparing two commits' steppings
+.PHONY: stage-hashes
+stage-hashes:
+	@$(foreach stage,SYNTH FLOORPLAN PDN SCAN GLOBAL PLACE SPARES CTS GLOBAL_ROUTE DETAIL_ROUTE ECO ECO_ELECTRICAL FINISH, \
+	    echo "$(REV) $(stage) $($(stage)_HASH)";)
+	@$(if $(filter b1,$(REV)),$(if $(wildcard $(B1_START)),echo "b1 RESPIN $(B1_ECO_HASH)"; echo "b1 RESPIN_FINISH $(B1_FINISH_HASH)",echo "b1 respin: no $(B1_START) to hash"))

@@ -37,10 +37,10 @@ handoff:
 	    { tail -n 5 $(HANDOFF_DIR)/logs/handoff_$$corner.log; exit 1; }; \
 	done
 	for mode in $(HANDOFF_MODES); do \
-	  { echo "set ::env(SIGNOFF_MODE) $$mode"; echo "set ::clock_tree_built 1"; cat constraints/aob.sdc; } \
+	  { echo "set ::env(SIGNOFF_MODE) $$mode"; echo "set ::clock_tree_built 1"; cat $(FLOW_SDC); } \
 	    > $(HANDOFF_DIR)/aob_$$mode.sdc; \
 	done
-	shopt -s nullglob; respin=(eco/*.tcl eco/*.patch); \
+	shopt -s nullglob; respin=($(if $(C0),,eco/*.tcl eco/*.patch)); \
 	if [ $${#respin[@]} -gt 0 ]; then cp $${respin[@]} $(HANDOFF_DIR)/eco/; \
 	elif [ $(REV) = b1 ]; then echo "handoff: B1 needs its respin scripts, and eco/ has none"; exit 1; fi
 	@for view in aob.gds aob.lef aob.v $(foreach corner,$(HANDOFF_CORNERS),aob_$(corner).lib aob_$(corner).spef) \

@@ -5,13 +5,13 @@
 
 # Stamps follow the scheme of the stages through placement, each hash folding
 # in the one before.
-SPARES_HASH       := $(call stage_hash,$(PLACE_HASH),flow/spares.tcl flow/common.tcl)
-CTS_HASH          := $(call stage_hash,$(SPARES_HASH),flow/cts.tcl flow/clock_leaves.tcl flow/clock_slew.tcl flow/corners.tcl flow/common.tcl constraints/aob.sdc)
-GLOBAL_ROUTE_HASH := $(call stage_hash,$(CTS_HASH),flow/global_route.tcl flow/global_route_repair.tcl flow/routing.tcl flow/clock_leaves.tcl flow/clock_slew.tcl flow/corners.tcl flow/common.tcl constraints/aob.sdc)
-DETAIL_ROUTE_HASH := $(call stage_hash,$(GLOBAL_ROUTE_HASH),flow/detail_route.tcl flow/common.tcl)
-ECO_HASH          := $(call stage_hash,$(DETAIL_ROUTE_HASH),flow/extract.tcl flow/eco.tcl flow/slow_nets.tcl flow/clock_leaves.tcl flow/corners.tcl flow/common.tcl constraints/aob.sdc)
-ECO_ELECTRICAL_HASH := $(call stage_hash,$(ECO_HASH),flow/extract.tcl flow/clock_slew.tcl flow/eco_electrical.tcl flow/corners.tcl flow/common.tcl constraints/aob.sdc)
-FINISH_HASH       := $(call stage_hash,$(ECO_HASH),flow/finish.tcl flow/clock_slew.tcl flow/pictures.tcl flow/common.tcl)
+SPARES_HASH       := $(call stage_hash,$(PLACE_HASH),$(call flow_inputs,flow/spares.tcl flow/common.tcl))
+CTS_HASH          := $(call stage_hash,$(SPARES_HASH),$(call flow_inputs,flow/cts.tcl flow/clock_leaves.tcl flow/clock_slew.tcl flow/corners.tcl flow/common.tcl constraints/aob.sdc))
+GLOBAL_ROUTE_HASH := $(call stage_hash,$(CTS_HASH),$(call flow_inputs,flow/global_route.tcl flow/global_route_repair.tcl flow/routing.tcl flow/clock_leaves.tcl flow/clock_slew.tcl flow/corners.tcl flow/common.tcl constraints/aob.sdc))
+DETAIL_ROUTE_HASH := $(call stage_hash,$(GLOBAL_ROUTE_HASH),$(call flow_inputs,flow/detail_route.tcl flow/common.tcl))
+ECO_HASH          := $(call stage_hash,$(DETAIL_ROUTE_HASH),$(call flow_inputs,flow/extract.tcl flow/eco.tcl flow/slow_nets.tcl flow/clock_leaves.tcl flow/corners.tcl flow/common.tcl constraints/aob.sdc))
+ECO_ELECTRICAL_HASH := $(call stage_hash,$(ECO_HASH),$(call flow_inputs,flow/extract.tcl flow/clock_slew.tcl flow/eco_electrical.tcl flow/corners.tcl flow/common.tcl constraints/aob.sdc))
+FINISH_HASH       := $(call stage_hash,$(ECO_HASH),$(call flow_inputs,flow/finish.tcl flow/clock_slew.tcl flow/pictures.tcl flow/common.tcl))
 
 KLAYOUT_TECH := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 KIT_LEFS     := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
@@ -42,8 +42,8 @@ $(FLOW_STAMPS)/detail_route-% $(FLOW_STAMPS)/eco-% $(FLOW_STAMPS)/eco_electrical
 # clock and data slews at TT on their estimated wires.
 define openroad_stage_tt
 $(FLOW_STAMPS)/$(1)-%: | $(FLOW_STAMPS)/$(2)-$$($(3)_HASH)
-	set -o pipefail; $$(OPENROAD) flow/$(1).tcl 2>&1 | tee $(FLOW_LOGS)/$(1).log
-	set -o pipefail; EXTRACT_STAGE=$(1) PARASITICS=$(4) $$(OPENROAD) flow/clock_slew.tcl 2>&1 \
+	set -o pipefail; $$(call flow_tcl,$(1)) 2>&1 | tee $(FLOW_LOGS)/$(1).log
+	set -o pipefail; EXTRACT_STAGE=$(1) PARASITICS=$(4) $$(call flow_tcl,clock_slew) 2>&1 \
 	    | tee $(FLOW_LOGS)/clock_slew_$(1).log
 	rm -f $(FLOW_STAMPS)/$(1)-*
 	touch $$@
@@ -54,9 +54,9 @@ $(eval $(call openroad_stage_tt,cts,spares,SPARES,placement))
 # Global route splits the slow clock leaves, and a session of its own then
 # routes again and repairs setup and hold (flow/global_route_repair.tcl).
 $(FLOW_STAMPS)/global_route-%: | $(FLOW_STAMPS)/cts-$(CTS_HASH)
-	set -o pipefail; $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(FLOW_LOGS)/global_route.log
-	set -o pipefail; $(OPENROAD) flow/global_route_repair.tcl 2>&1 | tee $(FLOW_LOGS)/global_route_repair.log
-	set -o pipefail; EXTRACT_STAGE=global_route PARASITICS=global_routing $(OPENROAD) flow/clock_slew.tcl 2>&1 \
+	set -o pipefail; $(call flow_tcl,global_route) 2>&1 | tee $(FLOW_LOGS)/global_route.log
+	set -o pipefail; $(call flow_tcl,global_route_repair) 2>&1 | tee $(FLOW_LOGS)/global_route_repair.log
+	set -o pipefail; EXTRACT_STAGE=global_route PARASITICS=global_routing $(call flow_tcl,clock_slew) 2>&1 \
 	    | tee $(FLOW_LOGS)/clock_slew_global_route.log
 	rm -f $(FLOW_STAMPS)/global_route-*
 	touch $@
@@ -68,11 +68,11 @@ $(FLOW_STAMPS)/global_route-%: | $(FLOW_STAMPS)/cts-$(CTS_HASH)
 # run again, at most three times in all; each stopped run keeps its log as
 # eco_stopped_N.log.
 $(FLOW_STAMPS)/eco-%: | $(FLOW_STAMPS)/detail_route-$(DETAIL_ROUTE_HASH)
-	set -o pipefail; EXTRACT_STAGE=detail_route $(OPENROAD) flow/extract.tcl 2>&1 | tee $(FLOW_LOGS)/extract.log
+	set -o pipefail; EXTRACT_STAGE=detail_route $(call flow_tcl,extract) 2>&1 | tee $(FLOW_LOGS)/extract.log
 	rm -f $(FLOW_BUILD)/eco_survey.txt $(FLOW_BUILD)/eco_access_nets.txt $(FLOW_LOGS)/eco_stopped_*.log
-	set -o pipefail; ECO_PASS=survey $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_LOGS)/eco_survey.log
+	set -o pipefail; ECO_PASS=survey $(call flow_tcl,eco) 2>&1 | tee $(FLOW_LOGS)/eco_survey.log
 	set -o pipefail; for run in 1 2 3; do \
-	    $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_LOGS)/eco.log; status=$$?; \
+	    $(call flow_tcl,eco) 2>&1 | tee $(FLOW_LOGS)/eco.log; status=$$?; \
 	    test $$status -eq 3 || exit $$status; \
 	    mv $(FLOW_LOGS)/eco.log $(FLOW_LOGS)/eco_stopped_$$run.log; \
 	done; \
@@ -86,9 +86,9 @@ $(FLOW_STAMPS)/eco-%: | $(FLOW_STAMPS)/detail_route-$(DETAIL_ROUTE_HASH)
 # at SS and -170.6 ps of hold at FF with 342 slew misses, for a cause not yet
 # found (runs/route_a0.rst). It runs alone by make eco_electrical.
 $(FLOW_STAMPS)/eco_electrical-%: | $(FLOW_STAMPS)/eco-$(ECO_HASH)
-	set -o pipefail; EXTRACT_STAGE=eco $(OPENROAD) flow/extract.tcl 2>&1 | tee $(FLOW_LOGS)/extract_eco.log
-	set -o pipefail; EXTRACT_STAGE=eco $(OPENROAD) flow/clock_slew.tcl 2>&1 | tee $(FLOW_LOGS)/clock_slew.log
-	set -o pipefail; $(OPENROAD) flow/eco_electrical.tcl 2>&1 | tee $(FLOW_LOGS)/eco_electrical.log
+	set -o pipefail; EXTRACT_STAGE=eco $(call flow_tcl,extract) 2>&1 | tee $(FLOW_LOGS)/extract_eco.log
+	set -o pipefail; EXTRACT_STAGE=eco $(call flow_tcl,clock_slew) 2>&1 | tee $(FLOW_LOGS)/clock_slew.log
+	set -o pipefail; $(call flow_tcl,eco_electrical) 2>&1 | tee $(FLOW_LOGS)/eco_electrical.log
 	rm -f $(FLOW_STAMPS)/eco_electrical-*
 	touch $@
 
@@ -111,8 +111,8 @@ set -o pipefail; GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=aob \
 endef
 
 $(FLOW_STAMPS)/finish-%: | $(FLOW_STAMPS)/eco-$(ECO_HASH)
-	set -o pipefail; $(OPENROAD) flow/finish.tcl 2>&1 | tee $(FLOW_LOGS)/finish.log
-	set -o pipefail; EXTRACT_STAGE=final $(OPENROAD) flow/clock_slew.tcl 2>&1 | tee $(FLOW_LOGS)/clock_slew_final.log
+	set -o pipefail; $(call flow_tcl,finish) 2>&1 | tee $(FLOW_LOGS)/finish.log
+	set -o pipefail; EXTRACT_STAGE=final $(call flow_tcl,clock_slew) 2>&1 | tee $(FLOW_LOGS)/clock_slew_final.log
 	$(call stream_gds,$(FLOW_BUILD),$(FLOW_LOGS))
 	set -o pipefail; for picture in placement layout congestion; do \
 	    FLOW_BUILD=$(FLOW_BUILD) PICTURE=$$picture xvfb-run -a openroad -no_init -no_splash -exit \

@@ -62,7 +62,7 @@ signoff-respin: tools
 # hand-off view of both steppings, written to $(RELEASE_SUMS) and printed.
 # SUMS_COMPARE names a recorded list, such as a release's under runs/, and
 # the target then fails on any file that differs from it.
-RELEASE_SUMS  = $(BUILD)/flow/release_sums.txt
+RELEASE_SUMS ?= $(BUILD)/flow/release_sums.txt
 SUMS_REVS    ?= a0 b1
 SUMS_COMPARE ?=
 release-sums:

@@ -9,7 +9,7 @@
 # held route wires only those nets, so every other net keeps its A0 wires,
 # and checks/eco_routes.py lists the nets that moved.
 
-include = ["signoff/aob.common.toml", "$build/flow/b1/nets_rerouted.toml"]
+include = ["signoff/aob.limits.toml", "signoff/aob.common.toml", "$build/flow/b1/nets_rerouted.toml"]
 name    = "aob-b1"
 design  = "$build/b1/design.json"
 
@@ -18,6 +18,7 @@ design  = "$build/b1/design.json"
 [vars]
 build = "build"
 start = "build/flow/a0/final.odb"
+sdc   = "constraints/aob.sdc"
 
 # ---------------------------------------------------------------- layout
 # The B1 views come from the respin of the A0 database (make b1), and the

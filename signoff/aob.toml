@@ -3,12 +3,13 @@
 # Sign-off configuration of the AOB block
 # ------------------------------------------------------------------------------
 
-include = "signoff/aob.common.toml"
+include = ["signoff/aob.limits.toml", "signoff/aob.common.toml"]
 name    = "aob-$rev"
 design  = "design.json"
 
 [vars]
 rev = "a0"
+sdc = "constraints/aob.sdc"
 
 # ---------------------------------------------------------------- layout
 [files]
