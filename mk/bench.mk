@@ -29,10 +29,12 @@ C0_DIR     = $(BUILD)/c0
 C0_SOURCE  = $(C0_DIR)/src
 C0_DESIGN  = $(C0_DIR)/design.json
 C0_PATCHES = $(B1_PATCHES) $(sort $(wildcard eco/c0/*.patch))
+C0_PERIOD  = 0.909
 
 .PHONY: b1-source c0-source
 
-# $(1) is the stepping, $(2) its copy, $(3) its design.json and $(4) its patches
+# $(1) is the stepping, $(2) its copy, $(3) its design.json, $(4) its patches
+# and $(5) its clk_core period in ns, where it differs from A0's
 define patched_source
 	@test -n "$(B1_PATCHES)" || { echo "$(1)-source: no patches in eco/"; exit 1; }
 	@rm -rf $(2) $(3)
@@ -49,6 +51,8 @@ define patched_source
 	  design["files"] = [moved(path) for path in design["files"]]; \
 	  design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]; \
 	  design["model"] = moved(design["model"]); \
+	  $(if $(5),core = [clock for clock in design["clocks"] if clock["port"] == "clk_core"][0]; \
+	  core.update(period_ns=$(5), target_ns=$(5));) \
 	  open("$(3)", "w").write(json.dumps(design, indent=2) + "\n"); \
 	  print("$(1)-source: %d patches applied in %s" % (len("$(4)".split()), copy))'
 endef
@@ -57,7 +61,7 @@ b1-source:
 	$(call patched_source,b1,$(B1_SOURCE),$(B1_DESIGN),$(B1_PATCHES))
 
 c0-source:
-	$(call patched_source,c0,$(C0_SOURCE),$(C0_DESIGN),$(C0_PATCHES))
+	$(call patched_source,c0,$(C0_SOURCE),$(C0_DESIGN),$(C0_PATCHES),$(C0_PERIOD))
 
 # ---------------------------------------------------------------- build and run
 # $(1) is the stepping.
