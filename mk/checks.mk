@@ -22,6 +22,9 @@ FOUR_STATE_JSON ?= design.json
 SCAN_NETLIST    ?= $(CHECKS_FLOW)/final.v
 
 UTILIZATION_TARGET ?= 52
+
+# The drop estimate's logic power scales with the clock: 4.0 W/mm2 at 1.0 GHz
+C0_LOGIC_DENSITY   = 4.4
 CLOCK_SPEF         ?=
 
 define need_input
@@ -61,7 +64,7 @@ check-spares:
 check-ir: input = $(or $(call given,ODB),$(IR_ODB))
 check-ir:
 	$(call need_input,$(input))
-	checks/ir_estimate.py $(input)
+	checks/ir_estimate.py $(input) $(if $(C0),--density $(C0_LOGIC_DENSITY))
 
 check-clock: input = $(or $(call given,ODB),$(CLOCK_ODB))
 check-clock:

@@ -19,3 +19,25 @@ if {[info commands a0_read_sdc] eq ""} {
         uplevel 1 [list a0_read_sdc {*}$args]
     }
 }
+
+# ---------------------------------------------------------------- power grid
+
+# At 1.1 GHz the drop would reach the 3% limit on A0's grid (estimated on
+# C0's floorplan, runs/c0_analysis.rst), and the M1 and M2 rails between
+# the M5 straps carry most of it. C0 halves the M5 pitch, which costs about
+# 6% of M5's tracks. M8 and M9 stay as A0 has them, so the bumps feed the
+# same straps.
+if {[info commands a0_add_pdn_stripe] eq ""} {
+    rename add_pdn_stripe a0_add_pdn_stripe
+    proc add_pdn_stripe {args} {
+        set layer [lindex $args [expr {[lsearch -exact $args -layer] + 1}]]
+        set pitch [lsearch -exact $args -pitch]
+        if {$layer eq "M5"} {
+            if {$pitch < 0 || [lindex $args $pitch+1] != 5.4} {
+                error "flow/c0/common.tcl expects A0's M5 straps at a 5.4 um pitch"
+            }
+            lset args $pitch+1 2.7
+        }
+        uplevel 1 [list a0_add_pdn_stripe {*}$args]
+    }
+}
