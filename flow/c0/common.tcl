@@ -22,11 +22,10 @@ if {[info commands a0_read_sdc] eq ""} {
 
 # ---------------------------------------------------------------- power grid
 
-# At 1.1 GHz the drop would reach the 3% limit on A0's grid (estimated on
-# C0's floorplan, runs/c0_analysis.rst), and the M1 and M2 rails between
-# the M5 straps carry most of it. C0 halves the M5 pitch, which costs about
-# 6% of M5's tracks. M8 and M9 stay as A0 has them, so the bumps feed the
-# same straps.
+# At 1.1 GHz the drop would come close to the 3% limit on A0's grid, and
+# halving the M5 pitch cut the floorplan estimate most for the tracks it
+# takes (C0 Analysis at 1.1 GHz, section Power Grid). M8 and M9 stay as A0
+# has them, so the bumps feed the same straps.
 if {[info commands a0_add_pdn_stripe] eq ""} {
     rename add_pdn_stripe a0_add_pdn_stripe
     proc add_pdn_stripe {args} {
