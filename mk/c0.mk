@@ -36,3 +36,15 @@ c0-checks:
 	$(MAKE) --no-print-directory -k checks REV=c0 SPARES_ODB=$(FLOW_BUILD)/final.odb \
 	    CLOCK_ODB=$(FLOW_BUILD)/final.odb CLOCK_SPEF=$(FLOW_BUILD)/final.spef FLOORPLAN_ODB=$(FLOW_BUILD)/final.odb \
 	    SCAN_NETLIST=$(FLOW_BUILD)/final.v VT_DESIGN=$(FLOW_BUILD)/final.odb
+
+# Arrivals of clk_core at gated and free registers at the slow corner, on a
+# stage's database: BRANCHES_STAGE=cts (placement estimates), global_route,
+# or final (the routed wires' extraction)
+BRANCHES_STAGE ?= cts
+BRANCHES_PARASITICS = $(if $(filter cts,$(BRANCHES_STAGE)),placement,$(if $(filter global_route,$(BRANCHES_STAGE)),global_routing,$(FLOW_BUILD)/final.spef))
+.PHONY: clock-branches
+clock-branches:
+	@test -f $(FLOW_BUILD)/$(BRANCHES_STAGE).odb || { echo "clock-branches: $(FLOW_BUILD)/$(BRANCHES_STAGE).odb is missing"; exit 1; }
+	set -o pipefail; BRANCHES_ODB=$(FLOW_BUILD)/$(BRANCHES_STAGE).odb BRANCHES_PARASITICS=$(BRANCHES_PARASITICS) \
+	    BRANCHES_OUT=$(FLOW_BUILD)/reports/clock_branches_$(BRANCHES_STAGE).txt \
+	    $(OPENROAD) flow/clock_branches.tcl 2>&1 | grep -v '^\[WARNING STA-1' | tail -n 3
