@@ -55,7 +55,7 @@ if {[array size branch] == 0} {
 # ---------------------------------------------------------------- arrivals
 
 # The latest rising arrival at the slow corner, without derates
-set_timing_derate -reset
+unset_timing_derate
 set out [open $::env(BRANCHES_OUT) w]
 foreach name [lsort [array names branch]] {
     set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
