@@ -1,0 +1,248 @@
+=========================
+C0 Analysis at 1.1 GHz
+=========================
+
+C0 is the revised function (A0's RTL with B1's two changes) at a
+``clk_core`` period of 0.909 ns, in A0's outline with A0's pins. Before
+the first C0 run, A0's layout was timed at the new period and its clock
+tree and power grid were measured, to decide which levers come first. The
+A0 layout read here is run rebuild-1 (section 1), a rebuild of release
+1.1's A0 from unchanged inputs.
+
+1. Database
+===========
+
+Run rebuild-1 is ``make layout`` of release 1.1's A0 sources and scripts in
+a fresh clone, with an empty build folder, followed by ``make signoff`` for
+A0 and B1 (AOB Runs, section Run Table). Its stage hashes equal release 1.1's, since no
+A0 input changed.
+
+2. Timing at 0.909 ns
+=====================
+
+``flow/period_analysis.tcl`` times a database in mode ``func`` at SS with
+C0's constraints (``clk_core`` at 909 ps, A0's uncertainties, port budgets
+and 5% derates), with propagated clocks, and ``flow/period_analysis.py``
+groups the failing ``clk_core`` endpoints by the units of their launching
+and capturing registers. The first reading below is of rebuild-1's
+``detail_route.odb`` with the flow's extraction of its routed wires, that
+is, A0 before the ECO stage's last repair.
+
+.. code-block:: text
+
+   failing endpoints  1202
+   WNS                -110.6 ps
+   TNS                -35828.8 ps
+
+The groups with the most failing endpoints are given in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Launch
+     - Capture
+     - Endpoints
+     - Worst (ps)
+     - Total (ps)
+   * - ``u_timeout``
+     - ``u_tag_table``
+     - 326
+     - -85.2
+     - -10966.3
+   * - ``u_ingress``
+     - ``u_order``
+     - 296
+     - -59.8
+     - -8108.7
+   * - ``u_ingress``
+     - ``u_ingress``
+     - 186
+     - -48.4
+     - -3856.3
+   * - ``u_timeout``
+     - ``u_timeout``
+     - 104
+     - -49.5
+     - -3601.0
+   * - ``u_order``
+     - ``u_order``
+     - 81
+     - -45.1
+     - -1694.2
+   * - ``u_issue``
+     - ``u_issue``
+     - 66
+     - -77.9
+     - -3620.1
+   * - ``u_completion``
+     - ``u_match``
+     - 34
+     - -76.2
+     - -1073.5
+   * - ``u_completion``
+     - ``u_completion``
+     - 21
+     - -110.6
+     - -1775.2
+
+Of the 1,202 failing endpoints, 211 miss by less than 10 ps, 325 by 10 to
+25 ps, 499 by 25 to 50 ps, 142 by 50 to 75 ps and 25 by more. The worst
+100 paths, one an endpoint, all run between registers. Their composition
+is given in the following table, where skew is the capture clock's arrival
+less the launch clock's, both with the derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Mean
+     - Min
+     - Max
+   * - Skew (ps)
+     - -71.4
+     - -110.6
+     - -42.1
+   * - Logic stages
+     - 13.1
+     - 10
+     - 17
+   * - Cell delay (ps)
+     - 808.9
+     - 722.1
+     - 876.9
+   * - Wire delay (ps)
+     - 60.9
+     - 24.6
+     - 115.5
+
+Their 1,310 cells are 25.3% LVT, 30.9% RVT and 43.8% SLVT, so the repair
+has already spent SLVT on these cones, against 6.5% over the whole block.
+Split by the branch of their registers (section 3), 39 of the 100 run
+between free registers with a mean skew of -50.8 ps, 42 from a free to a
+gated register with -77.2 ps, and 19 from a gated to a free register with
+-101.2 ps. None runs between two gated registers.
+
+The skew is the largest single share. About 38 ps of it is the 5% derate
+on an insertion of some 380 ps, which the late launch and early capture
+clocks both take, since the two paths part near the root and the common
+path credit is small. The rest is the spread of arrivals, which is twice
+as wide in the gated branch as in the free one.
+
+Order of Levers
+---------------
+
+1. Clock: a shorter insertion and a longer common path reduce the derate's
+   share, and a narrower gated branch reduces the spread. Each C0 clock
+   tree run is measured with ``make clock-branches`` and with the skew of
+   the worst paths. The plan's target is a mean skew of the worst 100 paths
+   no worse than -35 ps at SS with the derates, half of A0's.
+2. Repair at the new period: A0's flow repaired toward 1.0 ns. At 0.909 ns
+   the repair itself will spend more SLVT and size up, so the first C0 run
+   keeps A0's tree and shows what repair alone reaches.
+3. Vt: SLVT is 6.5% of A0's cells against a 32% limit, but 43.8% of the
+   worst paths' cells already, so Vt alone can't close the worst cones.
+4. RTL: the timeout scanner into the tag table and ingress into the order
+   queues hold half of the failing endpoints, and the Completer's lookup
+   into its release logic the worst. A change there waits for a timing
+   report of a C0 run that shows the paths after repair.
+
+3. Clock Branches
+=================
+
+``make clock-branches`` gives the latest ``clk_core`` arrival at each
+register at the slow corner without derates, split by whether a clock gate
+lies between the register and the port. On rebuild-1's A0 the two branches
+are balanced on average after the tree and after global routing, but the
+gated branch spreads twice as wide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage, parasitics
+     - Branch
+     - Registers
+     - Min (ps)
+     - p10 (ps)
+     - Mean (ps)
+     - p90 (ps)
+     - Max (ps)
+   * - ``cts``, placement estimate
+     - free
+     - 4,390
+     - 329.7
+     - 360.7
+     - 366.5
+     - 372.8
+     - 397.1
+   * - ``cts``, placement estimate
+     - gated
+     - 10,249
+     - 334.8
+     - 347.0
+     - 370.9
+     - 393.4
+     - 410.3
+   * - ``global_route``, global-route estimate
+     - free
+     - 4,390
+     - 335.4
+     - 370.3
+     - 376.7
+     - 383.1
+     - 412.1
+   * - ``global_route``, global-route estimate
+     - gated
+     - 10,249
+     - 341.5
+     - 357.9
+     - 387.8
+     - 418.4
+     - 431.9
+
+4. Power Grid
+=============
+
+``checks/ir_estimate.py`` gives the static drop on a floorplan's grid, with
+the logic power spread over the taps by cell area and each rail fed from
+its bumps at a 50 um pitch. On A0's floorplan at 4.0 W/mm2 it reads 1.44%
+on VSS, where sign-off of the routed A0 read 2.80% (run close-9), so the
+floorplan estimate is about half the sign-off figure. C0's logic power was
+taken as 4.4 W/mm2, A0's scaled by the clock. The worst node lies in the
+south-east corner beside order-queue bank 3, in every variant.
+
+The following table gives the estimate on C0's floorplan for A0's grid and
+for five variants, each changing one group of straps. M8 and M9 carry no
+signal and could be widened, but the platform caps M8 at 2.0 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD at cells (%)
+     - VSS at cells (%)
+   * - A0's grid, A0's floorplan at 4.0 W/mm2
+     - 1.07
+     - 1.44
+   * - A0's grid
+     - 1.15
+     - 1.53
+   * - M7 at 5.4 um instead of 10.8 um
+     - 1.02
+     - 1.43
+   * - M6 at 2.7 um instead of 5.4 um
+     - 0.92
+     - 1.24
+   * - M5 at 2.7 um instead of 5.4 um
+     - 0.82
+     - 1.26
+   * - M5 and M6 at 2.7 um
+     - 0.67
+     - 1.04
+
+The drop lies mostly below M7, in the rails between the M5 straps and in
+the straps themselves. C0 takes the M5 variant, since a pair of M5 straps
+takes 0.31 um of a 2.7 um pitch where a pair on M6 takes 0.67 um. Scaled
+by the ratio of sign-off to estimate, it gives about 2.4% at 4.4 W/mm2,
+which leaves room for C0's logic power to come out a fifth above the 4.4
+W/mm2 assumed before the 3% limit.
