@@ -45,8 +45,10 @@ FLOW_SDC    := $(if $(C0),$(C0_SDC),constraints/aob.sdc)
 c0_script = $(if $(wildcard flow/c0/$(1).tcl),flow/c0/$(1).tcl,flow/$(1).tcl)
 flow_tcl  = $(if $(C0),FLOW_STAGE=$(call c0_script,$(1)) $(OPENROAD) flow/c0/stage.tcl,$(OPENROAD) flow/$(1).tcl)
 
-# A stage's inputs: for C0, its own scripts in place of A0's, and its settings
-flow_inputs = $(if $(C0),$(foreach file,$(1),$(if $(filter flow/%.tcl,$(file)),$(call c0_script,$(basename $(notdir $(file)))),$(file))) $(C0_SETTINGS),$(1))
+# A stage's inputs: for C0, its own scripts in place of A0's, the settings
+# of each stage script that it runs, and C0's common settings
+c0_settings = $(wildcard $(foreach file,$(filter flow/%.tcl,$(1)),flow/c0/settings/$(notdir $(file))))
+flow_inputs = $(if $(C0),$(foreach file,$(1),$(if $(filter flow/%.tcl,$(file)),$(call c0_script,$(basename $(notdir $(file)))),$(file))) $(call c0_settings,$(1)) $(C0_SETTINGS),$(1))
 
 # ---------------------------------------------------------------- stage stamps
 
