@@ -48,3 +48,18 @@ clock-branches:
 	set -o pipefail; BRANCHES_ODB=$(FLOW_BUILD)/$(BRANCHES_STAGE).odb BRANCHES_PARASITICS=$(BRANCHES_PARASITICS) \
 	    BRANCHES_OUT=$(FLOW_BUILD)/reports/clock_branches_$(BRANCHES_STAGE).txt \
 	    $(OPENROAD) flow/clock_branches.tcl 2>&1 | grep -v '^\[WARNING STA-1' | tail -n 3
+
+# A layout timed at C0's period: ANALYSIS_ODB and ANALYSIS_SPEF name the
+# database and its parasitics (A0's final database and sign-off SS
+# parasitics by default)
+ANALYSIS_ODB  ?= $(BUILD)/flow/a0/final.odb
+ANALYSIS_SPEF ?= $(BUILD)/signoff/aob-a0/parasitics/SS.spef
+ANALYSIS_OUT  ?= $(BUILD)/checks/period_analysis
+.PHONY: period-analysis
+period-analysis:
+	@mkdir -p $(ANALYSIS_OUT)
+	python3 constraints/c0_sdc.py constraints/aob.sdc $(ANALYSIS_OUT)/aob-c0.sdc
+	ANALYSIS_ODB=$(ANALYSIS_ODB) ANALYSIS_SPEF=$(ANALYSIS_SPEF) ANALYSIS_SDC=$(ANALYSIS_OUT)/aob-c0.sdc \
+	    ANALYSIS_OUT=$(ANALYSIS_OUT) openroad -no_init -no_splash -exit -threads 4 flow/period_analysis.tcl \
+	    > $(ANALYSIS_OUT)/run.log 2>&1 || { tail -n 5 $(ANALYSIS_OUT)/run.log; exit 1; }
+	python3 flow/period_analysis.py $(ANALYSIS_OUT) | tee $(ANALYSIS_OUT)/report.txt

@@ -14,25 +14,27 @@ A0 layout read here is run rebuild-1 (section 1), a rebuild of release
 
 Run rebuild-1 is ``make layout`` of release 1.1's A0 sources and scripts in
 a fresh clone, with an empty build folder, followed by ``make signoff`` for
-A0 and B1 (AOB Runs, section Run Table). Its stage hashes equal release 1.1's, since no
-A0 input changed.
+A0 and B1 (AOB Runs, section Run Table). Its stage hashes equal release
+1.1's, since no A0 input changed. Its layout picture is close-5's byte for
+byte, not close-9's, and its sign-off reads close-5's +11.6 ps at SS.
 
 2. Timing at 0.909 ns
 =====================
 
-``flow/period_analysis.tcl`` times a database in mode ``func`` at SS with
+``make period-analysis`` (``flow/period_analysis.tcl`` and
+``flow/period_analysis.py``) times a database in mode ``func`` at SS with
 C0's constraints (``clk_core`` at 909 ps, A0's uncertainties, port budgets
-and 5% derates), with propagated clocks, and ``flow/period_analysis.py``
-groups the failing ``clk_core`` endpoints by the units of their launching
-and capturing registers. The first reading below is of rebuild-1's
-``detail_route.odb`` with the flow's extraction of its routed wires, that
-is, A0 before the ECO stage's last repair.
+and 5% derates), with propagated clocks, and groups the failing
+``clk_core`` endpoints by the units of their launching and capturing
+registers. On rebuild-1's final A0 database with the sign-off's SS
+parasitics it gave the following. With A0's own constraints the same
+script read +11.6 ps, the sign-off's figure for this database.
 
 .. code-block:: text
 
-   failing endpoints  1202
-   WNS                -110.6 ps
-   TNS                -35828.8 ps
+   failing endpoints  1170
+   WNS                -79.4 ps
+   TNS                -30381.5 ps
 
 The groups with the most failing endpoints are given in the following
 table.
@@ -47,50 +49,51 @@ table.
      - Total (ps)
    * - ``u_timeout``
      - ``u_tag_table``
-     - 326
-     - -85.2
-     - -10966.3
+     - 298
+     - -78.2
+     - -8784.2
    * - ``u_ingress``
      - ``u_order``
-     - 296
-     - -59.8
-     - -8108.7
+     - 285
+     - -59.1
+     - -7640.3
    * - ``u_ingress``
      - ``u_ingress``
      - 186
      - -48.4
-     - -3856.3
+     - -3862.5
    * - ``u_timeout``
      - ``u_timeout``
      - 104
-     - -49.5
-     - -3601.0
+     - -42.7
+     - -3060.8
    * - ``u_order``
      - ``u_order``
-     - 81
-     - -45.1
-     - -1694.2
+     - 88
+     - -51.7
+     - -1943.8
    * - ``u_issue``
      - ``u_issue``
-     - 66
-     - -77.9
-     - -3620.1
+     - 59
+     - -51.2
+     - -2009.6
    * - ``u_completion``
      - ``u_match``
      - 34
-     - -76.2
-     - -1073.5
+     - -79.4
+     - -1126.4
    * - ``u_completion``
      - ``u_completion``
-     - 21
-     - -110.6
-     - -1775.2
+     - 19
+     - -72.1
+     - -716.9
 
-Of the 1,202 failing endpoints, 211 miss by less than 10 ps, 325 by 10 to
-25 ps, 499 by 25 to 50 ps, 142 by 50 to 75 ps and 25 by more. The worst
-100 paths, one an endpoint, all run between registers. Their composition
-is given in the following table, where skew is the capture clock's arrival
-less the launch clock's, both with the derates.
+Of the 1,170 failing endpoints, 221 miss by less than 10 ps, 360 by 10 to
+25 ps, 502 by 25 to 50 ps, 84 by 50 to 75 ps and 3 by more. The worst 100
+paths, one an endpoint, all run between registers. Their composition is
+given in the following table, where skew is the capture clock's arrival
+at its register less the launch clock's, both with the derates and without
+the common path credit (0.0 ps on the worst path).
 
 .. list-table::
    :header-rows: 1
@@ -100,25 +103,62 @@ less the launch clock's, both with the derates.
      - Min
      - Max
    * - Skew (ps)
-     - -71.4
-     - -110.6
-     - -42.1
+     - -53.8
+     - -134.4
+     - -35.1
    * - Logic stages
-     - 13.1
-     - 10
-     - 17
+     - 16.1
+     - 9
+     - 22
    * - Cell delay (ps)
-     - 808.9
-     - 722.1
-     - 876.9
+     - 825.8
+     - 697.2
+     - 872.0
    * - Wire delay (ps)
-     - 60.9
-     - 24.6
-     - 115.5
+     - 51.7
+     - 22.9
+     - 120.7
 
-Their 1,310 cells are 25.3% LVT, 30.9% RVT and 43.8% SLVT, so the repair
+Their 1,606 cells are 26.9% LVT, 29.5% RVT and 43.6% SLVT, so the repair
 has already spent SLVT on these cones, against 6.5% over the whole block.
-Split by the branch of their registers (section 3), 39 of the 100 run
+On every one of the 100 paths the capture clock arrives before the launch
+clock. The worst path launches on the free branch at 370 ps and captures
+behind the clock gate of ``u_match.u_stage_gate`` at 306 ps.
+
+The same script on rebuild-1's earlier databases is given in the following
+table. Placement has ideal clocks, and the tree and global-route readings
+use placement estimates of the wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Failing endpoints
+     - WNS (ps)
+     - TNS (ps)
+   * - ``place.odb``
+     - 467
+     - -74.8
+     - -8865
+   * - ``cts.odb``
+     - 999
+     - -64.0
+     - -25242
+   * - ``global_route.odb``
+     - 439
+     - -53.5
+     - -5964
+   * - ``detail_route.odb``, its extraction
+     - 1202
+     - -110.6
+     - -35829
+   * - ``final.odb``, sign-off SS parasitics
+     - 1170
+     - -79.4
+     - -30382
+
+On the detail-route reading, whose 100 worst paths lose 71.4 ps to skew on
+average, the branches of their registers (section 3) split them into 39
 between free registers with a mean skew of -50.8 ps, 42 from a free to a
 gated register with -77.2 ps, and 19 from a gated to a free register with
 -101.2 ps. None runs between two gated registers.
@@ -127,7 +167,12 @@ The skew is the largest single share. About 38 ps of it is the 5% derate
 on an insertion of some 380 ps, which the late launch and early capture
 clocks both take, since the two paths part near the root and the common
 path credit is small. The rest is the spread of arrivals, which is twice
-as wide in the gated branch as in the free one.
+as wide in the gated branch as in the free one. The tree has 8 to 12
+stages from the port to a register. Four BUFx16f delay buffers stand at
+the root of the free branch, and more stand inside the gated one, because
+the seven largest clock gates, with 75 to 228 registers each spread over
+up to 165 um, get trees of two or three levels of their own below the
+gate.
 
 Order of Levers
 ---------------
@@ -136,11 +181,13 @@ Order of Levers
    share, and a narrower gated branch reduces the spread. Each C0 clock
    tree run is measured with ``make clock-branches`` and with the skew of
    the worst paths. The plan's target is a mean skew of the worst 100 paths
-   no worse than -35 ps at SS with the derates, half of A0's.
+   no worse than -30 ps at SS with the derates on the final database,
+   about half of A0's -53.8 ps. The first step is to split the seven
+   largest clock gates, so that no gated branch needs a tree of its own.
 2. Repair at the new period: A0's flow repaired toward 1.0 ns. At 0.909 ns
    the repair itself will spend more SLVT and size up, so the first C0 run
    keeps A0's tree and shows what repair alone reaches.
-3. Vt: SLVT is 6.5% of A0's cells against a 32% limit, but 43.8% of the
+3. Vt: SLVT is 6.5% of A0's cells against a 32% limit, but 43.6% of the
    worst paths' cells already, so Vt alone can't close the worst cones.
 4. RTL: the timeout scanner into the tag table and ingress into the order
    queues hold half of the failing endpoints, and the Completer's lookup
