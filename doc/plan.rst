@@ -935,6 +935,19 @@ small and serves the AHB-Lite slave, its synchronizers and scan chain 15.
 Insertion delay and skew are measured by the project's script on the routed
 database, and the skew at port registers is judged by sign-off.
 
+C0 Clock Target
+---------------
+
+At C0's period of 0.909 ns, A0's tree loses most of the margin. On A0's
+routed database timed at that period, every one of the 100 worst paths
+captures before it launches, by 53.8 ps on average with the 5% derates
+(C0 Analysis at 1.1 GHz, section Timing at 0.909 ns). About 38 ps of that
+is the derate on an insertion of some 380 ps at SS, and the rest is the
+spread of the gated branch, whose seven largest gates each get a tree of
+two or three levels. C0's tree must bring the mean skew of the 100 worst
+paths to -30 ps or better at SS with the derates, measured on each C0
+clock-tree run with ``make clock-branches`` and the period analysis.
+
 Clock Gates
 -----------
 
