@@ -35,20 +35,32 @@ untouched net (``nets_rerouted`` 72, the nets that the changes touch). The
 release's views are close-9's, rebuilt by that command; close-8 made the
 same databases byte for byte.
 
-Close-9's A0 is not release 1.0's: its clock tree, and so its routing,
-differ from those of run close-5 (section 10). The detailed tables of the
-sections below were taken on close-5's A0 (commit f24b905) and on
-close-6's B1 (commit f9d9b5d), which were signed off as a pair, and were
-not taken again on close-9; where a table gives a figure that close-9
-also reports, close-9's is within 5 ps for slacks and clock arrivals
-(setup at SS +11.6 ps in close-5 against +16.2 ps, hold at FF +7.8 ps
-against +8.6 ps) and equal for drop and power. The figures below are of A0 unless B1 is named.
+Close-9's A0 is not release 1.0's. Its clock tree, and so its routing,
+differ from those of run close-5 (section 10). The detailed tables of A0 in
+the sections below were taken on run rebuild-1, which is ``make layout`` of
+release 1.1's unchanged A0 sources (commit a4c345a) in a fresh clone,
+followed by one ``make signoff SIGNOFF_FLAGS=--record`` and by ``make
+port-slack`` on A0's sign-off parasitics. Rebuild-1's A0 is not close-9's,
+and its figures equal close-5's to the digits that the tables give. Where a
+table gives a figure that close-9 also reports, close-9's is within 5 ps
+for slacks and clock arrivals (setup at SS +11.6 ps in rebuild-1 against
++16.2 ps, hold at FF +7.8 ps against +8.6 ps) and equal for drop and power
+to the digits given. The worst pin slew at TT and FF differs by more, with
+265.6 and 272.7 ps in rebuild-1 against 273.2 and 279.5 ps in close-9
+(section 9).
 
-B1 uses 38 spare cells, 18 for the credit reserve and 20 for the Completer
-Abort change, including the spare flops ``spare_class_flop1`` and
-``spare_error_flop1``. Each was taken only where no A0 wire lies over or
-beside the pins it uses. Ten of them come from the grid clusters next to
-the named ones, besides the two inverters that split the event wire. Only the 71 nets that the changes touch were routed, with
+Rebuild-1's B1 respin stopped before B1's sign-off run (section 10), so no
+figure of B1 was retaken. The B1 figures below are those of close-6's B1
+(commit f9d9b5d), which was made from close-5's A0 (commit f24b905), or of
+close-5's B1 where that run is named, and each is marked as not retaken.
+The figures below are of A0 unless B1 is named.
+
+B1 as made in close-6 uses 38 spare cells, 18 for the credit reserve and
+20 for the Completer Abort change, including the spare flops
+``spare_class_flop1`` and ``spare_error_flop1``. Each was taken only where
+no A0 wire lies over or beside the pins it uses. Ten of them come from the
+grid clusters next to the named ones, besides the two inverters that split
+the event wire. Only the 71 nets that the changes touch were routed, with
 every other net held as it was in A0 (section 9).
 
 Views
@@ -104,8 +116,9 @@ Signal pins lie on the edge that faces their neighbour, each wholly inside
 the die with its outer end on the edge and 0.24 um deep. East and west pins
 alternate between M4 and M6, and north pins between M5 and M7. The south
 edge has no pin. The groups are listed in the following table, from the
-south-west corner along each edge, as read back from the abstracts of A0
-and B1 in close-5, which list the same pins (section 11).
+south-west corner along each edge, as read back from the abstract of A0 in
+rebuild-1 (section 11). B1's abstract was not written in rebuild-1 and was
+not retaken. In close-5 it listed the same pins as A0's.
 
 .. list-table::
    :header-rows: 1
@@ -228,9 +241,9 @@ Clocks
 
 Both clocks enter on the north edge and are asynchronous to each other. The
 mean arrival at each clock's registers, from which every port budget counts,
-is given in the following table from the A0 sign-off of run close-5. It is
-measured from the pin driven by a BUFx4_ASAP7_75t_R, midway between the early
-and late arrival with the 5% derates.
+is given in the following table from the A0 sign-off of run rebuild-1. It
+is measured from the pin driven by a BUFx4_ASAP7_75t_R, midway between the
+early and late arrival with the 5% derates.
 
 .. list-table::
    :header-rows: 1
@@ -260,9 +273,9 @@ to the block's pin earlier than to the neighbours' port registers by the
 block's insertion delay. The timing views hold that insertion inside their
 check arcs, counted from the pin, and also carry its range as clock tree
 arcs. The range and the mean, from the pin without a driver or derates, are
-given in the following table from the A0 views of close-5: the range is the
-views' clock tree arcs, and the mean is written by the session that wrote
-each view.
+given in the following table from the A0 views of rebuild-1. The range is
+that of the views' clock tree arcs, and the mean is written by the session
+that wrote each view.
 
 .. list-table::
    :header-rows: 1
@@ -288,8 +301,8 @@ each view.
 The block must be timed with propagated clocks. With an ideal clock, OpenSTA
 takes the view's clock tree arc off each check. The project's clock-tree
 script measured the ``clk_core`` flops on the final extraction of A0 in
-close-5 at 324.9 to 451.2 ps at SS, 238.9 to 340.8 ps at TT and 192.2 to
-281.4 ps at FF, and the A0 sign-off of close-5 found every port register
+rebuild-1 at 324.9 to 451.2 ps at SS, 238.9 to 340.8 ps at TT and 192.2 to
+281.4 ps at FF, and the A0 sign-off of rebuild-1 found every port register
 within 41.4 ps of the mean at SS.
 
 Port Timing
@@ -297,7 +310,7 @@ Port Timing
 
 Every port is driven by BUFx4_ASAP7_75t_R and loaded with 5 fF. The minimum
 input and output delay is 0, and in ``shift`` every budget is 2.0 ns. The
-``func`` budgets and the least slack of A0 on each interface in close-5,
+``func`` budgets and the least slack of A0 on each interface in rebuild-1,
 setup at SS and hold at FF, are given in the following table. Each interface
 was timed from and to its ports by ``make port-slack``, in one session a
 corner, on the final database with the sign-off's parasitics, constraints
@@ -385,7 +398,7 @@ out the 5% derates and the 10% derate on the macros. They reproduce the
 block's flat timing without derates exactly, and so read each port path
 looser than sign-off. The difference on ``pcie_cpl_data[38]``, the PCIe
 input with the least setup slack, is given in the following table from the
-read-back of the A0 views of close-5 against its sign-off.
+read-back of the A0 views of rebuild-1 against its sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -471,7 +484,7 @@ Scan and Test
 
 The block has 16 scan chains, from ``scan_in[k]`` to ``scan_out[k]``, and no
 chain mixes clocks. Their lengths, traced on the final A0 netlist of
-close-5, are given in the following table.
+rebuild-1, are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -511,7 +524,7 @@ Both clocks shift at 100 MHz, so the longest chain takes 10.0 us. The
 asynchronous flops of the reset synchronizers are not on the chains, and the
 spare flops are. ``scan_out`` is undefined in ``func``. Every chain flushed
 end to end in the project's scan simulation of the final A0 netlist of
-close-5.
+rebuild-1.
 
 Power and IR Drop
 =================
@@ -521,7 +534,7 @@ inside the block is judged against 3% of 0.70 V at TT with 1.5 mW for each
 macro, and with each rail fed at 20 points on its M9 straps, which model
 bumps 50 um apart under 16 um pads. The drops of the chip and the block add,
 so the block takes the share of the chip's 3% given in the following table
-from the A0 sign-off of close-5.
+from the A0 sign-off of rebuild-1.
 
 .. list-table::
    :header-rows: 1
@@ -545,9 +558,9 @@ the analysis, and its package, bumps and any grid between them and the
 straps must stay within the drop left over.
 
 Power of A0 on the workload run (4,000 ns of steady traffic) at TT is given
-in the following table from the A0 sign-off of close-5. The macros' figure rests on the
-kit's typical-only macro models and is an estimate, and glitch power is left
-out.
+in the following table from the A0 sign-off of rebuild-1. The macros'
+figure rests on the kit's typical-only macro models and is an estimate, and
+glitch power is left out.
 
 .. list-table::
    :header-rows: 1
@@ -606,15 +619,17 @@ stepping from elsewhere, or test ``ERROR`` bit 3 after a Completer Abort.
 B1's sign-off run uses the limits of A0 and holds the ports, pins, pin order,
 outline, placement, base layers and clock tree of the A0 start database
 frozen. Its timing and slew are given in the following table beside those of
-A0, from runs close-6 and close-5.
+A0. A0's figures are from the A0 sign-off of rebuild-1. B1's are close-6's
+and were not retaken, because rebuild-1's B1 respin stopped before B1's
+sign-off run (section 10).
 
 .. list-table::
    :header-rows: 1
    :widths: 34 33 33
 
    * - Figure
-     - A0
-     - B1
+     - A0, rebuild-1
+     - B1, close-6 (not retaken)
    * - Least setup slack in ``func``, SS, TT and FF
      - 11.6, 181.6 and 244.8 ps
      - 11.8, 181.0 and 245.9 ps
@@ -631,15 +646,19 @@ A0, from runs close-6 and close-5.
      - SIGNOFF PASS
      - SIGNOFF PASS
 
-B1's power, drop, mean clock arrivals and port-register skew in close-6
-equal those of A0 to the digits given in sections 4 and 8. The insertion
-delays of the views were taken on close-5's B1. The interface slacks of
-section 5 were taken on close-6's B1 by ``make port-slack REV=b1`` with
-close-6's sign-off parasitics: they lie within 5.9 ps of A0's for setup at
-SS (``pcie_np_hdr_credit``, 264.4 ps, whose compare the credit reserve
-changed; the ``clk_core`` interfaces all move by 5.6 to 5.9 ps) and within
-1.2 ps for hold at FF (``pcie_cpl_*`` out, 61.8 ps), as close-5's B1 did. The checks of the respin itself are given in the following
-table, from B1's sign-off run and ``make b1-checks``.
+The B1 figures of this section were not retaken in rebuild-1, and the
+runs that they come from are named with each. B1's power, drop, mean clock
+arrivals and port-register skew in close-6 equal those of A0 to the digits
+given in sections 4 and 8. The insertion delays of the views were taken on
+close-5's B1. The interface slacks of section 5 were taken on close-6's B1
+by ``make port-slack REV=b1`` with close-6's sign-off parasitics. They lie
+within 5.9 ps of A0's for setup at SS. The largest change is on
+``pcie_np_hdr_credit`` (264.4 ps), whose compare the credit reserve
+changed, and the ``clk_core`` interfaces all move by 5.6 to 5.9 ps. For
+hold at FF they lie within 1.2 ps (``pcie_cpl_*`` out, 61.8 ps), as
+close-5's B1 did. The checks of the respin itself are given in the
+following table, from close-6's B1 sign-off run and ``make b1-checks``.
+They were not retaken in rebuild-1.
 
 .. list-table::
    :header-rows: 1
@@ -709,6 +728,16 @@ in the same build folder. Close-9, one clean ``make signoff`` of 8dd0978,
 signed off both steppings and made close-8's databases byte for byte; it
 took 4 h 11 min of wall time, with a peak of 42.6 GB in the respin.
 
+Rebuild-1 is ``make layout`` of release 1.1's unchanged A0 sources
+(commit a4c345a) in a fresh clone, followed by one ``make signoff
+SIGNOFF_FLAGS=--record``. Its A0 sign-off gave SIGNOFF PASS with 28 checks
+passed, and the 20 figures that it recorded equal close-5's, not close-9's.
+Its B1 respin stopped in the first splice of the held route, when the
+kernel ended the splice's OpenROAD session for want of memory. The
+respin's process tree peaked at 43.9 GiB and the machine at 47.2 GiB,
+while a C0 stage session of 2.7 GiB also ran on it. B1's sign-off run,
+checks, views and read-back were therefore not run in rebuild-1.
+
 Each stepping is rebuilt from the committed sources by the commands in the
 following table. B1 is made from the routed A0 database of the same build
 folder, or from the one that ``B1_START`` names, in which case A0 is not
@@ -771,10 +800,11 @@ The views of each stepping are read back at a chip level by a one-instance
 top, ``aob_chip``, which loads the abstract and one timing view per corner in
 OpenROAD and links an instance of ``aob`` with every port. The block's DEF is
 the reference for the ports, and the sign-off run of the same GDS gives the
-budget and the sign-off slack. The views of A0 and B1 were read back in
-close-5 with the results in the following table. Close-6's B1 views gave
-the same results, with the chip top within 1 ps of the flat block at each
-corner.
+budget and the sign-off slack. The views of A0 were read back in
+rebuild-1, and those of B1 in close-5, with the results in the following
+table. B1's views were not written in rebuild-1, so B1's column is
+close-5's and was not retaken. Close-6's B1 views gave the same results,
+with the chip top within 1 ps of the flat block at each corner.
 
 .. list-table::
    :header-rows: 1
@@ -782,8 +812,8 @@ corner.
 
    * - View
      - Compared with the block's DEF or sign-off
-     - A0
-     - B1
+     - A0, rebuild-1
+     - B1, close-5 (not retaken)
    * - Abstract
      - Size, names, directions and widths of the 2,640 signal pins, the
        supply pins, and the edge, layer and shape of every pin
@@ -818,8 +848,8 @@ corner.
 
 Two abstracts with one pin changed, ``pcie_tx_ready`` renamed and
 ``dmaw_in[100]`` moved 0.108 um along its edge, are kept as test cases. In
-close-5 the read-back failed on each, for both steppings, and named the
-pin.
+rebuild-1 the read-back of A0 failed on each and named the pin. In close-5
+it did so for both steppings, and B1's was not retaken.
 
 The following were not read back:
 

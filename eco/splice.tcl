@@ -74,13 +74,15 @@ foreach name [split [string trim [read $names]] \n] {
 close $names
 
 # The checker reads only the touched nets' regions. On the whole die it
-# held about 43 GB at eight threads, nearly all of a 47 GB machine. Each
-# touched net gives the box of its wire and its pins' cells, grown by
-# check_margin, and each group of touching boxes is checked as the box
-# around it. A marker that names a touched net lies on that net's wire or
-# pins, so it lies inside one of the boxes; one that two boxes share is
-# counted once.
+# held about 43 GB at eight threads, nearly all of a 47 GB machine, and so
+# did one box around all touched nets. Each touched net gives the box of its
+# wire and its pins' cells, grown by check_margin. A box joins a group when
+# the group's box grows by less than half the area the two add, and up to
+# check_area, so that the groups stay compact. A marker that names a
+# touched net lies on that net's wire or pins, so it lies inside a box; one
+# that two boxes share is counted once.
 set check_margin [dbu 2.0]
+set check_area   [expr {[dbu 40.0] * [dbu 40.0]}]
 set net_boxes {}
 dict for {name -} $touched {
     set net [$block findNet $name]
@@ -110,19 +112,34 @@ dict for {name -} $touched {
         [expr {[tcl::mathfunc::max {*}$ys] + $check_margin}]]
 }
 
-set check_boxes {}
-foreach group [box_groups $net_boxes] {
-    set xs {}
-    set ys {}
-    foreach box $group {
-        lassign $box x0 y0 x1 y1
-        lappend xs $x0 $x1
-        lappend ys $y0 $y1
-    }
-    lappend check_boxes [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
-        [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+proc box_area {box} {
+    lassign $box x0 y0 x1 y1
+    expr {double($x1 - $x0) * ($y1 - $y0)}
 }
-set check_boxes [lsort -integer -index 1 [lsort -integer -index 0 $check_boxes]]
+
+proc box_union {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    list [expr {min($ax0, $bx0)}] [expr {min($ay0, $by0)}] [expr {max($ax1, $bx1)}] [expr {max($ay1, $by1)}]
+}
+
+set check_boxes {}
+foreach box [lsort -integer -index 1 [lsort -integer -index 0 $net_boxes]] {
+    set joined 0
+    for {set index 0} {$index < [llength $check_boxes]} {incr index} {
+        set group [lindex $check_boxes $index]
+        set union [box_union $group $box]
+        set added [expr {[box_area $group] + [box_area $box]}]
+        if {[box_area $union] <= 1.5 * $added && [box_area $union] <= $check_area} {
+            lset check_boxes $index $union
+            set joined 1
+            break
+        }
+    }
+    if {!$joined} {
+        lappend check_boxes $box
+    }
+}
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 set check {}
@@ -148,9 +165,10 @@ set check_file [open $reports/eco_check.rpt w]
 puts -nonewline $check_file $check
 close $check_file
 set die_area [expr {[um [[$block getDieArea] dx]] * [um [[$block getDieArea] dy]]}]
-puts [format "rule check on %d boxes around %d touched nets, %.0f um2 (%.1f%% of the die), %d markers" \
+set largest [tcl::mathfunc::max {*}[lmap box $check_boxes {box_area $box}]]
+puts [format "rule check on %d boxes around %d touched nets, %.0f um2 (%.1f%% of the die), largest %.0f um2, %d markers" \
     [llength $check_boxes] [dict size $touched] $checked_area \
-    [expr {100.0 * $checked_area / $die_area}] [dict size $seen]]
+    [expr {100.0 * $checked_area / $die_area}] [expr {$largest / [dbu 1.0] / [dbu 1.0]}] [dict size $seen]]
 set found {}
 set rerouted [dict create]
 foreach {- type sources x0 y0 x1 y1 layer} [regexp -all -inline \
