@@ -293,3 +293,157 @@ takes 0.31 um of a 2.7 um pitch where a pair on M6 takes 0.67 um. Scaled
 by the ratio of sign-off to estimate, it gives about 2.4% at 4.4 W/mm2,
 which leaves room for C0's logic power to come out a fifth above the 4.4
 W/mm2 assumed before the 3% limit.
+
+5. First C0 Runs
+================
+
+Both runs are C0 from synthesis to global route, in the working build
+folder, after the analysis above was recorded. Their settings are those of
+the commits named, and each figure is from the flow's own reports at the
+slow corner with 5% derates (``reports/cts_timing.txt``,
+``reports/global_route_timing.txt``) or from ``make clock-branches``.
+
+Run c0-1
+--------
+
+Run c0-1 (commit b1eedb9) keeps A0's clock tree settings, so it shows what
+synthesis and repair at 0.909 ns reach alone, on the halved M5 pitch of
+section 4. Synthesis at 909 ps gave 53,752 cells, 180 fewer than A0's at
+1,000 ps. After the tree's repair, setup at SS read +3.5 ps against A0's
++27.0 ps at 1.0 ns, and after global route -2.9 ps on one endpoint (TNS
+-2.9 ps) against A0's +43.5 ps. Hold read +31.1 ps at SS and +11.5 ps at
+FF. Design area was 16,649 um2 (61% utilization) against A0's 16,518 um2
+at the same stage, and SLVT 7.0% of 70,267 cells against A0's 6.5%. So
+repair at the new period closes most of what the analysis of A0 showed,
+and the rest is a matter of the 30 to 40 ps that A0 lost from global
+route to sign-off.
+
+The clock branches after global route are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - Registers
+     - Min (ps)
+     - p10 (ps)
+     - Mean (ps)
+     - p90 (ps)
+     - Max (ps)
+   * - free
+     - 4,392
+     - 364.5
+     - 373.4
+     - 390.7
+     - 405.0
+     - 431.2
+   * - gated
+     - 10,249
+     - 314.0
+     - 366.2
+     - 387.8
+     - 412.9
+     - 427.6
+
+``make period-analysis`` on c0-1's ``global_route.odb`` with placement
+estimates of the wires found no failing endpoint (WNS +18.3 ps). Of its
+100 worst paths only 31 run between registers, and those lose 54.8 ps to
+skew on average. The rest start or end at ports, whose budgets stay in
+picoseconds while the period shrinks.
+
+Run c0-2
+--------
+
+Run c0-2 (commit 97a093b) splits the seven clock gates that drive more
+than 32 registers into copies of at most 16 registers each, grouped by
+position before the tree is built (81 copies). It started from c0-1's
+``spares.odb`` in a build folder of its own. The tree came out 45 ps
+shorter on average and a third narrower in each branch, as the following
+table of the branches after global route shows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - Registers
+     - Min (ps)
+     - p10 (ps)
+     - Mean (ps)
+     - p90 (ps)
+     - Max (ps)
+   * - free
+     - 4,392
+     - 319.6
+     - 333.6
+     - 344.4
+     - 352.3
+     - 379.1
+   * - gated
+     - 10,249
+     - 303.6
+     - 324.4
+     - 341.9
+     - 355.3
+     - 371.3
+
+Setup at SS read -32.6 ps after the tree's repair (TNS -279.1 ps), and
+-5.7 ps after global route (TNS -8.5 ps), against c0-1's -2.9 ps. Hold
+read +32.3 ps at SS and +11.8 ps at FF, and design area 16,700 um2 (61%).
+The shorter tree takes about 4.5 ps less of the derate on each side of a
+path, and the narrower branches less spread, which global-route estimates
+do not show fully, since A0 lost 30 to 40 ps from global route to sign-off
+mostly in the clock.
+
+Global Route Overflow
+---------------------
+
+Global route of both runs ends with more overflow than A0's, whose
+detailed route cleared 126 overflowed edges. The totals after the repair
+session's route are given in the following table. M3 and M5 lost 4.5% and
+6.8% of their resources to the halved M5 pitch, since each added M5 strap
+brings via stacks from M2 through M3 and M4, and the overflow rose on M2
+and M4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - Total
+   * - A0 (rebuild-1)
+     - 36
+     - 0
+     - 53
+     - 5
+     - 30
+     - 126
+   * - c0-1
+     - 101
+     - 6
+     - 135
+     - 17
+     - 35
+     - 296
+   * - c0-2
+     - 165
+     - 1
+     - 143
+     - 15
+     - 67
+     - 393
+
+Next
+----
+
+C0 has not been routed. Run c0-2 is within 6 ps of met at global route
+and has the shorter tree, but its overflow is three times A0's, and the
+plan asks for none before detailed routing. The next run keeps c0-2's
+gate split and takes the grid's extra straps on M6 instead of M5 (1.24%
+VSS in the estimate of section 4, against 1.26%), which adds no via stack
+below M5, and is judged at global route again. The port paths, whose
+budgets do not shrink with the period, are the next group to read once
+the register paths meet.
