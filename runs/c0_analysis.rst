@@ -13,8 +13,8 @@ A0 layout read here is run rebuild-1 (section 1), a rebuild of release
 ===========
 
 Run rebuild-1 is ``make layout`` of release 1.1's A0 sources and scripts in
-a fresh clone, with an empty build folder, followed by ``make signoff`` for
-A0 and B1 (AOB Runs, section Run Table). Its stage hashes equal release
+a fresh clone, with an empty build folder, followed by ``make signoff`` in
+the same build (AOB Runs, section Run Table). Its stage hashes equal release
 1.1's, since no A0 input changed. Its layout picture is close-5's byte for
 byte, not close-9's, and its sign-off reads close-5's +11.6 ps at SS.
 
