@@ -436,14 +436,29 @@ and M4.
      - 67
      - 393
 
+Run c0-3
+--------
+
+Run c0-3 (commit cb5a134) keeps c0-2's gate split and halves the M6 pitch
+instead of M5's. Its floorplan estimate of the drop is 0.92% on VDD and
+1.24% on VSS. Placement and the tree came out as c0-2's (setup -32.6 ps,
+TNS -279.1 ps after the tree's repair), since neither reads the grid's
+straps. Global route overflowed 273 edges (M2 101, M3 4, M4 106, M5 7, M6
+49, M7 6), and setup read -7.9 ps (TNS -15.3 ps) after its repair, with
+hold +31.5 ps at SS and +8.6 ps at FF and design area 16,738 um2. So the
+M5 via stacks took about 120 edges of c0-2's overflow, and the rest over
+A0's comes from C0's netlist and repair, which c0-1 shows with A0's tree
+and the M5 grid as well.
+
 Next
 ----
 
-C0 has not been routed. Run c0-2 is within 6 ps of met at global route
-and has the shorter tree, but its overflow is three times A0's, and the
-plan asks for none before detailed routing. The next run keeps c0-2's
-gate split and takes the grid's extra straps on M6 instead of M5 (1.24%
-VSS in the estimate of section 4, against 1.26%), which adds no via stack
-below M5, and is judged at global route again. The port paths, whose
+C0 has not been routed. Runs c0-2 and c0-3 are within 8 ps of met at
+global route and have the shorter tree, but their overflow is two to
+three times A0's, and the plan asks for none before detailed routing. Run c0-3 moved the extra straps to M6 and
+cut the overflow to 273 edges, still twice A0's. The next run reads the
+congestion map of c0-3 where M2 and M4 overflow, and spreads the cells
+there (a lower placement density in those regions, or the repair's
+buffers kept out of them) before it is routed. The port paths, whose
 budgets do not shrink with the period, are the next group to read once
 the register paths meet.
