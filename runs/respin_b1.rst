@@ -1017,6 +1017,117 @@ The machine's use stayed at or below 43.4 GB of its 47. The steps took 6%
 (B1's sign-off) to 38% (A0's sign-off) longer than in close-8 on the same
 scripts, with nothing else running; the results were the same bytes.
 
+Release 1.1.1, Run rebuild-1
+============================
+
+Release 1.1.1 mends release 1.1's hand-off notes and records. It was meant
+to leave every database as close-9 made it, but close-9's build folder did
+not survive a restart of the machine, and a rebuild on this machine did
+not make close-9's databases.
+
+Invocation
+----------
+
+Run rebuild-1 was made in a fresh clone beside the working checkout, with
+its build link on an empty folder and nothing else in it.
+
+1. ``make tools`` and ``make layout`` of f015583, release 1.1's commit:
+   1 h 58 min, peak 32.5 GB.
+2. The clone moved to a4c345a, whose A0 and B1 stage hashes equal
+   f015583's (``make stage-hashes``), and ``make signoff
+   SIGNOFF_FLAGS=--record`` found the layout done and ran A0's views,
+   sign-off run, own checks and read-back, then the respin. The respin was
+   killed for memory in its first splice at 43.9 GB (47.2 GB on the
+   machine, with a C0 stage of 2.7 GB beside it). The bounded rule check
+   of 851cc13 grouped the touched nets' boxes wherever they touched, which
+   gave one box over most of the die.
+3. The clone moved to 8000b30, whose check groups the boxes only while a
+   group stays compact (at most 40 by 40 um), and ``make signoff-respin
+   SIGNOFF_FLAGS=--record`` and ``make release-sums`` ran B1.
+
+The steps' wall time and peak memory are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Wall time
+     - Process tree (GB)
+     - Machine (GB)
+   * - layout
+     - 1:58:06
+     - 32.5
+     - 34.1
+   * - handoff
+     - 0:11:04
+     - 1.6
+     - 4.6
+   * - signoff-run (A0)
+     - 0:24:53
+     - 21.4
+     - 22.6
+   * - checks (A0)
+     - 0:05:09
+     - 3.9
+     - 7.2
+   * - respin, 851cc13, killed
+     - 0:09:13
+     - 43.9
+     - 47.2
+   * - respin, 8000b30
+     - 0:27:40
+     - 18.9
+     - 22.3
+   * - signoff-b1
+     - 0:30:11
+     - 22.9
+     - 24.2
+   * - handoff-b1
+     - 0:08:52
+     - 1.6
+     - 5.0
+
+A0
+--
+
+Rebuild-1's A0 is close-5's, not close-9's. Its layout picture equals
+runs/layout_a0.png (close-4 and close-5) byte for byte, and its placement
+and congestion pictures equal the committed ones. ``signoff run
+signoff/aob.toml --record`` printed SIGNOFF PASS for aob-a0, 28 checks
+passed, with close-5's figures: setup +11.6, +181.6 and +244.8 ps at SS,
+TT and FF, +387.7 ps for shift at SS; hold +19.3, +19.2 and +7.8 ps;
+IR drop 2.80% (19.6 mV); 57.87 mW; port-register skew 41.4 ps. Every own
+check and the read-back passed. From the same inputs, this machine's flow
+thus makes release 1.0's A0, as close-4 and close-5 did, and the machine
+of close-7 to close-9 made another. The two differ from the clock tree on.
+
+B1
+--
+
+The respin routed the touched nets in three rounds, 61, 12 and 1 nets,
+with 13, 1 and 0 rule markers on touched nets. Each round's check ran on
+12 boxes covering 66% of the die, the largest 4,279 um2, in about 4
+minutes. A trial of the first round's check alone held 19.8 GB. The
+changes touched 71 nets, as on close-5's A0, and ``nets_rerouted`` is 71.
+``signoff run signoff/aob-b1.toml --record`` printed SIGNOFF PASS for
+aob-b1, 29 checks passed, frozen included (no cell added, removed,
+resized or moved). Setup read +11.9, +181.0 and +245.9 ps at SS, TT and
+FF, +250.5 ps for shift at SS, hold +19.3, +19.2 and +7.8 ps, IR drop
+2.80% and 57.87 mW. ``make b1-checks`` passed every item (credit reserve
+18 gates, Completer Abort 18 gates and 2 flops, an empty XOR below M1, no
+untouched net rerouted), and B1's views were read back.
+
+Records
+-------
+
+``runs/signoff.csv`` was renewed by the two ``--record`` runs. A0's rows
+are unchanged. Against the rows they replaced, B1's setup moved by 0.04 ps,
+its power by 0.0001 mW and its wire length by 0.06%. ``runs/release_sums_rebuild1.txt`` holds the SHA-256 of rebuild-1's
+65 released files (A0's and B1's stage databases, GDS less its dates and
+views), written by ``make release-sums``, which ``make signoff`` now runs
+last. ``make release-sums SUMS_COMPARE=runs/release_sums_rebuild1.txt``
+on the same build printed PASS for all 65.
+
 Not Done
 ========
 
@@ -1032,8 +1143,11 @@ Not Done
   access-2, but that route was stopped after its second pass; close-7 to
   close-9 did not need it. The ECO's check that its route ends with no
   violation has not been seen to fail on a bad input.
-* The rule check of the held route holds about 40 GB at eight threads
-  (42.6 GB in the respin steps of close-8 and close-9). A check limited to
-  the touched nets' region or to fewer threads was not tried.
-* runs/signoff.csv was not renewed (``--release`` and ``--record`` cannot
-  run together).
+* The bounded rule check finds its markers in boxes, and whether it finds
+  exactly the whole die's markers on touched nets was not compared, since
+  the whole-die check does not fit beside anything else. On close-9's A0
+  it was not run, since close-9's databases are gone.
+* Release 1.1's databases (close-9's) cannot be rebuilt on this machine,
+  which makes close-5's A0 from the same inputs; the cause of the two
+  outcomes was not found.
+* Rebuild-1 ran ``--record``, not ``--release``, for both steppings.

@@ -200,6 +200,43 @@ standard-cell area without macros, in um2.
      - 0 (drc, routing, A0 and B1)
      - 11,442, 60.5% utilization (A0 and B1)
 
+   * - rebuild-1
+     - f596531
+     - Release 1.1's sources rebuilt in a fresh clone: ``make layout`` of f015583, ``make signoff SIGNOFF_FLAGS=--record`` and, after the respin was killed for memory, ``make signoff-respin`` of 8000b30
+     - +11.6 (A0), +11.9 (B1)
+     - 0
+     - +19.3 SS, +7.8 FF (A0 and B1)
+     - routed; SIGNOFF PASS for both; A0 is close-5's, not close-9's; respin peak 18.9 GB
+     - 0 (drc, routing, A0 and B1)
+     - 11,442, 60.5% utilization (A0 and B1)
+   * - c0-1
+     - f596531 with B1's patches
+     - C0 at 0.909 ns with A0's tree, M5 straps at half pitch
+     - -2.9 (global route)
+     - -2.9
+     - +31.1 SS, +11.5 FF
+     - global route, 296 overflowed edges
+     - not routed
+     - 16,649 with the macros, 61% utilization
+   * - c0-2
+     - f596531 with B1's patches
+     - As c0-1, with the seven largest clock gates split
+     - -5.7 (global route)
+     - -8.5
+     - +32.3 SS, +11.8 FF
+     - global route, 393 overflowed edges; tree 45 ps shorter
+     - not routed
+     - 16,700 with the macros, 61% utilization
+   * - c0-3
+     - f596531 with B1's patches
+     - As c0-2, with the extra straps on M6
+     - -7.9 (global route)
+     - -15.3
+     - +31.5 SS, +8.6 FF
+     - global route, 273 overflowed edges
+     - not routed
+     - 16,738 with the macros, 61% utilization
+
 Records
 =======
 
@@ -209,7 +246,8 @@ Each run that changed the design has a short record.
 - Spare cells, clock trees and global routing: clock_and_route.rst
 - The DMA band ends, hold delay cells and clock slew, to the routed A0: route_a0.rst
 - Repair margins, clock leaves, the ECO's reroute and the closing run of A0: closure_a0.rst
-- The B1 held route and the release runs close-6 to close-9: respin_b1.rst
+- The B1 held route, the release runs close-6 to close-9 and rebuild-1: respin_b1.rst
+- The analysis of A0 at C0's period and the first C0 runs: c0_analysis.rst
 
 The sign-off command's size, structure, crossings, equiv and gatesim checks
 were also run with ``--only`` on the database of place-2 standing in for the

@@ -34,8 +34,8 @@ aob-b1,exceptions,12
 aob-b1,hold_slack_ns,0.007813
 aob-b1,max_delays_ns,1
 aob-b1,period_ns,1
-aob-b1,power_mw,57.873
-aob-b1,setup_slack_ns,0.011821
+aob-b1,power_mw,57.8729
+aob-b1,setup_slack_ns,0.011862
 aob-b1,synth_cells,53752
 aob-b1,timed_endpoints,63125
-aob-b1,wire_length_um,739984
+aob-b1,wire_length_um,740453
