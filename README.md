@@ -9,25 +9,42 @@ is one flat ASAP7 block at 1.0 GHz with nine SRAM macros, a 608-bit DMA
 pass-through, full scan, clock gating and spare cells for a metal-only B1
 respin.
 
-<img src="runs/layout_a0_close7.png" width="240" alt="AOB A0 routed layout, runs close-7 to close-9">
+<img src="runs/layout_a0_close7.png" width="240" alt="AOB A0 routed layout, runs close-7 to close-9 (rebuild-1 made close-5's, runs/layout_a0.png)">
 
-**Release 1.1, signed off.** Run close-9, one `make signoff
-SIGNOFF_FLAGS=--release` of commit 8dd0978 in a fresh clone beside the
-checkout with an empty build folder, built A0 from synthesis to GDS, made
-the metal-only B1 respin from it, and gave SIGNOFF PASS with the release
-bars and the locked limits compared for both steppings: aob-a0 29 passed,
-aob-b1 30 passed. Every own check of both steppings passed, both
-steppings' views were written and read back, B1's held route moved no net
-that the changes do not touch (`nets_rerouted` 72, the touched count), and
-the pending list (signoff/pending then) was empty. The run took 4 h 11 min with a peak of 42.6 GB
-(runs/respin_b1.rst, section Release Run close-9). The git tag
-`release-1.1` marks the commit that records it.
+**Release 1.1, signed off; release 1.1.1, notes; C0 at 1.1 GHz, open.**
 
-The table's figures are close-9's (commit 8dd0978). A0's equal close-7's
-and close-8's to the digits given, and B1's equal close-8's: each stage
-database of close-9 that was compared, A0's and B1's final ones included,
-is close-8's byte for byte. A0's figures differ
-from close-5's (release 1.0) by a different clock tree; see Open.
+Release 1.1 was signed off from run close-9, one `make signoff
+SIGNOFF_FLAGS=--release` of commit 8dd0978 in a fresh clone, which gave
+SIGNOFF PASS with the release bars and the locked limits compared for both
+steppings (aob-a0 29 passed, aob-b1 30 passed) and repeated close-8's
+databases byte for byte (runs/respin_b1.rst, section Release Run close-9).
+The table below gives close-9's figures.
+
+Release 1.1.1 mends the hand-off notes and records. Close-9's databases
+were lost with the machine's cache, and run rebuild-1, a rebuild of the
+same sources in a fresh clone on this machine (A0 and B1 stage hashes equal
+to release 1.1's), made close-5's A0 instead, byte for byte by its layout
+picture: SIGNOFF PASS for aob-a0 (28 passed) and aob-b1 (29 passed) with
+`--record`, setup +11.6 ps (A0) and +11.9 ps (B1) at SS, hold +7.8 ps at
+FF, IR drop 2.80%, 57.87 mW, `nets_rerouted` 71 (runs/respin_b1.rst,
+section Release 1.1.1, Run rebuild-1). doc/integration.rst now gives
+rebuild-1's figures, runs/signoff.csv is renewed from it, and
+runs/release_sums_rebuild1.txt holds the SHA-256 of its 65 released
+files, which `make release-sums SUMS_COMPARE=...` checks a rebuild
+against. The respin's rule check now reads only boxes around the touched
+nets, and the respin peaked at 18.9 GB (43.9 GB before, when it was
+killed). The tag `release-1.1.1` marks the commit of these notes, and
+`release-1.1` stands where it stood, on f015583.
+
+C0, the 1.1 GHz stepping of the revised function in A0's outline (issue
+23), has its configuration (`signoff/aob-c0.toml` with the locked C0
+limits and a `[frozen]` outline, ports, pins and pin order against A0's
+floorplan), its build (`REV=c0`, `make signoff-c0`), an analysis of A0 at
+0.909 ns (1,170 failing endpoints, WNS -79.4 ps, the worst 100 paths losing
+53.8 ps to skew on average) and three runs to global route, the best at
+-2.9 ps (c0-1) and the shortest tree at -5.7 ps (c0-2), each with two to
+three times A0's global-route overflow (runs/c0_analysis.rst). C0 has not
+been routed or signed off, and `make signoff-c0` has not been run.
 
 ## Targets
 
@@ -75,7 +92,15 @@ SIGNOFF_FLAGS=--release` of 8dd0978 from a clean clone gave SIGNOFF PASS
 for aob-a0 and aob-b1 with the locked limits compared, every own check of
 both passed, and B1's held route moved no untouched net. Issue 17's
 release asks for exactly that, and the pending list (signoff/pending then) was empty.
-doc/integration.rst gives the views and figures.
+For release 1.1.1 (issue 23, section 1), doc/integration.rst gives
+rebuild-1's views and figures, doc/plan.rst its known gaps after close-9
+and the AO22 mux spare, `make signoff` prints the checksums of every
+released file last, the respin peaks at 18.9 GB, and runs/signoff.csv is
+renewed. The pending list now stands in tb/pending, which the lock makes
+the one that `signoff run` reads, and it is empty. A0 and B1 read the same
+inputs as in release 1.1: `make stage-hashes` gives the same 13 stage
+hashes for each at f015583 and here, and only the respin's own hash
+differs, by its bounded rule check.
 
 How the respin holds A0's wires, and which checks judge it:
 
@@ -103,23 +128,23 @@ Open:
   (`spare_1_1_mux2` in close-9); the netlist alone cannot place it.
 - Without a respin's build folder, `signoff validate signoff/aob-b1.toml`
   stops on the missing goal file that the respin writes.
-- A0 does not repeat release 1.0 (close-5). In the release builds close-6
-  and close-7 the clock-tree stage wrote other bytes from close-5's spares
-  database, while nine other runs of it, from the command line and by
-  `make`, repeated close-5's. Close-8 and close-9 repeat close-7's figures,
-  and close-9's stage databases are close-8's byte for byte. The cause of
-  the difference from close-5 was not found.
-- The held route's rule check (`drt::check_drc` on the whole die, eight
-  threads) holds about 40 GB; the respin steps of close-7 to close-9
-  peaked at 42.6 GB of the machine's 47. `make signoff` now runs every step alone. A check
-  limited to the touched nets' region or to fewer threads has not been
-  tried.
+- A0's flow has two outcomes from the same inputs, depending on the
+  machine. Close-6 to close-9 made one from the clock tree on (close-7's
+  figures, close-9's databases), and close-4, close-5 and rebuild-1 the
+  other (close-5's figures). Release 1.1's databases (close-9's) are lost
+  and this machine rebuilds close-5's. The cause was not found. A rebuild
+  is now compared by `make release-sums SUMS_COMPARE=...` against the
+  recorded list of the build it should repeat.
+- The respin's bounded rule check was not compared with a whole-die check
+  on the same splice, since the whole-die check needs the machine to
+  itself. Rebuild-1's respin ran with the bounded check only.
+- Rebuild-1 ran `--record`, not `--release`, for both steppings, and its
+  stage databases cannot be compared byte for byte with close-9's, whose
+  checksums were never recorded.
 - The ECO's retry on DRT-1231 passed the stopping pin on close-6's database
   (test access-2), but that route was not run to its end; close-7 to
   close-9 did not need the retry. The ECO's check that its route ends with
   no violation has not been seen to fail on a bad input.
-- runs/signoff.csv holds an earlier run's `--record` figures; `--release`
-  and `--record` cannot run together, and close-9 ran `--release`.
 - The DRC deck of the sign-off runs on 62 of the die's 308 windows; the
   routing and LVS checks, which cover the whole die, found no short.
 - Setup lost 63 ps from global route to extraction in close-2, close-4
@@ -127,6 +152,14 @@ Open:
   u_completion cone. The ECO repairs it.
 - Two mutants survive and are kept with their reasons
   (runs/closure_a0.rst, section Tests).
+
+- C0 (issue 23) is not signed off. Its three runs end at global route,
+  within 8 ps of met at SS but with 273 to 393 overflowed edges against
+  A0's 126, so none was routed (runs/c0_analysis.rst, section First C0
+  Runs). The clock gates that `flow/c0/settings/cts.tcl` splits have not
+  been through the sign-off's equivalence check. `make signoff-c0` and
+  C0's own checks have not been run, and C0's views do not exist.
+- The tag `release-1.0` is not in this checkout and was not made again.
 
 CI: `.ci/run` from a clean clone of 8dd0978, the commit of close-9, with
 an empty HOME, gave 7 passed, 0 failed in 13.1 minutes, with nothing else
@@ -158,7 +191,9 @@ It runs `signoff run signoff/aob.toml --only lock,design,bench,coverage,mutants`
 beside the flow through global placement (`make ci-place`), then the early
 sign-off checks on the placed database and the floorplan and scan targets
 (`checks/floorplan_targets.py`). Beside both it runs the B1 bench and the B1
-four-state check on the patched copy, and it prints `N passed, N failed`.
+four-state check on the patched copy and the unit tests of the tie-net
+pruning, the release checksums and the period analysis, and it prints
+`N passed, N failed`.
 
 Other entry points:
 
@@ -176,13 +211,15 @@ Other entry points:
 | `make signoff-respin` | The B1 half of `make signoff` on the A0 database in the build, its steps added to `build/flow/step_memory.txt` |
 | `make tools`, `make tools-test` | Every program and Python module that the build calls, named where missing; the check on a PATH without `xvfb-run` and `iverilog`, where it must fail |
 | `make b1`, `make signoff-b1` | The B1 respin on the routed A0 database (`B1_START`): the changes from spares whose pins A0's wires leave clear, the route of the touched nets with every other net held as special wires, and the splice of that wiring, repeated while the router's checker finds markers on touched nets; and its sign-off with `signoff/aob-b1.toml` and the B1 checks |
+| `make c0-source`, `make signoff-c0` | The C0 RTL and testbench (the B1 copy with the patches of eco/c0/, `clk_core` at 0.909 ns); C0 from A0's floorplan to GDS, its views, `signoff run signoff/aob-c0.toml --release`, its own checks, read-back and checksums |
+| `make period-analysis`, `make clock-branches REV=c0` | A database timed at C0's period, failing endpoints grouped by unit and the worst paths' skew, depth and Vt; the `clk_core` arrivals at gated and free registers of a stage |
+| `make release-sums`, `make stage-hashes` | The SHA-256 of the released files (with `SUMS_COMPARE`, checked against a list); each stage's input hash |
 | `make b1-checks`, `make b1-tests` | Gate count of each change, base-layer XOR, rerouted nets and the own checks on B1; those checks on bad inputs |
 
 Stage thread counts are fixed in mk/flow.mk (8, and 12 for detailed routing
 and the ECO) and mk/b1.mk (8 for the B1 respin), because the tools repeat a
-result exactly only at the same count. Even so, the clock-tree stage did
-not repeat close-5's database in the release builds close-6 and close-7
-(see Open); close-9 repeated close-8 byte for byte. `build/` is a link to a folder under /var/cache, made by hand and
+result exactly only at the same count. Even so, A0 comes out one of two
+ways from the same inputs, depending on the machine (see Open). `build/` is a link to a folder under /var/cache, made by hand and
 never committed.
 
 ## Tools
@@ -203,4 +240,5 @@ names any that is missing. Only SIGNOFF PASS from
 - doc/integration.rst: notes for chip integration
 - runs/runs.rst: the run table and the records of runs that decided something
 - runs/closure_a0.rst: the closing work on A0 and its closing run close-1
-- runs/respin_b1.rst: the B1 held route and runs close-6 to close-9
+- runs/respin_b1.rst: the B1 held route, runs close-6 to close-9 and rebuild-1
+- runs/c0_analysis.rst: A0 timed at C0's period, and the first C0 runs
