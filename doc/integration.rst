@@ -49,19 +49,24 @@ to the digits given. The worst pin slew at TT and FF differs by more, with
 265.6 and 272.7 ps in rebuild-1 against 273.2 and 279.5 ps in close-9
 (section 9).
 
-Rebuild-1's B1 respin stopped before B1's sign-off run (section 10), so no
-figure of B1 was retaken. The B1 figures below are those of close-6's B1
-(commit f9d9b5d), which was made from close-5's A0 (commit f24b905), or of
-close-5's B1 where that run is named, and each is marked as not retaken.
-The figures below are of A0 unless B1 is named.
+The B1 figures below were taken on the B1 of rebuild-1, which was made from
+rebuild-1's A0 in the same build folder by ``make signoff-respin
+SIGNOFF_FLAGS=--record`` of commit 8000b30, whose tree is that of commit
+fe824c5 (section 10). Rebuild-1's B1 is not close-9's. The changes touch
+71 nets in rebuild-1 and 72 in close-9, and the least setup slack in
+``shift`` at SS is +250.5 ps in rebuild-1 against +264.3 ps in close-9.
+The other B1 figures that close-9 also reports are within 5 ps for slacks
+(setup at SS +11.9 ps in rebuild-1 against +16.2 ps, hold at FF +7.8 ps
+against +8.6 ps) and equal for drop and power to the digits given. The
+figures below are of A0 unless B1 is named.
 
-B1 as made in close-6 uses 38 spare cells, 18 for the credit reserve and
+B1 as made in rebuild-1 uses 38 spare cells, 18 for the credit reserve and
 20 for the Completer Abort change, including the spare flops
 ``spare_class_flop1`` and ``spare_error_flop1``. Each was taken only where
 no A0 wire lies over or beside the pins it uses. Ten of them come from the
 grid clusters next to the named ones, besides the two inverters that split
-the event wire. Only the 71 nets that the changes touch were routed, with
-every other net held as it was in A0 (section 9).
+the event wire. Only the wiring of the 71 nets that the changes touch was
+changed, and every other net was held as it was in A0 (section 9).
 
 Views
 =====
@@ -117,8 +122,8 @@ the die with its outer end on the edge and 0.24 um deep. East and west pins
 alternate between M4 and M6, and north pins between M5 and M7. The south
 edge has no pin. The groups are listed in the following table, from the
 south-west corner along each edge, as read back from the abstract of A0 in
-rebuild-1 (section 11). B1's abstract was not written in rebuild-1 and was
-not retaken. In close-5 it listed the same pins as A0's.
+rebuild-1 (section 11). The abstract of B1 in rebuild-1 lists the same
+pins.
 
 .. list-table::
    :header-rows: 1
@@ -619,9 +624,7 @@ stepping from elsewhere, or test ``ERROR`` bit 3 after a Completer Abort.
 B1's sign-off run uses the limits of A0 and holds the ports, pins, pin order,
 outline, placement, base layers and clock tree of the A0 start database
 frozen. Its timing and slew are given in the following table beside those of
-A0. A0's figures are from the A0 sign-off of rebuild-1. B1's are close-6's
-and were not retaken, because rebuild-1's B1 respin stopped before B1's
-sign-off run (section 10).
+A0, from the sign-off runs of both steppings in rebuild-1.
 
 .. list-table::
    :header-rows: 1
@@ -629,10 +632,10 @@ sign-off run (section 10).
 
    * - Figure
      - A0, rebuild-1
-     - B1, close-6 (not retaken)
+     - B1, rebuild-1
    * - Least setup slack in ``func``, SS, TT and FF
      - 11.6, 181.6 and 244.8 ps
-     - 11.8, 181.0 and 245.9 ps
+     - 11.9, 181.0 and 245.9 ps
    * - Least setup slack in ``shift``, SS
      - 387.7 ps
      - 250.5 ps
@@ -646,19 +649,21 @@ sign-off run (section 10).
      - SIGNOFF PASS
      - SIGNOFF PASS
 
-The B1 figures of this section were not retaken in rebuild-1, and the
-runs that they come from are named with each. B1's power, drop, mean clock
-arrivals and port-register skew in close-6 equal those of A0 to the digits
-given in sections 4 and 8. The insertion delays of the views were taken on
-close-5's B1. The interface slacks of section 5 were taken on close-6's B1
-by ``make port-slack REV=b1`` with close-6's sign-off parasitics. They lie
-within 5.9 ps of A0's for setup at SS. The largest change is on
-``pcie_np_hdr_credit`` (264.4 ps), whose compare the credit reserve
-changed, and the ``clk_core`` interfaces all move by 5.6 to 5.9 ps. For
-hold at FF they lie within 1.2 ps (``pcie_cpl_*`` out, 61.8 ps), as
-close-5's B1 did. The checks of the respin itself are given in the
-following table, from close-6's B1 sign-off run and ``make b1-checks``.
-They were not retaken in rebuild-1.
+B1's power, drop and port-register skew in rebuild-1 equal those of A0 to
+the digits given in sections 4 and 8. Its mean clock arrivals equal A0's as
+well, except that of ``clk_fabric`` at SS, which is 134.7 ps against
+134.6 ps. The insertion delays of B1's views equal those of A0's views in
+section 4, except at the latest register at FF, which is 254.6 ps for
+``clk_core`` and 74.7 ps for ``clk_fabric`` against 254.5 and 74.6 ps. The
+interface slacks of section 5 were taken on B1 by ``make port-slack
+REV=b1`` with B1's sign-off parasitics. For setup at SS, the inputs of the
+``clk_core`` interfaces are 5.8 ps looser than A0's and their outputs 5.6
+to 5.9 ps tighter, while the ``ahb_*`` interfaces lie within 0.3 ps of
+A0's. ``pcie_np_hdr_credit``, whose compare the credit reserve changed,
+moves as the other inputs do, to 264.3 ps. For hold at FF every interface
+lies within 1.2 ps of A0's. The checks of the respin itself are given in
+the following table, from B1's sign-off run and ``make b1-checks`` in
+rebuild-1.
 
 .. list-table::
    :header-rows: 1
@@ -707,8 +712,11 @@ The router keeps the plain spacing to those and reports a short rather than
 making one, but it does not check corner spacing or end-of-line keep-outs
 against them. After each splice the router's checker therefore reads the
 database, and the touched nets in its markers are routed again around an
-obstruction on the marker. In close-6 this took four rounds (23, 5, 1 and
-0 markers), and no untouched net changed. The sign-off's ``nets_rerouted``
+obstruction on the marker. The check runs in compact boxes around the
+touched nets, each group at most 40 x 40 um, and in rebuild-1 it ran on 12
+boxes that cover 66.0% of the die. In rebuild-1 the held route took three
+rounds, which routed 61, 12 and 1 nets and left 13, 1 and 0 markers on
+touched nets, and no untouched net changed. The sign-off's ``nets_rerouted``
 figure, which counts the new nets too, is held to the 71 touched nets by a
 goal of ``signoff/aob-b1.toml``.
 
@@ -726,7 +734,7 @@ close-7's A0, and its respin, which keeps a tie net's A0 wires less the
 branches to the pins that left it, signed B1 off from a second invocation
 in the same build folder. Close-9, one clean ``make signoff`` of 8dd0978,
 signed off both steppings and made close-8's databases byte for byte; it
-took 4 h 11 min of wall time, with a peak of 42.6 GB in the respin.
+took 4 h 11 min of wall time, with a peak of 42.6 GiB in the respin.
 
 Rebuild-1 is ``make layout`` of release 1.1's unchanged A0 sources
 (commit a4c345a) in a fresh clone, followed by one ``make signoff
@@ -736,20 +744,92 @@ Its B1 respin stopped in the first splice of the held route, when the
 kernel ended the splice's OpenROAD session for want of memory. The
 respin's process tree peaked at 43.9 GiB and the machine at 47.2 GiB,
 while a C0 stage session of 2.7 GiB also ran on it. B1's sign-off run,
-checks, views and read-back were therefore not run in rebuild-1.
+checks, views and read-back were therefore not run after that respin. The
+respin was then run again in the same build folder by ``make
+signoff-respin SIGNOFF_FLAGS=--record`` of commit 8000b30, whose tree is
+that of commit fe824c5. The bounded check of fe824c5 runs in compact boxes
+around the touched nets, at most 40 x 40 um per group, and with it the
+respin took 27 min 40 s with a peak of 18.9 GiB. B1 then gave SIGNOFF PASS
+with 29 checks passed, and its own checks, views and read-back passed.
+Whether the boxes find every marker on the touched nets that a check of
+the whole die would find was not compared.
+
+The wall time and peak memory of each step of rebuild-1 are given in the
+following table. The peak is that of the step's process tree, and the
+machine's use at the same moment includes whatever else ran on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Step
+     - Wall time
+     - Process tree (GiB)
+     - Machine (GiB)
+   * - ``make layout`` (A0)
+     - 1:58:06
+     - 32.5
+     - 34.1
+   * - A0 views
+     - 0:11:04
+     - 1.6
+     - 4.6
+   * - A0 sign-off run
+     - 0:24:53
+     - 21.4
+     - 22.6
+   * - A0 own checks
+     - 0:05:09
+     - 3.9
+     - 7.2
+   * - A0 read-back
+     - 0:00:11
+     - 0.2
+     - 4.4
+   * - A0 read-back test
+     - 0:00:26
+     - 0.2
+     - 4.7
+   * - B1 respin, killed for memory
+     - 0:09:13
+     - 43.9
+     - 47.2
+   * - B1 respin with the check of fe824c5
+     - 0:27:40
+     - 18.9
+     - 22.3
+   * - ``make signoff-b1`` (B1's synthesis, sign-off run and checks)
+     - 0:30:11
+     - 22.9
+     - 24.2
+   * - B1 views
+     - 0:08:52
+     - 1.6
+     - 5.0
+   * - B1 read-back
+     - 0:00:10
+     - 0.1
+     - 1.5
+   * - B1 read-back test
+     - 0:00:19
+     - 0.2
+     - 2.3
 
 Each stepping is rebuilt from the committed sources by the commands in the
 following table. B1 is made from the routed A0 database of the same build
 folder, or from the one that ``B1_START`` names, in which case A0 is not
 built. Its views need the respin scripts in ``eco/``. In close-5, ``make
 signoff`` took 3 h 13 min of wall time on 15 cores, with a peak of 33.7 GB
-in one process. The rule check of the held route holds about 40 GB in one
-session (the respin steps of close-7 to close-9 peaked at 42.6 GB), so ``make
-signoff`` runs every step alone, and the respin needs a machine of 47 GB to
-itself. In close-8 the A0 steps took 2 h 21 min, the layout 1 h 48 min of
-it, and the B1 steps 1 h 9 min (respin 29 min, sign-off and B1 checks 32
-min, views 8 min). In close-9, on the same scripts, the A0 steps took
-2 h 55 min (layout 2 h 11 min) and the B1 steps 1 h 16 min.
+in one process. The rule check of the whole die held about 40 GB in one
+session, and the respin steps of close-7 to close-9 peaked at 42.6 GiB, so
+``make signoff`` runs every step alone. With the bounded check of fe824c5
+the respin peaked at 18.9 GiB in rebuild-1, and the largest step is A0's
+layout at 32.5 GiB, followed by ``make signoff-b1`` at 22.9 GiB and A0's
+sign-off run at 21.4 GiB. In close-8 the A0 steps took 2 h 21 min, the
+layout 1 h 48 min of it, and the B1 steps 1 h 9 min (respin 29 min,
+sign-off and B1 checks 32 min, views 8 min). In close-9, on the same
+scripts, the A0 steps took 2 h 55 min (layout 2 h 11 min) and the B1 steps
+1 h 16 min.
 
 .. list-table::
    :header-rows: 1
@@ -800,11 +880,8 @@ The views of each stepping are read back at a chip level by a one-instance
 top, ``aob_chip``, which loads the abstract and one timing view per corner in
 OpenROAD and links an instance of ``aob`` with every port. The block's DEF is
 the reference for the ports, and the sign-off run of the same GDS gives the
-budget and the sign-off slack. The views of A0 were read back in
-rebuild-1, and those of B1 in close-5, with the results in the following
-table. B1's views were not written in rebuild-1, so B1's column is
-close-5's and was not retaken. Close-6's B1 views gave the same results,
-with the chip top within 1 ps of the flat block at each corner.
+budget and the sign-off slack. The views of both steppings were read back
+in rebuild-1, with the results in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -813,7 +890,7 @@ with the chip top within 1 ps of the flat block at each corner.
    * - View
      - Compared with the block's DEF or sign-off
      - A0, rebuild-1
-     - B1, close-5 (not retaken)
+     - B1, rebuild-1
    * - Abstract
      - Size, names, directions and widths of the 2,640 signal pins, the
        supply pins, and the edge, layer and shape of every pin
@@ -844,12 +921,11 @@ with the chip top within 1 ps of the flat block at each corner.
    * - Chip top, each corner
      - The same path against the sign-off (section 5)
      - 24.7 to 67.5 ps looser
-     - 23.3 to 61.7 ps looser
+     - 22.8 to 61.6 ps looser
 
 Two abstracts with one pin changed, ``pcie_tx_ready`` renamed and
 ``dmaw_in[100]`` moved 0.108 um along its edge, are kept as test cases. In
-rebuild-1 the read-back of A0 failed on each and named the pin. In close-5
-it did so for both steppings, and B1's was not retaken.
+rebuild-1 the read-back of each stepping failed on each and named the pin.
 
 The following were not read back:
 
