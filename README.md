@@ -161,9 +161,10 @@ Open:
   C0's own checks have not been run, and C0's views do not exist.
 - The tag `release-1.0` is not in this checkout and was not made again.
 
-CI: `.ci/run` from a clean clone of 8dd0978, the commit of close-9, with
-an empty HOME, gave 7 passed, 0 failed in 13.1 minutes, with nothing else
-running on the machine. Later commits change only records and documents.
+CI: `.ci/run` from a clean clone of d085f7f with an empty HOME gave 9
+passed, 0 failed in 12.3 minutes, with C0's global route running beside
+it. Later commits change documents and C0's floorplan script, which CI
+does not build.
 
 ## Hand-off Views
 
