@@ -147,34 +147,6 @@ if {[llength $unplaced] > 0} {
     error "ports without a pin: $unplaced"
 }
 
-# ---------------------------------------------------------------- DMA band ends
-
-# A0 keeps other logic at 40% density in the 16 um at each end of the DMA
-# band. At 0.909 ns the repair puts more buffers there for the dmaw ports,
-# and global route of C0 overflowed mostly in those ends (C0 Analysis at
-# 1.1 GHz, section Global Route Overflow). C0's ends are 24 um wide at 30%.
-# Only keep-outs change, so the outline and pins stay A0's.
-set band_end         24.0
-set band_end_density 30
-lassign [box_um [$block getCoreArea]] core_x0 - core_x1 -
-set band_ends 0
-foreach blockage [$block getBlockages] {
-    if {[$blockage getMaxDensity] != 40.0} continue
-    lassign [box_um [$blockage getBBox]] x0 y0 x1 y1
-    if {abs($x0 - $core_x0) < 0.01} {
-        create_blockage -region [list $core_x0 $y0 [expr {$core_x0 + $band_end}] $y1] -max_density $band_end_density
-    } elseif {abs($x1 - $core_x1) < 0.01} {
-        create_blockage -region [list [expr {$core_x1 - $band_end}] $y0 $core_x1 $y1] -max_density $band_end_density
-    } else {
-        continue
-    }
-    odb::dbBlockage_destroy $blockage
-    incr band_ends
-}
-if {$band_ends != 2} {
-    error "found $band_ends keep-outs at the DMA band's ends, not 2"
-}
-
 # ---------------------------------------------------------------- report
 
 set cell_area 0.0
