@@ -450,15 +450,31 @@ M5 via stacks took about 120 edges of c0-2's overflow, and the rest over
 A0's comes from C0's netlist and repair, which c0-1 shows with A0's tree
 and the M5 grid as well.
 
+Run c0-4
+--------
+
+Run c0-4 (commit 5747ca9, reverted in 5d8402e) kept c0-3's settings and
+widened the keep-outs at the DMA band's ends from 16 to 24 um, at 30%
+density instead of 40%. The congestion reports of c0-3 put 150 of its
+273 overflowed edges in the band's west end and 53 in its east end, where
+A0 had 43 and 11, on the same kinds of nets (the ``dmaw_out`` wires, the
+band's first-stage registers, repair buffers and logic), each about 2.5
+times as often as in A0. In c0-4 the ends overflowed as much as before
+(161 and 60 edges at the first route), and the band and the north half,
+where the displaced cells went, added 100 more. The repair session's
+route overflowed 546 edges (M2 139, M4 247, M6 142), and setup read
+-18.0 ps after the tree's repair. The ends' overflow is therefore not a
+matter of cell density, and the change was taken back.
+
 Next
 ----
 
 C0 has not been routed. Runs c0-2 and c0-3 are within 8 ps of met at
 global route and have the shorter tree, but their overflow is two to
 three times A0's, and the plan asks for none before detailed routing. Run c0-3 moved the extra straps to M6 and
-cut the overflow to 273 edges, still twice A0's. The next run reads the
-congestion map of c0-3 where M2 and M4 overflow, and spreads the cells
-there (a lower placement density in those regions, or the repair's
-buffers kept out of them) before it is routed. The port paths, whose
+cut the overflow to 273 edges, still twice A0's. Lower density at the
+band's ends made it worse (run c0-4). The next step compares c0-3's and
+A0's placement and wires in the band's west end, where C0 has three
+times A0's overflow on the same nets, before another run. The port paths, whose
 budgets do not shrink with the period, are the next group to read once
 the register paths meet.

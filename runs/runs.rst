@@ -237,6 +237,16 @@ standard-cell area without macros, in um2.
      - not routed
      - 16,738 with the macros, 61% utilization
 
+   * - c0-4
+     - f596531 with B1's patches
+     - As c0-3, with wider, sparser keep-outs at the DMA band's ends (reverted)
+     - -18.0 (after the tree)
+     - -67.3
+     - +28.9 SS
+     - global route, 546 overflowed edges
+     - not routed
+     - not read
+
 Records
 =======
 
