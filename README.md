@@ -41,9 +41,10 @@ C0, the 1.1 GHz stepping of the revised function in A0's outline (issue
 limits and a `[frozen]` outline, ports, pins and pin order against A0's
 floorplan), its build (`REV=c0`, `make signoff-c0`), an analysis of A0 at
 0.909 ns (1,170 failing endpoints, WNS -79.4 ps, the worst 100 paths losing
-53.8 ps to skew on average) and three runs to global route, the best at
+53.8 ps to skew on average) and four runs to global route, the best at
 -2.9 ps (c0-1) and the shortest tree at -5.7 ps (c0-2), each with two to
-three times A0's global-route overflow (runs/c0_analysis.rst). C0 has not
+four times A0's global-route overflow, most of it at the DMA band's west
+end (runs/c0_analysis.rst). C0 has not
 been routed or signed off, and `make signoff-c0` has not been run.
 
 ## Targets
@@ -153,9 +154,9 @@ Open:
 - Two mutants survive and are kept with their reasons
   (runs/closure_a0.rst, section Tests).
 
-- C0 (issue 23) is not signed off. Its three runs end at global route,
-  within 8 ps of met at SS but with 273 to 393 overflowed edges against
-  A0's 126, so none was routed (runs/c0_analysis.rst, section First C0
+- C0 (issue 23) is not signed off. Its four runs end at global route,
+  three of them within 8 ps of met at SS, but with 273 to 546 overflowed
+  edges against A0's 126, so none was routed (runs/c0_analysis.rst, section First C0
   Runs). The clock gates that `flow/c0/settings/cts.tcl` splits have not
   been through the sign-off's equivalence check. `make signoff-c0` and
   C0's own checks have not been run, and C0's views do not exist.
