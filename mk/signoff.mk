@@ -13,10 +13,10 @@ SIGNOFF_STEP   = python3 mk/step_memory.py --log $(SIGNOFF_STEPS)
 
 # The tool check comes first, so a missing program stops the target before
 # anything is built, and nothing else runs when the A0 layout fails. Every
-# step then has the machine to itself: the B1 respin beside A0's sign-off
-# run was killed for memory on a 47 GB machine without swap, and the
-# respin's splice alone held about 43 GB in close-6, which leaves no room
-# for A0's checks beside it. A0's views, sign-off run, own checks and
+# step then has the machine to itself. The layout peaks at about 33 GB and
+# each sign-off run at about 23 GB, and the respin, whose rule check held
+# 43 GB before it was bounded to boxes around the touched nets, at 19 GB.
+# A0's views, sign-off run, own checks and
 # read-back come first, then the respin, and B1's sign-off, checks, views
 # and read-back. Every later step runs even after a failed one, and the
 # target fails if any step does. Each verdict is its sign-off command's
