@@ -303,6 +303,13 @@ the commits named, and each figure is from the flow's own reports at the
 slow corner with 5% derates (``reports/cts_timing.txt``,
 ``reports/global_route_timing.txt``) or from ``make clock-branches``.
 
+C0's function was checked first with ``signoff run signoff/aob-c0.toml
+--only design,bench`` on the revised source that ``make c0-source``
+writes, with ``clk_core`` at 0.909 ns in its design file. Both passed:
+the locked testbench's twelve runs of the revised function (16 items),
+with 8.62 cycles of host interval, a peak interval of 2 cycles and
+ingress and response latencies of 5 cycles, as for B1.
+
 Run c0-1
 --------
 
