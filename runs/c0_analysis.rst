@@ -470,7 +470,8 @@ times as often as in A0. In c0-4 the ends overflowed as much as before
 (161 and 60 edges at the first route), and the band and the north half,
 where the displaced cells went, added 100 more. The repair session's
 route overflowed 546 edges (M2 139, M4 247, M6 142), and setup read
--18.0 ps after the tree's repair. The ends' overflow is therefore not a
+-18.0 ps after the tree's repair and -27.3 ps (TNS -151.4 ps) after
+global route, with hold at FF 0.4 ps short. The ends' overflow is therefore not a
 matter of cell density, and the change was taken back.
 
 Next

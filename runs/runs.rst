@@ -240,9 +240,9 @@ standard-cell area without macros, in um2.
    * - c0-4
      - f596531 with B1's patches
      - As c0-3, with wider, sparser keep-outs at the DMA band's ends (reverted)
-     - -18.0 (after the tree)
-     - -67.3
-     - +28.9 SS
+     - -27.3 (global route)
+     - -151.4
+     - +16.9 SS, -0.4 FF
      - global route, 546 overflowed edges
      - not routed
      - not read
