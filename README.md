@@ -162,10 +162,9 @@ Open:
   C0's own checks have not been run, and C0's views do not exist.
 - The tag `release-1.0` is not in this checkout and was not made again.
 
-CI: `.ci/run` from a clean clone of d085f7f with an empty HOME gave 9
-passed, 0 failed in 12.3 minutes, with C0's global route running beside
-it. Later commits change documents and C0's floorplan script, which CI
-does not build.
+CI: `.ci/run` from a clean clone of 1d850dc with an empty HOME gave 9
+passed, 0 failed in 11.6 minutes, with nothing else running. Later
+commits change only this README.
 
 ## Hand-off Views
 
