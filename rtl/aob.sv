@@ -62,20 +62,23 @@ module aob
   // ---------------------------------------------------------------- resets and phase
   logic core_reset;
   logic fabric_reset;
+  logic fabric_reset_asserted;
   logic phase;
 
   aob_reset_sync u_core_reset_sync (
-    .clk       (clk_core),
-    .reset_n   (rst_core_n),
-    .test_mode (test_mode),
-    .reset     (core_reset)
+    .clk            (clk_core),
+    .reset_n        (rst_core_n),
+    .test_mode      (test_mode),
+    .reset          (core_reset),
+    .reset_asserted ()
   );
 
   aob_reset_sync u_fabric_reset_sync (
-    .clk       (clk_fabric),
-    .reset_n   (rst_fabric_n),
-    .test_mode (test_mode),
-    .reset     (fabric_reset)
+    .clk            (clk_fabric),
+    .reset_n        (rst_fabric_n),
+    .test_mode      (test_mode),
+    .reset          (fabric_reset),
+    .reset_asserted (fabric_reset_asserted)
   );
 
   always_ff @(posedge clk_core) begin
@@ -500,6 +503,7 @@ module aob
   aob_regs_ahb u_regs_ahb (
     .clk                (clk_fabric),
     .reset              (fabric_reset),
+    .reset_asserted     (fabric_reset_asserted),
     .scan_enable        (scan_en),
     .test_mode          (test_mode),
     .core_reset_n       (rst_core_n),

@@ -8,6 +8,7 @@ module aob_regs_ahb
 (
   input  logic        clk,
   input  logic        reset,
+  input  logic        reset_asserted,
   input  logic        scan_enable,
   input  logic        test_mode,
   input  logic        core_reset_n,
@@ -60,10 +61,11 @@ module aob_regs_ahb
   // The raw core reset sets this chain at once and releases it on clk_fabric,
   // so even a short core reset is seen here.
   aob_reset_sync u_core_reset_sync (
-    .clk       (clk),
-    .reset_n   (core_reset_n),
-    .test_mode (test_mode),
-    .reset     (core_reset)
+    .clk            (clk),
+    .reset_n        (core_reset_n),
+    .test_mode      (test_mode),
+    .reset          (core_reset),
+    .reset_asserted ()
   );
 
   aob_sync u_acknowledge_sync (
@@ -88,13 +90,18 @@ module aob_regs_ahb
   assign link_idle = idle_count == 2'd3;
 
   // ---------------------------------------------------------------- transfer decode
+  // reset_asserted rises as soon as rst_fabric_n falls, two edges before
+  // reset, and the bus inputs are then the reset master's. From the fall the
+  // slave takes no address phase and raises no request, so an abandoned write
+  // never passes data driven after the fall.
   assign address_phase = state == IDLE || state == ERROR_SECOND;
-  assign transfer      = address_phase && ahb_hsel && ahb_hready && ahb_htrans[1];
+  assign transfer      = address_phase && ahb_hsel && ahb_hready && ahb_htrans[1]
+                      && !reset_asserted;
   assign transfer_bad  = ahb_hsize != 3'b010
                       || ahb_haddr[1:0] != 2'b00
                       || ahb_haddr[11:2] > LAST_WORD
                       || core_reset;
-  assign launch        = state == DATA && link_idle && !core_reset;
+  assign launch        = state == DATA && link_idle && !core_reset && !reset_asserted;
   assign complete      = state == BUSY && acknowledge_sync;
 
   // ---------------------------------------------------------------- state
@@ -152,7 +159,8 @@ module aob_regs_ahb
   // ---------------------------------------------------------------- payload
   // The payload has no reset and changes only while the request is low, so
   // a write that the core side has already started completes intact through
-  // a fabric reset.
+  // a fabric reset. The write data are taken at launch, which never follows
+  // the fall of rst_fabric_n, so they are always the data the master wrote.
   always_ff @(posedge clk) begin
     if (transfer && !reset) begin
       access_address <= ahb_haddr[5:2];

@@ -7,7 +7,8 @@ module aob_reset_sync (
   input  logic clk,
   input  logic reset_n,
   input  logic test_mode,
-  output logic reset
+  output logic reset,
+  output logic reset_asserted
 );
 
   logic assert_stage1;
@@ -38,5 +39,9 @@ module aob_reset_sync (
   end
 
   assign reset = release_stage2;
+
+  // High from the fall of reset_n at once, before reset rises, until the
+  // second clk edge after reset_n rises, by which edge reset is high.
+  assign reset_asserted = assert_stage2;
 
 endmodule
