@@ -119,7 +119,13 @@ if {$mode eq "flow"} {
 
 # Raw resets are asynchronous. Each is launched by its own clock only so that
 # every input has a delay, and the bound holds it within one core period of
-# the synchronizers and, through the test bypass, of every register it resets.
+# the synchronizers' asynchronously set pairs, of their first plain flops,
+# which take the raw reset through the test bypass, and of the register
+# slave's state, request and payload registers. Those are reached through
+# the set pin of the clk_fabric synchronizer's second stage, which the slave
+# reads to stop taking the bus as soon as rst_fabric_n falls, so paths
+# through set and clear pins are timed.
+set ::sta_preset_clear_arcs_enabled 1
 set_input_delay 0 {*}$core   [get_ports rst_core_n]
 set_input_delay 0 {*}$fabric [get_ports rst_fabric_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_fabric_n}]
