@@ -29,8 +29,8 @@ signoff: tools
 	$(SIGNOFF_STEP) layout $(MAKE) --no-print-directory layout || exit 1; \
 	$(SIGNOFF_STEP) handoff $(MAKE) --no-print-directory handoff || rc=1; \
 	$(SIGNOFF_STEP) signoff-run signoff run signoff/aob.toml -j $(THREADS) -D rev=$(REV) $(SIGNOFF_FLAGS) || rc=1; \
-	$(SIGNOFF_STEP) checks $(MAKE) --no-print-directory -k checks SPARES_ODB=$(FLOW_BUILD)/final.odb \
-	    CLOCK_ODB=$(FLOW_BUILD)/final.odb CLOCK_SPEF=$(FLOW_BUILD)/final.spef FLOORPLAN_ODB=$(FLOW_BUILD)/final.odb \
+	$(SIGNOFF_STEP) checks $(MAKE) --no-print-directory -k checks VT_DESIGN=$(FLOW_BUILD)/final.odb \
+	    SPARES_ODB=$(FLOW_BUILD)/final.odb CLOCK_ODB=$(FLOW_BUILD)/final.odb CLOCK_SPEF=$(FLOW_BUILD)/final.spef FLOORPLAN_ODB=$(FLOW_BUILD)/final.odb \
 	    SCAN_NETLIST=$(FLOW_BUILD)/final.v || rc=1; \
 	$(SIGNOFF_STEP) readback $(MAKE) --no-print-directory readback || rc=1; \
 	$(SIGNOFF_STEP) readback-test $(MAKE) --no-print-directory readback-test || rc=1; \
