@@ -454,7 +454,7 @@ its stream.
    * - Quantity
      - Condition
      - Limit
-   * - Requests accepted, both pipes together
+   * - Requests accepted, on one pipe or both together
      - Sustained, nothing else limiting
      - 1 every 2 cycles
    * - Ingress latency, ``tp_reqN`` transfer to ``pcie_tx_valid``
@@ -499,9 +499,10 @@ threshold, no new TLP becomes valid on ``pcie_tx``.
 DMA Pass-Through
 ----------------
 
-The value on ``dmaw_in`` at edge t appears on ``dmaw_out`` after edge t+2,
-with no handshake. The pass-through has no reset and is not affected by either
-reset, and its output is undefined for the first two cycles after power-up.
+The value that ``dmaw_in`` holds in the cycle that ends at edge t is on
+``dmaw_out`` in the cycle that ends at edge t+2, with no handshake. The
+pass-through has no reset and is not affected by either reset, and its output
+is undefined for the first two cycles after power-up.
 
 Port Timing
 ===========
@@ -578,7 +579,7 @@ The rules of order are listed in the following table.
 
    * - Requests
      - Rule
-   * - Same address, any pipes and streams
+   * - Same address or equal hash (section 3.2), any pipes and streams
      - The first TLP of the later request is accepted on ``pcie_tx`` only
        after the earlier request has ended, so the host applies them in
        arrival order. This holds for chains of any length and through
@@ -592,9 +593,9 @@ The rules of order are listed in the following table.
      - Requests are picked in arrival order, so a request that waits for
        room (section 6.3) holds back the later requests of its pipe.
    * - Different pipes, one of them waiting for room
-     - A later request of the other pipe passes the waiting one only if their
-       hashes differ. With equal hashes it waits behind it.
-   * - Different addresses
+     - A later request of the other pipe passes the waiting one when their
+       hashes differ, and waits behind it when they are equal.
+   * - Different hashes
      - The order of their TLPs on ``pcie_tx`` is free, and so is the choice
        of tags.
    * - Different streams
@@ -734,6 +735,8 @@ The registers are reached through the AHB-Lite slave, which follows the AMBA
 * Registers are 32 bits wide, and only word accesses (``ahb_hsize`` 010)
   are served. NONSEQ and SEQ transfers are both served as single transfers.
 * IDLE and BUSY transfers get a zero-wait OKAY response.
+* ``ahb_hreadyout`` is high, with OKAY, whenever no access to this slave is
+  in its data phase.
 * A non-word access, an address with ``ahb_haddr[1:0]`` not zero, or an
   access to an unmapped offset (0x038 and above) gets a two-cycle ERROR
   response and has no effect.
