@@ -178,13 +178,20 @@ Design Plan, section 11.3.
        TLP until the 65,536 cycles end and owed completions arriving around
        that end
    * - S5
-     - A fabric reset while a register write is crossing to ``clk_core``
-       resets its payload, so the core side can apply a corrupted value.
+     - A fabric reset during a register write can make the core side apply
+       a value that was never written: one whose payload the reset cleared,
+       or one passed on with the data that the reset master drives after
+       the fall of ``rst_fabric_n``.
      - Medium
      - The address, write flag and write data registers of the handshake
-       have no reset and change only while the request is low.
-     - ``+test=fabric_reset``, with an AHB write in flight and one-cycle
-       fabric resets at nine offsets in a write
+       have no reset and change only while the request is low. From the
+       fall of ``rst_fabric_n`` the slave takes no address phase and raises
+       no request, through the asynchronously set stage of the
+       ``clk_fabric`` reset synchronizer.
+     - ``+test=fabric_reset``, with an AHB write in flight, one-cycle fabric
+       resets at nine offsets in a write, and writes abandoned in data
+       cycles 1 to 6, after a quiet bus and straight after a read, with
+       other data on ``ahb_hwdata`` from the fall
    * - M1
      - A register write raises its request, and a core reset shorter than
        the slave's view of it comes and goes. The slave ends the write with

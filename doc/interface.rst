@@ -1015,9 +1015,13 @@ counted on ``clk_fabric``.
 
 An AHB-Lite access in progress when ``rst_fabric_n`` falls is abandoned. If it
 is a write, the register either takes the whole written value or keeps its
-old one. The write is not applied in part, because the address, write flag
-and write data that cross to ``clk_core`` are held in registers without
-reset.
+old one. From the fall, before the reset reaches the logic, the slave takes
+no address phase and passes no access to ``clk_core``, so data driven after
+the fall are never written. An access already passed on is applied whole,
+because the address, write flag and write data that cross to ``clk_core``
+are held in registers without reset. A ``clk_fabric`` edge less than 1 ns
+after the fall can still take the bus, so the master keeps ``ahb_hwdata``
+for 1 ns after the fall.
 
 The core side can still acknowledge an abandoned access after the fabric
 reset ends. To keep that acknowledge from ending the next access, the slave

@@ -421,7 +421,8 @@ from reaching the synchronous reset inputs at different times, which could
 otherwise put a partly reset TLP on ``pcie_tx``. ASAP7 scan flops have no
 asynchronous reset, so this is the only place with one (DFFASRHQNx1), and
 those flops stay off the scan chains. In ``test_mode`` the raw reset pin
-drives the plain flops directly.
+drives the first plain flop directly, and the registers are reset from the
+second.
 
 Each clock gate is forced open while its domain's synchronized reset is
 asserted, and the reset lasts at least two clock edges after that, so
@@ -433,7 +434,10 @@ The AHB-Lite slave reaches them through one four-phase request and acknowledge
 handshake, with a two-flop synchronizer in each direction. The address, write
 flag and write data are held in registers without reset and change only while
 the request is low, so a fabric reset cannot corrupt a write that is
-crossing. Three further rules close the cases that the register model found
+crossing. From the fall of ``rst_fabric_n`` the slave takes no address phase
+and raises no request, because it reads the asynchronously set second stage of
+the ``clk_fabric`` reset synchronizer, so a write abandoned in its data phase
+never passes data driven after the fall. Three further rules close the cases that the register model found
 (section 12.5):
 
 * The slave has its own reset synchronizer of ``rst_core_n`` on
@@ -1093,8 +1097,10 @@ copy (``make bench-b1``), and its runs are listed in the following table.
        cycles after the quarantine ends
    * - ``+test=fabric_reset``
      - A fabric reset in mid-traffic with a write in flight, a read cut off,
-       and one-cycle fabric resets at nine offsets in a write, each followed
-       by a write in the first access after the reset
+       one-cycle fabric resets at nine offsets in a write, each followed by a
+       write in the first access after the reset, and writes abandoned in
+       data cycles 1 to 6, after a quiet bus and straight after a read, with
+       other data on ``ahb_hwdata`` from the fall
    * - ``+test=registers``
      - Register map, reset values, ``CONTROL``, writes to RO registers,
        unused bits, ERROR responses, IDLE, BUSY and SEQ transfers, counters,
