@@ -191,7 +191,8 @@ Design Plan, section 11.3.
      - ``+test=fabric_reset``, with an AHB write in flight, one-cycle fabric
        resets at nine offsets in a write, and writes abandoned in data
        cycles 1 to 6, after a quiet bus and straight after a read, with
-       other data on ``ahb_hwdata`` from the fall
+       other data on ``ahb_hwdata`` from the fall, and an address phase
+       held across the fall
    * - M1
      - A register write raises its request, and a core reset shorter than
        the slave's view of it comes and goes. The slave ends the write with

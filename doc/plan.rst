@@ -1100,7 +1100,8 @@ copy (``make bench-b1``), and its runs are listed in the following table.
        one-cycle fabric resets at nine offsets in a write, each followed by a
        write in the first access after the reset, and writes abandoned in
        data cycles 1 to 6, after a quiet bus and straight after a read, with
-       other data on ``ahb_hwdata`` from the fall
+       other data on ``ahb_hwdata`` from the fall, and a write's address
+       phase held across the fall, which the slave must not take
    * - ``+test=registers``
      - Register map, reset values, ``CONTROL``, writes to RO registers,
        unused bits, ERROR responses, IDLE, BUSY and SEQ transfers, counters,
