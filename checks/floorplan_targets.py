@@ -212,8 +212,11 @@ def main():
     parser.add_argument("--utilization", nargs=2, type=float, default=[50.0, 56.0], metavar=("MIN", "MAX"))
     parser.add_argument("--aspect", type=float, default=1.6)
     parser.add_argument("--aspect-tolerance", type=float, default=0.02)
-    parser.add_argument("--async-flops", default="*reset_sync.assert_stage[12]*",
-                        help="instance pattern of the only flops that may stay off the chains")
+    # Synthesis names each synchronizer's second set flop after the
+    # reset_asserted output that it drives
+    parser.add_argument("--async-flops", nargs="+",
+                        default=["*reset_sync.assert_stage1*", "*reset_sync.reset_asserted*"],
+                        help="instance patterns of the only flops that may stay off the chains")
     parser.add_argument("--chains", type=int, default=16)
     parser.add_argument("--unstitched", action="store_true", help="skip the chains on a database before stitching")
     parser.add_argument("--top-layer", default="M7")
@@ -333,7 +336,8 @@ def main():
                 continue
             if master.getName().startswith("SDFH"):
                 scan_flops.append(inst)
-            elif not (master.getName().startswith("DFFASRHQN") and fnmatch.fnmatch(inst.getName(), options.async_flops)):
+            elif not (master.getName().startswith("DFFASRHQN")
+                      and any(fnmatch.fnmatch(inst.getName(), pattern) for pattern in options.async_flops)):
                 off_chain.append(f"{inst.getName()} ({master.getName()})")
         results.line("flops that are scan flops", f"{len(scan_flops)}, {len(off_chain)} other",
                      "all but the asynchronous pairs", not off_chain and scan_flops)
