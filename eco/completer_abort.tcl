@@ -14,15 +14,27 @@ set error_n [inverted_output u_completion.class_error]
 # ---------------------------------------------------------------- error status event
 
 # error_event[2] takes class_error alone in B1, so the abort input of its
-# term is moved to class_error.
+# term is moved to class_error. A repair buffer on class_error can feed the
+# status term beside remote loads (A0 of close-10: place8469 drives it and
+# the order slots' state registers). Its status loads then move up to
+# class_error's own net, and the buffer becomes a remote load.
 set status_loads {}
 set remote_loads {}
 foreach iterm [functional_loads $error_n] {
-    if {[feeds_only [$iterm getInst] u_regs_core.error_event\[2\]]} {
+    set inst [$iterm getInst]
+    if {[feeds_only $inst u_regs_core.error_event\[2\]]} {
         lappend status_loads $iterm
-    } else {
-        lappend remote_loads $iterm
+        continue
     }
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+        foreach load [functional_loads [[$inst findITerm Y] getNet]] {
+            if {[feeds_only [$load getInst] u_regs_core.error_event\[2\]]} {
+                reconnect $load $error_n
+                lappend status_loads $load
+            }
+        }
+    }
+    lappend remote_loads $iterm
 }
 set abort_loads [functional_loads $abort_n]
 foreach iterm $abort_loads {

@@ -6,19 +6,19 @@ aob-a0,bench_peak_interval_cycles,2
 aob-a0,bench_response_latency_cycles,5
 aob-a0,bench_steady_end_ns,6080
 aob-a0,bench_steady_start_ns,2080
-aob-a0,cell_area_um2,11441.7
-aob-a0,core_area_um2,27286.9
-aob-a0,die_area_um2,28025
-aob-a0,excepted_endpoints,412
+aob-a0,cell_area_um2,11479
+aob-a0,core_area_um2,27253.1
+aob-a0,die_area_um2,27990.8
+aob-a0,excepted_endpoints,522
 aob-a0,exceptions,12
-aob-a0,hold_slack_ns,0.007814
+aob-a0,hold_slack_ns,0.008696
 aob-a0,max_delays_ns,1
 aob-a0,period_ns,1
-aob-a0,power_mw,57.8722
-aob-a0,setup_slack_ns,0.011637
-aob-a0,synth_cells,53932
-aob-a0,timed_endpoints,63121
-aob-a0,wire_length_um,739334
+aob-a0,power_mw,57.7474
+aob-a0,setup_slack_ns,0.001126
+aob-a0,synth_cells,53914
+aob-a0,timed_endpoints,63124
+aob-a0,wire_length_um,729580
 aob-b1,bench_cycles,7538
 aob-b1,bench_host_interval_cycles,8.62
 aob-b1,bench_ingress_latency_cycles,5
