@@ -361,11 +361,19 @@ proc pin_blocked {inst pin excluded} {
 set spare_reach 35.0
 set passed_over {}
 
+# Clusters whose spares the held route could not wire: in close-10's respin
+# the output of spare_1_3_inv3, in the issue queue's dense rows, kept a
+# short within 8 um of the spare through the held route's rounds.
+set refused_clusters {1_3}
+
 proc choose_spare {cluster kind pins nets} {
-    global spare_reach passed_over
+    global spare_reach passed_over refused_clusters
     lassign [cluster_place $cluster] x y
-    set skip {}
+    set skip $refused_clusters
     set next $cluster
+    if {$next in $skip} {
+        set next [nearest_cluster $x $y $skip]
+    }
     while {1} {
         lassign [cluster_place $next] next_x next_y
         set distance [expr {abs($next_x - $x) + abs($next_y - $y)}]

@@ -38,13 +38,16 @@ puts "$spliced nets spliced from the held route"
 
 # ---------------------------------------------------------------- router violations
 
+# The router's own markers go back to the held route as the rule check's
+# do, below, and the splice is then not checked. Close-10's first held
+# route left one short of a new net on a held M2 wire.
 set drc_file [open $reports/eco_route_drc.rpt]
-set markers [regexp -all -line {^\s*violation type:} [read $drc_file]]
+set router_report [read $drc_file]
 close $drc_file
-puts "router violations after the held route: $markers"
-if {$markers > 0} {
+set router_markers [regexp -all -line {^\s*violation type:} $router_report]
+puts "router violations after the held route: $router_markers"
+if {$router_markers > 0} {
     save_stage eco_violations
-    error "the held route is not routed clean: $markers router violations"
 }
 
 # ---------------------------------------------------------------- rule check
@@ -143,32 +146,36 @@ foreach box [lsort -integer -index 1 [lsort -integer -index 0 $net_boxes]] {
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 set check {}
-set seen [dict create]
-set checked_area 0.0
-foreach box $check_boxes {
-    lassign $box x0 y0 x1 y1
-    set checked_area [expr {$checked_area + [um [expr {$x1 - $x0}]] * [um [expr {$y1 - $y0}]]}]
-    file delete $reports/eco_check_box.rpt
-    drt::check_drc -box $box -output_file $reports/eco_check_box.rpt
-    set check_file [open $reports/eco_check_box.rpt]
-    set text [read $check_file]
-    close $check_file
-    foreach marker [regexp -all -inline \
-            {violation type: [^\n]*\n\s*srcs: [^\n]*\n\s*bbox = \([^\n]*\) on Layer \S+} $text] {
-        if {[dict exists $seen $marker]} continue
-        dict set seen $marker 1
-        append check $marker \n
+if {$router_markers > 0} {
+    set check $router_report
+} else {
+    set seen [dict create]
+    set checked_area 0.0
+    foreach box $check_boxes {
+        lassign $box x0 y0 x1 y1
+        set checked_area [expr {$checked_area + [um [expr {$x1 - $x0}]] * [um [expr {$y1 - $y0}]]}]
+        file delete $reports/eco_check_box.rpt
+        drt::check_drc -box $box -output_file $reports/eco_check_box.rpt
+        set check_file [open $reports/eco_check_box.rpt]
+        set text [read $check_file]
+        close $check_file
+        foreach marker [regexp -all -inline \
+                {violation type: [^\n]*\n\s*srcs: [^\n]*\n\s*bbox = \([^\n]*\) on Layer \S+} $text] {
+            if {[dict exists $seen $marker]} continue
+            dict set seen $marker 1
+            append check $marker \n
+        }
     }
+    file delete $reports/eco_check_box.rpt
+    set check_file [open $reports/eco_check.rpt w]
+    puts -nonewline $check_file $check
+    close $check_file
+    set die_area [expr {[um [[$block getDieArea] dx]] * [um [[$block getDieArea] dy]]}]
+    set largest [tcl::mathfunc::max {*}[lmap box $check_boxes {box_area $box}]]
+    puts [format "rule check on %d boxes around %d touched nets, %.0f um2 (%.1f%% of the die), largest %.0f um2, %d markers" \
+        [llength $check_boxes] [dict size $touched] $checked_area \
+        [expr {100.0 * $checked_area / $die_area}] [expr {$largest / [dbu 1.0] / [dbu 1.0]}] [dict size $seen]]
 }
-file delete $reports/eco_check_box.rpt
-set check_file [open $reports/eco_check.rpt w]
-puts -nonewline $check_file $check
-close $check_file
-set die_area [expr {[um [[$block getDieArea] dx]] * [um [[$block getDieArea] dy]]}]
-set largest [tcl::mathfunc::max {*}[lmap box $check_boxes {box_area $box}]]
-puts [format "rule check on %d boxes around %d touched nets, %.0f um2 (%.1f%% of the die), largest %.0f um2, %d markers" \
-    [llength $check_boxes] [dict size $touched] $checked_area \
-    [expr {100.0 * $checked_area / $die_area}] [expr {$largest / [dbu 1.0] / [dbu 1.0]}] [dict size $seen]]
 set found {}
 set rerouted [dict create]
 foreach {- type sources x0 y0 x1 y1 layer} [regexp -all -inline \
@@ -181,7 +188,12 @@ foreach {- type sources x0 y0 x1 y1 layer} [regexp -all -inline \
             if {![dict exists $pruned $name]} { lappend wired $name }
         }
     }
-    if {[llength $nets] == 0} continue
+    if {[llength $nets] == 0} {
+        if {$router_markers > 0} {
+            error "a router marker of the held route names no touched net: $sources"
+        }
+        continue
+    }
     if {[llength $wired] > 0} { set nets $wired }
     lappend found [list $layer [expr {round([dbu $x0]) - 9}] [expr {round([dbu $y0]) - 9}] \
         [expr {round([dbu $x1]) + 9}] [expr {round([dbu $y1]) + 9}]]
