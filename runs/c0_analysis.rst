@@ -474,15 +474,53 @@ route overflowed 546 edges (M2 139, M4 247, M6 142), and setup read
 global route, with hold at FF 0.4 ps short. The ends' overflow is therefore not a
 matter of cell density, and the change was taken back.
 
+Run c0-5
+--------
+
+Run c0-5 (commit 09ee214's C0 source, which holds the register slave's
+mend of issue 30, and c0-3's settings) was built from A0's floorplan of
+the same commit to global route in the working checkout. Global route
+overflowed 347 edges (M2 122, M3 3, M4 109, M5 40, M6 36, M7 37), and
+setup read +1.4 ps (TNS 0) after its repair, with hold +31.3 ps at SS and
+-3.5 ps at FF. The congestion report put 196 overflowed edges in the
+band's west end (x below 15 um) and 63 in its east end. A0 of run
+close-10, at global route, had 80 (M2 30, M4 33, M6 13), 45 and 15 of
+them in the two ends.
+
+A count of the cells in the band's ends (x below 17 um and above
+115.5 um) found the same kinds in C0 and A0 in nearly the same numbers:
+608 first-stage registers, about 495 port buffers and 1,120 to 1,220
+hold and repair buffers in the east end (A0 702 and 518, C0 557 and 566), and about 1,650 logic cells
+(the 608 output registers among them), 495 port buffers and 350 hold
+buffers in the west end. C0 has 356 clock cells in the west end against
+A0's 298. So the ends hold no more cells in C0; the overflow comes from
+the tracks. The band's 608 wires run east to west on M2, M4 and M6, and
+C0's extra M6 straps (section Run c0-3) cross the band: M6 has 441,690
+units of resource in C0 against A0's 516,410.
+
+Run c0-6
+--------
+
+Run c0-6 (commit 201e01c) is c0-5 with the extra M6 straps stopping short
+of the DMA band: 11 extra straps south of it and 19 north, while the band
+keeps A0's M6 straps (16 segments in the band against c0-5's 31). The
+floorplan estimate of the drop is unchanged at 1.26% on VSS and 0.94% on
+VDD, since its worst nodes lie outside the band. Global route overflowed
+303 edges (M2 121, M4 89, M5 56, M6 25, M7 12), 128 of them in the west
+end and 39 in the east end, and setup read -0.2 ps (TNS -0.2 ps) with
+hold +32.8 ps at SS and +6.1 ps at FF after its repair. Timing at global
+route is as close to met as any C0 run, but the overflow is still almost
+four times A0's.
+
 Next
 ----
 
-C0 has not been routed. Runs c0-2 and c0-3 are within 8 ps of met at
-global route and have the shorter tree, but their overflow is two to
-three times A0's, and the plan asks for none before detailed routing. Run c0-3 moved the extra straps to M6 and
-cut the overflow to 273 edges, still twice A0's. Lower density at the
-band's ends made it worse (run c0-4). The next step compares c0-3's and
-A0's placement and wires in the band's west end, where C0 has three
-times A0's overflow on the same nets, before another run. The port paths, whose
-budgets do not shrink with the period, are the next group to read once
-the register paths meet.
+C0 has not been routed. Run c0-6 meets setup within 0.2 ps and hold at
+global route, with 303 overflowed edges against A0's 80 in close-10, and
+the plan asks for none before detailed routing. A0's own detailed route
+has cleared 80 to 126. The next step is c0-6's detailed route and ECO, to
+see whether the router clears C0's ends as it clears A0's, before its
+sign-off; it needs about 30 GB and 45 minutes, and it did not fit beside
+close-10's sign-off runs. The port paths, whose budgets do not shrink
+with the period, are the next group to read once the register paths
+meet.

@@ -209,6 +209,15 @@ standard-cell area without macros, in um2.
      - routed; SIGNOFF PASS for both; A0 is close-5's, not close-9's; respin peak 18.9 GB
      - 0 (drc, routing, A0 and B1)
      - 11,442, 60.5% utilization (A0 and B1)
+   * - close-10
+     - 6208fde
+     - Issue 30's mend: ``make signoff SIGNOFF_FLAGS=--release`` of db4ca80 in a fresh clone (moved to c46ef8b before sign-off), then ``--record`` and ``--release`` runs of aob-a0 at 09ee214; B1's respin with adbcda9's scripts
+     - +1.1 (A0)
+     - 0
+     - +23.5 SS, +8.7 FF (A0)
+     - routed; A0 SIGNOFF PASS with ``--release``; global route 80 overflowed edges
+     - 0 (drc, routing, A0)
+     - 11,479, 60.8% utilization (A0)
    * - c0-1
      - f596531 with B1's patches
      - C0 at 0.909 ns with A0's tree, M5 straps at half pitch
@@ -246,6 +255,24 @@ standard-cell area without macros, in um2.
      - global route, 546 overflowed edges
      - not routed
      - not read
+   * - c0-5
+     - 6208fde with B1's patches
+     - C0 at 0.909 ns, c0-3's settings, on close-10's A0 floorplan
+     - +1.4 (global route)
+     - 0
+     - +31.3 SS, -3.5 FF
+     - global route, 347 overflowed edges
+     - not routed
+     - not read
+   * - c0-6
+     - 6208fde with B1's patches
+     - As c0-5, the extra M6 straps south and north of the DMA band only
+     - -0.2 (global route)
+     - -0.2
+     - +32.8 SS, +6.1 FF
+     - global route, 303 overflowed edges
+     - not routed
+     - not read
 
 Records
 =======
@@ -257,7 +284,8 @@ Each run that changed the design has a short record.
 - The DMA band ends, hold delay cells and clock slew, to the routed A0: route_a0.rst
 - Repair margins, clock leaves, the ECO's reroute and the closing run of A0: closure_a0.rst
 - The B1 held route, the release runs close-6 to close-9 and rebuild-1: respin_b1.rst
-- The analysis of A0 at C0's period and the first C0 runs: c0_analysis.rst
+- The analysis of A0 at C0's period and the C0 runs: c0_analysis.rst
+- The abandoned-write mend laid out, A0 and B1: close10.rst
 
 The sign-off command's size, structure, crossings, equiv and gatesim checks
 were also run with ``--only`` on the database of place-2 standing in for the

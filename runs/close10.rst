@@ -1,0 +1,196 @@
+=====================================
+Run close-10: the Abandoned-Write Mend
+=====================================
+
+Run close-10 lays out the register slave's mend of issue 30: from the fall
+of ``rst_fabric_n`` the slave takes no address phase and raises no
+request, since it reads the asynchronously set second stage of the
+``clk_fabric`` reset synchronizer (commit 6208fde). The same run carries
+the constraints that time paths through set and clear pins (d41bc6f) and
+the A0 checks on the final database (db4ca80).
+
+The Bug
+=======
+
+A write whose data phase was in progress when ``rst_fabric_n`` fell could
+be passed to ``clk_core`` at one of the two ``clk_fabric`` edges before the
+synchronized fabric reset acted, with the data that the reset master drove
+on ``ahb_hwdata`` after the fall. The payload registers, which have no
+reset, then took a value that was never written.
+
+The new sweep of ``+test=fabric_reset`` (a write of ``TIMEOUT`` after a
+quiet bus and straight after a read, the fall in data cycle 1 to 6, other
+data on ``ahb_hwdata`` from the fall) failed three cases on the RTL before
+the mend, in A0 and in B1: data cycle 1 after a quiet bus (``TIMEOUT`` read
+0x41, the reset master's data) and data cycles 4 and 5 after a read (0x4C
+and 0x4D). With the mend, both benches pass 12 of 12. A second case keeps a
+write's address phase on the bus for two edges after the fall; with the
+gate on the address phase removed it fails, and with the mend it passes.
+
+On the synthesized netlist of this run, the new path from
+``rst_fabric_n`` through the set pin of
+``u_fabric_reset_sync.reset_asserted`` to the slave's
+``access_write_data`` registers reads 280 ps at SS against its 1,000 ps
+bound (OpenSTA with the SDC's ``sta_preset_clear_arcs_enabled``).
+
+Invocation
+==========
+
+``make signoff SIGNOFF_FLAGS=--release`` ran in a fresh clone of db4ca80
+with its build link on an empty folder. Before A0's sign-off run began,
+the clone moved to c46ef8b, whose later commits change only the bench,
+documents and the crossing names in ``signoff/aob.common.toml``; the
+layout's inputs are db4ca80's. The steps' wall time and peak memory are
+given in the following table (``build/flow/step_memory.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Wall time
+     - Process tree (GB)
+     - Machine (GB)
+     - Exit
+   * - layout
+     - 1:48:49
+     - 32.2
+     - 35.5
+     - 0
+   * - handoff
+     - 0:06:26
+     - 1.6
+     - 4.8
+     - 0
+   * - signoff-run (A0)
+     - 0:24:16
+     - 20.4
+     - 20.9
+     - 1
+   * - checks (A0)
+     - 0:03:18
+     - 4.0
+     - 4.5
+     - 2
+   * - readback
+     - 0:00:07
+     - 0.1
+     - 0.9
+     - 0
+   * - readback-test
+     - 0:00:13
+     - 0.1
+     - 1.0
+     - 0
+   * - respin
+     - 0:00:32
+     - 0.6
+     - 1.3
+     - 2
+
+Three steps failed, each on something that the change of names or
+figures left behind, not on the layout:
+
+- A0's sign-off run: SIGNOFF FAIL on the record alone.
+  ``excepted_endpoints`` read 522 against the recorded 412, since the
+  one-period bound from the raw resets now reaches the slave's registers
+  through the set pin. Every other check passed.
+- A0's checks: ``floorplan_targets`` found three flops off the chains
+  that were not the asynchronous pairs. Synthesis names each
+  synchronizer's second set flop after its new ``reset_asserted`` output,
+  and the check still looked for ``assert_stage2``. The other seven checks
+  passed. The check was mended in 49cc5d7 and passes on this database.
+- The respin stopped in its first step: in this A0, ``class_error``
+  reaches the ``error_event[2]`` term only through a repair buffer
+  (``place8469``) that also drives the order slots, and
+  ``eco/completer_abort.tcl`` found no status load. The script was mended
+  in 09ee214 (section B1).
+
+A0
+==
+
+Layout
+------
+
+- Global route: setup -13.3 ps at SS after its repair (TNS -22.6 ps),
+  hold +38.0 ps at SS and +9.3 ps at FF, 80 overflowed edges (M2 30, M3 2,
+  M4 33, M5 2, M6 13). The worst paths were ``dmaw_in`` to
+  ``u_passthrough.east_stage``: ``dmaw_in[398]`` passed two delay cells
+  (HB4xp67, 293 ps at SS) and its capture flop's clock came 46 ps before
+  the mean arrival that the input budget counts from. On the global-route
+  database the same path had +99.7 ps of hold at FF, so those delay cells
+  were more than hold needs by then; the tree's hold repair had inserted
+  3,236.
+- Detailed route: 43 minutes at 12 threads, peak 30.5 GB, no violation.
+- ECO: setup -41.7 ps (TNS -180.9 ps) at SS on the extracted wires, hold
+  -1.2 ps at FF. The repair resized 59 cells (9 up, 50 Vt) and added 32
+  hold buffers. Its first route stopped on DRT-1231 at
+  ``u_issue.g_queue[36].row[3]/D``; the retry removed the wires of that
+  pin's net (``net5400``) and routed to no violation. This is the first run
+  in which the retry ran to its end.
+- Finish: setup +1.1 ps at SS, hold +8.7 ps at FF, design area
+  16,559 um2 (61%).
+
+Sign-off
+--------
+
+On the same databases:
+
+1. ``signoff run signoff/aob.toml -D rev=a0 --record``: SIGNOFF PASS, 28
+   passed; ``runs/signoff.csv`` renewed for aob-a0 (09ee214).
+2. ``signoff run signoff/aob.toml -D rev=a0 --release`` at 09ee214:
+   SIGNOFF PASS, 29 passed (lock and record included; frozen, antenna,
+   rebuilt, levels and faults with nothing to judge).
+
+Figures of the release run:
+
+- Setup +1.1 ps at SS (``u_completion.lookup_tag[5]`` to
+  ``u_completion.release_entry[4]``), +147.1 ps at TT, +221.1 ps at FF
+  (func); +349.6 ps at SS (shift).
+- Hold +23.5 ps at SS, +21.3 ps at TT, +8.7 ps at FF.
+- Clock-pin slew 46.2 ps; data slew 286 ps worst at SS (limit 320).
+- Port registers within 36.8 ps of the mean ``clk_core`` arrival at SS.
+- IR drop 2.79% (19.5 mV, VSS), 2.30% on VDD.
+- Power 57.75 mW at TT on the workload.
+- 49,828 logic cells (53,914 synthesized), 14,509 registers; die
+  132.57 x 211.14 um (27,991 um2), 60.8% utilization routed.
+- Coverage 99.7% of lines and 99.4% of branches; mutants 29 of 30 and 19
+  of 20, with the two survivors of earlier runs.
+- DRC on 62 of 308 windows clean; routing and LVS clean.
+
+A0's own checks on the final database (close-10's checks step, with
+``floorplan_targets`` run again after its mend): four-state, utilization
+52.5%, SLVT share 5.3% of 69,660 cells (the final database now), floorplan
+targets, IR estimate, spare distance (at most 21.9 um), clock tree
+(``clk_core`` flops 327.0 to 448.1 ps at SS, skew 121.1 ps; 242.1 to
+341.3 ps at TT) and scan flush (16 chains) pass; the read-back and its
+test pass.
+
+Weaknesses found in this run
+----------------------------
+
+- The setup margin is 1.1 ps at SS. The flow's outcome still moves by
+  tens of ps from small changes: close-5's A0 had +11.6 ps and close-9's
+  +16.2 ps.
+- The tree's hold repair leaves delay cells on ``dmaw_in`` paths that
+  later need none (+99.7 ps of hold at FF on ``dmaw_in[398]``), and
+  global route then reads those paths as the worst. Nothing removes them
+  after the tree.
+- A fall of ``rst_fabric_n`` less than the reset path's delay before a
+  ``clk_fabric`` edge can still let that edge take the bus. The interface
+  asks the master to keep ``ahb_hwdata`` for 1 ns after the fall, the
+  bound of that path; no bench case falls within it.
+
+B1
+==
+
+The respin on close-10's A0 database needed two changes of its scripts:
+
+- ``eco/completer_abort.tcl`` (09ee214): the status term behind a repair
+  buffer, above. The changes then took 18 and 20 spares and touched 72
+  nets.
+- ``eco/splice.tcl``: the first held route ended with one short of the new
+  net ``completer_abort_event`` on a held M2 wire, 8 um from its driver
+  ``spare_1_3_inv3``, and the splice stopped. The router's own markers now
+  go back to the held route as the rule check's do, with an obstruction
+  over the marker. In three rounds the short moved about the same spot
+  (M2 and M3, x 49.7 to 50.2 um, y 105.2 to 106.4 um).
