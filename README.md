@@ -9,83 +9,96 @@ is one flat ASAP7 block at 1.0 GHz with nine SRAM macros, a 608-bit DMA
 pass-through, full scan, clock gating and spare cells for a metal-only B1
 respin.
 
-<img src="runs/layout_a0_close7.png" width="240" alt="AOB A0 routed layout, runs close-7 to close-9 (rebuild-1 made close-5's, runs/layout_a0.png)">
+<img src="runs/layout_a0_close10.png" width="240" alt="AOB A0 routed layout, run close-10">
 
-**Release 1.1, signed off; release 1.1.1, notes; C0 at 1.1 GHz, open.**
+**A0 with the abandoned-write mend, signed off (run close-10); B1 on it,
+open; release 1.1 and 1.1.1 stand as made; C0 at 1.1 GHz,
+open.**
 
-Release 1.1 was signed off from run close-9, one `make signoff
-SIGNOFF_FLAGS=--release` of commit 8dd0978 in a fresh clone, which gave
-SIGNOFF PASS with the release bars and the locked limits compared for both
-steppings (aob-a0 29 passed, aob-b1 30 passed) and repeated close-8's
-databases byte for byte (runs/respin_b1.rst, section Release Run close-9).
-The table below gives close-9's figures.
+Issue 30 mends the register slave: from the fall of `rst_fabric_n` it
+takes no address phase and raises no request, so a write abandoned in
+its data phase never passes data driven after the fall (6208fde). Run
+close-10 laid A0 out again from a fresh clone (`make signoff
+SIGNOFF_FLAGS=--release` of db4ca80, moved to c46ef8b before sign-off,
+with the same layout inputs). Its first sign-off run failed only the
+record: `excepted_endpoints` rose from 412 to 522, because the SDC now
+times paths through set pins and the reset bound reaches the slave's
+registers. On the same databases, `signoff run signoff/aob.toml
+--record` passed (28 passed) and wrote runs/signoff.csv, and `signoff
+run signoff/aob.toml --release` at 09ee214 gave SIGNOFF PASS for aob-a0
+(29 passed, lock and record included): setup +1.1 ps at SS, hold +8.7 ps
+at FF, IR drop 2.79%, 57.75 mW. A0's SLVT share is now checked on the
+final database: 5.3%. B1 on close-10's A0 is not made yet. The respin's changes apply with
+adbcda9's scripts (18 and 20 spares, 72 touched nets), but its held route
+has not ended clean: the first round's rule check found 30 markers on
+touched nets, and the obstructions that send them back then blocked pin
+access in the second round. The run is recorded in
+runs/close10.rst.
 
-Release 1.1.1 mends the hand-off notes and records. Close-9's databases
-were lost with the machine's cache, and run rebuild-1, a rebuild of the
-same sources in a fresh clone on this machine (A0 and B1 stage hashes equal
-to release 1.1's), made close-5's A0 instead, byte for byte by its layout
-picture: SIGNOFF PASS for aob-a0 (28 passed) and aob-b1 (29 passed) with
-`--record`, setup +11.6 ps (A0) and +11.9 ps (B1) at SS, hold +7.8 ps at
-FF, IR drop 2.80%, 57.87 mW, `nets_rerouted` 71 (runs/respin_b1.rst,
-section Release 1.1.1, Run rebuild-1). doc/integration.rst now gives
-rebuild-1's figures, runs/signoff.csv is renewed from it, and
-runs/release_sums_rebuild1.txt holds the SHA-256 of its 65 released
-files, which `make release-sums SUMS_COMPARE=...` checks a rebuild
-against. The respin's rule check now reads only boxes around the touched
-nets, and the respin peaked at 18.9 GB (43.9 GB before, when it was
-killed). The tag `release-1.1.1` marks the commit of these notes, and
-`release-1.1` stands where it stood, on f015583.
+Release 1.1 (close-9, commit 8dd0978, tag `release-1.1` on f015583) and
+release 1.1.1 (rebuild-1, tag `release-1.1.1`) were signed off before the
+mend, and their figures are in runs/respin_b1.rst; doc/integration.rst
+still gives rebuild-1's views and figures.
 
-C0, the 1.1 GHz stepping of the revised function in A0's outline (issue
-23), has its configuration (`signoff/aob-c0.toml` with the locked C0
-limits and a `[frozen]` outline, ports, pins and pin order against A0's
-floorplan), its build (`REV=c0`, `make signoff-c0`), an analysis of A0 at
-0.909 ns (1,170 failing endpoints, WNS -79.4 ps, the worst 100 paths losing
-53.8 ps to skew on average) and four runs to global route, the best at
--2.9 ps (c0-1) and the shortest tree at -5.7 ps (c0-2), each with two to
-four times A0's global-route overflow, most of it at the DMA band's west
-end (runs/c0_analysis.rst). C0 has not
-been routed or signed off, and `make signoff-c0` has not been run.
+C0, the 1.1 GHz stepping (issue 23), has six runs to global route. The
+best, c0-6 (201e01c: the extra M6 straps stop short of the DMA band),
+reads setup -0.2 ps and hold +6.1 ps at FF, with 303 overflowed edges
+against close-10's A0's 80 (runs/c0_analysis.rst). C0 has not been
+routed or signed off.
 
 ## Targets
 
+A0's figures are close-10's release run at 09ee214. B1 has no figures on
+close-10's A0 yet; release 1.1's B1 (close-9) was made on the A0 before
+the mend.
+
 | Target | Goal | A0 | B1 | Run |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` (29 passed, lock and record included; 5 with nothing to judge) | SIGNOFF PASS with `--release` (30 passed, lock, frozen, goals and record included; 4 with nothing to judge) | close-9 |
-| Setup, `clk_core` at 1.0 GHz | met at SS, TT and FF, both modes | +16.2 ps at SS, +179.4 ps at TT, +243.5 ps at FF (func); +389.2 ps at SS (shift) | +16.2 ps at SS, +179.5 ps at TT, +243.3 ps at FF (func); +264.3 ps at SS (shift) | close-9 |
-| Hold | met at SS, TT and FF, both modes | +18.1 ps at SS, +18.7 ps at TT, +8.6 ps at FF | +18.1 ps at SS, +18.6 ps at TT, +8.6 ps at FF | close-9 |
-| Clock-pin slew | at most 60 ps | 43.8 ps worst | 43.8 ps worst | close-9 |
-| Slew and capacitance | Liberty's and the SDC's limits | no miss; worst slew 287.4 ps at SS, 273.2 ps at TT, 279.5 ps at FF | no miss; the same worst pins and values | close-9 |
-| DRC | clean | clean on the 62 of 308 windows that the deck ran (markers in 18 rules that stock blocks break too, not judged) | the same | close-9 |
-| LVS, routing | clean | no open, short or router violation | no open, short or router violation | close-9 |
-| Equivalence | against the stepping's RTL | pass | pass, against the patched B1 RTL | close-9 |
-| Gate-level simulation | every run on both netlists | 24 of 24 | 24 of 24 | close-9 |
-| Metal-only respin | no cell added, removed, resized or moved; base layers unchanged | not applicable | frozen check pass (0 of each); XOR of the layers below M1 empty on 18 layers (`checks/gds_xor.py`) | close-9 |
-| Gates of each change | at most 30, spares only, pins clear of A0's wires | not applicable | credit reserve 18, Completer Abort 20 (two of them spare flops) | close-9, `checks/eco_gates.py`, runs/spares_b1_close8.txt |
-| Only touched nets rerouted | 0 other nets; `nets_rerouted` at most the touched nets | not applicable | 0 other nets; `nets_rerouted` 72 of 72 | close-9, `checks/eco_routes.py` |
-| Port registers near the mean clock arrival | within 50 ps (`clk_core`) | 41.2 ps worst | 41.2 ps worst | close-9 |
-| Clock insertion and skew, `clk_core` flops | measured (the plan sets no figure) | 324.1 to 449.0 ps at SS (skew 124.9 ps), 238.1 to 339.4 ps at TT (101.3 ps) | the same | close-9, `checks/clock_tree.py` |
-| Static IR drop per rail | at most 3% | 2.80% (19.6 mV, VSS) | 2.80% | close-9 |
-| Power | measured | 57.9 mW at TT on the workload | 57.9 mW | close-9 |
-| Cells | about 50,000 | 49,837 logic cells (53,932 synthesized) at ENTRIES 116 | 49,381 logic cells of the B1 source (53,752 synthesized) | close-9 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` (29 passed, lock and record included; 5 with nothing to judge) | not made on close-10's A0 | close-10 |
+| Setup, `clk_core` at 1.0 GHz | met at SS, TT and FF, both modes | +1.1 ps at SS, +147.1 ps at TT, +221.1 ps at FF (func); +349.6 ps at SS (shift) | not made on close-10's A0 | close-10 |
+| Hold | met at SS, TT and FF, both modes | +23.5 ps at SS, +21.3 ps at TT, +8.7 ps at FF | not made on close-10's A0 | close-10 |
+| Clock-pin slew | at most 60 ps | 46.2 ps worst | not made on close-10's A0 | close-10 |
+| Slew and capacitance | Liberty's and the SDC's limits | no miss; worst slew 286 ps at SS, 275 ps at TT, 283 ps at FF | not made on close-10's A0 | close-10 |
+| DRC | clean | clean on the 62 of 308 windows that the deck ran (markers in 18 rules that stock blocks break too, not judged) | not made on close-10's A0 | close-10 |
+| LVS, routing | clean | no open, short or router violation | not made on close-10's A0 | close-10 |
+| Equivalence | against the stepping's RTL | pass | not made on close-10's A0 | close-10 |
+| Gate-level simulation | every run on both netlists | 24 of 24 | not made on close-10's A0 | close-10 |
+| Metal-only respin | no cell added, removed, resized or moved; base layers unchanged | not applicable | not made on close-10's A0 | close-10 |
+| Gates of each change | at most 30, spares only, pins clear of A0's wires | not applicable | credit reserve 18, Completer Abort 20 (two of them spare flops), in the respin's first step | close-10, `reports/eco_changes.txt` |
+| Only touched nets rerouted | 0 other nets; `nets_rerouted` at most the touched nets | not applicable | not made on close-10's A0 | close-10 |
+| Port registers near the mean clock arrival | within 50 ps (`clk_core`) | 36.8 ps worst | not made on close-10's A0 | close-10 |
+| Clock insertion and skew, `clk_core` flops | measured (the plan sets no figure) | 327.0 to 448.1 ps at SS (skew 121.1 ps), 242.1 to 341.3 ps at TT (99.2 ps) | not made on close-10's A0 | close-10, `checks/clock_tree.py` |
+| Static IR drop per rail | at most 3% | 2.79% (19.5 mV, VSS) | not made on close-10's A0 | close-10 |
+| Power | measured | 57.75 mW at TT on the workload | not made on close-10's A0 | close-10 |
+| Cells | about 50,000 | 49,828 logic cells (53,914 synthesized) at ENTRIES 116 | not made on close-10's A0 | close-10 |
 | ENTRIES | accepted 96 to 128, planned 116 to 128 | 116 | 116 | synthesis |
-| Die area | at most 28,100 um2 | 28,025 um2 (132.73 x 211.14 um), 60.5% utilization routed | the same | close-9 |
-| Spare cells | about 2% of instances | 1,400 cells in 40 clusters, 2.0% of 69,100 placed cells | 38 of them used | close-9 |
-| `host_interval_cycles` | at most 9.0 | 8.62 | 8.62 | close-9 |
-| `peak_interval_cycles` | at most 2.0 | 2.00 | 2.00 | close-9 |
-| `ingress_latency_cycles` | at most 7 | 5 | 5 | close-9 |
-| `response_latency_cycles` | at most 7 | 5 | 5 | close-9 |
-| Line and branch coverage | at least 90% | 99.7% and 99.4% | 99.7% and 99.4% | close-9 |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | close-9 |
-| Own checks | pass | four-state, utilization (52.5%), SLVT share (6.5%), floorplan targets, IR estimate, spare distance, clock tree, scan flush (16 chains), read-back pass | gate count, base-layer XOR, rerouted nets, floorplan targets, four-state, SLVT share (5.7%), spare distance, clock tree, scan flush (16 chains), read-back pass | close-9 |
+| Die area | at most 28,100 um2 | 27,991 um2 (132.57 x 211.14 um), 60.8% utilization routed | the same | close-10 |
+| Spare cells | about 2% of instances | 1,400 cells in 40 clusters, 2.0% of 69,660 placed cells | 38 of them taken by the changes | close-10 |
+| `host_interval_cycles` | at most 9.0 | 8.62 | not made on close-10's A0 | close-10 |
+| `peak_interval_cycles` | at most 2.0 | 2.00 | not made on close-10's A0 | close-10 |
+| `ingress_latency_cycles` | at most 7 | 5 | not made on close-10's A0 | close-10 |
+| `response_latency_cycles` | at most 7 | 5 | not made on close-10's A0 | close-10 |
+| Line and branch coverage | at least 90% | 99.7% and 99.4% | not made on close-10's A0 | close-10 |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | not made on close-10's A0 | close-10 |
+| Own checks | pass | four-state, utilization (52.5%), SLVT share (5.3%, final database), floorplan targets (after 49cc5d7), IR estimate, spare distance, clock tree, scan flush (16 chains), read-back pass | not made on close-10's A0 | close-10 |
 
 ## Closed and open
 
-RTL freeze: the RTL is frozen at commit f596531. Its last edit, in ed19ec7,
-moved the B1 branches into patches under eco/, and the A0 netlist it
-synthesizes is the same line for line once the src attributes are left out.
+RTL: the RTL changed last in 6208fde, the register slave's mend of issue
+30 (aob_regs_ahb.sv, aob_reset_sync.sv, aob.sv). Before it, the RTL had
+been frozen at f596531.
 
-Closed: the specification (doc/), the protocol models, the RTL and its B1
+Closed for issue 30: the mend and its bench cases (the sweep and the
+address phase at the fall; both benches pass 12 of 12, and the sweep
+failed three cases before the mend in A0 and in B1), the constraint and
+comment on the raw resets (paths through set pins timed, the new path
+280 ps against its 1 ns bound on the synthesized netlist), A0's SLVT
+check on the final database, the interface's sentence on the abandoned
+write, review row S5 and the plan, and A0 laid out and signed off with
+`--release` (close-10). Issue 31's five statements of the interface
+specification are closed (df8604a).
+
+Closed before: the specification (doc/), the protocol models, the RTL and its B1
 patches, the testbench with all twelve runs passing on A0 and on B1, the
 constraints of both modes, and a flow that builds both steppings by one
 command with fixed thread counts. In close-9, one `make signoff
@@ -124,6 +137,24 @@ How the respin holds A0's wires, and which checks judge it:
 
 Open:
 
+- Issue 30 is not closed. B1 has not been made on close-10's A0: its
+  held route has not ended clean in two rounds (runs/close10.rst, section
+  B1), so B1's sign-off, checks, views and read-back on the mend have not
+  run, and `make signoff` has not run from a clean clone at the scripts
+  that B1 now needs (09ee214, adbcda9).
+- Close-10's B1 rounds after the first were run by hand, with the make
+  recipe's own commands, after the make process was stopped by mistake.
+- doc/integration.rst still gives rebuild-1's views and figures, from
+  before the mend; close-10's views (`make handoff` ran in the release
+  clone) are not written into it, and close-10's die is 132.57 um wide
+  against rebuild-1's 132.73.
+- A0's setup margin in close-10 is +1.1 ps at SS. The tree's hold repair
+  leaves delay cells on `dmaw_in` paths that later need none (+99.7 ps of
+  hold at FF at global route on `dmaw_in[398]`), and nothing removes them.
+- A fall of `rst_fabric_n` less than the reset path's delay (bounded at
+  1 ns) before a `clk_fabric` edge can still let that edge take the bus;
+  the interface asks the master to keep `ahb_hwdata` for 1 ns after the
+  fall, and no bench case falls within that window.
 - The rule of `checks/eco_gates.py` trusts the change scripts' record for
   a spare that neither drives nor reads another of the change's spares
   (`spare_1_1_mux2` in close-9); the netlist alone cannot place it.
@@ -142,9 +173,8 @@ Open:
 - Rebuild-1 ran `--record`, not `--release`, for both steppings, and its
   stage databases cannot be compared byte for byte with close-9's, whose
   checksums were never recorded.
-- The ECO's retry on DRT-1231 passed the stopping pin on close-6's database
-  (test access-2), but that route was not run to its end; close-7 to
-  close-9 did not need the retry. The ECO's check that its route ends with
+- The ECO's retry on DRT-1231 ran to its end in close-10 (net5400,
+  route ended with no violation). The ECO's check that its route ends with
   no violation has not been seen to fail on a bad input.
 - The DRC deck of the sign-off runs on 62 of the die's 308 windows; the
   routing and LVS checks, which cover the whole die, found no short.
@@ -154,12 +184,13 @@ Open:
 - Two mutants survive and are kept with their reasons
   (runs/closure_a0.rst, section Tests).
 
-- C0 (issue 23) is not signed off. Its four runs end at global route,
-  three of them within 8 ps of met at SS, but with 273 to 546 overflowed
-  edges against A0's 126, so none was routed (runs/c0_analysis.rst, section First C0
-  Runs). The clock gates that `flow/c0/settings/cts.tcl` splits have not
-  been through the sign-off's equivalence check. `make signoff-c0` and
-  C0's own checks have not been run, and C0's views do not exist.
+- C0 (issue 23) is not signed off. Its six runs end at global route,
+  the best (c0-6) at -0.2 ps with hold met, but with 273 to 546
+  overflowed edges against A0's 80 to 126, so none was routed
+  (runs/c0_analysis.rst). The clock gates that `flow/c0/settings/cts.tcl`
+  splits have not been through the sign-off's equivalence check. `make
+  signoff-c0` and C0's own checks have not been run, and C0's views do not
+  exist.
 - The tag `release-1.0` is not in this checkout and was not made again.
 
 CI: `.ci/run` from a clean clone of 1d850dc with an empty HOME gave 9
@@ -242,4 +273,5 @@ names any that is missing. Only SIGNOFF PASS from
 - runs/runs.rst: the run table and the records of runs that decided something
 - runs/closure_a0.rst: the closing work on A0 and its closing run close-1
 - runs/respin_b1.rst: the B1 held route, runs close-6 to close-9 and rebuild-1
-- runs/c0_analysis.rst: A0 timed at C0's period, and the first C0 runs
+- runs/c0_analysis.rst: A0 timed at C0's period, and the C0 runs
+- runs/close10.rst: the abandoned-write mend laid out (run close-10)
