@@ -15,6 +15,16 @@ engine crosses it from east to west through two register stages. The die is
 132.732 um wide and 211.140 um tall, signals use M1 to M7, and the supply
 straps are on M8 and M9.
 
+Run close-10 (issue 30) lays out A0 again with the register slave's mend:
+from the fall of ``rst_fabric_n`` the slave takes no address phase and
+raises no request, and the master keeps ``ahb_hwdata`` for 1 ns after the
+fall (AOB Interface Specification, section 8.2). Close-10's A0 is
+132.570 um wide and 211.140 um tall, with its 2,640 pins on the planned
+edges (floorplan targets check), and passed ``signoff run --release``:
+setup +1.1 ps at SS, hold +8.7 ps at FF, IR drop 2.79%, 57.75 mW. Its B1 has not been made. The sections
+below still give rebuild-1's views and figures, from before the mend, and
+have not been retaken on close-10.
+
 Two steppings are delivered, A0 and B1, which differs from A0 in metal only.
 Each has its own views. The behaviour at the ports and registers is given in
 the AOB Interface Specification, and the floorplan, clocking and margins in
