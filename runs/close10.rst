@@ -188,9 +188,44 @@ The respin on close-10's A0 database needed two changes of its scripts:
 - ``eco/completer_abort.tcl`` (09ee214): the status term behind a repair
   buffer, above. The changes then took 18 and 20 spares and touched 72
   nets.
-- ``eco/splice.tcl``: the first held route ended with one short of the new
-  net ``completer_abort_event`` on a held M2 wire, 8 um from its driver
-  ``spare_1_3_inv3``, and the splice stopped. The router's own markers now
-  go back to the held route as the rule check's do, with an obstruction
-  over the marker. In three rounds the short moved about the same spot
-  (M2 and M3, x 49.7 to 50.2 um, y 105.2 to 106.4 um).
+- ``eco/splice.tcl`` and ``eco/rewire.tcl`` (adbcda9): the first held
+  route ended with one short of the new net ``completer_abort_event`` on a
+  held M2 wire, 8 um from its driver ``spare_1_3_inv3``, and the splice
+  stopped. The router's own markers now go back to the held route as the
+  rule check's do, with an obstruction over the marker. In three rounds
+  the short moved about the same spot (M2 and M3, x 49.7 to 50.2 um,
+  y 105.2 to 106.4 um), and that respin was stopped. The spares of cluster
+  1_3 are now refused, and the first split inverter came from
+  ``spare_2_2_inv1``.
+
+The respin with adbcda9's scripts ran in a second clone whose build
+folder held close-10's A0 (hard links to the first). Its changes took the
+same numbers of spares (18 and 20) and touched 72 nets, and its first
+held route ended with no router violation. The make process was then
+stopped by mistake during the first splice, and rounds 2 and 3 were run
+by hand with the recipe's own commands:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Held route
+     - Splice
+   * - 1
+     - no violation
+     - rule check on 26 boxes: 30 markers on touched nets (24 corner
+       spacing, 5 end-of-line keep-out, 1 metal spacing), 20 nets sent back
+   * - 2
+     - 5 violations, shorts of two touched nets with the round's
+       obstructions and with a held wire (``net6240``, ``_16109_``)
+     - 5 router markers, 2 nets sent back
+   * - 3
+     - 17 violations
+     - stopped
+
+The obstructions that send a marker's net back are 9 nm wider than the
+marker, and where the marker lies at a pin they leave the router no
+access. Rebuild-1's respin on close-5's A0 ended in three rounds with 13,
+1 and 0 markers; this one diverged, and B1 has not been made on close-10's
+A0. B1's sign-off, own checks, views and read-back on the mend have not
+run.
