@@ -111,10 +111,11 @@ rebuild-1's views and figures, doc/plan.rst its known gaps after close-9
 and the AO22 mux spare, `make signoff` prints the checksums of every
 released file last, the respin peaks at 18.9 GB, and runs/signoff.csv is
 renewed. The pending list now stands in tb/pending, which the lock makes
-the one that `signoff run` reads, and it is empty. A0 and B1 read the same
-inputs as in release 1.1: `make stage-hashes` gives the same 13 stage
-hashes for each at f015583 and here, and only the respin's own hash
-differs, by its bounded rule check.
+the one that `signoff run` reads, and it is empty. At release 1.1.1
+(03b7ddd), A0 and B1 read the same inputs as in release 1.1: `make
+stage-hashes` gave the same 13 stage hashes for each at f015583 and at
+03b7ddd, and only the respin's own hash differed, by its bounded rule
+check. Issue 30's mend changes them all.
 
 How the respin holds A0's wires, and which checks judge it:
 
@@ -193,9 +194,9 @@ Open:
   exist.
 - The tag `release-1.0` is not in this checkout and was not made again.
 
-CI: `.ci/run` from a clean clone of 1d850dc with an empty HOME gave 9
-passed, 0 failed in 11.6 minutes, with nothing else running. Later
-commits change only this README.
+CI: `.ci/run` from a clean clone of 863273f with an empty HOME gave 9
+passed, 0 failed in 10.3 minutes, beside a B1 held route of close-10.
+Later commits change only runs/, doc/integration.rst and this README.
 
 ## Hand-off Views
 
