@@ -512,15 +512,20 @@ hold +32.8 ps at SS and +6.1 ps at FF after its repair. Timing at global
 route is as close to met as any C0 run, but the overflow is still almost
 four times A0's.
 
+Its detailed route (``make detail_route REV=c0``, 12 threads) ended with
+no violation in 40 minutes, peak 30.6 GB: 28,844 violations after the
+first pass and 30,630 after the second, then 5,865, 349, 25, 14, 12, 9
+and 0. A0 of close-10 went from 8,615 to 0 in 43 minutes. So C0's ends
+route, and c0-6 is the first routed C0. Its timing on extracted wires, the
+ECO and sign-off have not run.
+
 Next
 ----
 
-C0 has not been routed. Run c0-6 meets setup within 0.2 ps and hold at
-global route, with 303 overflowed edges against A0's 80 in close-10, and
-the plan asks for none before detailed routing. A0's own detailed route
-has cleared 80 to 126. The next step is c0-6's detailed route and ECO, to
-see whether the router clears C0's ends as it clears A0's, before its
-sign-off; it needs about 30 GB and 45 minutes, and it did not fit beside
-close-10's sign-off runs. The port paths, whose budgets do not shrink
-with the period, are the next group to read once the register paths
-meet.
+Run c0-6 is routed with no violation, from 303 overflowed edges at global
+route. The next steps are its ECO and finish (``make layout REV=c0``
+from this stage), extraction and ``make period-analysis`` on it,
+``make clock-branches`` on the final database, the equivalence of the
+split clock gates, and then ``make signoff-c0`` in a fresh clone. The
+port paths, whose budgets do not shrink with the period, are the next
+group to read once the register paths meet.

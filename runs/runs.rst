@@ -270,8 +270,8 @@ standard-cell area without macros, in um2.
      - -0.2 (global route)
      - -0.2
      - +32.8 SS, +6.1 FF
-     - global route, 303 overflowed edges
-     - not routed
+     - global route, 303 overflowed edges; detailed route to no violation in 40 min
+     - 0 (router); no ECO, no sign-off
      - not read
 
 Records

@@ -43,8 +43,9 @@ still gives rebuild-1's views and figures.
 C0, the 1.1 GHz stepping (issue 23), has six runs to global route. The
 best, c0-6 (201e01c: the extra M6 straps stop short of the DMA band),
 reads setup -0.2 ps and hold +6.1 ps at FF, with 303 overflowed edges
-against close-10's A0's 80 (runs/c0_analysis.rst). C0 has not been
-routed or signed off.
+against close-10's A0's 80, and its detailed route ended with no
+violation (runs/c0_analysis.rst). C0's ECO, extraction and sign-off have
+not run.
 
 ## Targets
 
@@ -185,9 +186,9 @@ Open:
 - Two mutants survive and are kept with their reasons
   (runs/closure_a0.rst, section Tests).
 
-- C0 (issue 23) is not signed off. Its six runs end at global route,
-  the best (c0-6) at -0.2 ps with hold met, but with 273 to 546
-  overflowed edges against A0's 80 to 126, so none was routed
+- C0 (issue 23) is not signed off. Of its six runs, c0-6 (-0.2 ps at
+  global route, hold met, 303 overflowed edges against A0's 80 to 126) was
+  routed to no violation; its ECO, extraction and sign-off have not run
   (runs/c0_analysis.rst). The clock gates that `flow/c0/settings/cts.tcl`
   splits have not been through the sign-off's equivalence check. `make
   signoff-c0` and C0's own checks have not been run, and C0's views do not
