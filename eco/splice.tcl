@@ -5,6 +5,7 @@
 
 source flow/common.tcl
 source eco/wires.tcl
+source eco/rule_check.tcl
 
 read_db $build/eco_patched.odb
 set block [ord::get_db_block]
@@ -54,12 +55,13 @@ if {$router_markers > 0} {
 
 # The router keeps the plain spacing to special wires but not the corner
 # spacing or the end-of-line keep-outs, so new wires can break those next to
-# held ones. Its checker reads the spliced database, and each marker that
-# names a touched net sends that net back to the held route, with an
-# obstruction 9 nm wider than the marker on its layer. The router keeps
-# the plain spacing to it, and a wider one reached the pins next to some
-# markers. The database keeps
-# no obstruction, only the held route's DEF does.
+# held ones. Its checker reads the spliced database. Markers that A0 has
+# in the same boxes are left out, and corner spacings between a routed and
+# a held net are mended in place (below). Each other marker that names a
+# touched net sends that net back to the held route, with an obstruction
+# 9 nm wider than the marker on its layer. The router keeps the plain
+# spacing to it, and a wider one reached the pins next to some markers.
+# The database keeps no obstruction, only the held route's DEF does.
 set names [open $build/eco_touched.txt]
 set touched [dict create]
 foreach name [split [string trim [read $names]] \n] {
@@ -115,17 +117,6 @@ dict for {name -} $touched {
         [expr {[tcl::mathfunc::max {*}$ys] + $check_margin}]]
 }
 
-proc box_area {box} {
-    lassign $box x0 y0 x1 y1
-    expr {double($x1 - $x0) * ($y1 - $y0)}
-}
-
-proc box_union {a b} {
-    lassign $a ax0 ay0 ax1 ay1
-    lassign $b bx0 by0 bx1 by1
-    list [expr {min($ax0, $bx0)}] [expr {min($ay0, $by0)}] [expr {max($ax1, $bx1)}] [expr {max($ay1, $by1)}]
-}
-
 set check_boxes {}
 foreach box [lsort -integer -index 1 [lsort -integer -index 0 $net_boxes]] {
     set joined 0
@@ -145,41 +136,86 @@ foreach box [lsort -integer -index 1 [lsort -integer -index 0 $net_boxes]] {
 }
 
 set_routing_layers -signal M2-M7 -clock M4-M7
-set check {}
 if {$router_markers > 0} {
-    set check $router_report
+    set markers [check_markers $router_report]
 } else {
-    set seen [dict create]
+    # A0's own markers in the same boxes, from a session of its own on the
+    # start database (eco/a0_check.tcl), are left out.
+    set box_file [open $build/eco_check_boxes.txt w]
+    puts $box_file [join $check_boxes \n]
+    close $box_file
+    file delete $reports/eco_check_a0.rpt
+    exec openroad -no_init -no_splash -exit -threads [ord::thread_count] eco/a0_check.tcl >@ stdout 2>@ stderr
+    set a0_file [open $reports/eco_check_a0.rpt]
+    set a0_markers [dict create]
+    foreach marker [check_markers [read $a0_file]] {
+        dict set a0_markers $marker 1
+    }
+    close $a0_file
+
     set checked_area 0.0
     foreach box $check_boxes {
         lassign $box x0 y0 x1 y1
         set checked_area [expr {$checked_area + [um [expr {$x1 - $x0}]] * [um [expr {$y1 - $y0}]]}]
-        file delete $reports/eco_check_box.rpt
-        drt::check_drc -box $box -output_file $reports/eco_check_box.rpt
-        set check_file [open $reports/eco_check_box.rpt]
-        set text [read $check_file]
-        close $check_file
-        foreach marker [regexp -all -inline \
-                {violation type: [^\n]*\n\s*srcs: [^\n]*\n\s*bbox = \([^\n]*\) on Layer \S+} $text] {
-            if {[dict exists $seen $marker]} continue
-            dict set seen $marker 1
-            append check $marker \n
-        }
     }
-    file delete $reports/eco_check_box.rpt
-    set check_file [open $reports/eco_check.rpt w]
-    puts -nonewline $check_file $check
-    close $check_file
+    set all_markers [check_boxes_into $check_boxes $reports/eco_check.rpt]
+    set markers [markers_not_in $all_markers $a0_markers]
     set die_area [expr {[um [[$block getDieArea] dx]] * [um [[$block getDieArea] dy]]}]
     set largest [tcl::mathfunc::max {*}[lmap box $check_boxes {box_area $box}]]
-    puts [format "rule check on %d boxes around %d touched nets, %.0f um2 (%.1f%% of the die), largest %.0f um2, %d markers" \
+    puts [format "rule check on %d boxes around %d touched nets, %.0f um2 (%.1f%% of the die), largest %.0f um2, %d markers, %d of them also in A0" \
         [llength $check_boxes] [dict size $touched] $checked_area \
-        [expr {100.0 * $checked_area / $die_area}] [expr {$largest / [dbu 1.0] / [dbu 1.0]}] [dict size $seen]]
+        [expr {100.0 * $checked_area / $die_area}] [expr {$largest / [dbu 1.0] / [dbu 1.0]}] \
+        [llength $all_markers] [expr {[llength $all_markers] - [llength $markers]}]]
+
+    # A corner spacing marker between a routed net and a held one is mended
+    # in place: the routed shape runs on beside the held one
+    # (corner_extension). The boxes are then checked again, and a marker
+    # that remains goes back to the held route with the others.
+    set tech [[ord::get_db] getTech]
+    set segments [dict create]
+    foreach marker $markers {
+        lassign $marker type sources layer x0 y0 x1 y1
+        if {$type ne "Corner Spacing" || [llength $sources] != 2} continue
+        set routed {}
+        set held {}
+        foreach source $sources {
+            if {![regexp {^net:(.+)$} $source -> name]} { set routed {}; break }
+            if {[dict exists $touched $name] && ![dict exists $pruned $name]} {
+                lappend routed $name
+            } else {
+                lappend held $name
+            }
+        }
+        if {[llength $routed] != 1 || [llength $held] != 1} continue
+        set routed_net [$block findNet [lindex $routed 0]]
+        set held_net   [$block findNet [lindex $held 0]]
+        if {[$routed_net getWire] eq "NULL" || [$held_net getWire] eq "NULL"} continue
+        set segment [corner_extension [$tech findLayer $layer] \
+            [lmap value [list $x0 $y0 $x1 $y1] { expr {round([dbu $value])} }] \
+            [wire_shapes [$routed_net getWire]] [wire_shapes [$held_net getWire]]]
+        if {$segment eq {}} continue
+        dict lappend segments [lindex $routed 0] $segment
+        puts [format "%-22s %-4s %s runs on beside %s: %s" $type $layer [lindex $routed 0] [lindex $held 0] $segment]
+    }
+    if {[dict size $segments] > 0} {
+        dict for {name added} $segments {
+            set net [$block findNet $name]
+            copy_wire $net $net {} $added
+        }
+        set report [open $reports/eco_changes.txt a]
+        puts $report [format "%-18s %3d on %d nets" "corner extensions" \
+            [llength [concat {*}[dict values $segments]]] [dict size $segments]]
+        close $report
+        set all_markers [check_boxes_into $check_boxes $reports/eco_check_extended.rpt]
+        set markers [markers_not_in $all_markers $a0_markers]
+        puts [format "rule check after the extensions: %d markers, %d of them also in A0" \
+            [llength $all_markers] [expr {[llength $all_markers] - [llength $markers]}]]
+    }
 }
 set found {}
 set rerouted [dict create]
-foreach {- type sources x0 y0 x1 y1 layer} [regexp -all -inline \
-        {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $check] {
+foreach marker $markers {
+    lassign $marker type sources layer x0 y0 x1 y1
     set nets {}
     set wired {}
     foreach source $sources {

@@ -120,8 +120,10 @@ proc shapes_minus {shapes others} {
 # The decoder hands a rectangle out only through C++ references, so the
 # offsets of each RECT are read from the raw words (opcode 14). With a
 # wire type, every path is written with that type instead of its own. A net
-# copied onto itself gets a new wire, which replaces the old one.
-proc copy_wire {source target {wire_type {}}} {
+# copied onto itself gets a new wire, which replaces the old one. Each
+# segment {layer x0 y0 x1 y1}, a centre line, is added as a path of its
+# own, as the detailed router writes each of its segments.
+proc copy_wire {source target {wire_type {}} {segments {}}} {
     set block [$target getBlock]
     set tech  [[$block getDataBase] getTech]
     set wire  [$source getWire]
@@ -185,6 +187,12 @@ proc copy_wire {source target {wire_type {}}} {
                 $encoder addBTerm [$block findBTerm [[$decoder getBTerm] getName]]
             }
             12 {
+                foreach segment $segments {
+                    lassign $segment name x0 y0 x1 y1
+                    $encoder newPath [$tech findLayer $name] ROUTED
+                    $encoder addPoint $x0 $y0
+                    $encoder addPoint $x1 $y1
+                }
                 $encoder end
                 break
             }
@@ -200,6 +208,67 @@ proc copy_wire {source target {wire_type {}}} {
         odb::dbWire_destroy $wire
         $copy attach $target
     }
+}
+
+# ---------------------------------------------------------------- corner spacing
+
+# A corner spacing marker lies between the convex corners of two shapes on
+# adjacent tracks that have no parallel run. The held route makes it where
+# a new wire ends diagonally from a held one, most often at a pin's access
+# via, which the router keeps to plain spacing only. The routed shape then
+# runs on along its track until it lies beside the held shape for a wire
+# width (or the held shape's length, if shorter), so that the two have a
+# parallel run at the plain spacing and neither corner faces the other.
+# The detailed router of A0 left such pairs so.
+#
+# Shapes are {layer number x0 y0 x1 y1}; the marker is {x0 y0 x1 y1}. The
+# result is the centre line {layer x0 y0 x1 y1} of the added segment, or
+# {} where the shapes that touch the marker are not one routed and one held
+# run on adjacent tracks of a layer with a preferred direction.
+proc corner_extension {layer marker routed held} {
+    set number [$layer getNumber]
+    set width  [$layer getWidth]
+    set direction [$layer getDirection]
+    if {$direction ni {HORIZONTAL VERTICAL}} { return {} }
+    set along [expr {$direction eq "HORIZONTAL" ? {0 2} : {1 3}}]
+    set cross [expr {$direction eq "HORIZONTAL" ? {1 3} : {0 2}}]
+    set runs {}
+    foreach shapes [list $routed $held] {
+        set box {}
+        foreach shape $shapes {
+            lassign $shape layer_number x0 y0 x1 y1
+            if {$layer_number != $number || ![boxes_touch [list $x0 $y0 $x1 $y1] $marker]} continue
+            set box [expr {$box eq {} ? [list $x0 $y0 $x1 $y1] : [box_union $box [list $x0 $y0 $x1 $y1]]}]
+        }
+        if {$box eq {}} { return {} }
+        lappend runs [list [lindex $box [lindex $along 0]] [lindex $box [lindex $cross 0]] \
+            [lindex $box [lindex $along 1]] [lindex $box [lindex $cross 1]]]
+    }
+    lassign $runs run_n run_h
+    lassign $run_n na0 nc0 na1 nc1
+    lassign $run_h ha0 hc0 ha1 hc1
+    # one track wide, on another track than the held run, with a gap along it
+    if {$nc1 - $nc0 != $width} { return {} }
+    if {!($nc1 <= $hc0 || $hc1 <= $nc0)} { return {} }
+    if {$na0 >= $ha1} {
+        set end0 [expr {max($ha0, $ha1 - $width)}]
+        set end1 [expr {min($na1, $na0 + $width)}]
+    } elseif {$na1 <= $ha0} {
+        set end0 [expr {max($na0, $na1 - $width)}]
+        set end1 [expr {min($ha1, $ha0 + $width)}]
+    } else {
+        return {}
+    }
+    # a centre line whose ends, with half a width added, meet end0 and end1
+    set half [expr {$width / 2}]
+    if {$end1 - $end0 <= $width} { return {} }
+    set centre [expr {($nc0 + $nc1) / 2}]
+    set a0 [expr {$end0 + $half}]
+    set a1 [expr {$end1 - $half}]
+    if {$direction eq "HORIZONTAL"} {
+        return [list [$layer getName] $a0 $centre $a1 $centre]
+    }
+    return [list [$layer getName] $centre $a0 $centre $a1]
 }
 
 # ---------------------------------------------------------------- pins
@@ -314,6 +383,17 @@ proc wire_paths {wire} {
         lset shapes $i end+1 [list $layer [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]]
     }
     lmap step $steps shape $shapes { list $step $shape }
+}
+
+proc box_area {box} {
+    lassign $box x0 y0 x1 y1
+    expr {double($x1 - $x0) * ($y1 - $y0)}
+}
+
+proc box_union {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    list [expr {min($ax0, $bx0)}] [expr {min($ay0, $by0)}] [expr {max($ax1, $bx1)}] [expr {max($ay1, $by1)}]
 }
 
 proc boxes_touch {a b} {

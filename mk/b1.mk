@@ -17,7 +17,8 @@ B1_A0_STAGE  := $(if $(filter command line environment,$(origin B1_START)),,fini
 B1_CHECKS    := $(BUILD)/checks/b1
 B1_SIGNOFF   := $(BUILD)/signoff/aob-b1
 B1_SCRIPTS   := eco/b1.tcl eco/rewire.tcl eco/credit_reserve.tcl eco/completer_abort.tcl \
-                eco/held_route.tcl eco/splice.tcl eco/wires.tcl flow/routing.tcl flow/common.tcl
+                eco/held_route.tcl eco/splice.tcl eco/wires.tcl eco/rule_check.tcl eco/a0_check.tcl \
+                flow/routing.tcl flow/common.tcl
 
 # The thread count is pinned, because the router repeats a result exactly
 # only at the same count.
@@ -66,7 +67,7 @@ $(B1_STAMPS)/eco-%:
 	set -o pipefail; ECO_START=$(B1_START) $(B1_OPENROAD) eco/b1.tcl 2>&1 | tee $(B1_LOGS)/eco.log
 	set -o pipefail; for round in 1 2 3 4 5 6; do \
 	    $(B1_OPENROAD) eco/held_route.tcl 2>&1 | tee $(B1_LOGS)/held_route_$$round.log || exit 1; \
-	    $(B1_OPENROAD) eco/splice.tcl 2>&1 | tee $(B1_LOGS)/splice_$$round.log || exit 1; \
+	    ECO_START=$(B1_START) $(B1_OPENROAD) eco/splice.tcl 2>&1 | tee $(B1_LOGS)/splice_$$round.log || exit 1; \
 	    test -f $(B1_BUILD)/eco.odb && break; \
 	done
 	@test -f $(B1_BUILD)/eco.odb || { echo "b1-eco: rule markers remain after six held routes"; exit 1; }
@@ -119,10 +120,12 @@ signoff-b1: b1 b1-synth
 	exit $$rc
 
 # The gate count on written netlists, the rerouted nets on written DEFs, the
-# tie-net pruning on small written wires, and the XOR on a copy of the A0 GDS
+# tie-net pruning on small written wires, the corner spacing mend on
+# shapes and a small wire, and the XOR on a copy of the A0 GDS
 # with one cell moved
 b1-tests:
 	openroad -no_init -no_splash -exit tests/prune_tie_wire_test.tcl
+	openroad -no_init -no_splash -exit tests/corner_extension_test.tcl
 	tests/eco_gates_test.py
 	tests/eco_routes_test.py
 	tests/gds_xor_moved_cell.py $(B1_START_GDS) --work $(BUILD)/tests/gds_xor

@@ -10,9 +10,9 @@ CI_JOBS    ?= 4
 # Each step is one test: it passes when its command exits 0. The function
 # checks run beside the flow, on four cores of their own, and the B1 bench
 # and four-state check on the patched copy run beside both on two more,
-# followed by the unit tests of the B1 tie-net pruning, the release
-# checksums and the period analysis (seconds).
-CI_STEPS := function place early floorplan bench-b1 four-state-b1 prune-tie-wire release-sums period-analysis
+# followed by the unit tests of the B1 tie-net pruning and corner spacing
+# mend, the release checksums and the period analysis (seconds).
+CI_STEPS := function place early floorplan bench-b1 four-state-b1 prune-tie-wire corner-extension release-sums period-analysis
 
 .PHONY: ci
 
@@ -35,6 +35,8 @@ ci:
 	  echo $$? > $(CI_DIR)/four-state-b1.rc; \
 	  openroad -no_init -no_splash -exit tests/prune_tie_wire_test.tcl > $(CI_DIR)/prune-tie-wire.log 2>&1; \
 	  echo $$? > $(CI_DIR)/prune-tie-wire.rc; \
+	  openroad -no_init -no_splash -exit tests/corner_extension_test.tcl > $(CI_DIR)/corner-extension.log 2>&1; \
+	  echo $$? > $(CI_DIR)/corner-extension.rc; \
 	  python3 tests/release_sums_test.py > $(CI_DIR)/release-sums.log 2>&1; \
 	  echo $$? > $(CI_DIR)/release-sums.rc; \
 	  python3 tests/period_analysis_test.py > $(CI_DIR)/period-analysis.log 2>&1; \
