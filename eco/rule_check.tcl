@@ -48,7 +48,8 @@ proc check_markers {check} {
     set markers {}
     foreach {- type sources x0 y0 x1 y1 layer} [regexp -all -inline \
             {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $check] {
-        lappend markers [list $type [lsort $sources] $layer $x0 $y0 $x1 $y1]
+        # split on blanks, since a name keeps its backslashes (u_issue.bank_row\[25\])
+        lappend markers [list $type [lsort [regexp -all -inline {\S+} $sources]] $layer $x0 $y0 $x1 $y1]
     }
     if {[llength $markers] != [regexp -all {violation type:} $check]} {
         error "[regexp -all {violation type:} $check] markers written, [llength $markers] read"

@@ -189,6 +189,9 @@ if {$router_markers > 0} {
         if {[llength $routed] != 1 || [llength $held] != 1} continue
         set routed_net [$block findNet [lindex $routed 0]]
         set held_net   [$block findNet [lindex $held 0]]
+        if {$routed_net eq "NULL" || $held_net eq "NULL"} {
+            error "a marker names [join [concat $routed $held] { and }], not both in the spliced database"
+        }
         if {[$routed_net getWire] eq "NULL" || [$held_net getWire] eq "NULL"} continue
         set segment [corner_extension [$tech findLayer $layer] \
             [lmap value [list $x0 $y0 $x1 $y1] { expr {round([dbu $value])} }] \
