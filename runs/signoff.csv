@@ -39,3 +39,23 @@ aob-b1,setup_slack_ns,0.011862
 aob-b1,synth_cells,53752
 aob-b1,timed_endpoints,63125
 aob-b1,wire_length_um,740453
+aob-c0,bench_cycles,7558
+aob-c0,bench_host_interval_cycles,8.62
+aob-c0,bench_ingress_latency_cycles,5
+aob-c0,bench_peak_interval_cycles,2
+aob-c0,bench_response_latency_cycles,5
+aob-c0,bench_steady_end_ns,5533
+aob-c0,bench_steady_start_ns,1893
+aob-c0,cell_area_um2,11498.3
+aob-c0,core_area_um2,27253.1
+aob-c0,die_area_um2,27990.8
+aob-c0,excepted_endpoints,526
+aob-c0,exceptions,12
+aob-c0,hold_slack_ns,0.009218
+aob-c0,max_delays_ns,0.909
+aob-c0,period_ns,0.909
+aob-c0,power_mw,62.4667
+aob-c0,setup_slack_ns,0.013625
+aob-c0,synth_cells,53759
+aob-c0,timed_endpoints,63375
+aob-c0,wire_length_um,710370
