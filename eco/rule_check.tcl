@@ -2,6 +2,11 @@
 # rule_check.tcl
 # The detailed router's rule check in the boxes of the respin's splice
 # -----------------------------------------------------------------------------
+#
+# The checker reads the database at its first call in a session and then
+# follows only some changes: after a wire was replaced on a net it had
+# read, it checked the old wire. A database that changed after the first
+# check is therefore checked in a session of its own.
 
 # Each box is checked on its own, and a marker that two boxes share is kept
 # once. The result is the markers' text, three lines each, as the router
@@ -33,7 +38,22 @@ proc check_boxes {boxes scratch} {
     return $check
 }
 
-# The markers of the boxes, their text written to the given report
+# The markers of the boxes in the database at path, from a session of its
+# own (eco/box_check.tcl), their text written to the given report. The
+# session's boxes are those of $build/eco_check_boxes.txt.
+proc check_in_session {path report} {
+    set ::env(ECO_CHECK_DB) $path
+    set ::env(ECO_CHECK_REPORT) $report
+    file delete $report
+    exec openroad -no_init -no_splash -exit -threads [ord::thread_count] eco/box_check.tcl >@ stdout 2>@ stderr
+    set check_file [open $report]
+    set markers [check_markers [read $check_file]]
+    close $check_file
+    return $markers
+}
+
+# The markers of the boxes in this session's database, their text written
+# to the given report
 proc check_boxes_into {boxes report} {
     set check [check_boxes $boxes [file rootname $report]_box.rpt]
     set check_file [open $report w]

@@ -140,18 +140,14 @@ if {$router_markers > 0} {
     set markers [check_markers $router_report]
 } else {
     # A0's own markers in the same boxes, from a session of its own on the
-    # start database (eco/a0_check.tcl), are left out.
+    # start database (eco/box_check.tcl), are left out.
     set box_file [open $build/eco_check_boxes.txt w]
     puts $box_file [join $check_boxes \n]
     close $box_file
-    file delete $reports/eco_check_a0.rpt
-    exec openroad -no_init -no_splash -exit -threads [ord::thread_count] eco/a0_check.tcl >@ stdout 2>@ stderr
-    set a0_file [open $reports/eco_check_a0.rpt]
     set a0_markers [dict create]
-    foreach marker [check_markers [read $a0_file]] {
+    foreach marker [check_in_session $::env(ECO_START) $reports/eco_check_a0.rpt] {
         dict set a0_markers $marker 1
     }
-    close $a0_file
 
     set checked_area 0.0
     foreach box $check_boxes {
@@ -169,8 +165,10 @@ if {$router_markers > 0} {
 
     # A corner spacing marker between a routed net and a held one is mended
     # in place: the routed shape runs on beside the held one
-    # (corner_extension). The boxes are then checked again, and a marker
-    # that remains goes back to the held route with the others.
+    # (corner_extension). The database is saved and its boxes checked again
+    # in a session of its own, since this session's checker would not see
+    # the replaced wires, and a marker that remains goes back to the held
+    # route with the others.
     set tech [[ord::get_db] getTech]
     set segments [dict create]
     foreach marker $markers {
@@ -209,7 +207,8 @@ if {$router_markers > 0} {
         puts $report [format "%-18s %3d on %d nets" "corner extensions" \
             [llength [concat {*}[dict values $segments]]] [dict size $segments]]
         close $report
-        set all_markers [check_boxes_into $check_boxes $reports/eco_check_extended.rpt]
+        save_stage eco_extended
+        set all_markers [check_in_session $build/eco_extended.odb $reports/eco_check_extended.rpt]
         set markers [markers_not_in $all_markers $a0_markers]
         puts [format "rule check after the extensions: %d markers, %d of them also in A0" \
             [llength $all_markers] [expr {[llength $all_markers] - [llength $markers]}]]

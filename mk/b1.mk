@@ -17,7 +17,7 @@ B1_A0_STAGE  := $(if $(filter command line environment,$(origin B1_START)),,fini
 B1_CHECKS    := $(BUILD)/checks/b1
 B1_SIGNOFF   := $(BUILD)/signoff/aob-b1
 B1_SCRIPTS   := eco/b1.tcl eco/rewire.tcl eco/credit_reserve.tcl eco/completer_abort.tcl \
-                eco/held_route.tcl eco/splice.tcl eco/wires.tcl eco/rule_check.tcl eco/a0_check.tcl \
+                eco/held_route.tcl eco/splice.tcl eco/wires.tcl eco/rule_check.tcl eco/box_check.tcl \
                 flow/routing.tcl flow/common.tcl
 
 # The thread count is pinned, because the router repeats a result exactly
