@@ -63,7 +63,7 @@ b1-synth: b1-source
 # a clean one writes eco.odb.
 $(B1_STAMPS)/eco-%:
 	mkdir -p $(B1_STAMPS) $(B1_LOGS)
-	rm -f $(B1_BUILD)/eco.odb $(B1_BUILD)/eco_obstructions.txt
+	rm -f $(B1_BUILD)/eco.odb $(B1_BUILD)/eco_obstructions.txt $(B1_LOGS)/held_route_*.log $(B1_LOGS)/splice_*.log
 	set -o pipefail; ECO_START=$(B1_START) $(B1_OPENROAD) eco/b1.tcl 2>&1 | tee $(B1_LOGS)/eco.log
 	set -o pipefail; for round in 1 2 3 4 5 6; do \
 	    $(B1_OPENROAD) eco/held_route.tcl 2>&1 | tee $(B1_LOGS)/held_route_$$round.log || exit 1; \

@@ -516,16 +516,55 @@ Its detailed route (``make detail_route REV=c0``, 12 threads) ended with
 no violation in 40 minutes, peak 30.6 GB: 28,844 violations after the
 first pass and 30,630 after the second, then 5,865, 349, 25, 14, 12, 9
 and 0. A0 of close-10 went from 8,615 to 0 in 43 minutes. So C0's ends
-route, and c0-6 is the first routed C0. Its timing on extracted wires, the
-ECO and sign-off have not run.
+route, and c0-6 is the first routed C0.
+
+ECO, finish and sign-off of c0-6
+--------------------------------
+
+``make layout REV=c0`` then ran on from the routed database, in the same
+build folder (layout inputs of 201e01c):
+
+- ECO: on the extracted wires setup read -6.2 ps (TNS -8.0 ps) at SS,
+  11 endpoints, and hold +2.2 ps at FF. Its repair resized 52 cells (46 of
+  them to another Vt) and added 18 hold buffers. Its detailed route
+  stopped twice on DRT-1231 (``u_match.g_entry[98].hash[13]`` SE, net
+  net9886; ``u_issue.g_queue[51].row[13]`` D, net net6270), each about
+  ten minutes in; the third run, with those nets' wires destroyed too,
+  went from 7,979 violations after its first pass to 0 after its eighth,
+  at a peak of 34.6 GB.
+- Finish: setup +13.6 ps at SS and +193.4 ps at FF, hold +15.6 ps at SS
+  and +9.2 ps at FF.
+
+``make signoff-c0 C0_SIGNOFF_FLAGS=--record`` on that build folder (its
+layout step found every stage done) gave SIGNOFF PASS for aob-c0 (29
+passed) and wrote C0's rows into ``runs/signoff.csv`` (ae6bf88); C0's own
+checks, views, read-back and checksums passed in the same target (views
+10 minutes, sign-off 33 minutes at 22.6 GB, checks 5 minutes). ``signoff
+run signoff/aob-c0.toml --release`` at ae6bf88 on the same databases then
+gave SIGNOFF PASS for aob-c0, 30 passed, record included. Its figures, at
+``clk_core`` 0.909 ns:
+
+- Setup +13.6 ps at SS, +141.4 ps at TT, +190.8 ps at FF (func); +248.5
+  ps at SS in shift. Hold +17.0 ps at SS, +16.1 ps at TT, +9.2 ps at FF.
+- Clock, as the sign-off reads it: ``clk_core`` mean arrival 319.6 ps
+  at SS, skew 102.7 ps; port skew 41.9 ps (limit 50); clock slew 51.2 ps.
+- IR drop 2.37% (16.6 mV); 62.47 mW at TT on the workload (A0: 57.75).
+- 49,406 logic cells (53,759 synthesized); SLVT share 7.5% on the final
+  database; utilization 60.8% routed in A0's outline (``frozen`` passed:
+  ports, pins, pin order and outline as A0's floorplan).
+- Equivalence against the revised source, the bench (24 gate-level runs),
+  coverage (99.7% lines, 99.4% branches) and mutants (29 of 30, 19 of 20)
+  passed; DRC clean on the deck's windows, no router violation.
+
+This is not the release run that issue 23 asks for: the layout was made
+step by step in the C0 runs' build folder, not by one ``make signoff-c0``
+from a fresh clone, and release 1.2 is not tagged. Issue 23 is deferred
+while issue 30 is open.
 
 Next
 ----
 
-Run c0-6 is routed with no violation, from 303 overflowed edges at global
-route. The next steps are its ECO and finish (``make layout REV=c0``
-from this stage), extraction and ``make period-analysis`` on it,
-``make clock-branches`` on the final database, the equivalence of the
-split clock gates, and then ``make signoff-c0`` in a fresh clone. The
-port paths, whose budgets do not shrink with the period, are the next
-group to read once the register paths meet.
+C0 meets 0.909 ns in run c0-6 and its sign-off passes with ``--release``
+on that build folder. What remains for release 1.2 is one ``make
+signoff-c0`` from a fresh clone, C0's section of doc/integration.rst, its
+column in the README's table and the tag.

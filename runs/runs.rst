@@ -267,12 +267,12 @@ standard-cell area without macros, in um2.
    * - c0-6
      - 6208fde with B1's patches
      - As c0-5, the extra M6 straps south and north of the DMA band only
-     - -0.2 (global route)
-     - -0.2
-     - +32.8 SS, +6.1 FF
-     - global route, 303 overflowed edges; detailed route to no violation in 40 min
-     - 0 (router); no ECO, no sign-off
-     - not read
+     - -0.2 (global route), +13.6 (sign-off)
+     - 0 (sign-off)
+     - +17.0 SS, +9.2 FF (sign-off)
+     - global route, 303 overflowed edges; routed to no violation; SIGNOFF PASS for aob-c0 with ``--release`` on its build folder (not a fresh clone)
+     - 0 (drc, routing)
+     - 11,498, 60.8% utilization
 
 Records
 =======
