@@ -226,6 +226,77 @@ by hand with the recipe's own commands:
 The obstructions that send a marker's net back are 9 nm wider than the
 marker, and where the marker lies at a pin they leave the router no
 access. Rebuild-1's respin on close-5's A0 ended in three rounds with 13,
-1 and 0 markers; this one diverged, and B1 has not been made on close-10's
-A0. B1's sign-off, own checks, views and read-back on the mend have not
-run.
+1 and 0 markers; this one diverged.
+
+What the first round's markers were
+-----------------------------------
+
+The bounded rule check of round 1 found 352 markers, 30 of them naming
+touched nets. Read against the A0 start database:
+
+- The router's checker finds markers in A0 itself when its box is large:
+  ``check_drc`` on A0 in a box of 41 by 13 um (x 19 to 60 um, y 35 to
+  48 um) gave 29 markers, among them single-net end-of-line keep-outs of ``_38310_``,
+  ``net5920`` and ``net5031`` along one M2 track, and a box of 1.5 by
+  1.5 um about (21.7, 39.9) um gave none. In the splice's own 26 boxes A0
+  has 328 markers. Six of round 1's 30 were of this kind, on the pruned
+  tie nets ``tielo_spare_credit_net``, ``tielo_spare_1_5_net`` and
+  ``tielo_spare_error_net``, and sent those tie nets back to be rerouted
+  whole.
+- The other 24 were corner spacings between the end of a new wire and
+  the end of a held wire on the next track, most at a pin's access via.
+  At ``_85622_``'s pin C, A0's router had run ``net6240``'s M2 on past
+  ``_47599_``'s via pad on the track above (35.388 to 36.738 um against
+  36.085 to 36.131 um); the held route ended it 3 nm short of that pad's
+  corner.
+
+The respin's scripts now (810508e, 6384e46, cdc58ec):
+
+- check the A0 start database in the splice's boxes, in a session of its
+  own (``eco/box_check.tcl``), and leave out every marker that A0 has
+  alike in type, sources, layer and box;
+- mend a corner spacing between a routed and a held net in place: the
+  routed shape runs on along its track beside the held one for a wire
+  width (``corner_extension`` in ``eco/wires.tcl``, added by
+  ``copy_wire`` as a path of its own), and the database so extended is
+  checked again in a session of its own, because the checker of the
+  splice's session went on checking the replaced wires (the 24 markers
+  came back unchanged there, and a fresh session on the saved database
+  found none about ``net6240``); a marker that remains sends its net back
+  to the held route as before.
+
+tests/corner_extension_test.tcl checks the extension on 12 shape cases
+and on a small wire (14 cases); a mutant that covers the whole held shape
+fails 4 of them.
+
+Respin at cdc58ec
+-----------------
+
+``make b1 REV=a0`` at cdc58ec in the second clone, on close-10's A0 (the
+same changes: 18 and 20 spares, 72 touched nets, 63 nets losing their
+wires), ran from 01:45 to 02:44, beside C0's sign-off runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Held route
+     - Splice
+   * - 1
+     - no violation
+     - 352 markers in 26 boxes, 328 of them A0's; the 24 others corner
+       spacings, each given an extension (24 on 17 nets); the extended
+       database then had 332, 328 of them A0's: the four others
+       end-of-line rules between ``credit_minus_two_n4``'s extension and
+       ``_05567_`` on M3, so that one net went back
+   * - 2
+     - no violation (one net)
+     - 330 markers, 328 of them A0's; two corner spacings of
+       ``credit_minus_two_n4`` extended, and the extended database had
+       only A0's 328: ``eco.odb`` written
+   * - finish
+     - setup +1.1 ps at SS, hold +8.7 ps at FF
+     -
+
+The goal on ``nets_rerouted`` that the respin wrote is 72, the touched
+nets, as in close-7 to close-9.

@@ -26,19 +26,19 @@ aob-b1,bench_peak_interval_cycles,2
 aob-b1,bench_response_latency_cycles,5
 aob-b1,bench_steady_end_ns,6080
 aob-b1,bench_steady_start_ns,2080
-aob-b1,cell_area_um2,11441.7
-aob-b1,core_area_um2,27286.9
-aob-b1,die_area_um2,28025
-aob-b1,excepted_endpoints,416
+aob-b1,cell_area_um2,11479
+aob-b1,core_area_um2,27253.1
+aob-b1,die_area_um2,27990.8
+aob-b1,excepted_endpoints,526
 aob-b1,exceptions,12
-aob-b1,hold_slack_ns,0.007813
+aob-b1,hold_slack_ns,0.008739
 aob-b1,max_delays_ns,1
 aob-b1,period_ns,1
-aob-b1,power_mw,57.8729
-aob-b1,setup_slack_ns,0.011862
-aob-b1,synth_cells,53752
-aob-b1,timed_endpoints,63125
-aob-b1,wire_length_um,740453
+aob-b1,power_mw,57.7504
+aob-b1,setup_slack_ns,0.001123
+aob-b1,synth_cells,53759
+aob-b1,timed_endpoints,63128
+aob-b1,wire_length_um,731497
 aob-c0,bench_cycles,7558
 aob-c0,bench_host_interval_cycles,8.62
 aob-c0,bench_ingress_latency_cycles,5

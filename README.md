@@ -132,6 +132,17 @@ How the respin holds A0's wires, and which checks judge it:
   pins that left it (`prune_tie_wire` in eco/wires.tcl,
   tests/prune_tie_wire_test.tcl, 15 cases, 3 of them bad inputs that must
   fail).
+- The splice's rule check leaves out every marker that the A0 start
+  database has alike in the same boxes (`eco/box_check.tcl`, a session of
+  its own): the router's checker finds 328 markers in A0 itself in the
+  boxes of close-10's respin.
+- A corner spacing between a new wire's end and a held wire's end on the
+  next track is mended in place: the new shape runs on beside the held
+  one for a wire width (`corner_extension` in eco/wires.tcl,
+  tests/corner_extension_test.tcl, 14 cases, seen to fail on a mutant),
+  and the extended database is checked again in a session of its own. A
+  marker that remains sends its net back to the held route with an
+  obstruction.
 - The goal on `nets_rerouted` is written by the respin itself
   (`$build/flow/b1/nets_rerouted.toml`, included by `signoff/aob-b1.toml`),
   its max the number of nets that the changes touch on the A0 database in
@@ -226,8 +237,8 @@ beside the flow through global placement (`make ci-place`), then the early
 sign-off checks on the placed database and the floorplan and scan targets
 (`checks/floorplan_targets.py`). Beside both it runs the B1 bench and the B1
 four-state check on the patched copy and the unit tests of the tie-net
-pruning, the release checksums and the period analysis, and it prints
-`N passed, N failed`.
+pruning, the corner spacing mend, the release checksums and the period
+analysis, and it prints `N passed, N failed`.
 
 Other entry points:
 
