@@ -21,9 +21,14 @@ raises no request, and the master keeps ``ahb_hwdata`` for 1 ns after the
 fall (AOB Interface Specification, section 8.2). Close-10's A0 is
 132.570 um wide and 211.140 um tall, with its 2,640 pins on the planned
 edges (floorplan targets check), and passed ``signoff run --release``:
-setup +1.1 ps at SS, hold +8.7 ps at FF, IR drop 2.79%, 57.75 mW. Its B1 has not been made. The sections
-below still give rebuild-1's views and figures, from before the mend, and
-have not been retaken on close-10.
+setup +1.1 ps at SS, hold +8.7 ps at FF, IR drop 2.79%, 57.75 mW. Its B1
+was made by the respin at cdc58ec (72 touched nets, ``nets_rerouted`` 72)
+and passed ``signoff run --release`` at 3bf42df: setup +1.1 ps at SS and
++300.9 ps in shift, hold +8.7 ps at FF, IR drop 2.79%, 57.75 mW, port
+registers within 43.7 ps of the mean clock arrival. Both steppings' views
+were written from close-10's databases and read back, but the sections
+below still give rebuild-1's views and figures, from before the mend,
+and have not been retaken on close-10.
 
 Two steppings are delivered, A0 and B1, which differs from A0 in metal only.
 Each has its own views. The behaviour at the ports and registers is given in

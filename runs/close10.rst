@@ -300,3 +300,34 @@ wires), ran from 01:45 to 02:44, beside C0's sign-off runs:
 
 The goal on ``nets_rerouted`` that the respin wrote is 72, the touched
 nets, as in close-7 to close-9.
+
+Sign-off of B1
+--------------
+
+In the same clone, ``make signoff-b1 REV=a0 SIGNOFF_FLAGS=--record`` at
+cdc58ec synthesized the B1 source for the equivalence proof and gave
+SIGNOFF PASS for aob-b1, 29 passed (lock, frozen and goals included;
+``nets_rerouted`` 72 against the respin's goal of 72; no cell added,
+removed, resized or moved). Its rows replaced B1's in
+``runs/signoff.csv`` (3bf42df), which were rebuild-1's:
+``excepted_endpoints`` rose from 416 to 526, as A0's did, and setup at
+SS fell from +11.9 ps to +1.1 ps with close-10's A0. Every B1 check of the same target passed: gate count of
+each change, base-layer XOR (18 layers, no shape), rerouted nets,
+floorplan targets, four-state, SLVT share 5.3%, spare distance, clock
+tree and the scan flush of 16 chains. ``make handoff REV=b1``, ``make
+readback REV=b1`` and ``make readback-test REV=b1`` passed.
+
+Figures of that run: setup +1.1 ps at SS, +147.8 ps at TT, +222.1 ps at
+FF (func), +300.9 ps at SS (shift); hold +23.6 ps at SS, +21.3 ps at TT,
++8.7 ps at FF; worst slew 296 ps at SS; clock slew 46.2 ps; port
+registers within 43.7 ps of the mean clock arrival; IR drop 2.79%
+(19.5 mV); 57.75 mW; coverage 99.7% and 99.4%; mutants 29 of 30 and
+19 of 20.
+
+``signoff run signoff/aob-b1.toml --release`` at 3bf42df, whose
+``runs/signoff.csv`` holds those rows, then gave SIGNOFF PASS for aob-b1
+on the same databases: 30 passed, lock, frozen, goals (``nets_rerouted``
+at most 72) and record included; not applicable: antenna, rebuilt,
+levels, faults. runs/layout_b1_close10.png is B1's final database drawn by
+``flow/pictures.tcl``; runs/eco_changes_b1_close10.txt is the respin's
+change report.

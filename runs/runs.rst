@@ -211,13 +211,13 @@ standard-cell area without macros, in um2.
      - 11,442, 60.5% utilization (A0 and B1)
    * - close-10
      - 6208fde
-     - Issue 30's mend: ``make signoff SIGNOFF_FLAGS=--release`` of db4ca80 in a fresh clone (moved to c46ef8b before sign-off), then ``--record`` and ``--release`` runs of aob-a0 at 09ee214; B1's respin with adbcda9's scripts
-     - +1.1 (A0)
+     - Issue 30's mend: ``make signoff SIGNOFF_FLAGS=--release`` of db4ca80 in a fresh clone (moved to c46ef8b before sign-off), then ``--record`` and ``--release`` runs of aob-a0 at 09ee214; B1's respin diverged with adbcda9's scripts and ended in two rounds at cdc58ec, then ``--record`` at cdc58ec and ``--release`` at 3bf42df of aob-b1
+     - +1.1 (A0), +1.1 (B1)
      - 0
-     - +23.5 SS, +8.7 FF (A0)
-     - routed; A0 SIGNOFF PASS with ``--release``; global route 80 overflowed edges
-     - 0 (drc, routing, A0)
-     - 11,479, 60.8% utilization (A0)
+     - +23.5 SS, +8.7 FF (A0); +23.6 SS, +8.7 FF (B1)
+     - routed; SIGNOFF PASS with ``--release`` for both; global route 80 overflowed edges; B1 moved no untouched net (``nets_rerouted`` 72)
+     - 0 (drc, routing, A0 and B1)
+     - 11,479, 60.8% utilization (A0 and B1)
    * - c0-1
      - f596531 with B1's patches
      - C0 at 0.909 ns with A0's tree, M5 straps at half pitch

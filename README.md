@@ -11,9 +11,9 @@ respin.
 
 <img src="runs/layout_a0_close10.png" width="240" alt="AOB A0 routed layout, run close-10">
 
-**A0 with the abandoned-write mend, signed off (run close-10); B1 on it,
-open; release 1.1 and 1.1.1 stand as made; C0 at 1.1 GHz,
-open.**
+**A0 and B1 with the abandoned-write mend, signed off (run close-10);
+release 1.1 and 1.1.1 stand as made; C0 at 1.1 GHz signed off on its run
+folder, release 1.2 not made.**
 
 Issue 30 mends the register slave: from the fall of `rst_fabric_n` it
 takes no address phase and raises no request, so a write abandoned in
@@ -28,60 +28,72 @@ registers. On the same databases, `signoff run signoff/aob.toml
 run signoff/aob.toml --release` at 09ee214 gave SIGNOFF PASS for aob-a0
 (29 passed, lock and record included): setup +1.1 ps at SS, hold +8.7 ps
 at FF, IR drop 2.79%, 57.75 mW. A0's SLVT share is now checked on the
-final database: 5.3%. B1 on close-10's A0 is not made yet. The respin's changes apply with
-adbcda9's scripts (18 and 20 spares, 72 touched nets), but its held route
-has not ended clean: the first round's rule check found 30 markers on
-touched nets, and the obstructions that send them back then blocked pin
-access in the second round. The run is recorded in
-runs/close10.rst.
+final database: 5.3%.
+
+B1 on close-10's A0 was made by `make b1 REV=a0` at cdc58ec in a second
+clone whose build folder holds close-10's A0. The first respins on it
+diverged; the respin now leaves out the rule markers that A0 itself has
+in the checked boxes and mends corner spacings in place (810508e,
+6384e46, cdc58ec), and it ended in two held-route rounds with 72 touched
+nets and `nets_rerouted` 72. `make signoff-b1 SIGNOFF_FLAGS=--record`
+gave SIGNOFF PASS for aob-b1 (29 passed) with every B1 check passing,
+and `signoff run signoff/aob-b1.toml --release` at 3bf42df on the same
+databases gave SIGNOFF PASS for aob-b1 (30 passed, lock, frozen, goals
+and record included). B1's views were written and read back. The run is
+recorded in runs/close10.rst. `make signoff` has not run from a clean
+clone at these scripts.
 
 Release 1.1 (close-9, commit 8dd0978, tag `release-1.1` on f015583) and
 release 1.1.1 (rebuild-1, tag `release-1.1.1`) were signed off before the
 mend, and their figures are in runs/respin_b1.rst; doc/integration.rst
 still gives rebuild-1's views and figures.
 
-C0, the 1.1 GHz stepping (issue 23), has six runs to global route. The
-best, c0-6 (201e01c: the extra M6 straps stop short of the DMA band),
-reads setup -0.2 ps and hold +6.1 ps at FF, with 303 overflowed edges
-against close-10's A0's 80, and its detailed route ended with no
-violation (runs/c0_analysis.rst). C0's ECO, extraction and sign-off have
-not run.
+C0, the 1.1 GHz stepping (issue 23, deferred while issue 30 is open):
+run c0-6 (201e01c: the extra M6 straps stop short of the DMA band) was
+laid out step by step in its own build folder, and there `make
+signoff-c0` with `--record` and then `signoff run signoff/aob-c0.toml
+--release` at ae6bf88 gave SIGNOFF PASS for aob-c0 (30 passed, lock and
+record included): setup +13.6 ps at SS and hold +9.2 ps at FF at 0.909
+ns, IR drop 2.37%, 62.47 mW (runs/c0_analysis.rst). C0's own checks,
+views and read-back passed. The one `make signoff-c0` from a fresh clone
+that release 1.2 asks for has not run, and release 1.2 is not tagged.
 
 ## Targets
 
-A0's figures are close-10's release run at 09ee214. B1 has no figures on
-close-10's A0 yet; release 1.1's B1 (close-9) was made on the A0 before
-the mend.
+A0's figures are close-10's release run at 09ee214. B1's are the
+`--record` sign-off run at cdc58ec on that commit's respin of close-10's
+A0; the `--release` run at 3bf42df on the same databases compared them
+as its record.
 
 | Target | Goal | A0 | B1 | Run |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` (29 passed, lock and record included; 5 with nothing to judge) | not made on close-10's A0 | close-10 |
-| Setup, `clk_core` at 1.0 GHz | met at SS, TT and FF, both modes | +1.1 ps at SS, +147.1 ps at TT, +221.1 ps at FF (func); +349.6 ps at SS (shift) | not made on close-10's A0 | close-10 |
-| Hold | met at SS, TT and FF, both modes | +23.5 ps at SS, +21.3 ps at TT, +8.7 ps at FF | not made on close-10's A0 | close-10 |
-| Clock-pin slew | at most 60 ps | 46.2 ps worst | not made on close-10's A0 | close-10 |
-| Slew and capacitance | Liberty's and the SDC's limits | no miss; worst slew 286 ps at SS, 275 ps at TT, 283 ps at FF | not made on close-10's A0 | close-10 |
-| DRC | clean | clean on the 62 of 308 windows that the deck ran (markers in 18 rules that stock blocks break too, not judged) | not made on close-10's A0 | close-10 |
-| LVS, routing | clean | no open, short or router violation | not made on close-10's A0 | close-10 |
-| Equivalence | against the stepping's RTL | pass | not made on close-10's A0 | close-10 |
-| Gate-level simulation | every run on both netlists | 24 of 24 | not made on close-10's A0 | close-10 |
-| Metal-only respin | no cell added, removed, resized or moved; base layers unchanged | not applicable | not made on close-10's A0 | close-10 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` (29 passed, lock and record included; 5 with nothing to judge) | SIGNOFF PASS with `--release` at 3bf42df (30 passed, lock, frozen, goals and record included; 4 with nothing to judge) | close-10 |
+| Setup, `clk_core` at 1.0 GHz | met at SS, TT and FF, both modes | +1.1 ps at SS, +147.1 ps at TT, +221.1 ps at FF (func); +349.6 ps at SS (shift) | +1.1 ps at SS, +147.8 ps at TT, +222.1 ps at FF (func); +300.9 ps at SS (shift) | close-10 |
+| Hold | met at SS, TT and FF, both modes | +23.5 ps at SS, +21.3 ps at TT, +8.7 ps at FF | +23.6 ps at SS, +21.3 ps at TT, +8.7 ps at FF | close-10 |
+| Clock-pin slew | at most 60 ps | 46.2 ps worst | 46.2 ps worst | close-10 |
+| Slew and capacitance | Liberty's and the SDC's limits | no miss; worst slew 286 ps at SS, 275 ps at TT, 283 ps at FF | no miss; worst slew 296 ps at SS, 275 ps at TT, 283 ps at FF | close-10 |
+| DRC | clean | clean on the 62 of 308 windows that the deck ran (markers in 18 rules that stock blocks break too, not judged) | clean on the 62 of 308 windows that the deck ran (markers in 18 rules that stock blocks break too, not judged) | close-10 |
+| LVS, routing | clean | no open, short or router violation | no open, short or router violation | close-10 |
+| Equivalence | against the stepping's RTL | pass | pass | close-10 |
+| Gate-level simulation | every run on both netlists | 24 of 24 | 24 of 24 | close-10 |
+| Metal-only respin | no cell added, removed, resized or moved; base layers unchanged | not applicable | no cell added, removed, resized or moved; base layers unchanged (18 layers, 0 shapes of XOR) | close-10 |
 | Gates of each change | at most 30, spares only, pins clear of A0's wires | not applicable | credit reserve 18, Completer Abort 20 (two of them spare flops), in the respin's first step | close-10, `reports/eco_changes.txt` |
-| Only touched nets rerouted | 0 other nets; `nets_rerouted` at most the touched nets | not applicable | not made on close-10's A0 | close-10 |
-| Port registers near the mean clock arrival | within 50 ps (`clk_core`) | 36.8 ps worst | not made on close-10's A0 | close-10 |
-| Clock insertion and skew, `clk_core` flops | measured (the plan sets no figure) | 327.0 to 448.1 ps at SS (skew 121.1 ps), 242.1 to 341.3 ps at TT (99.2 ps) | not made on close-10's A0 | close-10, `checks/clock_tree.py` |
-| Static IR drop per rail | at most 3% | 2.79% (19.5 mV, VSS) | not made on close-10's A0 | close-10 |
-| Power | measured | 57.75 mW at TT on the workload | not made on close-10's A0 | close-10 |
-| Cells | about 50,000 | 49,828 logic cells (53,914 synthesized) at ENTRIES 116 | not made on close-10's A0 | close-10 |
+| Only touched nets rerouted | 0 other nets; `nets_rerouted` at most the touched nets | not applicable | `nets_rerouted` 72, the touched nets | close-10 |
+| Port registers near the mean clock arrival | within 50 ps (`clk_core`) | 36.8 ps worst | 43.7 ps worst | close-10 |
+| Clock insertion and skew, `clk_core` flops | measured (the plan sets no figure) | 327.0 to 448.1 ps at SS (skew 121.1 ps), 242.1 to 341.3 ps at TT (99.2 ps) | A0's: 327.0 to 448.1 ps at SS (skew 121.1 ps), 242.1 to 341.3 ps at TT (99.2 ps) | close-10, `checks/clock_tree.py` |
+| Static IR drop per rail | at most 3% | 2.79% (19.5 mV, VSS) | 2.79% (19.5 mV, VSS) | close-10 |
+| Power | measured | 57.75 mW at TT on the workload | 57.75 mW at TT on the workload | close-10 |
+| Cells | about 50,000 | 49,828 logic cells (53,914 synthesized) at ENTRIES 116 | A0's cells, 38 spares taken | close-10 |
 | ENTRIES | accepted 96 to 128, planned 116 to 128 | 116 | 116 | synthesis |
 | Die area | at most 28,100 um2 | 27,991 um2 (132.57 x 211.14 um), 60.8% utilization routed | the same | close-10 |
 | Spare cells | about 2% of instances | 1,400 cells in 40 clusters, 2.0% of 69,660 placed cells | 38 of them taken by the changes | close-10 |
-| `host_interval_cycles` | at most 9.0 | 8.62 | not made on close-10's A0 | close-10 |
-| `peak_interval_cycles` | at most 2.0 | 2.00 | not made on close-10's A0 | close-10 |
-| `ingress_latency_cycles` | at most 7 | 5 | not made on close-10's A0 | close-10 |
-| `response_latency_cycles` | at most 7 | 5 | not made on close-10's A0 | close-10 |
-| Line and branch coverage | at least 90% | 99.7% and 99.4% | not made on close-10's A0 | close-10 |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | not made on close-10's A0 | close-10 |
-| Own checks | pass | four-state, utilization (52.5%), SLVT share (5.3%, final database), floorplan targets (after 49cc5d7), IR estimate, spare distance, clock tree, scan flush (16 chains), read-back pass | not made on close-10's A0 | close-10 |
+| `host_interval_cycles` | at most 9.0 | 8.62 | 8.62 | close-10 |
+| `peak_interval_cycles` | at most 2.0 | 2.00 | 2.00 | close-10 |
+| `ingress_latency_cycles` | at most 7 | 5 | 5 | close-10 |
+| `response_latency_cycles` | at most 7 | 5 | 5 | close-10 |
+| Line and branch coverage | at least 90% | 99.7% and 99.4% | 99.7% and 99.4% | close-10 |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | close-10 |
+| Own checks | pass | four-state, utilization (52.5%), SLVT share (5.3%, final database), floorplan targets (after 49cc5d7), IR estimate, spare distance, clock tree, scan flush (16 chains), read-back pass | gate count, base-layer XOR, rerouted nets, floorplan targets, four-state, SLVT share (5.3%, final database), spare distance, clock tree, scan flush (16 chains), read-back pass | close-10 |
 
 ## Closed and open
 
@@ -95,8 +107,11 @@ failed three cases before the mend in A0 and in B1), the constraint and
 comment on the raw resets (paths through set pins timed, the new path
 280 ps against its 1 ns bound on the synthesized netlist), A0's SLVT
 check on the final database, the interface's sentence on the abandoned
-write, review row S5 and the plan, and A0 laid out and signed off with
-`--release` (close-10). Issue 31's five statements of the interface
+write, review row S5 and the plan, A0 laid out and signed off with
+`--release` (close-10), and B1 made on that A0 by the respin and signed
+off with `--release` (3bf42df), its own checks, views and read-back
+passing. No ECO script or patch was left unused by the new layout: the
+respin runs every script in eco/. Issue 31's five statements of the interface
 specification are closed (df8604a).
 
 Closed before: the specification (doc/), the protocol models, the RTL and its B1
@@ -150,13 +165,21 @@ How the respin holds A0's wires, and which checks judge it:
 
 Open:
 
-- Issue 30 is not closed. B1 has not been made on close-10's A0: its
-  held route has not ended clean in two rounds (runs/close10.rst, section
-  B1), so B1's sign-off, checks, views and read-back on the mend have not
-  run, and `make signoff` has not run from a clean clone at the scripts
-  that B1 now needs (09ee214, adbcda9).
-- Close-10's B1 rounds after the first were run by hand, with the make
-  recipe's own commands, after the make process was stopped by mistake.
+- `make signoff` has not run from a clean clone at the respin's present
+  scripts. B1 was made by `make b1` in a second clone on close-10's A0
+  (hard links to the first clone's build folder), and its sign-off runs
+  were started by hand there (`make signoff-b1 SIGNOFF_FLAGS=--record`,
+  then `signoff run signoff/aob-b1.toml --release`), not by `make
+  signoff-respin`.
+- The respin's rule check leaves out markers that A0 has alike in the
+  same boxes, so a marker that A0 already had is judged only by the
+  sign-off's DRC deck, which runs on 62 of the die's 308 windows. The
+  corner extensions (26 in close-10's B1) are judged the same way: by the
+  router's checker in the boxes, and by the deck where its windows fall.
+- The router's checker follows only some database changes within a
+  session (runs/close10.rst); the respin therefore checks a changed
+  database in a new session. The in-session first check of each splice
+  reads the database once and is not affected.
 - doc/integration.rst still gives rebuild-1's views and figures, from
   before the mend; close-10's views (`make handoff` ran in the release
   clone) are not written into it, and close-10's die is 132.57 um wide
@@ -197,13 +220,10 @@ Open:
 - Two mutants survive and are kept with their reasons
   (runs/closure_a0.rst, section Tests).
 
-- C0 (issue 23) is not signed off. Of its six runs, c0-6 (-0.2 ps at
-  global route, hold met, 303 overflowed edges against A0's 80 to 126) was
-  routed to no violation; its ECO, extraction and sign-off have not run
-  (runs/c0_analysis.rst). The clock gates that `flow/c0/settings/cts.tcl`
-  splits have not been through the sign-off's equivalence check. `make
-  signoff-c0` and C0's own checks have not been run, and C0's views do not
-  exist.
+- C0 (issue 23, deferred): c0-6 passed sign-off with `--release` in its
+  own build folder, but not from one `make signoff-c0` in a fresh clone;
+  doc/integration.rst has no C0 section, the README's table no C0 column,
+  and release 1.2 is not tagged.
 - The tag `release-1.0` is not in this checkout and was not made again.
 
 CI: `.ci/run` from a clean clone of 863273f with an empty HOME gave 9
@@ -255,7 +275,7 @@ Other entry points:
 | `make signoff` | Both revisions, one step at a time: the tool check, the A0 layout, views, `signoff run signoff/aob.toml`, A0's own checks and read-back, then the B1 respin, and after a respin that wrote its database, B1's sign-off, checks, views and read-back. Each step's wall time and peak memory go to `build/flow/step_memory.txt` |
 | `make signoff-respin` | The B1 half of `make signoff` on the A0 database in the build, its steps added to `build/flow/step_memory.txt` |
 | `make tools`, `make tools-test` | Every program and Python module that the build calls, named where missing; the check on a PATH without `xvfb-run` and `iverilog`, where it must fail |
-| `make b1`, `make signoff-b1` | The B1 respin on the routed A0 database (`B1_START`): the changes from spares whose pins A0's wires leave clear, the route of the touched nets with every other net held as special wires, and the splice of that wiring, repeated while the router's checker finds markers on touched nets; and its sign-off with `signoff/aob-b1.toml` and the B1 checks |
+| `make b1`, `make signoff-b1` | The B1 respin on the routed A0 database (`B1_START`): the changes from spares whose pins A0's wires leave clear, the route of the touched nets with every other net held as special wires, and the splice of that wiring with corner spacings mended in place, repeated while the router's checker finds markers on touched nets that A0 lacks; and its sign-off with `signoff/aob-b1.toml` and the B1 checks |
 | `make c0-source`, `make signoff-c0` | The C0 RTL and testbench (the B1 copy with the patches of eco/c0/, `clk_core` at 0.909 ns); C0 from A0's floorplan to GDS, its views, `signoff run signoff/aob-c0.toml --release`, its own checks, read-back and checksums |
 | `make period-analysis`, `make clock-branches REV=c0` | A database timed at C0's period, failing endpoints grouped by unit and the worst paths' skew, depth and Vt; the `clk_core` arrivals at gated and free registers of a stage |
 | `make release-sums`, `make stage-hashes` | The SHA-256 of the released files (with `SUMS_COMPARE`, checked against a list); each stage's input hash |
