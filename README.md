@@ -226,9 +226,9 @@ Open:
   and release 1.2 is not tagged.
 - The tag `release-1.0` is not in this checkout and was not made again.
 
-CI: `.ci/run` from a clean clone of 863273f with an empty HOME gave 9
-passed, 0 failed in 10.3 minutes, beside a B1 held route of close-10.
-Later commits change only runs/, doc/integration.rst and this README.
+CI: `.ci/run` from a clean clone of a5f2aab with an empty HOME gave 10
+passed, 0 failed in 11.3 minutes. Later commits change only this
+README.
 
 ## Hand-off Views
 
