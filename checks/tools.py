@@ -23,9 +23,6 @@ PROGRAMS = [
     ("yosys-abc",  "sign-off"),
     ("openroad",   "stages, checks, sign-off"),
     ("klayout",    "GDS, sign-off"),
-    ("xvfb-run",   "layout pictures"),
-    ("Xvfb",       "layout pictures"),
-    ("xauth",      "layout pictures"),
     ("patch",      "B1 source"),
     ("iverilog",   "four-state, scan flush"),
     ("vvp",        "four-state, scan flush"),
@@ -57,6 +54,34 @@ def missing_modules(python, modules):
     except OSError:
         return None
     return run.stdout.split() if run.returncode == 0 else None
+
+
+# The finish stage draws its pictures by the GUI on Qt's offscreen platform,
+# with no X server: the probe saves one of a die with the kit's layers.
+PICTURE_PROBE = """read_lef {tech}
+set db [ord::get_db]
+set block [odb::dbBlock_create [odb::dbChip_create $db [$db getTech]] probe]
+$block setDieArea [odb::new_Rect 0 0 4000 4000]
+gui::show "gui::fit\nsave_image -width 64 {png}" false
+"""
+TECH_LEF = "platforms/asap7/lef/asap7_tech_1x_201209.lef"
+
+
+def offscreen_picture(openroad):
+    """True when openroad saves a picture on Qt's offscreen platform."""
+    with tempfile.TemporaryDirectory() as folder:
+        png = os.path.join(folder, "probe.png")
+        script = os.path.join(folder, "probe.tcl")
+        with open(script, "w") as handle:
+            handle.write(PICTURE_PROBE.format(tech=os.path.join(FLOW_HOME, TECH_LEF), png=png))
+        env = dict(os.environ, QT_QPA_PLATFORM="offscreen")
+        env.pop("DISPLAY", None)
+        try:
+            run = subprocess.run([openroad, "-no_init", "-no_splash", "-exit", script], env=env,
+                                 capture_output=True, text=True, timeout=120)
+        except (OSError, subprocess.TimeoutExpired):
+            return False
+        return run.returncode == 0 and os.path.isfile(png) and os.path.getsize(png) > 0
 
 
 def main():
@@ -102,6 +127,8 @@ def main():
                     output, status = str(error), -1
             line("openroad -python with odb", openroad if status == 0 else None, "checks")
             line("openroad with GUI", openroad if "+GUI" in output else None, "layout pictures")
+            line("openroad offscreen picture", openroad if offscreen_picture(openroad) else None,
+                 "layout pictures")
 
         if missing:
             print("missing: " + ", ".join(missing))

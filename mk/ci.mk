@@ -11,13 +11,16 @@ CI_JOBS    ?= 4
 # checks run beside the flow, on four cores of their own, and the B1 bench
 # and four-state check on the patched copy run beside both on two more,
 # followed by the unit tests of the B1 tie-net pruning and corner spacing
-# mend, the release checksums and the period analysis (seconds).
-CI_STEPS := function place early floorplan bench-b1 four-state-b1 prune-tie-wire corner-extension release-sums period-analysis
+# mend, the release checksums and the period analysis (seconds). The tool
+# check that make signoff runs first, and its test, come before them all.
+CI_STEPS := tools tools-test function place early floorplan bench-b1 four-state-b1 prune-tie-wire corner-extension release-sums period-analysis
 
 .PHONY: ci
 
 ci:
 	@rm -rf $(CI_DIR); mkdir -p $(CI_DIR)
+	@$(MAKE) --no-print-directory tools > $(CI_DIR)/tools.log 2>&1; echo $$? > $(CI_DIR)/tools.rc
+	@$(MAKE) --no-print-directory tools-test > $(CI_DIR)/tools-test.log 2>&1; echo $$? > $(CI_DIR)/tools-test.rc
 	@( signoff run signoff/aob.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants \
 	     --out $(BUILD)/signoff/ci-function > $(CI_DIR)/function.log 2>&1; \
 	   echo $$? > $(CI_DIR)/function.rc ) & \

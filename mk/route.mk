@@ -110,13 +110,16 @@ set -o pipefail; GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=aob \
     -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(2)/gds.log
 endef
 
+# The pictures are drawn by OpenROAD's GUI on Qt's offscreen platform, which
+# needs no X server.
 $(FLOW_STAMPS)/finish-%: | $(FLOW_STAMPS)/eco-$(ECO_HASH)
 	set -o pipefail; $(call flow_tcl,finish) 2>&1 | tee $(FLOW_LOGS)/finish.log
 	set -o pipefail; EXTRACT_STAGE=final $(call flow_tcl,clock_slew) 2>&1 | tee $(FLOW_LOGS)/clock_slew_final.log
 	$(call stream_gds,$(FLOW_BUILD),$(FLOW_LOGS))
 	set -o pipefail; for picture in placement layout congestion; do \
-	    FLOW_BUILD=$(FLOW_BUILD) PICTURE=$$picture xvfb-run -a openroad -no_init -no_splash -exit \
+	    FLOW_BUILD=$(FLOW_BUILD) PICTURE=$$picture QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit \
 	        -threads $(FLOW_THREADS) flow/pictures.tcl 2>&1 | tee $(FLOW_LOGS)/picture_$$picture.log || exit 1; \
+	    test -s $(FLOW_BUILD)/reports/$$picture.png || { echo "finish: $$picture.png was not written"; exit 1; }; \
 	done
 	rm -f $(FLOW_STAMPS)/finish-*
 	touch $@

@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------------------
 # signoff.mk
-# Sign-off of both revisions from a clean checkout
+# Sign-off of every stepping from a clean checkout
 # ------------------------------------------------------------------------------
 
 .PHONY: signoff signoff-respin release-sums
@@ -16,12 +16,12 @@ SIGNOFF_STEP   = python3 mk/step_memory.py --log $(SIGNOFF_STEPS)
 # step then has the machine to itself. The layout peaks at about 33 GB and
 # each sign-off run at about 23 GB, and the respin, whose rule check held
 # 43 GB before it was bounded to boxes around the touched nets, at 19 GB.
-# A0's views, sign-off run, own checks and
-# read-back come first, then the respin, and B1's sign-off, checks, views
-# and read-back. Every later step runs even after a failed one, and the
-# target fails if any step does. Each verdict is its sign-off command's
-# last line, and each step's wall time and peak memory are added to
-# $(SIGNOFF_STEPS).
+# A0's views, sign-off run, own checks and read-back come first, then the
+# respin, and B1's sign-off, checks, views and read-back, then C0
+# (signoff-c0, in c0.mk) with the same sign-off flags. Every later step
+# runs even after a failed one, and the target fails if any step does.
+# Each verdict is its sign-off command's last line, and each step's wall
+# time and peak memory are added to $(SIGNOFF_STEPS), C0's to its own list.
 signoff: tools
 	rc=0; \
 	mkdir -p $(BUILD)/flow; \
@@ -36,6 +36,7 @@ signoff: tools
 	$(SIGNOFF_STEP) readback-test $(MAKE) --no-print-directory readback-test || rc=1; \
 	$(MAKE) --no-print-directory signoff-respin || rc=1; \
 	$(MAKE) --no-print-directory release-sums || rc=1; \
+	$(MAKE) --no-print-directory signoff-c0 C0_SIGNOFF_FLAGS=$(SIGNOFF_FLAGS) || rc=1; \
 	exit $$rc
 
 # The B1 half of make signoff, on the A0 database that the build holds: the

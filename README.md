@@ -272,9 +272,9 @@ Other entry points:
 | `make layout` | The stages after placement: spares, clock trees, routing, the timing ECO, fill and GDS |
 | `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, respin files |
 | `make readback`, `make readback-test` | The views read back at a chip level, and the read-back seen to fail on a bad abstract |
-| `make signoff` | Both revisions, one step at a time: the tool check, the A0 layout, views, `signoff run signoff/aob.toml`, A0's own checks and read-back, then the B1 respin, and after a respin that wrote its database, B1's sign-off, checks, views and read-back. Each step's wall time and peak memory go to `build/flow/step_memory.txt` |
+| `make signoff` | Every stepping, one step at a time: the tool check, the A0 layout, views, `signoff run signoff/aob.toml`, A0's own checks and read-back, then the B1 respin, and after a respin that wrote its database, B1's sign-off, checks, views and read-back, then `make signoff-c0` with the same `SIGNOFF_FLAGS`. Each step's wall time and peak memory go to `build/flow/step_memory.txt` |
 | `make signoff-respin` | The B1 half of `make signoff` on the A0 database in the build, its steps added to `build/flow/step_memory.txt` |
-| `make tools`, `make tools-test` | Every program and Python module that the build calls, named where missing; the check on a PATH without `xvfb-run` and `iverilog`, where it must fail |
+| `make tools`, `make tools-test` | Every program and Python module that the build calls, named where missing, and a picture drawn offscreen as the finish stage draws them; the check on a PATH without `klayout` and `iverilog`, and without the flow's folder, where it must fail |
 | `make b1`, `make signoff-b1` | The B1 respin on the routed A0 database (`B1_START`): the changes from spares whose pins A0's wires leave clear, the route of the touched nets with every other net held as special wires, and the splice of that wiring with corner spacings mended in place, repeated while the router's checker finds markers on touched nets that A0 lacks; and its sign-off with `signoff/aob-b1.toml` and the B1 checks |
 | `make c0-source`, `make signoff-c0` | The C0 RTL and testbench (the B1 copy with the patches of eco/c0/, `clk_core` at 0.909 ns); C0 from A0's floorplan to GDS, its views, `signoff run signoff/aob-c0.toml --release`, its own checks, read-back and checksums |
 | `make period-analysis`, `make clock-branches REV=c0` | A database timed at C0's period, failing endpoints grouped by unit and the worst paths' skew, depth and Vt; the `clk_core` arrivals at gated and free registers of a stage |
@@ -291,10 +291,11 @@ never committed.
 
 The project needs the `signoff` command (its sign-off), OpenROAD,
 OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with read_slang, Verilator,
-Icarus Verilog, KLayout, Python 3, `patch`, `xvfb-run` (Debian package xvfb,
-for the layout pictures of the finish stage) and, for the models only,
-`rumur` from the Debian packages. `make signoff` checks these first and
-names any that is missing. Only SIGNOFF PASS from
+Icarus Verilog, KLayout, Python 3, `patch` and, for the models only,
+`rumur` from the Debian packages. The finish stage draws its layout
+pictures with OpenROAD's GUI on Qt's offscreen platform, so no X server
+is needed. `make signoff` checks these first, draws one picture as a
+probe, and names any that is missing or fails. Only SIGNOFF PASS from
 `signoff run signoff/aob.toml` counts as signed off.
 
 ## Documents
