@@ -331,3 +331,188 @@ at most 72) and record included; not applicable: antenna, rebuilt,
 levels, faults. runs/layout_b1_close10.png is B1's final database drawn by
 ``flow/pictures.tcl``; runs/eco_changes_b1_close10.txt is the respin's
 change report.
+
+Rebuild-2: ``make signoff`` from Clean Clones
+=============================================
+
+Run rebuild-2 rebuilt every stepping from clean clones of 46ccf28 (issue
+35) on a machine without an X server: the package xvfb was not installed,
+and the finish stage drew its pictures on Qt's offscreen platform. Each
+clone had its build link on an empty folder under /var/cache. A 16 GB
+swap file was added for the run.
+
+- First clone: ``make signoff SIGNOFF_FLAGS=--release``, from 19:50.
+  Its A0 and B1 steps ran to their end. When it reached its last step,
+  ``make signoff-c0``, it was stopped (00:33), since the second clone ran
+  that target.
+- Second clone: ``make signoff-c0`` (``--release``, its default), from
+  21:08. Its detailed route was held (SIGSTOP) for 36 s until A0's ECO
+  in the first clone had ended, so that the two routes did not share the
+  machine's memory.
+- ``.ci/run`` from a third clean clone of 46ccf28, with an empty HOME,
+  ran beside the first clone's synthesis and placement: 12 passed, 0
+  failed, in 14.9 minutes, the tool check and its test among them.
+
+At 46ccf28, ``make stage-hashes`` gives A0 the same 13 stage hashes as at
+db4ca80 (close-10), and C0 the same as at ae6bf88 (c0-6).
+
+The steps' wall time and peak memory (``build/flow/step_memory.txt`` of
+the first clone, ``build/flow/c0/step_memory.txt`` of the second; the
+machine's figure includes the other clone's run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Wall time
+     - Process tree (GB)
+     - Machine (GB)
+     - Exit
+   * - layout (A0)
+     - 2:17:25
+     - 32.2
+     - 35.6
+     - 0
+   * - handoff (A0)
+     - 0:11:00
+     - 1.6
+     - 29.5
+     - 0
+   * - signoff-run (A0)
+     - 0:36:24
+     - 19.4
+     - 47.2
+     - 0
+   * - checks (A0)
+     - 0:04:10
+     - 3.9
+     - 31.4
+     - 0
+   * - readback, readback-test (A0)
+     - 0:00:08, 0:00:15
+     - 0.2
+     - 27.5
+     - 0
+   * - respin
+     - 0:47:17
+     - 20.7
+     - 47.2
+     - 0
+   * - signoff-b1 (sign-off and B1 checks)
+     - 0:34:49
+     - 21.2
+     - 47.2
+     - 0
+   * - handoff-b1
+     - 0:09:33
+     - 1.6
+     - 23.0
+     - 0
+   * - readback-b1, readback-test-b1
+     - 0:00:10, 0:00:18
+     - 0.2
+     - 13.1
+     - 0
+   * - a0-floorplan (C0 clone)
+     - 0:02:44
+     - 0.7
+     - 30.5
+     - 0
+   * - layout (C0)
+     - 2:55:55
+     - 31.4
+     - 47.2
+     - 0
+   * - handoff (C0)
+     - 0:08:47
+     - 1.6
+     - 13.2
+     - 0
+   * - signoff-run (C0)
+     - 0:26:42
+     - 21.6
+     - 28.7
+     - 0
+   * - checks (C0)
+     - 0:04:23
+     - 3.9
+     - 4.4
+     - 0
+   * - readback, readback-test (C0)
+     - 0:00:07, 0:00:14
+     - 0.2
+     - 1.2
+     - 0
+
+The first clone's A0 and B1 steps took 4 h 43 min, and the second
+clone's ``make signoff-c0`` 3 h 39 min.
+
+A0 and B1
+---------
+
+A0 came out as close-10's: global route read -13.3 ps of setup (TNS
+-22.6 ps) and +9.3 ps of hold at FF after its repair, the detailed route
+had 30,630 violations after its first pass, 8,615 after its second and
+none at its end, and the ECO
+stopped once on DRT-1231 at ``u_issue.g_queue[36].row[3]/D`` (net
+``net5400``) and routed to no violation in its second run. Finish: setup
++1.1 ps at SS, hold +8.7 ps at FF.
+
+``signoff run signoff/aob.toml -D rev=a0 --release`` gave SIGNOFF PASS
+for aob-a0, 29 passed (not applicable: frozen, antenna, rebuilt, levels,
+faults), against close-10's rows of ``runs/signoff.csv``. Its figures
+equal close-10's to the last digit reported: setup +1.1 ps at SS,
++147.1 ps at TT, +221.1 ps at FF, +349.6 ps at SS in shift mode; hold
++23.5, +21.3 and +8.7 ps; IR drop 2.79% (19.5 mV); 57.75 mW; 49,828
+logic cells. A0's own checks (four-state, utilization, SLVT share,
+floorplan targets, IR estimate, spare distance, clock tree, scan flush),
+views, read-back and read-back test passed.
+
+The respin found the same 18 and 20 spares and 72 touched nets, and
+ended as close-10's did: in round 1, 352 markers in the 26 boxes, 328 of
+them A0's, then after the extensions 4 on ``credit_minus_two_n4``, which
+went back; in round 2, only A0's 328 after the extensions. Finish: setup
++1.1 ps at SS, hold +8.7 ps at FF.
+
+``signoff run signoff/aob-b1.toml --release`` gave SIGNOFF PASS for
+aob-b1, 30 passed (not applicable: antenna, rebuilt, levels, faults),
+``nets_rerouted`` 72 against the respin's goal of 72. Its figures equal
+close-10's B1: setup +1.1 ps at SS, +147.8 ps at TT, +222.1 ps at FF,
++300.9 ps at SS in shift mode; hold +23.6, +21.3 and +8.7 ps. The B1
+checks (gate count, base-layer XOR with no shape on any layer, rerouted
+nets, and the own checks), B1's views, read-back and read-back test
+passed.
+
+``make release-sums`` wrote the SHA-256 of A0's and B1's released files;
+``runs/release_sums_rebuild2.txt`` holds that list with C0's, for ``make
+release-sums SUMS_COMPARE=...`` in a later rebuild. The finish stage's
+pictures are not byte for byte close-10's, which were drawn under an X
+server; runs/layout_a0_rebuild2.png is A0's, drawn offscreen.
+
+C0
+--
+
+C0 came out close to c0-6 but not the same. Global route read as
+c0-6's (setup -0.2 ps at SS, hold +32.8 ps at SS and +6.1 ps at FF), but
+the detailed route went another way: 28,993 violations after its first
+pass (c0-6: 28,844) and 7,313 after its second (c0-6: 30,630), then none
+after its ninth. The ECO read -9.9 ps of setup at SS and +1.3 ps of hold
+at FF on the extracted wires, resized 40 cells (34 to another Vt) and
+added 18 hold buffers. Its route stopped twice on DRT-1231
+(``u_issue.g_queue[35].row[4]/SE``, net ``net10128``;
+``u_issue.g_queue[10].row[6]/SE``, net ``net10156``), and its third run,
+which the make recipe starts itself, went from 8,159 violations to none.
+Finish: setup +14.3 ps at SS, hold +7.5 ps at FF. The cause of the
+different detailed route was not looked into.
+
+``signoff run signoff/aob-c0.toml --release`` gave SIGNOFF PASS for
+aob-c0, 30 passed (not applicable: antenna, rebuilt, levels, faults).
+Its record check compared the figures with c0-6's rows and found each
+within its bound: setup 0.014299 ns against 0.013625, hold 0.007527 ns
+against 0.009218, power 62.468 against 62.467 mW. Figures at ``clk_core``
+0.909 ns: setup +14.3 ps at SS, +146.9 ps at TT, +187.7 ps at FF, +251.7
+ps at SS in shift mode; hold +18.4 ps at SS, +15.9 ps at TT, +7.5 ps at
+FF; IR drop 2.37% (16.6 mV); 62.47 mW; 60.8% utilization; no router or
+DRC violation. C0's own checks (four-state, utilization, SLVT share,
+floorplan targets, IR estimate, spare distance, clock tree, scan flush),
+views, read-back, read-back test and checksums passed.

@@ -218,6 +218,15 @@ standard-cell area without macros, in um2.
      - routed; SIGNOFF PASS with ``--release`` for both; global route 80 overflowed edges; B1 moved no untouched net (``nets_rerouted`` 72)
      - 0 (drc, routing, A0 and B1)
      - 11,479, 60.8% utilization (A0 and B1)
+   * - rebuild-2
+     - 6208fde
+     - Issue 35: ``make signoff SIGNOFF_FLAGS=--release`` of 46ccf28 in a clean clone, on a machine without an X server, stopped at its C0 step; ``make signoff-c0`` of 46ccf28 in a second clean clone
+     - +1.1 (A0), +1.1 (B1), +14.3 (C0 at 0.909 ns)
+     - 0
+     - +23.5 SS, +8.7 FF (A0); +23.6 SS, +8.7 FF (B1); +18.4 SS, +7.5 FF (C0)
+     - routed; SIGNOFF PASS with ``--release`` for aob-a0, aob-b1 and aob-c0; A0 and B1 as close-10's; C0's detailed route not c0-6's
+     - 0 (drc, routing, A0, B1 and C0)
+     - 11,479, 60.8% utilization (A0 and B1); 11,498, 60.8% (C0)
    * - c0-1
      - f596531 with B1's patches
      - C0 at 0.909 ns with A0's tree, M5 straps at half pitch
@@ -285,7 +294,7 @@ Each run that changed the design has a short record.
 - Repair margins, clock leaves, the ECO's reroute and the closing run of A0: closure_a0.rst
 - The B1 held route, the release runs close-6 to close-9 and rebuild-1: respin_b1.rst
 - The analysis of A0 at C0's period and the C0 runs: c0_analysis.rst
-- The abandoned-write mend laid out, A0 and B1: close10.rst
+- The abandoned-write mend laid out, A0 and B1, and rebuild-2 of all three steppings: close10.rst
 
 The sign-off command's size, structure, crossings, equiv and gatesim checks
 were also run with ``--only`` on the database of place-2 standing in for the

@@ -11,9 +11,26 @@ respin.
 
 <img src="runs/layout_a0_close10.png" width="240" alt="AOB A0 routed layout, run close-10">
 
-**A0 and B1 with the abandoned-write mend, signed off (run close-10);
-release 1.1 and 1.1.1 stand as made; C0 at 1.1 GHz signed off on its run
-folder, release 1.2 not made.**
+**A0, B1 and C0 signed off with `--release` from clean clones of 46ccf28
+(run rebuild-2): A0 and B1 by `make signoff`, C0 by `make signoff-c0`;
+release 1.1 and 1.1.1 stand as made; release 1.2 not tagged.**
+
+Issue 35: `make signoff` no longer needs an X server. The finish stage
+draws its layout pictures with OpenROAD's GUI on Qt's offscreen
+platform, and fails if a picture is not written; the tool check draws
+one picture the same way as a probe, in place of asking for `xvfb-run`, and CI
+runs the tool check and its test. `make signoff` now ends with `make
+signoff-c0`, so that one target signs off aob-a0, aob-b1 and aob-c0
+(46ccf28). In run rebuild-2, on a machine without the xvfb package,
+`make signoff SIGNOFF_FLAGS=--release` in a clean clone of 46ccf28 gave
+SIGNOFF PASS for aob-a0 (29 passed) and aob-b1 (30 passed), with every
+own check, view and read-back passing, and with close-10's setup, hold,
+IR drop and power figures; it was stopped at its C0 step, which `make signoff-c0` ran
+in a second clean clone of the same commit: SIGNOFF PASS for aob-c0 (30
+passed, record included), setup +14.3 ps at SS and hold +7.5 ps at FF at
+0.909 ns. The run is recorded in runs/close10.rst (section Rebuild-2),
+and runs/release_sums_rebuild2.txt holds the checksums of its released
+files.
 
 Issue 30 mends the register slave: from the fall of `rst_fabric_n` it
 takes no address phase and raises no request, so a write abandoned in
@@ -40,30 +57,34 @@ gave SIGNOFF PASS for aob-b1 (29 passed) with every B1 check passing,
 and `signoff run signoff/aob-b1.toml --release` at 3bf42df on the same
 databases gave SIGNOFF PASS for aob-b1 (30 passed, lock, frozen, goals
 and record included). B1's views were written and read back. The run is
-recorded in runs/close10.rst. `make signoff` has not run from a clean
-clone at these scripts.
+recorded in runs/close10.rst. Rebuild-2 made the same A0 and B1 again
+by `make signoff` from a clean clone.
 
 Release 1.1 (close-9, commit 8dd0978, tag `release-1.1` on f015583) and
 release 1.1.1 (rebuild-1, tag `release-1.1.1`) were signed off before the
 mend, and their figures are in runs/respin_b1.rst; doc/integration.rst
 still gives rebuild-1's views and figures.
 
-C0, the 1.1 GHz stepping (issue 23, deferred while issue 30 is open):
+C0, the 1.1 GHz stepping (issue 23, deferred):
 run c0-6 (201e01c: the extra M6 straps stop short of the DMA band) was
 laid out step by step in its own build folder, and there `make
 signoff-c0` with `--record` and then `signoff run signoff/aob-c0.toml
 --release` at ae6bf88 gave SIGNOFF PASS for aob-c0 (30 passed, lock and
 record included): setup +13.6 ps at SS and hold +9.2 ps at FF at 0.909
 ns, IR drop 2.37%, 62.47 mW (runs/c0_analysis.rst). C0's own checks,
-views and read-back passed. The one `make signoff-c0` from a fresh clone
-that release 1.2 asks for has not run, and release 1.2 is not tagged.
+views and read-back passed. In rebuild-2, `make signoff-c0` from a clean
+clone of 46ccf28 gave SIGNOFF PASS for aob-c0 with `--release` (30
+passed); its detailed route went another way than c0-6's, and its
+figures lie within the record's bounds of c0-6's. Release 1.2 is not
+tagged.
 
 ## Targets
 
 A0's figures are close-10's release run at 09ee214. B1's are the
 `--record` sign-off run at cdc58ec on that commit's respin of close-10's
 A0; the `--release` run at 3bf42df on the same databases compared them
-as its record.
+as its record. Rebuild-2's `--release` runs at 46ccf28 gave the same
+figures for A0 and for B1.
 
 | Target | Goal | A0 | B1 | Run |
 |---|---|---|---|---|
@@ -100,6 +121,12 @@ as its record.
 RTL: the RTL changed last in 6208fde, the register slave's mend of issue
 30 (aob_regs_ahb.sv, aob_reset_sync.sv, aob.sv). Before it, the RTL had
 been frozen at f596531.
+
+Closed for issue 35: the finish stage's pictures need no X server, the
+tool check probes the offscreen picture, CI runs the tool check and its
+test, `make signoff` includes C0, and rebuild-2 signed off aob-a0,
+aob-b1 and aob-c0 with `--release` from clean clones of 46ccf28 (A0 and
+B1 by `make signoff`, C0 by `make signoff-c0`).
 
 Closed for issue 30: the mend and its bench cases (the sweep and the
 address phase at the fall; both benches pass 12 of 12, and the sweep
@@ -165,12 +192,13 @@ How the respin holds A0's wires, and which checks judge it:
 
 Open:
 
-- `make signoff` has not run from a clean clone at the respin's present
-  scripts. B1 was made by `make b1` in a second clone on close-10's A0
-  (hard links to the first clone's build folder), and its sign-off runs
-  were started by hand there (`make signoff-b1 SIGNOFF_FLAGS=--record`,
-  then `signoff run signoff/aob-b1.toml --release`), not by `make
-  signoff-respin`.
+- `make signoff` has not run as one invocation to its end since it
+  gained its C0 step: in rebuild-2 its A0 and B1 steps ran in one clean
+  clone and were stopped at `make signoff-c0`, which a second clean clone
+  of the same commit ran (runs/close10.rst, section Rebuild-2). There,
+  side by side, the A0 and B1 steps took 4 h 43 min and `make
+  signoff-c0` 3 h 39 min, with a 16 GB swap file added and C0's detailed
+  route held for 36 s until A0's ECO had ended.
 - The respin's rule check leaves out markers that A0 has alike in the
   same boxes, so a marker that A0 already had is judged only by the
   sign-off's DRC deck, which runs on 62 of the die's 308 windows. The
@@ -220,15 +248,16 @@ Open:
 - Two mutants survive and are kept with their reasons
   (runs/closure_a0.rst, section Tests).
 
-- C0 (issue 23, deferred): c0-6 passed sign-off with `--release` in its
-  own build folder, but not from one `make signoff-c0` in a fresh clone;
-  doc/integration.rst has no C0 section, the README's table no C0 column,
-  and release 1.2 is not tagged.
+- C0 (issue 23, deferred): doc/integration.rst has no C0 section, the
+  README's table no C0 column, and release 1.2 is not tagged. Rebuild-2's
+  C0 is not c0-6's layout: the detailed route went another way from the
+  same global route, and the cause was not looked into.
 - The tag `release-1.0` is not in this checkout and was not made again.
 
-CI: `.ci/run` from a clean clone of a5f2aab with an empty HOME gave 10
-passed, 0 failed in 11.3 minutes. Later commits change only this
-README.
+CI: `.ci/run` from a clean clone of 46ccf28 with an empty HOME, on a
+machine without an X server, gave 12 passed, 0 failed in 14.9 minutes
+(beside rebuild-2's first clone). Later commits change only documents and
+runs/.
 
 ## Hand-off Views
 
@@ -252,8 +281,9 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run signoff/aob.toml --only lock,design,bench,coverage,mutants`
-beside the flow through global placement (`make ci-place`), then the early
+It first runs the tool check that `make signoff` starts with (`make
+tools`) and its test (`make tools-test`). It then runs `signoff run
+signoff/aob.toml --only lock,design,bench,coverage,mutants` beside the flow through global placement (`make ci-place`), then the early
 sign-off checks on the placed database and the floorplan and scan targets
 (`checks/floorplan_targets.py`). Beside both it runs the B1 bench and the B1
 four-state check on the patched copy and the unit tests of the tie-net
