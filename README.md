@@ -254,10 +254,9 @@ Open:
   same global route, and the cause was not looked into.
 - The tag `release-1.0` is not in this checkout and was not made again.
 
-CI: `.ci/run` from a clean clone of 46ccf28 with an empty HOME, on a
-machine without an X server, gave 12 passed, 0 failed in 14.9 minutes
-(beside rebuild-2's first clone). Later commits change only documents and
-runs/.
+CI: `.ci/run` from a clean clone of d776319 with an empty HOME, on a
+machine without an X server, gave 12 passed, 0 failed in 13.0 minutes.
+Later commits change only this README.
 
 ## Hand-off Views
 
