@@ -12,76 +12,42 @@ one flat hard block in ASAP7 at 1.0 GHz. It is placed between the transport
 engines on its east side and the PCIe controller on its west side, with the
 fabric interconnect to its north. The 608-bit DMA write bus of the packet
 engine crosses it from east to west through two register stages. The die is
-132.732 um wide and 211.140 um tall, signals use M1 to M7, and the supply
-straps are on M8 and M9.
+132.570 um wide and 211.140 um tall, its 2,640 signal pins are on the
+planned edges, signals use M1 to M7, and the supply straps are on M8 and M9.
 
-Run close-10 (issue 30) lays out A0 again with the register slave's mend:
-from the fall of ``rst_fabric_n`` the slave takes no address phase and
-raises no request, and the master keeps ``ahb_hwdata`` for 1 ns after the
-fall (AOB Interface Specification, section 8.2). Close-10's A0 is
-132.570 um wide and 211.140 um tall, with its 2,640 pins on the planned
-edges (floorplan targets check), and passed ``signoff run --release``:
-setup +1.1 ps at SS, hold +8.7 ps at FF, IR drop 2.79%, 57.75 mW. Its B1
-was made by the respin at cdc58ec (72 touched nets, ``nets_rerouted`` 72)
-and passed ``signoff run --release`` at 3bf42df: setup +1.1 ps at SS and
-+300.9 ps in shift, hold +8.7 ps at FF, IR drop 2.79%, 57.75 mW, port
-registers within 43.7 ps of the mean clock arrival. Both steppings' views
-were written from close-10's databases and read back, but the sections
-below still give rebuild-1's views and figures, from before the mend,
-and have not been retaken on close-10.
-
-Two steppings are delivered, A0 and B1, which differs from A0 in metal only.
-Each has its own views. The behaviour at the ports and registers is given in
+Two steppings are delivered, A0 and B1. B1 differs from A0 in metal only,
+and each has its own views. The behaviour at the ports and registers is given in
 the AOB Interface Specification, and the floorplan, clocking and margins in
 the AOB Design Plan.
 
-Release 1.1 is signed off from run close-9 (runs, The B1 Held Route and
-Release 1.1, section Release Run close-9): one ``make signoff
-SIGNOFF_FLAGS=--release`` of commit 8dd0978 in a fresh clone with an empty
-build folder, which built A0 from synthesis to GDS, made B1 from A0's
-routed database, wrote and read back both steppings' views, and gave
-SIGNOFF PASS for both with the release bars and the locked limits
-compared. Its figures: setup +16.2 ps at SS for both steppings (func),
-+389.2 ps (A0) and +264.3 ps (B1) for shift; hold +18.1 ps at SS and
-+8.6 ps at FF for both; IR drop 2.80% (19.6 mV); 57.88 mW at TT on the
-workload; port-register skew 41.2 ps; ``clk_core`` flops clocked 324.1 to
-449.0 ps after the port at SS (skew 124.9 ps). B1's held route moved no
-untouched net (``nets_rerouted`` 72, the nets that the changes touch). The
-release's views are close-9's, rebuilt by that command; close-8 made the
-same databases byte for byte.
+The delivered layout is the A0 of run close-10 and the B1 that the respin
+made from it (Run close-10: the Abandoned-Write Mend). It carries
+the register slave's mend: from the fall of ``rst_fabric_n`` the slave takes
+no address phase and raises no request, and the master keeps
+``ahb_hwdata`` for 1 ns after the fall (AOB Interface Specification,
+section 8.2). Both steppings gave SIGNOFF PASS with ``--release``: setup
++1.1 ps at SS, hold +8.7 ps at FF, IR drop 2.79% and 57.75 mW for each,
++349.6 ps (A0) and +300.9 ps (B1) of setup in ``shift``, and port
+registers within 36.8 ps (A0) and 43.7 ps (B1) of the mean clock arrival.
+B1's respin touched 72 nets and rerouted no other. Run rebuild-2 built
+both again from a clean clone by ``make signoff`` with the same figures.
 
-Close-9's A0 is not release 1.0's. Its clock tree, and so its routing,
-differ from those of run close-5 (section 10). The detailed tables of A0 in
-the sections below were taken on run rebuild-1, which is ``make layout`` of
-release 1.1's unchanged A0 sources (commit a4c345a) in a fresh clone,
-followed by one ``make signoff SIGNOFF_FLAGS=--record`` and by ``make
-port-slack`` on A0's sign-off parasitics. Rebuild-1's A0 is not close-9's,
-and its figures equal close-5's to the digits that the tables give. Where a
-table gives a figure that close-9 also reports, close-9's is within 5 ps
-for slacks and clock arrivals (setup at SS +11.6 ps in rebuild-1 against
-+16.2 ps, hold at FF +7.8 ps against +8.6 ps) and equal for drop and power
-to the digits given. The worst pin slew at TT and FF differs by more, with
-265.6 and 272.7 ps in rebuild-1 against 273.2 and 279.5 ps in close-9
-(section 9).
-
-The B1 figures below were taken on the B1 of rebuild-1, which was made from
-rebuild-1's A0 in the same build folder by ``make signoff-respin
-SIGNOFF_FLAGS=--record`` of commit 8000b30, whose tree is that of commit
-fe824c5 (section 10). Rebuild-1's B1 is not close-9's. The changes touch
-71 nets in rebuild-1 and 72 in close-9, and the least setup slack in
-``shift`` at SS is +250.5 ps in rebuild-1 against +264.3 ps in close-9.
-The other B1 figures that close-9 also reports are within 5 ps for slacks
-(setup at SS +11.9 ps in rebuild-1 against +16.2 ps, hold at FF +7.8 ps
-against +8.6 ps) and equal for drop and power to the digits given. The
+The tables of sections 3 to 9 and 11 come from run rebuild-1, the layout of
+release 1.1.1, which predates the mend (The B1 Held Route and Release 1.1,
+section Release 1.1.1, Run rebuild-1), and have not been
+retaken on the delivered layout. A0's tables were taken after ``make
+layout`` of release 1.1's commit f015583 in a fresh clone and, at commit
+a4c345a with the same stage hashes, one ``make signoff
+SIGNOFF_FLAGS=--record`` and ``make port-slack`` on A0's sign-off
+parasitics. B1's were taken on the B1 that ``make signoff-respin
+SIGNOFF_FLAGS=--record`` of commit 8000b30 made from that A0 in the same
+build folder, whose changes touched 71 nets and took 38 spare cells, the
+spare flops ``spare_class_flop1`` and ``spare_error_flop1`` among them.
+Where those tables give a slack, it is rebuild-1's: the worst setup slack
+at SS is +11.6 ps (A0) and +11.9 ps (B1) there against +1.1 ps in the
+delivered layout, the worst hold slack at FF +7.8 ps against +8.7 ps, and
+B1's worst setup slack in ``shift`` +250.5 ps against +300.9 ps. The
 figures below are of A0 unless B1 is named.
-
-B1 as made in rebuild-1 uses 38 spare cells, 18 for the credit reserve and
-20 for the Completer Abort change, including the spare flops
-``spare_class_flop1`` and ``spare_error_flop1``. Each was taken only where
-no A0 wire lies over or beside the pins it uses. Ten of them come from the
-grid clusters next to the named ones, besides the two inverters that split
-the event wire. Only the wiring of the 71 nets that the changes touch was
-changed, and every other net was held as it was in A0 (section 9).
 
 Views
 =====
@@ -738,113 +704,37 @@ goal of ``signoff/aob-b1.toml``.
 Rebuilding
 ==========
 
-In close-6 and close-7, ``make signoff`` from a fresh clone did not repeat
-close-5's A0: in both, the clock-tree stage wrote other bytes from the
-same spares database than in nine other runs of it, which repeated
-close-5's, and the routing then differs. Close-6's A0 ECO stopped on a pin
-without an access point (DRT-1231); the ECO now lists such a pin's net and
-runs again with its wires removed. Close-7 signed A0 off, and its B1
-respin failed on the tie net of spare cluster ``3_6``. Close-8 repeated
-close-7's A0, and its respin, which keeps a tie net's A0 wires less the
-branches to the pins that left it, signed B1 off from a second invocation
-in the same build folder. Close-9, one clean ``make signoff`` of 8dd0978,
-signed off both steppings and made close-8's databases byte for byte; it
-took 4 h 11 min of wall time, with a peak of 42.6 GiB in the respin.
-
-Rebuild-1 is ``make layout`` of release 1.1's unchanged A0 sources
-(commit a4c345a) in a fresh clone, followed by one ``make signoff
-SIGNOFF_FLAGS=--record``. Its A0 sign-off gave SIGNOFF PASS with 28 checks
-passed, and the 20 figures that it recorded equal close-5's, not close-9's.
-Its B1 respin stopped in the first splice of the held route, when the
-kernel ended the splice's OpenROAD session for want of memory. The
-respin's process tree peaked at 43.9 GiB and the machine at 47.2 GiB,
-while a C0 stage session of 2.7 GiB also ran on it. B1's sign-off run,
-checks, views and read-back were therefore not run after that respin. The
-respin was then run again in the same build folder by ``make
-signoff-respin SIGNOFF_FLAGS=--record`` of commit 8000b30, whose tree is
-that of commit fe824c5. The bounded check of fe824c5 runs in compact boxes
-around the touched nets, at most 40 x 40 um per group, and with it the
-respin took 27 min 40 s with a peak of 18.9 GiB. B1 then gave SIGNOFF PASS
-with 29 checks passed, and its own checks, views and read-back passed.
-Whether the boxes find every marker on the touched nets that a check of
-the whole die would find was not compared.
-
-The wall time and peak memory of each step of rebuild-1 are given in the
-following table. The peak is that of the step's process tree, and the
-machine's use at the same moment includes whatever else ran on it.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 20 20
-
-   * - Step
-     - Wall time
-     - Process tree (GiB)
-     - Machine (GiB)
-   * - ``make layout`` (A0)
-     - 1:58:06
-     - 32.5
-     - 34.1
-   * - A0 views
-     - 0:11:04
-     - 1.6
-     - 4.6
-   * - A0 sign-off run
-     - 0:24:53
-     - 21.4
-     - 22.6
-   * - A0 own checks
-     - 0:05:09
-     - 3.9
-     - 7.2
-   * - A0 read-back
-     - 0:00:11
-     - 0.2
-     - 4.4
-   * - A0 read-back test
-     - 0:00:26
-     - 0.2
-     - 4.7
-   * - B1 respin, killed for memory
-     - 0:09:13
-     - 43.9
-     - 47.2
-   * - B1 respin with the check of fe824c5
-     - 0:27:40
-     - 18.9
-     - 22.3
-   * - ``make signoff-b1`` (B1's synthesis, sign-off run and checks)
-     - 0:30:11
-     - 22.9
-     - 24.2
-   * - B1 views
-     - 0:08:52
-     - 1.6
-     - 5.0
-   * - B1 read-back
-     - 0:00:10
-     - 0.1
-     - 1.5
-   * - B1 read-back test
-     - 0:00:19
-     - 0.2
-     - 2.3
-
 Each stepping is rebuilt from the committed sources by the commands in the
-following table. B1 is made from the routed A0 database of the same build
-folder, or from the one that ``B1_START`` names, in which case A0 is not
-built. Its views need the respin scripts in ``eco/``. In close-5, ``make
-signoff`` took 3 h 13 min of wall time on 15 cores, with a peak of 33.7 GB
-in one process. The rule check of the whole die held about 40 GB in one
-session, and the respin steps of close-7 to close-9 peaked at 42.6 GiB, so
-``make signoff`` runs every step alone. With the bounded check of fe824c5
-the respin peaked at 18.9 GiB in rebuild-1, and the largest step is A0's
-layout at 32.5 GiB, followed by ``make signoff-b1`` at 22.9 GiB and A0's
-sign-off run at 21.4 GiB. In close-8 the A0 steps took 2 h 21 min, the
-layout 1 h 48 min of it, and the B1 steps 1 h 9 min (respin 29 min,
-sign-off and B1 checks 32 min, views 8 min). In close-9, on the same
-scripts, the A0 steps took 2 h 55 min (layout 2 h 11 min) and the B1 steps
-1 h 16 min.
+table at the end of this section. B1 is made from the routed A0 database of
+the same build folder, or from the one that ``B1_START`` names, in which
+case A0 is not built. Its views need the respin scripts in ``eco/``.
+
+``make signoff`` runs every step alone, because the largest steps take
+much of a 47 GB machine. In run rebuild-2 the peaks of the steps' process
+trees were 32.2 GB for A0's layout (in the detailed route and the ECO),
+19.4 GB for A0's sign-off run, 20.7 GB for the respin, 21.2 GB for B1's
+sign-off run and checks, and 1.6 GB for each stepping's views. Its A0 and
+B1 steps took 4 h 43 min of wall time, and its C0 steps 3 h 39 min, but
+the two ran side by side in two clones, so these times are longer than
+those of one invocation alone (Run close-10: the Abandoned-Write Mend,
+section Rebuild-2: make signoff from Clean Clones). ``make signoff`` has not been run as one
+invocation to the end of its C0 step.
+
+The thread count of each stage is fixed (8, and 12 for detailed routing
+and the ECO; 8 for the respin), since the tools repeat a result exactly
+only at the same count. Even so, A0's flow has two outcomes from the same
+inputs, depending on the machine: from the clock tree on, one machine made
+the A0 of close-5 and rebuild-1 and another that of close-7 to close-9, and
+the cause was not found. The delivered A0 is close-10's, which rebuild-2
+made again. ``make release-sums SUMS_COMPARE=runs/release_sums_rebuild2.txt``
+checks a rebuild's released files against rebuild-2's checksums.
+
+The ECO's detailed route can stop on a pin without an access point
+(DRT-1231); the ECO then lists that pin's net and runs again with the net's
+wires removed. The respin's rule check runs in compact boxes around the
+touched nets, at most 40 x 40 um per group, and whether those boxes find
+every marker on the touched nets that a check of the whole die would find
+has not been compared.
 
 .. list-table::
    :header-rows: 1
@@ -855,7 +745,9 @@ scripts, the A0 steps took 2 h 55 min (layout 2 h 11 min) and the B1 steps
    * - ``make signoff``
      - One step at a time: ``make tools``, ``make layout``, A0's views,
        sign-off run, own checks and read-back, then the B1 respin, B1's
-       sign-off run, checks, views and read-back
+       sign-off run, checks, views and read-back, then the checksums of
+       A0's and B1's released files, then ``make signoff-c0``, which builds
+       and signs off the C0 stepping (not described in these notes)
    * - ``make layout``
      - A0 from synthesis to the final database, DEF, netlist and GDS in
        ``build/flow/a0/``

@@ -1144,9 +1144,8 @@ Other Checks
 ------------
 
 The checks beyond the testbench runs are listed in the following table.
-Their figures for A0 are in the README and in AOB Runs. The sign-off
-command's static drop is 2.80% on VSS in both release 1.1's run close-9 and
-run rebuild-1.
+Their figures are in the README's table of targets, with the run that
+made each.
 
 .. list-table::
    :header-rows: 1
@@ -1181,78 +1180,33 @@ outside it.
 Open Items
 ----------
 
-Release 1.1 was signed off from run close-9, in which both steppings met
-every sign-off limit (The B1 Held Route and Release 1.1, section Release Run
-close-9). The margins of that run are given in the following table.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 14 26 26
-
-   * - Figure
-     - Limit
-     - A0, run close-9
-     - B1, run close-9
-   * - Setup in ``func`` at SS, TT and FF (ps)
-     - at least 0
-     - +16.2, +179.4, +243.5
-     - +16.2, +179.5, +243.3
-   * - Setup in ``shift`` at SS (ps)
-     - at least 0
-     - +389.2
-     - +264.3
-   * - Hold at SS, TT and FF (ps)
-     - at least 0
-     - +18.1, +18.7, +8.6
-     - +18.1, +18.6, +8.6
-   * - Worst data slew at SS, TT and FF (ps)
-     - at most 320
-     - 287.4, 273.2, 279.5
-     - 287.4, 273.2, 279.5
-   * - Worst clock-pin slew (ps)
-     - at most 60
-     - 43.8
-     - 43.8
-   * - Port-register clock from the mean ``clk_core`` arrival (ps)
-     - at most 50
-     - 41.2
-     - 41.2
-   * - ``clk_core`` flop insertion and skew at SS (ps)
-     - none
-     - 324.1 to 449.0, skew 124.9
-     - 324.1 to 449.0, skew 124.9
-   * - ``clk_core`` flop insertion and skew at TT (ps)
-     - none
-     - 238.1 to 339.4, skew 101.3
-     - 238.1 to 339.4, skew 101.3
-   * - Static IR drop of the worst rail
-     - at most 3%
-     - 2.80% (19.6 mV, VSS)
-     - 2.80% (19.6 mV)
+The delivered layout is the A0 of run close-10 and the B1 that the respin
+made from it. Its margins against every limit are in the README's table of
+targets. The paths below were read in the sign-off reports of run
+rebuild-2, which rebuilt that layout and gave the same figures.
 
 The worst setup path of ``func`` is the same in both steppings. It lies at
-SS and runs from ``u_completion.lookup_tag[2]`` to
-``u_completion.release_entry[2]``, with +16.2 ps of slack in run close-9.
-In the A0 of that run the clock reaches the launch register at 426.7 ps,
-through the gated leaf behind ``u_completion.u_beat_gate``, and the capture
-register at 315.5 ps, through the four delay buffers at the root of the
-register tree (``delaybuf_41_clk_core`` to ``delaybuf_44_clk_core``). The
-path therefore gives up 111.2 ps to skew.
+SS and runs from ``u_completion.lookup_tag[5]`` to
+``u_completion.release_entry[4]``, with +1.1 ps of slack. The clock reaches
+the launch register at 414.4 ps, through the gated leaf behind
+``u_completion.u_beat_gate``, and the capture register at 312.2 ps, through
+the four delay buffers at the root of the register tree
+(``delaybuf_34_clk_core`` to ``delaybuf_37_clk_core``). The path therefore
+gives up 102.2 ps to skew.
 
-In ``shift`` the worst setup path is the bounded crossing of section 9.3
-from ``u_regs_ahb.access_address[2]`` on ``clk_fabric`` into the register
-file's read data. In run close-9 it ends at
-``u_regs_core.access_read_data[30]`` in A0 (+389.2 ps) and at
-``u_regs_core.access_read_data[3]`` in B1 (+264.3 ps), where it passes the
-spares ``spare_error_aoi1`` and ``spare_4_6_inv2``. The worst hold path of
-both steppings and both modes lies at FF and runs from
-``u_issue.g_queue[91].row[6]`` to the scan input of
-``u_issue.g_queue[109].row[6]``, with +8.6 ps of slack in run close-9. No
-pin misses a slew or capacitance limit in run close-9, and B1 has the same
-worst slew pins as A0.
+In ``shift`` the worst setup path is the bounded crossing of section 9.4
+from ``u_regs_ahb.access_address[1]`` on ``clk_fabric`` into the register
+file's read data. It ends at ``u_regs_core.access_read_data[30]`` in A0
+(+349.6 ps) and at ``u_regs_core.access_read_data[3]`` in B1 (+300.9 ps),
+where it passes the spares ``spare_error_aoi1`` and ``spare_3_6_inv4``.
+The worst hold path of both steppings and both modes lies at FF and runs
+from ``u_ingress.pick_operands[119]`` to the write data of the operand
+store's macro (``u_request_store.u_operand_store.u_ram``), with +8.7 ps of
+slack.
 
 The following items are known gaps between the design, its checks and this
-plan:
+plan. The open items of the layout and its checks are listed in the
+README.
 
 * A core reset shorter than about 3 ``clk_core`` cycles can let a register
   write that ended with ERROR take effect. The slave can still raise its
@@ -1265,6 +1219,11 @@ plan:
   testbench applies only core resets of 4 cycles or longer, so this case is
   not in a bench run. Holding the core reset at the register file until the
   request synchronizer reads low would remove the rule.
+* A fall of ``rst_fabric_n`` less than the reset path's delay, which the
+  constraints bound at 1 ns, before a ``clk_fabric`` edge can still let
+  that edge take the bus. The AOB Interface Specification asks the master
+  to keep ``ahb_hwdata`` for 1 ns after the fall, and no bench case falls
+  within that window.
 * The pipeline model follows the plan as it stood before the RTL. The RTL
   decides issue in I3 on even cycles where the model issues in I4 on odd
   cycles, chooses responses in C2 rather than C3, and keeps the tag of a
@@ -1272,23 +1231,11 @@ plan:
   in C1. These timings are checked by the testbench only.
 * The testbench has no reader for ``tests/cases``. Each case is covered by a
   directed part of a run, as listed in section 12.5.
-* Two mutants survive the bench, and the mutants check of run close-9
+* Two mutants survive the bench, and the mutants check of run close-10
   caught 29 of 30 and 19 of 20. The survivors are
   ``u_request_store.meta_enable`` stuck at 1 and ``u_completion.scan_enable``
   stuck at 0 in the issue row gates' test enable. Neither is visible at the
   ports (Closing the A0 Layout, section Tests).
-* The sign-off DRC deck runs on 62 of the die's 308 windows. In run close-9
-  it found nothing there in the rules that it judges, and its markers in 18
-  rules that stock blocks break too are not judged. The routing and LVS
-  checks cover the whole die and found no open, short or router violation
-  in run close-9.
-* The gate-count check of the respin places a spare in a change by its
-  cluster or by a spare of that change that it drives or reads. Otherwise
-  it relies on the record written by the change scripts, and in run close-9
-  that record alone placed ``spare_1_1_mux2``.
-* The A0 of run close-9 does not repeat release 1.0 (run close-5). Its
-  clock tree is that of runs close-7 and close-8, and the cause of the
-  difference from close-5 was not found.
 
 Protocol Models
 ===============

@@ -13,9 +13,9 @@ SIGNOFF_STEP   = python3 mk/step_memory.py --log $(SIGNOFF_STEPS)
 
 # The tool check comes first, so a missing program stops the target before
 # anything is built, and nothing else runs when the A0 layout fails. Every
-# step then has the machine to itself. The layout peaks at about 33 GB and
-# each sign-off run at about 23 GB, and the respin, whose rule check held
-# 43 GB before it was bounded to boxes around the touched nets, at 19 GB.
+# step then has the machine to itself. The layout peaks at about 33 GB, and
+# each sign-off run and the respin, whose rule check is bounded to boxes
+# around the touched nets, at about 22 GB.
 # A0's views, sign-off run, own checks and read-back come first, then the
 # respin, and B1's sign-off, checks, views and read-back, then C0
 # (signoff-c0, in c0.mk) with the same sign-off flags. Every later step

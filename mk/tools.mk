@@ -8,6 +8,8 @@
 tools:
 	checks/tools.py
 
-# The check must fail and name xvfb-run and iverilog on a PATH without them
+# Three cases: the check must fail and name klayout and iverilog on a PATH
+# without them, must fail its offscreen picture probe without the flow's
+# folder, and must pass with both
 tools-test:
 	tests/tools_test.py

@@ -478,7 +478,7 @@ Run c0-5
 --------
 
 Run c0-5 (commit 09ee214's C0 source, which holds the register slave's
-mend of issue 30, and c0-3's settings) was built from A0's floorplan of
+mend, and c0-3's settings) was built from A0's floorplan of
 the same commit to global route in the working checkout. Global route
 overflowed 347 edges (M2 122, M3 3, M4 109, M5 40, M6 36, M7 37), and
 setup read +1.4 ps (TNS 0) after its repair, with hold +31.3 ps at SS and
@@ -556,10 +556,10 @@ gave SIGNOFF PASS for aob-c0, 30 passed, record included. Its figures, at
   coverage (99.7% lines, 99.4% branches) and mutants (29 of 30, 19 of 20)
   passed; DRC clean on the deck's windows, no router violation.
 
-This is not the release run that issue 23 asks for: the layout was made
-step by step in the C0 runs' build folder, not by one ``make signoff-c0``
-from a fresh clone, and release 1.2 is not tagged. Issue 23 is deferred
-while issue 30 is open.
+This is not a release run: the layout was made step by step in the C0
+runs' build folder, not by one ``make signoff-c0`` from a fresh clone,
+and release 1.2 is not tagged. C0's release was deferred while the
+abandoned-write mend was open.
 
 Next
 ----

@@ -1,8 +1,8 @@
-=====================================
+======================================
 Run close-10: the Abandoned-Write Mend
-=====================================
+======================================
 
-Run close-10 lays out the register slave's mend of issue 30: from the fall
+Run close-10 lays out the register slave's mend: from the fall
 of ``rst_fabric_n`` the slave takes no address phase and raises no
 request, since it reads the asynchronously set second stage of the
 ``clk_fabric`` reset synchronizer (commit 6208fde). The same run carries
@@ -335,8 +335,8 @@ change report.
 Rebuild-2: ``make signoff`` from Clean Clones
 =============================================
 
-Run rebuild-2 rebuilt every stepping from clean clones of 46ccf28 (issue
-35) on a machine without an X server: the package xvfb was not installed,
+Run rebuild-2 rebuilt every stepping from clean clones of 46ccf28 on a
+machine without an X server: the package xvfb was not installed,
 and the finish stage drew its pictures on Qt's offscreen platform. Each
 clone had its build link on an empty folder under /var/cache. A 16 GB
 swap file was added for the run.

@@ -211,7 +211,7 @@ standard-cell area without macros, in um2.
      - 11,442, 60.5% utilization (A0 and B1)
    * - close-10
      - 6208fde
-     - Issue 30's mend: ``make signoff SIGNOFF_FLAGS=--release`` of db4ca80 in a fresh clone (moved to c46ef8b before sign-off), then ``--record`` and ``--release`` runs of aob-a0 at 09ee214; B1's respin diverged with adbcda9's scripts and ended in two rounds at cdc58ec, then ``--record`` at cdc58ec and ``--release`` at 3bf42df of aob-b1
+     - The abandoned-write mend: ``make signoff SIGNOFF_FLAGS=--release`` of db4ca80 in a fresh clone (moved to c46ef8b before sign-off), then ``--record`` and ``--release`` runs of aob-a0 at 09ee214; B1's respin diverged with adbcda9's scripts and ended in two rounds at cdc58ec, then ``--record`` at cdc58ec and ``--release`` at 3bf42df of aob-b1
      - +1.1 (A0), +1.1 (B1)
      - 0
      - +23.5 SS, +8.7 FF (A0); +23.6 SS, +8.7 FF (B1)
@@ -220,7 +220,7 @@ standard-cell area without macros, in um2.
      - 11,479, 60.8% utilization (A0 and B1)
    * - rebuild-2
      - 6208fde
-     - Issue 35: ``make signoff SIGNOFF_FLAGS=--release`` of 46ccf28 in a clean clone, on a machine without an X server, stopped at its C0 step; ``make signoff-c0`` of 46ccf28 in a second clean clone
+     - ``make signoff SIGNOFF_FLAGS=--release`` of 46ccf28 in a clean clone, on a machine without an X server, stopped at its C0 step; ``make signoff-c0`` of 46ccf28 in a second clean clone
      - +1.1 (A0), +1.1 (B1), +14.3 (C0 at 0.909 ns)
      - 0
      - +23.5 SS, +8.7 FF (A0); +23.6 SS, +8.7 FF (B1); +18.4 SS, +7.5 FF (C0)

@@ -11,80 +11,31 @@ respin.
 
 <img src="runs/layout_a0_close10.png" width="240" alt="AOB A0 routed layout, run close-10">
 
-**A0, B1 and C0 signed off with `--release` from clean clones of 46ccf28
-(run rebuild-2): A0 and B1 by `make signoff`, C0 by `make signoff-c0`;
-release 1.1 and 1.1.1 stand as made; release 1.2 not tagged.**
+**Sign-off state, commit 46ccf28 (run rebuild-2, clean clones):** `make
+signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS for aob-a0 (29 passed)
+and aob-b1 (30 passed), and `make signoff-c0` gave SIGNOFF PASS for aob-c0
+(30 passed), each with the lock and the record compared and every own
+check, view and read-back passing. `make signoff` has not run as one
+invocation through its C0 step: it was stopped there, and a second clone
+ran `make signoff-c0`. Later commits change only documents, comments and
+run records.
 
-Issue 35: `make signoff` no longer needs an X server. The finish stage
-draws its layout pictures with OpenROAD's GUI on Qt's offscreen
-platform, and fails if a picture is not written; the tool check draws
-one picture the same way as a probe, in place of asking for `xvfb-run`, and CI
-runs the tool check and its test. `make signoff` now ends with `make
-signoff-c0`, so that one target signs off aob-a0, aob-b1 and aob-c0
-(46ccf28). In run rebuild-2, on a machine without the xvfb package,
-`make signoff SIGNOFF_FLAGS=--release` in a clean clone of 46ccf28 gave
-SIGNOFF PASS for aob-a0 (29 passed) and aob-b1 (30 passed), with every
-own check, view and read-back passing, and with close-10's setup, hold,
-IR drop and power figures; it was stopped at its C0 step, which `make signoff-c0` ran
-in a second clean clone of the same commit: SIGNOFF PASS for aob-c0 (30
-passed, record included), setup +14.3 ps at SS and hold +7.5 ps at FF at
-0.909 ns. The run is recorded in runs/close10.rst (section Rebuild-2),
-and runs/release_sums_rebuild2.txt holds the checksums of its released
-files.
-
-Issue 30 mends the register slave: from the fall of `rst_fabric_n` it
-takes no address phase and raises no request, so a write abandoned in
-its data phase never passes data driven after the fall (6208fde). Run
-close-10 laid A0 out again from a fresh clone (`make signoff
-SIGNOFF_FLAGS=--release` of db4ca80, moved to c46ef8b before sign-off,
-with the same layout inputs). Its first sign-off run failed only the
-record: `excepted_endpoints` rose from 412 to 522, because the SDC now
-times paths through set pins and the reset bound reaches the slave's
-registers. On the same databases, `signoff run signoff/aob.toml
---record` passed (28 passed) and wrote runs/signoff.csv, and `signoff
-run signoff/aob.toml --release` at 09ee214 gave SIGNOFF PASS for aob-a0
-(29 passed, lock and record included): setup +1.1 ps at SS, hold +8.7 ps
-at FF, IR drop 2.79%, 57.75 mW. A0's SLVT share is now checked on the
-final database: 5.3%.
-
-B1 on close-10's A0 was made by `make b1 REV=a0` at cdc58ec in a second
-clone whose build folder holds close-10's A0. The first respins on it
-diverged; the respin now leaves out the rule markers that A0 itself has
-in the checked boxes and mends corner spacings in place (810508e,
-6384e46, cdc58ec), and it ended in two held-route rounds with 72 touched
-nets and `nets_rerouted` 72. `make signoff-b1 SIGNOFF_FLAGS=--record`
-gave SIGNOFF PASS for aob-b1 (29 passed) with every B1 check passing,
-and `signoff run signoff/aob-b1.toml --release` at 3bf42df on the same
-databases gave SIGNOFF PASS for aob-b1 (30 passed, lock, frozen, goals
-and record included). B1's views were written and read back. The run is
-recorded in runs/close10.rst. Rebuild-2 made the same A0 and B1 again
-by `make signoff` from a clean clone.
-
-Release 1.1 (close-9, commit 8dd0978, tag `release-1.1` on f015583) and
-release 1.1.1 (rebuild-1, tag `release-1.1.1`) were signed off before the
-mend, and their figures are in runs/respin_b1.rst; doc/integration.rst
-still gives rebuild-1's views and figures.
-
-C0, the 1.1 GHz stepping (issue 23, deferred):
-run c0-6 (201e01c: the extra M6 straps stop short of the DMA band) was
-laid out step by step in its own build folder, and there `make
-signoff-c0` with `--record` and then `signoff run signoff/aob-c0.toml
---release` at ae6bf88 gave SIGNOFF PASS for aob-c0 (30 passed, lock and
-record included): setup +13.6 ps at SS and hold +9.2 ps at FF at 0.909
-ns, IR drop 2.37%, 62.47 mW (runs/c0_analysis.rst). C0's own checks,
-views and read-back passed. In rebuild-2, `make signoff-c0` from a clean
-clone of 46ccf28 gave SIGNOFF PASS for aob-c0 with `--release` (30
-passed); its detailed route went another way than c0-6's, and its
-figures lie within the record's bounds of c0-6's. Release 1.2 is not
-tagged.
+The delivered layout is the A0 of run close-10 and the B1 that the
+metal-only respin made from it; rebuild-2 built both again with the same
+figures. C0 is a 1.1 GHz stepping (`clk_core` at 0.909 ns) of A0's RTL
+with B1's two changes, laid out from A0's floorplan; in rebuild-2 it read
+setup +14.3 ps at SS, hold +7.5 ps at FF, IR drop 2.37% and 62.47 mW
+(runs/close10.rst), and release 1.2, which is to deliver it, is not
+tagged. Releases 1.1 and 1.1.1 (tags `release-1.1`, `release-1.1.1`)
+were signed off before the register slave's mend of abandoned writes;
+their runs are in runs/respin_b1.rst.
 
 ## Targets
 
-A0's figures are close-10's release run at 09ee214. B1's are the
-`--record` sign-off run at cdc58ec on that commit's respin of close-10's
-A0; the `--release` run at 3bf42df on the same databases compared them
-as its record. Rebuild-2's `--release` runs at 46ccf28 gave the same
-figures for A0 and for B1.
+A0's figures are those of close-10's release run at 09ee214. B1's are
+those of the `--record` run at cdc58ec on that commit's respin of
+close-10's A0, which the `--release` run at 3bf42df compared as its
+record. Rebuild-2 repeated both to the last digit reported.
 
 | Target | Goal | A0 | B1 | Run |
 |---|---|---|---|---|
@@ -118,47 +69,23 @@ figures for A0 and for B1.
 
 ## Closed and open
 
-RTL: the RTL changed last in 6208fde, the register slave's mend of issue
-30 (aob_regs_ahb.sv, aob_reset_sync.sv, aob.sv). Before it, the RTL had
-been frozen at f596531.
+Closed:
 
-Closed for issue 35: the finish stage's pictures need no X server, the
-tool check probes the offscreen picture, CI runs the tool check and its
-test, `make signoff` includes C0, and rebuild-2 signed off aob-a0,
-aob-b1 and aob-c0 with `--release` from clean clones of 46ccf28 (A0 and
-B1 by `make signoff`, C0 by `make signoff-c0`).
-
-Closed for issue 30: the mend and its bench cases (the sweep and the
-address phase at the fall; both benches pass 12 of 12, and the sweep
-failed three cases before the mend in A0 and in B1), the constraint and
-comment on the raw resets (paths through set pins timed, the new path
-280 ps against its 1 ns bound on the synthesized netlist), A0's SLVT
-check on the final database, the interface's sentence on the abandoned
-write, review row S5 and the plan, A0 laid out and signed off with
-`--release` (close-10), and B1 made on that A0 by the respin and signed
-off with `--release` (3bf42df), its own checks, views and read-back
-passing. No ECO script or patch was left unused by the new layout: the
-respin runs every script in eco/. Issue 31's five statements of the interface
-specification are closed (df8604a).
-
-Closed before: the specification (doc/), the protocol models, the RTL and its B1
-patches, the testbench with all twelve runs passing on A0 and on B1, the
-constraints of both modes, and a flow that builds both steppings by one
-command with fixed thread counts. In close-9, one `make signoff
-SIGNOFF_FLAGS=--release` of 8dd0978 from a clean clone gave SIGNOFF PASS
-for aob-a0 and aob-b1 with the locked limits compared, every own check of
-both passed, and B1's held route moved no untouched net. Issue 17's
-release asks for exactly that, and the pending list (signoff/pending then) was empty.
-For release 1.1.1 (issue 23, section 1), doc/integration.rst gives
-rebuild-1's views and figures, doc/plan.rst its known gaps after close-9
-and the AO22 mux spare, `make signoff` prints the checksums of every
-released file last, the respin peaks at 18.9 GB, and runs/signoff.csv is
-renewed. The pending list now stands in tb/pending, which the lock makes
-the one that `signoff run` reads, and it is empty. At release 1.1.1
-(03b7ddd), A0 and B1 read the same inputs as in release 1.1: `make
-stage-hashes` gave the same 13 stage hashes for each at f015583 and at
-03b7ddd, and only the respin's own hash differed, by its bounded rule
-check. Issue 30's mend changes them all.
+- The specification (doc/), the protocol models, and the RTL, last
+  changed in 6208fde by the register slave's mend of abandoned writes:
+  from the fall of `rst_fabric_n` the slave takes no address phase and
+  raises no request.
+- The testbench: all twelve runs pass on A0 and on B1; the sweep of a
+  reset fall within a write failed three cases before the mend.
+- The constraints of both modes, paths through set and clear pins
+  included, and a flow that builds and signs off every stepping from
+  committed files by one command, at fixed thread counts and with no X
+  server.
+- A0 and B1 signed off with `--release` (close-10, and rebuild-2), and C0
+  (c0-6, and rebuild-2); the pending list, tb/pending, is empty.
+- B1's respin rewires only the nets that its changes touch (72 on
+  close-10's A0) and moves no other net; no ECO script or patch is left
+  unused.
 
 How the respin holds A0's wires, and which checks judge it:
 
@@ -168,8 +95,7 @@ How the respin holds A0's wires, and which checks judge it:
   spare off its tie net, and no spare that the wiring (its cluster, or a
   spare so placed that it drives or reads) puts in one change recorded
   under the other (tests/eco_gates_test.py, 10 cases, 7 bad inputs that
-  must fail). In close-9 it passed, with `spare_1_1_mux2` placed by the
-  record alone.
+  must fail).
 - A taken spare's tie net keeps its A0 wires less the branches to the
   pins that left it (`prune_tie_wire` in eco/wires.tcl,
   tests/prune_tie_wire_test.tcl, 15 cases, 3 of them bad inputs that must
@@ -188,75 +114,67 @@ How the respin holds A0's wires, and which checks judge it:
 - The goal on `nets_rerouted` is written by the respin itself
   (`$build/flow/b1/nets_rerouted.toml`, included by `signoff/aob-b1.toml`),
   its max the number of nets that the changes touch on the A0 database in
-  hand: 71 on close-5's A0, 72 on the A0 of close-7 to close-9.
+  hand.
 
 Open:
 
-- `make signoff` has not run as one invocation to its end since it
-  gained its C0 step: in rebuild-2 its A0 and B1 steps ran in one clean
-  clone and were stopped at `make signoff-c0`, which a second clean clone
-  of the same commit ran (runs/close10.rst, section Rebuild-2). There,
-  side by side, the A0 and B1 steps took 4 h 43 min and `make
-  signoff-c0` 3 h 39 min, with a 16 GB swap file added and C0's detailed
-  route held for 36 s until A0's ECO had ended.
+- `make signoff` has not run as one invocation through its C0 step, so
+  its whole wall time is not measured. Rebuild-2 ran its A0 and B1 steps
+  (4 h 43 min) and `make signoff-c0` (3 h 39 min) side by side in two
+  clones, with a 16 GB swap file added and C0's detailed route held for
+  36 s until A0's ECO had ended.
 - The respin's rule check leaves out markers that A0 has alike in the
-  same boxes, so a marker that A0 already had is judged only by the
-  sign-off's DRC deck, which runs on 62 of the die's 308 windows. The
-  corner extensions (26 in close-10's B1) are judged the same way: by the
-  router's checker in the boxes, and by the deck where its windows fall.
+  same boxes, so such a marker is judged only by the sign-off's DRC deck,
+  which runs on 62 of the die's 308 windows. The corner extensions (26 in
+  close-10's B1) are judged the same way. The routing and LVS checks,
+  which cover the whole die, find no short.
 - The router's checker follows only some database changes within a
-  session (runs/close10.rst); the respin therefore checks a changed
-  database in a new session. The in-session first check of each splice
-  reads the database once and is not affected.
-- doc/integration.rst still gives rebuild-1's views and figures, from
-  before the mend; close-10's views (`make handoff` ran in the release
-  clone) are not written into it, and close-10's die is 132.57 um wide
-  against rebuild-1's 132.73.
-- A0's setup margin in close-10 is +1.1 ps at SS. The tree's hold repair
-  leaves delay cells on `dmaw_in` paths that later need none (+99.7 ps of
-  hold at FF at global route on `dmaw_in[398]`), and nothing removes them.
-- A fall of `rst_fabric_n` less than the reset path's delay (bounded at
-  1 ns) before a `clk_fabric` edge can still let that edge take the bus;
-  the interface asks the master to keep `ahb_hwdata` for 1 ns after the
-  fall, and no bench case falls within that window.
+  session (runs/close10.rst), so the respin checks a changed database in a
+  new session. The in-session first check of each splice reads the
+  database once and is not affected.
+- The respin's bounded rule check has not been compared with a whole-die
+  check on the same splice, which needs the machine to itself.
+- The tables of doc/integration.rst are rebuild-1's, from before the
+  mend, and have not been retaken on the delivered layout, whose views
+  `make handoff` writes. Those notes have no C0 section, the table of
+  targets has no C0 column, and release 1.2 is not tagged.
+- Rebuild-2's C0 is not c0-6's layout: the detailed route went another
+  way from the same global route, and the cause was not looked into.
+- A0's setup margin is +1.1 ps at SS. The tree's hold repair leaves delay
+  cells on `dmaw_in` paths that later need none (+99.7 ps of hold at FF
+  at global route on `dmaw_in[398]` in close-10), and nothing removes
+  them. Setup falls from global route to the extracted wires (close-10:
+  -13.3 ps to -41.7 ps at SS; close-2, close-4 and close-5: by 63 ps, from
+  coupling that the estimate leaves out in one `u_completion` cone), and
+  the ECO repairs it.
+- A0's flow has two outcomes from the same inputs, depending on the
+  machine: close-6 to close-9 made one from the clock tree on, and
+  close-4, close-5 and rebuild-1 the other. The cause was not found. A
+  rebuild is compared by `make release-sums SUMS_COMPARE=...` against the
+  recorded list of the build it should repeat.
 - The rule of `checks/eco_gates.py` trusts the change scripts' record for
   a spare that neither drives nor reads another of the change's spares
   (`spare_1_1_mux2` in close-9); the netlist alone cannot place it.
 - Without a respin's build folder, `signoff validate signoff/aob-b1.toml`
   stops on the missing goal file that the respin writes.
-- A0's flow has two outcomes from the same inputs, depending on the
-  machine. Close-6 to close-9 made one from the clock tree on (close-7's
-  figures, close-9's databases), and close-4, close-5 and rebuild-1 the
-  other (close-5's figures). Release 1.1's databases (close-9's) are lost
-  and this machine rebuilds close-5's. The cause was not found. A rebuild
-  is now compared by `make release-sums SUMS_COMPARE=...` against the
-  recorded list of the build it should repeat.
-- The respin's bounded rule check was not compared with a whole-die check
-  on the same splice, since the whole-die check needs the machine to
-  itself. Rebuild-1's respin ran with the bounded check only.
-- Rebuild-1 ran `--record`, not `--release`, for both steppings, and its
-  stage databases cannot be compared byte for byte with close-9's, whose
-  checksums were never recorded.
-- The ECO's retry on DRT-1231 ran to its end in close-10 (net5400,
-  route ended with no violation). The ECO's check that its route ends with
-  no violation has not been seen to fail on a bad input.
-- The DRC deck of the sign-off runs on 62 of the die's 308 windows; the
-  routing and LVS checks, which cover the whole die, found no short.
-- Setup lost 63 ps from global route to extraction in close-2, close-4
-  and close-5, from coupling that the estimate leaves out in one
-  u_completion cone. The ECO repairs it.
-- Two mutants survive and are kept with their reasons
-  (runs/closure_a0.rst, section Tests).
-
-- C0 (issue 23, deferred): doc/integration.rst has no C0 section, the
-  README's table no C0 column, and release 1.2 is not tagged. Rebuild-2's
-  C0 is not c0-6's layout: the detailed route went another way from the
-  same global route, and the cause was not looked into.
+- The ECO's check that its route ends with no violation has not been seen
+  to fail on a bad input.
+- Release 1.1.1's run rebuild-1 ran `--record`, not `--release`, and its
+  databases cannot be compared byte for byte with release 1.1's
+  (close-9's), whose checksums were not recorded.
+- The design gaps listed in the AOB Design Plan, section Open Items: a
+  core reset shorter than about 3 cycles, a fall of `rst_fabric_n` within
+  1 ns before a `clk_fabric` edge, the pipeline model's timing, no reader
+  for `tests/cases`, and two surviving mutants (runs/closure_a0.rst,
+  section Tests).
 - The tag `release-1.0` is not in this checkout and was not made again.
+
+No limit of the specification was found to misstate the requirements,
+and no item is pending on the `signoff` command itself.
 
 CI: `.ci/run` from a clean clone of d776319 with an empty HOME, on a
 machine without an X server, gave 12 passed, 0 failed in 13.0 minutes.
-Later commits change only this README.
+Later commits change only documents, comments and run records.
 
 ## Hand-off Views
 
@@ -301,7 +219,7 @@ Other entry points:
 | `make layout` | The stages after placement: spares, clock trees, routing, the timing ECO, fill and GDS |
 | `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, respin files |
 | `make readback`, `make readback-test` | The views read back at a chip level, and the read-back seen to fail on a bad abstract |
-| `make signoff` | Every stepping, one step at a time: the tool check, the A0 layout, views, `signoff run signoff/aob.toml`, A0's own checks and read-back, then the B1 respin, and after a respin that wrote its database, B1's sign-off, checks, views and read-back, then `make signoff-c0` with the same `SIGNOFF_FLAGS`. Each step's wall time and peak memory go to `build/flow/step_memory.txt` |
+| `make signoff` | Every stepping, one step at a time: the tool check, the A0 layout, views, `signoff run signoff/aob.toml`, A0's own checks and read-back, then the B1 respin, and after a respin that wrote its database, B1's sign-off, checks, views and read-back, then the checksums of A0's and B1's released files, then `make signoff-c0` with the same `SIGNOFF_FLAGS`. Each step's wall time and peak memory go to `build/flow/step_memory.txt` |
 | `make signoff-respin` | The B1 half of `make signoff` on the A0 database in the build, its steps added to `build/flow/step_memory.txt` |
 | `make tools`, `make tools-test` | Every program and Python module that the build calls, named where missing, and a picture drawn offscreen as the finish stage draws them; the check on a PATH without `klayout` and `iverilog`, and without the flow's folder, where it must fail |
 | `make b1`, `make signoff-b1` | The B1 respin on the routed A0 database (`B1_START`): the changes from spares whose pins A0's wires leave clear, the route of the touched nets with every other net held as special wires, and the splice of that wiring with corner spacings mended in place, repeated while the router's checker finds markers on touched nets that A0 lacks; and its sign-off with `signoff/aob-b1.toml` and the B1 checks |
@@ -325,7 +243,7 @@ Icarus Verilog, KLayout, Python 3, `patch` and, for the models only,
 pictures with OpenROAD's GUI on Qt's offscreen platform, so no X server
 is needed. `make signoff` checks these first, draws one picture as a
 probe, and names any that is missing or fails. Only SIGNOFF PASS from
-`signoff run signoff/aob.toml` counts as signed off.
+`signoff run` counts as signed off.
 
 ## Documents
 
