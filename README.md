@@ -172,9 +172,9 @@ Open:
 No limit of the specification was found to misstate the requirements,
 and no item is pending on the `signoff` command itself.
 
-CI: `.ci/run` from a clean clone of d776319 with an empty HOME, on a
-machine without an X server, gave 12 passed, 0 failed in 13.0 minutes.
-Later commits change only documents, comments and run records.
+CI: `.ci/run` from a clean clone of 0a2ba5a with an empty HOME, on a
+machine without an X server, gave 12 passed, 0 failed in 13.5 minutes.
+Later commits change only this README.
 
 ## Hand-off Views
 
